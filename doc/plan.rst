@@ -1,0 +1,297 @@
+Cotillion-CFE plan
+==================
+
+Cotillion-CFE is the frequency-offset and channel estimator of a dual-antenna GSM/EDGE receiver. It stores each
+received burst, searches a 64-point offset grid on the training midamble, estimates a five-tap channel for each
+of four antenna branches, whitens the burst against the measured 4x4 interference covariance and streams it to
+the equalizer. It then takes the equalizer's tentative decisions back and re-estimates channel and covariance
+over the whole burst, twice. The block is one flat level, ``cfe``, in IHP SG13G2 with 13 single-port SRAM macros,
+clocked at 136.5 MHz (7.326 ns, ten and a half times the 13 MHz reference).
+
+This note is the specification. Ports, registers and the outcome of every contention are in
+``doc/interface.rst``. The arithmetic below is bit-exact with the reference model in ``model/cfe_arith.py``,
+and where the two could be read differently the model decides.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - main clock
+     - 136.5 MHz at slow, 1.08 V, 125 C with 5% OCV, 220 ps setup and 50 ps hold uncertainty; hold also at
+       fast, 1.32 V, -40 C
+   * - register port
+     - host clock 26 MHz, asynchronous
+   * - scan shift
+     - 25 MHz, eight chains balanced to within one flop
+   * - port budgets
+     - antenna streams 2.9 ns in; equalizer link 3.7 ns in and out; register port 17 ns in and out
+   * - outline
+     - rectangle, 3:2, long side west to east, 53% utilization outside the keep-out
+   * - keep-out
+     - north-east corner, a fifth of the width by a quarter of the height, no cells and no Metal1 to Metal5
+   * - routing
+     - signals on Metal1 to Metal5; grid on Metal5, TopMetal1 and TopMetal2; no clock on TopMetal1
+   * - supply
+     - six TopMetal2 taps per rail: two west, two south, two north west of the keep-out
+   * - static IR drop
+     - 2% per rail at 1.25 times the peak workload power, so 1.6% at that power
+   * - electromigration
+     - every supply wire and via, and every clock-trunk segment, within 60% of the technology LEF's DC limit
+   * - clock
+     - trunks to the SRAM groups at twice minimum width; insertion delay at most 3.0 ns
+   * - throughput
+     - at most 300 cycles per search round plus 3,300 cycles for the rest of a burst
+   * - loop latency
+     - burst-SRAM read address to whitened write of the same symbol in at most 10 cycles
+
+Data formats
+------------
+
+A sample is 24 bits, I in [23:12] and Q in [11:0], two's complement. Each antenna gives two samples per symbol,
+phase 0 and phase 1. We call each antenna and phase a branch and number them 0 (antenna 0, phase 0), 1
+(antenna 0, phase 1), 2 (antenna 1, phase 0) and 3 (antenna 1, phase 1). A burst is 156 symbols. Symbols 0 to 147
+are transmitted and 148 to 155 are guard. The midamble is symbols 61 to 86, and the least-squares (LS) window is
+symbols 65 to 86, which see only known training symbols through five taps.
+
+Burst SRAM word n holds symbol n of one antenna, phase 0 in [47:24] and phase 1 in [23:0]. Words 156 to 255 are
+unused. Whitened SRAM words 0 to 155 hold the whitened symbols and words 156 to 160 the five whitened taps of the
+pass in progress.
+
+Decisions and training symbols are phase indices k from 0 to 15 for the point exp(j k pi/8), with the
+modulation's symbol rotation applied (pi/2 per symbol for GMSK, 3 pi/8 for 8PSK). Every product with such a
+point is a fixed rotation, never a general multiply.
+
+Arithmetic
+----------
+
+All quantities are integers. Products and sums are exact, so their order is free. Rounding happens only where
+stated, as ``round_s(x) = floor((x + 2^(s-1)) / 2^s)``, and saturation only where stated, to the signed width
+given. A complex value is rounded part by part.
+
+Phasor
+~~~~~~
+
+A phase is 16 bits in units of 2^-16 turn. The phasor of phase p uses index ``m = floor((p + 32) / 64) mod
+1024`` into a sine table of amplitude 16384: ``Q[j] = floor(16384 sin(2 pi j / 1024) + 0.5)`` for j from 0 to
+256, with quarter-wave symmetry giving the cosine and the other quadrants. Hypothesis k (0 to 63) turns the phase
+by ``12 (k - 32)`` units per half symbol, so sample phase p of symbol n of hypothesis k is at
+``12 (k - 32)(2n + p) mod 2^16``. The grid step is about 99 Hz and it spans -3,174 Hz to +3,075 Hz. Every unit
+counts this phase from symbol 0 of the burst.
+
+A sample x is derotated by the conjugate phasor (C, S):
+
+- ``y.re = round_14(x.re C + x.im S)``
+- ``y.im = round_14(x.im C - x.re S)``
+
+so y has the scale of x and fits 13 bits.
+
+Fixed rotation
+~~~~~~~~~~~~~~
+
+Rotation of v by k pi/8 splits k into a quarter turn q = k / 4 and a fine step f = k mod 4. The fine step uses the
+constants 16384, 15137, 11585 and 6270 (cos 0, cos pi/8, cos pi/4, cos 3 pi/8, scaled by 2^14), rounded by
+``round_14``, and the quarter turn swaps and negates. A unit point is the rotation of (16384, 0), which is exact.
+
+Offset search
+~~~~~~~~~~~~~
+
+For hypothesis k, a lane derotates the LS window of all four branches and forms, with training symbols t:
+
+- correlation ``c[b][l] = sum over n = 65..86 of rot(y_b(n), -t(n - l))`` for taps l = 0..4 (18 bits)
+- energy ``e = sum over b, n of |y_b(n)|^2``
+- channel ``h[b][l] = sat_18(round_14(sum over m of Ginv[l][m] c[b][m]))``, with the inverse Gram matrix of the
+  training window stored at 2^18 in 16 bits, so h is 16 times the channel in sample units
+- metric ``16 e - sum over b, l of Re(conj(c[b][l]) h[b][l])``
+
+The lowest metric wins and the lowest k wins a tie. The residual energy of the LS fit is the metric divided by 16.
+
+Covariance
+~~~~~~~~~~
+
+The covariance unit accumulates ``S[i][j] = sum of y_i conj(y_j)`` for the ten pairs i <= j, exactly, in 32 bits,
+from the samples derotated by the winning hypothesis. It takes the LS window from lane 0 while that lane
+reruns the winner, and symbols 0 to 151 from the whitening datapath while it sweeps the burst for
+re-estimation. S is summed from the same rounded samples as c and C. A raw covariance turned afterwards by one
+phasor differs from them by about 1e-3 of the signal power, through the phase steps of the sine table, and
+that swamps the noise above 20 dB.
+
+With the least-squares channel, the residual covariance follows from sufficient statistics, with no second pass
+over stored residuals. The solver forms, for i <= j,
+
+``R[i][j] = 16 S[i][j] - sum over l of c[i][l] conj(h[j][l])``
+
+which is 16 times the sum of e e^H of the residual. The imaginary part of a diagonal entry is set to zero. The
+two terms nearly cancel at high SNR, so S is exact and R is kept at full width (about 42 bits).
+
+Factoring with diagonal loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One routine factors both the 4x4 covariance and the 5x5 Gram matrix A:
+
+#. Normalize. T is the sum of the positive diagonal entries. The shift is ``e = bitlen(T) - 30``, made even by
+   rounding up (e = 0 for T = 0). Every entry is shifted right by e (left for negative e), flooring.
+#. Load. ``lambda = max(floor(T' load / 2^16), 256)`` with T' the normalized trace and load the register field
+   (``LOAD_R`` for the covariance, ``LOAD_G`` for the Gram matrix). The loading is added to each diagonal entry,
+   whose negative value counts as zero. The floor of 256 keeps an all-zero matrix finite.
+#. Cholesky, column by column. Pivot ``d_j = A[j][j] - sum over k < j of |L[j][k]|^2``. A pivot below lambda is
+   clamped to lambda and flagged. A pivot below ``max(2 lambda, T' / 4096)`` is at the floor. Then
+   ``u_j = isqrt(d_j)``, ``r_j = floor(2^31 / u_j)`` and, for i > j,
+   ``L[i][j] = round_31((A[i][j] - sum over k < j of L[i][k] conj(L[j][k])) r_j)``.
+#. Triangular inverse at 2^31: ``W[j][j] = r_j`` and, for i > j,
+   ``W[i][j] = -round_15(round_16(sum over k = j..i-1 of L[i][k] W[k][j]) r_i)``.
+
+Whitening filter
+~~~~~~~~~~~~~~~~
+
+The whitened output has unit noise power scaled by 4. The solver scales W by ``KN = round(sqrt(N) 2^12)``, 19,212
+for the training window (N = 22) and 50,499 for re-estimation (N = 152), keeps a 16-bit mantissa M by dropping
+the b low bits that the widest part needs, and sets the output shift ``s = 39 + e/2 - b``. A branch vector of
+four derotated samples y then gives
+
+``z_i = sat_8(round_s(sum over j <= i of M[i][j] y_j))``
+
+and a tap beat l whitens the channel column h[.][l] with the shift s + 4, since h is 16 times the channel.
+
+Re-estimation
+~~~~~~~~~~~~~
+
+Decisions of symbols 0 to 147 are used, and any other decision counts as zero. Over symbols n = 0 to 151:
+
+- Gram matrix ``G[l][m] = sum of unit(d(n - m) - d(n - l))`` for l <= m, both decisions present
+- correlation ``C[b][l] = sum of rot(y_b(n), -d(n - l))``, the decision present, with y derotated by the winner
+
+The solver factors G (load ``LOAD_G``, default 0), then ``Y = sat_32(round_12(W C))`` and
+``H = sat_18(round_(32+e)(W^H Y))``, which is 16 times the channel as in the search. If any pivot of G is at the
+floor, the previous channel, filter and shift are kept and ``STATUS.G_KEPT`` is set. Otherwise R is formed from
+the full-burst covariance with C and H and factored with N = 152.
+
+The output shift s is signed. At high SNR it can be negative, and then the sum is shifted left.
+
+Units
+-----
+
+``LANES`` (2 to 5) is a parameter of the top level with one default. The first synthesis sets it to the value
+whose logic cell count lies nearest 31,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - sample writer
+     - ``cfe_rx_write``
+     - registers both streams, packs two samples per word, writes the slot's two burst banks, latches modulation
+       and page at ``rx_start``, keeps slot states and completion order
+   * - burst memory
+     - ``cfe_burst_mem``
+     - eight banks, read port with three requesters, slot select
+   * - search control
+     - ``cfe_search``
+     - deals hypotheses to the lanes in lock step, broadcasts burst and training reads, keeps the best metric,
+       reruns the winner on lane 0 and streams its c and h to the solver
+   * - offset search lane
+     - ``cfe_lane`` (LANES copies)
+     - derotation, correlation, G^-1 c and metric for one hypothesis per round
+   * - phasor
+     - ``cfe_phasor``
+     - phase to cosine and sine, one per lane and one in the whitening datapath
+   * - covariance unit
+     - ``cfe_cov``
+     - covariance of the derotated samples over the LS window and over symbols 0 to 151
+   * - solver
+     - ``cfe_solver``
+     - R, factoring, whitening filter, 5x5 re-estimate solve
+   * - re-estimation
+     - ``cfe_reest``
+     - decision store, G and C over the burst
+   * - whitening datapath
+     - ``cfe_whiten``
+     - tap beats, derotation and whitening of each symbol, derotated samples for re-estimation
+   * - whitened memory
+     - ``cfe_white_mem``
+     - four whitened banks, write priority, read port
+   * - stream port
+     - ``cfe_eq_port``
+     - vector link, decision link checks
+   * - sequencer
+     - ``cfe_seq``
+     - burst schedule, tag, watchdog, aborts, BIST hand-over
+   * - register block
+     - ``cfe_regs``
+     - registers, training memory access with priority over the lanes, clock-domain side of the handshake
+   * - host interface
+     - ``cfe_host_if``
+     - host-clock side of the handshake
+   * - memory BIST
+     - ``cfe_mbist``
+     - March C- on all 13 macros, one after another
+   * - wrappers
+     - ``cfe_sram_*``, ``cfe_clock_gate``, ``cfe_sync``, ``cfe_reset_sync``
+     - kit cells and macros behind one module each
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Written by
+     - Read by
+   * - burst bank
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 8
+     - sample writer
+     - lanes, whitening datapath
+   * - whitened bank
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - whitening datapath
+     - stream port
+   * - training memory
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - register block
+     - search control
+
+Every macro is single-port and sits behind a wrapper that registers the request, clocks the macro through its
+own clock gate only for an access, and captures the read data at the macro's pin edge with no logic in between.
+A read presented in cycle t is captured at edge t+3, and the memory's select register makes it available in
+cycle t+4. The slow-corner read access is 5.3 to 5.5 ns of the 7.326 ns period, so nothing else fits in that
+cycle. The bit masks and ``A_DLY`` are tied to one.
+
+Slot ownership keeps each single-port bank free of collisions. The sample writer owns the bank pair of the slot
+being received and the sequencer owns the pair of the slot being processed. The whitened bank of a slot is
+written by the whitening datapath and read by the stream port, and a write has priority over a read in the same
+cycle.
+
+Burst schedule
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+   * - search
+     - ceil(64 / LANES) rounds
+   * - winner rerun and training solve
+     - lane 0 recomputes the winner and streams c, h and the derotated LS window; R, loading, Cholesky,
+       inverse, filter
+   * - pass 0
+     - five tap beats and 156 whitened symbols
+   * - re-estimate 1
+     - decisions of pass 0 arrive during the pass; sweep of symbols 0 to 151 for G, C and S; 5x5 solve, R, filter
+   * - pass 1, re-estimate 2, pass 2
+     - as above; pass 2 takes no decisions
+
+The loop from a burst-bank read address to the whitened write of the same symbol is address register, macro
+read, capture register, select, derotation, whitening multiply-accumulate, rounding and write, in at most 10
+cycles. An assertion in ``cfe_whiten`` checks it.
