@@ -1,0 +1,747 @@
+// Sequential complex solver: whitening filter and re-estimated channel.
+module cfe_solver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         abort,
+  input  logic         solve_start,
+  input  logic         solve_mode,
+  input  logic [15:0]  load_r,
+  input  logic [15:0]  load_g,
+  input  logic [5:0]   ctx_hyp,
+  output logic         solve_done,
+  output logic         solve_clamped,
+  output logic         solve_kept,
+  input  logic         win_valid,
+  input  logic [1:0]   win_branch,
+  input  logic [2:0]   win_tap,
+  input  logic [17:0]  win_c_re,
+  input  logic [17:0]  win_c_im,
+  input  logic [17:0]  win_h_re,
+  input  logic [17:0]  win_h_im,
+  output logic         cov_rd_window,
+  output logic [3:0]   cov_rd_pair,
+  input  logic [31:0]  cov_rd_re,
+  input  logic [31:0]  cov_rd_im,
+  output logic         reest_rd_sel,
+  output logic [4:0]   reest_rd_index,
+  input  logic [31:0]  reest_rd_re,
+  input  logic [31:0]  reest_rd_im,
+  output logic [319:0] white_m_flat,
+  output logic signed [6:0] white_shift,
+  output logic [719:0] chan_flat
+);
+
+  // CODES
+  localparam logic [2:0] A_SLOT = 3'd0;
+  localparam logic [2:0] A_CSTORE = 3'd1;
+  localparam logic [2:0] A_COV = 3'd2;
+  localparam logic [2:0] A_GRAM = 3'd3;
+  localparam logic [2:0] A_CORR = 3'd4;
+  localparam logic [2:0] A_BASE = 3'd5;
+  localparam logic [2:0] A_TRACE = 3'd6;
+  localparam logic [2:0] A_RECIP = 3'd7;
+
+  localparam logic [3:0] B_SLOT = 4'd0;
+  localparam logic [3:0] B_CHAN = 4'd1;
+  localparam logic [3:0] B_MIDDLE = 4'd2;
+  localparam logic [3:0] B_CORR = 4'd3;
+  localparam logic [3:0] B_RECIP = 4'd4;
+  localparam logic [3:0] B_ONE = 4'd5;
+  localparam logic [3:0] B_SIXTEEN = 4'd6;
+  localparam logic [3:0] B_KN = 4'd7;
+  localparam logic [3:0] B_LOAD = 4'd8;
+
+  localparam logic [1:0] F_RE = 2'd0;
+  localparam logic [1:0] F_IM = 2'd1;
+  localparam logic [1:0] F_SUM = 2'd2;
+
+  localparam logic [2:0] P_ROUND30 = 3'd1;
+  localparam logic [2:0] P_ROUND15 = 3'd2;
+  localparam logic [2:0] P_FLOOR14 = 3'd3;
+  localparam logic [2:0] P_ROUND11 = 3'd4;
+  localparam logic [2:0] P_CHAN = 3'd5;
+
+  localparam logic [3:0] W_DIAG = 4'd0;
+  localparam logic [3:0] W_LOADING = 4'd1;
+  localparam logic [3:0] W_RAW = 4'd2;
+  localparam logic [3:0] W_LOWER = 4'd3;
+  localparam logic [3:0] W_INVACC = 4'd4;
+  localparam logic [3:0] W_INV = 4'd5;
+  localparam logic [3:0] W_PIVOT = 4'd6;
+  localparam logic [3:0] W_MIDDLE = 4'd7;
+  localparam logic [3:0] W_CHAN = 4'd8;
+  localparam logic [3:0] W_WIDEST = 4'd9;
+  localparam logic [3:0] W_MANT = 4'd10;
+  localparam logic [3:0] W_NORM = 4'd11;
+
+  localparam logic [15:0] KN_TRAINING = 16'd19212;
+  localparam logic [15:0] KN_REEST = 16'd50499;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic [2:0] preset;
+    logic [1:0] sign_re;
+    logic [1:0] sign_im;
+    logic       last;
+    logic [3:0] wb_kind;
+    logic [4:0] wb_index;
+  } control_t;
+
+  typedef struct packed {
+    logic [2:0] a_source;
+    logic [4:0] a_index;
+    logic [1:0] a_form;
+    logic [3:0] b_source;
+    logic [4:0] b_index;
+    logic [1:0] b_form;
+    control_t   control;
+  } fetch_t;
+
+
+  // SEQUENCER
+  logic       seq_busy;
+  logic       mode;
+  logic       gram_factor;
+  logic       factor_begin;
+  logic       step_normalise;
+  logic       step_base;
+  logic [2:0] base_index;
+  logic       step_drop;
+  logic       finish;
+  logic       kept;
+  logic       op_valid;
+  logic [2:0] a_source;
+  logic [4:0] a_index;
+  logic [1:0] a_form;
+  logic [3:0] b_source;
+  logic [4:0] b_index;
+  logic [1:0] b_form;
+  logic [1:0] sign_re;
+  logic [1:0] sign_im;
+  logic       first;
+  logic [2:0] preset;
+  logic       last;
+  logic [3:0] wb_kind;
+  logic [4:0] wb_index;
+  logic       op_ready;
+  logic       pipe_idle;
+  logic       root_ready;
+  logic       floor_hit;
+
+  cfe_solver_seq u_seq (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .abort          (abort),
+    .solve_start    (solve_start),
+    .solve_mode     (solve_mode),
+    .op_ready       (op_ready),
+    .pipe_idle      (pipe_idle),
+    .root_ready     (root_ready),
+    .floor_hit      (floor_hit),
+    .busy           (seq_busy),
+    .mode           (mode),
+    .gram_factor    (gram_factor),
+    .factor_begin   (factor_begin),
+    .step_normalise (step_normalise),
+    .step_base      (step_base),
+    .base_index     (base_index),
+    .step_drop      (step_drop),
+    .finish         (finish),
+    .kept           (kept),
+    .op_valid       (op_valid),
+    .a_source       (a_source),
+    .a_index        (a_index),
+    .a_form         (a_form),
+    .b_source       (b_source),
+    .b_index        (b_index),
+    .b_form         (b_form),
+    .sign_re        (sign_re),
+    .sign_im        (sign_im),
+    .first          (first),
+    .preset         (preset),
+    .last           (last),
+    .wb_kind        (wb_kind),
+    .wb_index       (wb_index)
+  );
+
+  // CLOCK GATE
+  logic     clk_dp;
+  logic     gate_enable;
+  logic     root_busy;
+  logic     root_done;
+  fetch_t   fetch;
+  control_t read;
+  control_t stage1;
+  control_t stage2;
+  control_t stage3;
+  control_t stage4;
+
+  assign pipe_idle = !(fetch.control.valid || read.valid || stage1.valid || stage2.valid || stage3.valid
+                       || stage4.valid);
+  assign gate_enable = seq_busy || solve_start || !pipe_idle || root_busy || root_done || win_valid;
+
+  cfe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_dp)
+  );
+
+  // STORES
+  logic [35:0]        c_store [20];    // training correlations, 5 * branch + tap
+  logic [35:0]        chan_store [20];
+  logic [31:0]        filter_store [10];
+  logic signed [33:0] slot_re [10];    // L, then its inverse, lower triangle
+  logic signed [33:0] slot_im [10];
+  logic [27:0]        recip [5];
+  logic signed [41:0] diagonal [5];    // raw diagonal, then normalised and loaded
+  logic [43:0]        trace;
+  logic [29:0]        trace_scaled;
+  logic signed [5:0]  shift;
+  logic [29:0]        loading;
+  logic [31:0]        threshold;
+  logic [49:0]        widest;
+  logic [5:0]         drop;
+  logic [2:0]         pivot_column;
+
+  // A OPERAND
+  logic signed [33:0] read_a_re;        // operand words of the read stage
+  logic signed [33:0] read_a_im;
+  logic [1:0]         read_a_form;
+  logic signed [33:0] read_b_re;
+  logic signed [33:0] read_b_im;
+  logic [1:0]         read_b_form;
+  logic signed [33:0] a_re;
+  logic signed [33:0] a_im;
+  logic signed [34:0] a_value;
+
+  always_comb begin
+    a_re = '0;
+    a_im = '0;
+    case (fetch.a_source)
+      A_SLOT: begin
+        a_re = slot_re[fetch.a_index[3:0]];
+        a_im = slot_im[fetch.a_index[3:0]];
+      end
+      A_CSTORE: begin
+        a_re = 34'(signed'(c_store[fetch.a_index][35:18]));
+        a_im = 34'(signed'(c_store[fetch.a_index][17:0]));
+      end
+      A_COV: begin
+        a_re = 34'(signed'(cov_rd_re));
+        a_im = 34'(signed'(cov_rd_im));
+      end
+      A_GRAM, A_CORR: begin
+        a_re = 34'(signed'(reest_rd_re));
+        a_im = 34'(signed'(reest_rd_im));
+      end
+      A_BASE: a_re = 34'(diagonal[fetch.a_index[2:0]]);
+      A_TRACE: a_re = {4'd0, trace_scaled};
+      A_RECIP: a_re = {6'd0, recip[fetch.a_index[2:0]]};
+      default: a_re = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_a_form)
+      F_RE: a_value = 35'(read_a_re);
+      F_IM: a_value = 35'(read_a_im);
+      default: a_value = 35'(read_a_re) + 35'(read_a_im);
+    endcase
+  end
+
+  // B OPERAND
+  logic signed [33:0] b_re;
+  logic signed [33:0] b_im;
+  logic signed [34:0] b_value;
+
+  always_comb begin
+    b_re = '0;
+    b_im = '0;
+    case (fetch.b_source)
+      B_SLOT: begin
+        b_re = slot_re[fetch.b_index[3:0]];
+        b_im = slot_im[fetch.b_index[3:0]];
+      end
+      B_CHAN: begin
+        b_re = 34'(signed'(chan_store[fetch.b_index][35:18]));
+        b_im = 34'(signed'(chan_store[fetch.b_index][17:0]));
+      end
+      B_MIDDLE: begin
+        b_re = 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b0}]));
+        b_im = 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b1}]));
+      end
+      B_CORR: begin
+        b_re = 34'(signed'(reest_rd_re));
+        b_im = 34'(signed'(reest_rd_im));
+      end
+      B_RECIP: b_re = {6'd0, recip[fetch.b_index[2:0]]};
+      B_ONE: b_re = 34'sd1;
+      B_SIXTEEN: b_re = 34'sd16;
+      B_KN: b_re = {18'd0, mode ? KN_REEST : KN_TRAINING};
+      B_LOAD: b_re = {18'd0, gram_factor ? load_g : load_r};
+      default: b_re = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_b_form)
+      F_RE: b_value = 35'(read_b_re);
+      F_IM: b_value = 35'(read_b_im);
+      F_SUM: b_value = 35'(read_b_re) + 35'(read_b_im);
+      default: b_value = 35'(read_b_im) - 35'(read_b_re);
+    endcase
+  end
+
+  // PORT ADDRESSES
+  assign cov_rd_window = mode;
+  assign cov_rd_pair = fetch.a_index[3:0];
+  assign reest_rd_sel = (fetch.a_source == A_CORR) || (fetch.b_source == B_CORR);
+  assign reest_rd_index = (fetch.b_source == B_CORR) ? fetch.b_index : fetch.a_index;
+
+  // INTERLOCK
+  // An operation waits while a result it reads is still in the pipeline.
+  logic [9:0] pending_slot;
+  logic [4:0] pending_middle;
+
+  always_comb begin
+    pending_slot = '0;
+    pending_middle = '0;
+    for (int stage = 0; stage < 5; stage++) begin
+      control_t control;
+      case (stage)
+        0: control = read;
+        1: control = stage1;
+        2: control = stage2;
+        3: control = stage3;
+        default: control = stage4;
+      endcase
+      if (control.valid && control.last) begin
+        if (control.wb_kind == W_NORM || control.wb_kind == W_RAW || control.wb_kind == W_LOWER
+            || control.wb_kind == W_INVACC || control.wb_kind == W_INV) begin
+          pending_slot[control.wb_index[3:0]] = 1'b1;
+        end
+        if (control.wb_kind == W_MIDDLE) begin
+          pending_middle[control.wb_index[2:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic stall;
+
+  always_comb begin
+    stall = 1'b0;
+    if (fetch.a_source == A_SLOT && pending_slot[fetch.a_index[3:0]]) begin
+      stall = 1'b1;
+    end
+    if (fetch.b_source == B_SLOT && pending_slot[fetch.b_index[3:0]]) begin
+      stall = 1'b1;
+    end
+    if (fetch.b_source == B_MIDDLE && pending_middle[fetch.b_index[2:0]]) begin
+      stall = 1'b1;
+    end
+  end
+
+  // PIPELINE CONTROL
+  // The decoded operation waits in the fetch register, which addresses the stores and
+  // the read ports, until no result it depends on is still in flight. The operand words
+  // are registered before the sums and differences of the complex products are formed.
+  logic issue;
+
+  assign issue = fetch.control.valid && !stall;
+  assign op_ready = !fetch.control.valid || !stall;
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '0;
+      read <= '0;
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+      stage4 <= '0;
+    end else if (abort) begin
+      fetch <= '0;
+      read <= '0;
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+      stage4 <= '0;
+    end else begin
+      if (op_ready) begin
+        fetch.a_source <= a_source;
+        fetch.a_index <= a_index;
+        fetch.a_form <= a_form;
+        fetch.b_source <= b_source;
+        fetch.b_index <= b_index;
+        fetch.b_form <= b_form;
+        fetch.control.valid <= op_valid;
+        fetch.control.first <= first;
+        fetch.control.preset <= preset;
+        fetch.control.sign_re <= sign_re;
+        fetch.control.sign_im <= sign_im;
+        fetch.control.last <= last;
+        fetch.control.wb_kind <= wb_kind;
+        fetch.control.wb_index <= wb_index;
+      end
+      read <= fetch.control;
+      read.valid <= issue;
+      stage1 <= read;
+      stage2 <= stage1;
+      stage3 <= stage2;
+      stage4 <= stage3;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    read_a_re <= a_re;
+    read_a_im <= a_im;
+    read_a_form <= fetch.a_form;
+    read_b_re <= b_re;
+    read_b_im <= b_im;
+    read_b_form <= fetch.b_form;
+  end
+
+  // MULTIPLY AND ACCUMULATE
+  logic signed [65:0] preset_value;
+  logic [6:0]         amount;
+  logic signed [65:0] acc_re;
+  logic signed [65:0] acc_im;
+  logic signed [33:0] shifted_re;
+  logic signed [33:0] shifted_im;
+  logic [6:0]         chan_exponent;
+
+  assign chan_exponent = 7'(7'sd31 + 7'(shift));
+
+  always_comb begin
+    case (stage2.preset)
+      P_ROUND30: preset_value = 66'sd1 <<< 30;
+      P_ROUND15: preset_value = 66'sd1 <<< 15;
+      P_FLOOR14: preset_value = (66'sd1 <<< 14) - 66'sd1;
+      P_ROUND11: preset_value = 66'sd1 <<< 11;
+      P_CHAN: preset_value = 66'sd1 <<< chan_exponent;
+      default: preset_value = '0;
+    endcase
+  end
+
+  // The extraction shift is chosen one stage early and registered, because it steers
+  // every bit of both shifters.
+  always_ff @(posedge clk_dp) begin
+    case (stage3.wb_kind)
+      W_NORM: amount <= 7'(7'sd28 + 7'(shift));
+      W_LOWER: amount <= 7'd59;
+      W_INVACC: amount <= 7'd44;
+      W_INV: amount <= 7'd43;
+      W_LOADING: amount <= 7'd44;
+      W_MIDDLE: amount <= 7'd40;
+      W_CHAN: amount <= 7'(7'sd60 + 7'(shift));
+      default: amount <= 7'd28 + {1'b0, drop};
+    endcase
+  end
+
+  cfe_solver_mac u_mac (
+    .clk        (clk_dp),
+    .a          (a_value),
+    .b          (b_value),
+    .update     (stage2.valid),
+    .first      (stage2.first),
+    .preset     (preset_value),
+    .sign_re    (stage2.sign_re),
+    .sign_im    (stage2.sign_im),
+    .amount     (amount),
+    .acc_re     (acc_re),
+    .acc_im     (acc_im),
+    .shifted_re (shifted_re),
+    .shifted_im (shifted_im)
+  );
+
+  // ROOT AND RECIPROCAL
+  // The pivot is compared and clamped in the writeback cycle and the root starts one
+  // cycle later from the registered value.
+  logic        result;
+  logic        pivot_below_floor;
+  logic        pivot_below_load;
+  logic        acc_negative;
+  logic        acc_large;
+  logic        pivot_start;
+  logic        pivot_floor;
+  logic [30:0] pivot_value;
+  logic [27:0] root_recip;
+
+  assign result = stage4.valid && stage4.last;
+  assign acc_negative = acc_re[65];
+  assign acc_large = |acc_re[64:32];
+  assign pivot_below_floor = acc_negative || (!acc_large && acc_re[31:0] < threshold);
+  assign pivot_below_load = acc_negative || (!acc_large && acc_re[31:0] < {2'b00, loading});
+
+  always_ff @(posedge clk_dp) begin
+    pivot_value <= pivot_below_load ? {1'b0, loading} : acc_re[30:0];
+    pivot_floor <= pivot_below_floor;
+  end
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_start <= 1'b0;
+    end else begin
+      pivot_start <= result && stage4.wb_kind == W_PIVOT && !abort;
+    end
+  end
+
+  cfe_solver_root u_root (
+    .clk    (clk_dp),
+    .rst_n  (rst_n),
+    .clear  (abort),
+    .start  (pivot_start),
+    .pivot  (pivot_value),
+    .busy   (root_busy),
+    .done   (root_done),
+    .recip  (root_recip)
+  );
+
+  // NORMALISATION
+  logic [5:0]        trace_length;
+  logic signed [6:0] trace_excess;
+  logic signed [5:0] trace_shift;
+  logic [5:0]        widest_length;
+  logic [5:0]        widest_drop;
+  logic [43:0]       scale_input;
+  logic signed [5:0] scale_shift;
+  logic [71:0]       scale_wide;
+  logic [30:0]       scale_output;
+  logic signed [41:0] base_diagonal;
+
+  always_comb begin
+    trace_length = '0;
+    for (int bit_index = 0; bit_index < 44; bit_index++) begin
+      if (trace[bit_index]) begin
+        trace_length = 6'(bit_index + 1);
+      end
+    end
+    widest_length = '0;
+    for (int bit_index = 0; bit_index < 50; bit_index++) begin
+      if (widest[bit_index]) begin
+        widest_length = 6'(bit_index + 1);
+      end
+    end
+  end
+
+  assign widest_drop = (widest_length > 6'd15) ? widest_length - 6'd15 : 6'd0;
+  assign trace_excess = 7'({1'b0, trace_length}) - 7'sd30;
+  assign trace_shift = (trace == '0) ? 6'sd0 : 6'(trace_excess + 7'(trace_excess[0]));
+
+  // The trace and each diagonal are scaled one cycle after their step, by the registered
+  // shift, and the diagonal takes the loading one cycle later still.
+  logic       trace_step;
+  logic       base_step;
+  logic [2:0] base_row;
+  logic [30:0] base_scaled;
+
+  assign base_diagonal = diagonal[base_index];
+  assign scale_input = trace_step ? trace : (base_diagonal[41] ? 44'd0 : 44'(base_diagonal));
+  assign scale_shift = shift;
+  assign scale_wide = {scale_input, 28'd0} >> (7'sd28 + 7'(scale_shift));
+  assign scale_output = scale_wide[30:0];
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_step <= 1'b0;
+      base_step <= 1'b0;
+    end else begin
+      trace_step <= step_normalise;
+      base_step <= step_base;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    base_row <= base_index;
+    base_scaled <= scale_output;
+  end
+
+  // WRITEBACK
+  logic signed [31:0] middle_re;
+  logic signed [31:0] middle_im;
+  logic signed [17:0] chan_re;
+  logic signed [17:0] chan_im;
+  logic [65:0]        widest_term;
+  logic [3:0]         mant_entry;
+
+  // Saturation is detected on the unshifted sums, in parallel with the shifters: a
+  // result overflows when any bit at or above its top position differs from the sign.
+  logic [65:0] chan_mask;
+  logic [65:0] outside_re;
+  logic [65:0] outside_im;
+  logic        middle_over_re;
+  logic        middle_over_im;
+  logic        chan_over_re;
+  logic        chan_over_im;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 66; bit_index++) begin
+      chan_mask[bit_index] = (bit_index >= 49 + int'(shift));
+    end
+  end
+
+  assign outside_re = acc_re ^ {66{acc_re[65]}};
+  assign outside_im = acc_im ^ {66{acc_im[65]}};
+  assign middle_over_re = |outside_re[64:43];
+  assign middle_over_im = |outside_im[64:43];
+  assign chan_over_re = |(outside_re & chan_mask);
+  assign chan_over_im = |(outside_im & chan_mask);
+
+  always_comb begin
+    middle_re = shifted_re[31:0];
+    middle_im = shifted_im[31:0];
+    chan_re = shifted_re[17:0];
+    chan_im = shifted_im[17:0];
+    if (middle_over_re) begin
+      middle_re = acc_re[65] ? 32'sh80000000 : 32'sh7fffffff;
+    end
+    if (middle_over_im) begin
+      middle_im = acc_im[65] ? 32'sh80000000 : 32'sh7fffffff;
+    end
+    if (chan_over_re) begin
+      chan_re = acc_re[65] ? -18'sd131072 : 18'sd131071;
+    end
+    if (chan_over_im) begin
+      chan_im = acc_im[65] ? -18'sd131072 : 18'sd131071;
+    end
+  end
+
+  assign widest_term = acc_negative ? 66'(-acc_re) : 66'(acc_re);
+  assign mant_entry = stage4.wb_index[3:0];
+
+  always_ff @(posedge clk_dp) begin
+    if (result) begin
+      case (stage4.wb_kind)
+        W_RAW: begin
+          slot_re[stage4.wb_index[3:0]] <= acc_re[33:0];
+          slot_im[stage4.wb_index[3:0]] <= acc_im[33:0];
+        end
+        W_NORM, W_LOWER, W_INVACC, W_INV: begin
+          slot_re[stage4.wb_index[3:0]] <= shifted_re[33:0];
+          slot_im[stage4.wb_index[3:0]] <= shifted_im[33:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (root_done) begin
+      recip[pivot_column] <= root_recip;
+    end
+    if (result && stage4.wb_kind == W_PIVOT) begin
+      pivot_column <= stage4.wb_index[2:0];
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (base_step) begin
+      diagonal[base_row] <= 42'({11'd0, base_scaled} + {12'd0, loading});
+    end else if (result && stage4.wb_kind == W_DIAG) begin
+      diagonal[stage4.wb_index[2:0]] <= acc_re[41:0];
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (factor_begin) begin
+      trace <= '0;
+      widest <= '0;
+    end else begin
+      if (result && stage4.wb_kind == W_DIAG && !acc_negative) begin
+        trace <= trace + acc_re[43:0];
+      end
+      if (result && stage4.wb_kind == W_WIDEST) begin
+        widest <= widest | widest_term[49:0];
+      end
+    end
+    if (step_normalise) begin
+      shift <= trace_shift;
+    end
+    if (trace_step) begin
+      trace_scaled <= scale_output[29:0];
+    end
+    if (result && stage4.wb_kind == W_LOADING) begin
+      loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
+    end
+    if (step_base) begin
+      threshold <= ({1'b0, loading, 1'b0} > {14'd0, trace_scaled[29:12]}) ? {1'b0, loading, 1'b0}
+                                                                          : {14'd0, trace_scaled[29:12]};
+    end
+    if (step_drop) begin
+      drop <= widest_drop;
+      white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
+    end
+  end
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_hit <= 1'b0;
+      root_ready <= 1'b0;
+    end else begin
+      if (factor_begin) begin
+        floor_hit <= 1'b0;
+      end else if (pivot_start) begin
+        floor_hit <= floor_hit || pivot_floor;
+      end
+      if (root_done) begin
+        root_ready <= 1'b1;
+      end else if (op_valid && op_ready && last && wb_kind == W_PIVOT) begin
+        root_ready <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT STORES
+  logic [4:0] win_entry;
+
+  assign win_entry = 5'(5 * win_branch) + {2'b00, win_tap};
+
+  for (genvar entry = 0; entry < 20; entry++) begin : g_chan
+    always_ff @(posedge clk_dp) begin
+      if (win_valid && win_entry == 5'(entry)) begin
+        c_store[entry] <= {win_c_re, win_c_im};
+        chan_store[entry] <= {win_h_re, win_h_im};
+      end else if (result && stage4.wb_kind == W_CHAN && stage4.wb_index == 5'(entry)) begin
+        chan_store[entry] <= {chan_re, chan_im};
+      end
+    end
+
+    assign chan_flat[36 * entry +: 36] = chan_store[entry];
+  end
+
+  // The five middle vectors of the channel solve are kept in the whitening filter
+  // store, which is rewritten later in the same solve, to avoid a separate store.
+  for (genvar entry = 0; entry < 10; entry++) begin : g_filter
+    always_ff @(posedge clk_dp) begin
+      if (result && stage4.wb_kind == W_MIDDLE && stage4.wb_index[2:0] == 3'(entry / 2)) begin
+        filter_store[entry] <= entry[0] ? middle_im : middle_re;
+      end else if (result && stage4.wb_kind == W_MANT && mant_entry == 4'(entry)) begin
+        if (stage4.wb_index[4]) begin
+          filter_store[entry][15:0] <= shifted_re[15:0];
+        end else begin
+          filter_store[entry] <= {shifted_re[15:0], 16'd0};
+        end
+      end
+    end
+
+    assign white_m_flat[32 * entry +: 32] = filter_store[entry];
+  end
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_done <= 1'b0;
+      solve_clamped <= 1'b0;
+      solve_kept <= 1'b0;
+    end else begin
+      solve_done <= finish;
+      solve_clamped <= finish && floor_hit && !kept;
+      solve_kept <= finish && kept;
+    end
+  end
+
+endmodule

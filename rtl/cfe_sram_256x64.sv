@@ -1,0 +1,92 @@
+// Single-port 64-bit SRAM bank with registered inputs and a captured read port.
+module cfe_sram_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        req,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_req,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata
+);
+
+  // INPUT REGISTERS
+  // The functional and BIST requests share one set of registers, selected by the static bist_en,
+  // and the registers feed both pin groups of the macro. A_BIST_EN picks the group inside.
+  logic        req_q;
+  logic        write_q;
+  logic        read_q;  // read issued at the last edge
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+    end else begin
+      req_q <= bist_en ? bist_req : req;
+      write_q <= bist_en ? bist_write : write;
+      read_q <= req_q & ~write_q;
+    end
+  end
+
+  // Address and data load every cycle because the macro only samples them when req_q clocks it.
+  always_ff @(posedge clk) begin
+    addr_q <= bist_en ? bist_addr : addr;
+    wdata_q <= bist_en ? bist_wdata : wdata;
+  end
+
+  // MACRO
+  logic        macro_clk;
+  logic [63:0] dout;
+
+  cfe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (req_q),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (macro_clk),
+    .A_MEN       (req_q),
+    .A_WEN       (write_q),
+    .A_REN       (~write_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (macro_clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (req_q),
+    .A_BIST_WEN  (write_q),
+    .A_BIST_REN  (~write_q),
+    .A_BIST_ADDR (addr_q),
+    .A_BIST_DIN  (wdata_q),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // READ CAPTURE
+  // The capture flops take A_DOUT with no logic in front, since the access time leaves under 2 ns
+  // of the period. They hold their value through their own gate instead of an enable mux.
+  logic        capture_clk;
+
+  cfe_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
+  end
+
+endmodule

@@ -1,0 +1,944 @@
+// Derotation and 4x4 whitening of the burst into the whitened bank, and derotated samples for the re-estimate.
+module cfe_whiten (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         abort,
+  input  logic         pass_start,
+  input  logic [1:0]   pass_number,
+  input  logic         sweep_start,
+  input  logic [319:0] white_m_flat,
+  input  logic [6:0]   white_shift,
+  input  logic [719:0] chan_flat,
+  input  logic [5:0]   ctx_hyp,
+  output logic         rd_req_whiten,
+  output logic [7:0]   rd_addr_whiten,
+  input  logic         rd_gnt_whiten,
+  input  logic         rd_valid_whiten,
+  input  logic [95:0]  rd_data,
+  output logic         wm_we,
+  output logic [7:0]   wm_addr,
+  output logic [63:0]  wm_data,
+  output logic         pass_written,
+  output logic [7:0]   wm_progress,
+  output logic         sweep_valid,
+  output logic [7:0]   sweep_symbol,
+  output logic [103:0] sweep_y_flat
+);
+
+  localparam int ACC_BITS = 38;
+  localparam logic [7:0] PASS_LAST = 8'd155;
+  localparam logic [7:0] SWEEP_LAST = 8'd151;
+  localparam logic [7:0] TAP_ADDRESS = 8'd156;
+  localparam logic [7:0] PASS_WORDS = 8'd161;
+  localparam logic [5:0] TAP_STEPS = 6'd43;      // 5 beats of 8 loads, then 3 cycles to drain
+
+  // Start of a sum cycle
+  localparam logic [1:0] BASE_HIGH = 2'd0;       // half >> 12, first high part of a tap
+  localparam logic [1:0] BASE_ACC = 2'd1;        // running sum
+  localparam logic [1:0] BASE_SHIFT = 2'd2;      // high-part sum << 12, low half bits below
+  localparam logic [1:0] BASE_HALF = 2'd3;       // half, first product of a symbol
+
+  // PASS AND SWEEP CONTROL
+  logic       active;
+  logic       pass_mode;
+  logic       tap_active;
+  logic [5:0] tap_step;
+  logic       read_active;
+  logic [7:0] read_symbol;
+  logic [1:0] since_grant;
+  logic [1:0] stale_reads;
+  logic       granted;
+  logic       data_return;
+  logic       abandoned_read;
+  logic       stage1;
+  logic       stage2;
+  logic       stage3;
+  logic [7:0] last_symbol;
+
+  assign last_symbol = pass_mode ? PASS_LAST : SWEEP_LAST;
+  assign rd_req_whiten = read_active && (since_grant == 2'd0);
+  assign rd_addr_whiten = read_symbol;
+  assign granted = rd_req_whiten && rd_gnt_whiten;
+  assign data_return = rd_valid_whiten && (stale_reads == 2'd0) && active;
+  assign abandoned_read = (since_grant != 2'd0) || granted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pass_mode <= 1'b0;
+      tap_active <= 1'b0;
+      tap_step <= 6'd0;
+      read_active <= 1'b0;
+      read_symbol <= 8'd0;
+      since_grant <= 2'd0;
+      stale_reads <= 2'd0;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+      stage3 <= 1'b0;
+    end else begin
+      // Reads granted before an abort still return and are dropped
+      stale_reads <= stale_reads - 2'(rd_valid_whiten && stale_reads != 2'd0) + 2'(abort && abandoned_read);
+
+      if (abort) begin
+        active <= 1'b0;
+        tap_active <= 1'b0;
+        read_active <= 1'b0;
+        since_grant <= 2'd0;
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+        stage3 <= 1'b0;
+      end else begin
+        if (pass_start) begin
+          active <= 1'b1;
+          pass_mode <= 1'b1;
+          tap_active <= 1'b1;
+          tap_step <= 6'd0;
+          read_symbol <= 8'd0;
+        end else if (sweep_start) begin
+          active <= 1'b1;
+          pass_mode <= 1'b0;
+          read_active <= 1'b1;
+          read_symbol <= 8'd0;
+        end
+
+        // TAP BEATS
+        if (tap_active && !pass_start) begin
+          tap_step <= tap_step + 6'd1;
+          if (tap_step == TAP_STEPS - 6'd1) begin
+            tap_active <= 1'b0;
+            read_active <= 1'b1;
+          end
+        end
+
+        // SYMBOL READS
+        // One read every four cycles, matching one derotated branch per cycle.
+        if (granted) begin
+          since_grant <= 2'd1;
+          read_symbol <= read_symbol + 8'd1;
+          if (read_symbol == last_symbol)
+            read_active <= 1'b0;
+        end else if (since_grant != 2'd0) begin
+          since_grant <= since_grant + 2'd1;
+        end
+
+        // SYMBOL PIPELINE
+        stage1 <= data_return;
+        stage2 <= stage1;
+        stage3 <= stage2;
+
+        if (pass_written)
+          active <= 1'b0;
+        if (!pass_mode && sweep_valid && sweep_symbol == SWEEP_LAST)
+          active <= 1'b0;
+      end
+    end
+  end
+
+  // CLOCK GATES
+  // Every register group below has its own gate, so that none needs a hold
+  // mux. The phasor runs on the unit gate while a pass or sweep is active.
+  logic unit_enable;
+  logic unit_clk;
+  logic config_enable;
+  logic config_clk;
+  logic phase_enable;
+  logic phase_clk;
+
+  assign unit_enable = active || pass_start || sweep_start;
+
+  cfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  cfe_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_enable),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  cfe_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (phase_enable),
+    .test_mode (test_mode),
+    .gated_clk (phase_clk)
+  );
+
+  // OUTPUT SHIFT
+  // The shift is signed and taps use it plus 4. A negative shift is a left
+  // shift without rounding. The rounders shift the sum, padded with 8 zero
+  // bits, right by the shift plus 8, which covers both directions. Shifts
+  // beyond -8 or 37 give the same outputs as those limits, so they are
+  // clamped. The rounding half is kept in round_bias.
+  logic signed [7:0] tap_total;
+  logic signed [7:0] symbol_total;
+  logic [5:0] tap_shift;
+  logic [5:0] symbol_shift;
+  logic [5:0] out_shift;
+  logic signed [ACC_BITS-1:0] round_bias;
+  logic       use_symbol_shift;
+  logic [15:0] phase_step;
+
+  function automatic logic [5:0] padded_shift(input logic signed [7:0] total);
+    if (total < -8'sd8)
+      padded_shift = 6'd0;
+    else if (total > 8'sd37)
+      padded_shift = 6'd45;
+    else
+      padded_shift = 6'(total + 8'sd8);
+  endfunction
+
+  function automatic logic signed [ACC_BITS-1:0] half_of(input logic [5:0] shift);
+    if (shift > 6'd8)
+      half_of = ACC_BITS'(1) <<< (shift - 6'd9);
+    else
+      half_of = '0;
+  endfunction
+
+  assign symbol_total = 8'($signed(white_shift));
+  assign tap_total = symbol_total + 8'sd4;
+  assign tap_shift = padded_shift(tap_total);
+  assign symbol_shift = padded_shift(symbol_total);
+  assign use_symbol_shift = tap_active && (tap_step == TAP_STEPS - 6'd1);
+
+  assign config_enable = pass_start || sweep_start || use_symbol_shift;
+
+  always_ff @(posedge config_clk) begin
+    out_shift <= pass_start ? tap_shift : symbol_shift;
+    round_bias <= half_of(pass_start ? tap_shift : symbol_shift);
+    phase_step <= 16'($signed(7'(ctx_hyp) - 7'sd32) * 16'sd12);
+  end
+
+  // PHASOR
+  // A read granted in cycle t returns in t+4, and the phasor answers four
+  // cycles after a load, so phases p0, p1, p0, p1 of the symbol are loaded
+  // from the grant on to meet branches 0 to 3.
+  logic [15:0] symbol_phase;
+  logic [15:0] load_phase;
+  logic signed [15:0] cos_value;
+  logic signed [15:0] sin_value;
+
+  assign load_phase = since_grant[0] ? symbol_phase + phase_step : symbol_phase;
+
+  assign phase_enable = pass_start || sweep_start || (since_grant == 2'd3);
+
+  always_ff @(posedge phase_clk) begin
+    symbol_phase <= (pass_start || sweep_start) ? 16'd0 : symbol_phase + {phase_step[14:0], 1'b0};
+  end
+
+  cfe_phasor u_phasor (
+    .clk        (unit_clk),
+    .load       (1'b1),
+    .load_phase (load_phase),
+    .advance    (1'b0),
+    .step       (16'd0),
+    .cos_value  (cos_value),
+    .sin_value  (sin_value)
+  );
+
+  // DEROTATION
+  // Branch 0 is taken straight from the returned word so that the last branch
+  // is derotated three cycles later and the read-to-write loop fits 10 cycles.
+  // The other three wait in a word that shifts by one sample per cycle.
+  logic [71:0] held_word;
+  logic [1:0]  derot_branch;
+  logic        derot_active;
+  logic [23:0] derot_sample;
+  logic signed [11:0] derot_in_re;
+  logic signed [11:0] derot_in_im;
+  logic signed [29:0] derot_sum_re;
+  logic signed [29:0] derot_sum_im;
+  logic signed [12:0] new_re;
+  logic signed [12:0] new_im;
+  logic [3:0][12:0]   held_re;
+  logic [3:0][12:0]   held_im;
+
+  assign derot_active = data_return || stage1 || stage2 || stage3;
+  assign derot_sample = data_return ? rd_data[95:72] : held_word[71:48];
+
+  always_comb begin
+    derot_branch = 2'd0;
+    if (stage1)
+      derot_branch = 2'd1;
+    else if (stage2)
+      derot_branch = 2'd2;
+    else if (stage3)
+      derot_branch = 2'd3;
+  end
+
+  assign derot_in_re = derot_sample[23:12];
+  assign derot_in_im = derot_sample[11:0];
+  assign derot_sum_re = derot_in_re * cos_value + derot_in_im * sin_value + 30'sd8192;
+  assign derot_sum_im = derot_in_im * cos_value - derot_in_re * sin_value + 30'sd8192;
+  assign new_re = derot_sum_re[26:14];
+  assign new_im = derot_sum_im[26:14];
+
+  logic word_clk;
+
+  cfe_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (data_return || stage1 || stage2),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    held_word <= data_return ? rd_data[71:0] : {held_word[47:0], 24'd0};
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_held
+    logic held_clk;
+    logic [12:0] value_re;
+    logic [12:0] value_im;
+
+    cfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (derot_active && derot_branch == 2'(k)),
+      .test_mode (test_mode),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      value_re <= new_re;
+      value_im <= new_im;
+    end
+
+    assign held_re[k] = value_re;
+    assign held_im[k] = value_im;
+  end
+
+  // WHITENING FILTER ENTRIES
+  logic signed [15:0] m_re [4][4];
+  logic signed [15:0] m_im [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        m_re[i][j] = '0;
+        m_im[i][j] = '0;
+        if (j <= i) begin
+          m_re[i][j] = white_m_flat[32 * (i * (i + 1) / 2 + j) + 16 +: 16];
+          m_im[i][j] = white_m_flat[32 * (i * (i + 1) / 2 + j) +: 16];
+        end
+      end
+    end
+  end
+
+  // TAP COLUMN
+  // A channel entry is split into a signed high part (bits 17:12) and an
+  // unsigned low part (bits 11:0), so that the multipliers stay 16 x 13 bits.
+  // The high part is summed first and shifted up 12 bits before the low part.
+  logic [2:0]  tap_number;
+  logic [2:0]  tap_load;
+  logic [17:0] column_re [4];
+  logic [17:0] column_im [4];
+  logic signed [12:0] high_re [4];
+  logic signed [12:0] high_im [4];
+  logic signed [12:0] low_re [4];
+  logic signed [12:0] low_im [4];
+
+  assign tap_number = tap_step[5:3];
+  assign tap_load = tap_step[2:0];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      column_re[b] = '0;
+      column_im[b] = '0;
+      for (int l = 0; l < 5; l++) begin
+        if (tap_number == 3'(l)) begin
+          column_re[b] = chan_flat[36 * (5 * b + l) + 18 +: 18];
+          column_im[b] = chan_flat[36 * (5 * b + l) +: 18];
+        end
+      end
+      high_re[b] = 13'($signed(column_re[b][17:12]));
+      high_im[b] = 13'($signed(column_im[b][17:12]));
+      low_re[b] = {1'b0, column_re[b][11:0]};
+      low_im[b] = {1'b0, column_im[b][11:0]};
+    end
+  end
+
+  // OPERAND SCHEDULE
+  // Unit A sums row 3, unit B row 0 and then row 2, and unit C, with two
+  // multipliers, the real and then the imaginary part of row 1. A symbol takes
+  // four loads and a tap beat eight (high parts, then low parts).
+  logic tap_loading;
+  logic symbol_loading;
+  logic load;
+
+  logic signed [15:0] a_next_m_re;
+  logic signed [15:0] a_next_m_im;
+  logic signed [12:0] a_next_v_re;
+  logic signed [12:0] a_next_v_im;
+  logic [1:0]         a_next_base;
+  logic               a_next_final;
+
+  logic signed [15:0] b_next_m_re;
+  logic signed [15:0] b_next_m_im;
+  logic signed [12:0] b_next_v_re;
+  logic signed [12:0] b_next_v_im;
+  logic [1:0]         b_next_base;
+  logic               b_next_final;
+  logic               b_next_row2;
+
+  logic signed [15:0] c_next_m_first;
+  logic signed [16:0] c_next_m_second;
+  logic signed [12:0] c_next_v_first;
+  logic signed [12:0] c_next_v_second;
+  logic [1:0]         c_next_base;
+  logic               c_next_final;
+  logic               c_next_imag;
+
+  logic signed [12:0] c_source_re;
+  logic signed [12:0] c_source_im;
+  logic [1:0]         c_column;
+  logic               c_high;
+
+  // The derotated value arrives late, so it enters every operand through the
+  // last mux only. The other sources are selected in the blocks below.
+  logic signed [12:0] a_early_v_re;
+  logic signed [12:0] a_early_v_im;
+  logic signed [12:0] b_early_v_re;
+  logic signed [12:0] b_early_v_im;
+  logic signed [12:0] c_early_v_first;
+  logic signed [12:0] c_early_v_second;
+  logic               a_take_new;
+  logic               b_take_new;
+  logic               c_take_new;
+
+  assign a_take_new = !tap_loading;
+  assign b_take_new = !tap_loading && (derot_branch == 2'd0);
+  assign c_take_new = !tap_loading && !derot_branch[1];
+  assign a_next_v_re = a_take_new ? new_re : a_early_v_re;
+  assign a_next_v_im = a_take_new ? new_im : a_early_v_im;
+  assign b_next_v_re = b_take_new ? new_re : b_early_v_re;
+  assign b_next_v_im = b_take_new ? new_im : b_early_v_im;
+  assign c_next_v_first = c_take_new ? new_re : c_early_v_first;
+  assign c_next_v_second = c_take_new ? new_im : c_early_v_second;
+
+  assign tap_loading = tap_active && (tap_step < 6'd40);
+  assign symbol_loading = pass_mode && derot_active;
+  assign load = tap_loading || symbol_loading;
+
+  always_comb begin
+    // unit A, row 3
+    a_next_final = 1'b0;
+    if (tap_loading) begin
+      a_next_m_re = m_re[3][tap_load[1:0]];
+      a_next_m_im = m_im[3][tap_load[1:0]];
+      a_early_v_re = tap_load[2] ? low_re[tap_load[1:0]] : high_re[tap_load[1:0]];
+      a_early_v_im = tap_load[2] ? low_im[tap_load[1:0]] : high_im[tap_load[1:0]];
+      a_next_base = BASE_ACC;
+      if (tap_load == 3'd0)
+        a_next_base = BASE_HIGH;
+      if (tap_load == 3'd4)
+        a_next_base = BASE_SHIFT;
+      a_next_final = (tap_load == 3'd7);
+    end else begin
+      a_next_m_re = m_re[3][derot_branch];
+      a_next_m_im = m_im[3][derot_branch];
+      a_early_v_re = '0;
+      a_early_v_im = '0;
+      a_next_base = (derot_branch == 2'd0) ? BASE_HALF : BASE_ACC;
+      a_next_final = (derot_branch == 2'd3);
+    end
+  end
+
+  always_comb begin
+    // unit B, row 0 then row 2
+    b_next_base = BASE_ACC;
+    b_next_final = 1'b0;
+    b_next_row2 = 1'b1;
+    if (tap_loading) begin
+      case (tap_load)
+        3'd0, 3'd1: begin
+          b_next_m_re = m_re[0][0];
+          b_next_m_im = m_im[0][0];
+        end
+        3'd2, 3'd5: begin
+          b_next_m_re = m_re[2][0];
+          b_next_m_im = m_im[2][0];
+        end
+        3'd3, 3'd6: begin
+          b_next_m_re = m_re[2][1];
+          b_next_m_im = m_im[2][1];
+        end
+        default: begin
+          b_next_m_re = m_re[2][2];
+          b_next_m_im = m_im[2][2];
+        end
+      endcase
+      case (tap_load)
+        3'd0: begin
+          b_early_v_re = high_re[0];
+          b_early_v_im = high_im[0];
+          b_next_base = BASE_HIGH;
+        end
+        3'd1: begin
+          b_early_v_re = low_re[0];
+          b_early_v_im = low_im[0];
+          b_next_base = BASE_SHIFT;
+          b_next_final = 1'b1;
+          b_next_row2 = 1'b0;
+        end
+        3'd2: begin
+          b_early_v_re = high_re[0];
+          b_early_v_im = high_im[0];
+          b_next_base = BASE_HIGH;
+        end
+        3'd3: begin
+          b_early_v_re = high_re[1];
+          b_early_v_im = high_im[1];
+        end
+        3'd4: begin
+          b_early_v_re = high_re[2];
+          b_early_v_im = high_im[2];
+        end
+        3'd5: begin
+          b_early_v_re = low_re[0];
+          b_early_v_im = low_im[0];
+          b_next_base = BASE_SHIFT;
+        end
+        3'd6: begin
+          b_early_v_re = low_re[1];
+          b_early_v_im = low_im[1];
+        end
+        default: begin
+          b_early_v_re = low_re[2];
+          b_early_v_im = low_im[2];
+          b_next_final = 1'b1;
+        end
+      endcase
+    end else begin
+      case (derot_branch)
+        2'd0: begin
+          b_next_m_re = m_re[0][0];
+          b_next_m_im = m_im[0][0];
+          b_early_v_re = '0;
+          b_early_v_im = '0;
+          b_next_base = BASE_HALF;
+          b_next_final = 1'b1;
+          b_next_row2 = 1'b0;
+        end
+        2'd1: begin
+          b_next_m_re = m_re[2][0];
+          b_next_m_im = m_im[2][0];
+          b_early_v_re = held_re[0];
+          b_early_v_im = held_im[0];
+          b_next_base = BASE_HALF;
+        end
+        2'd2: begin
+          b_next_m_re = m_re[2][1];
+          b_next_m_im = m_im[2][1];
+          b_early_v_re = held_re[1];
+          b_early_v_im = held_im[1];
+        end
+        default: begin
+          b_next_m_re = m_re[2][2];
+          b_next_m_im = m_im[2][2];
+          b_early_v_re = held_re[2];
+          b_early_v_im = held_im[2];
+          b_next_final = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    // unit C, row 1: real part is m_re v_re - m_im v_im, imaginary part m_re v_im + m_im v_re
+    c_next_base = BASE_ACC;
+    c_next_final = 1'b0;
+    c_source_re = '0;
+    c_source_im = '0;
+    if (tap_loading) begin
+      c_column = {1'b0, tap_load[0]};
+      c_high = !tap_load[1];
+      c_next_imag = tap_load[2];
+      c_source_re = c_high ? high_re[c_column] : low_re[c_column];
+      c_source_im = c_high ? high_im[c_column] : low_im[c_column];
+      if (tap_load[1:0] == 2'd0)
+        c_next_base = BASE_HIGH;
+      if (tap_load[1:0] == 2'd2)
+        c_next_base = BASE_SHIFT;
+      c_next_final = (tap_load[1:0] == 2'd3);
+    end else begin
+      c_column = {1'b0, derot_branch[0]};
+      c_high = 1'b0;
+      c_next_imag = derot_branch[1];
+      if (derot_branch[1]) begin
+        c_source_re = held_re[c_column];
+        c_source_im = held_im[c_column];
+      end
+      c_next_base = derot_branch[0] ? BASE_ACC : BASE_HALF;
+      c_next_final = derot_branch[0];
+    end
+    c_next_m_first = m_re[1][c_column];
+    if (c_next_imag) begin
+      c_next_m_second = 17'(m_im[1][c_column]);
+      c_early_v_first = c_source_im;
+      c_early_v_second = c_source_re;
+    end else begin
+      c_next_m_second = -17'(m_im[1][c_column]);
+      c_early_v_first = c_source_re;
+      c_early_v_second = c_source_im;
+    end
+  end
+
+  // OPERAND REGISTERS
+  logic signed [15:0] a_m_re;
+  logic signed [15:0] a_m_im;
+  logic signed [12:0] a_v_re;
+  logic signed [12:0] a_v_im;
+  logic signed [15:0] b_m_re;
+  logic signed [15:0] b_m_im;
+  logic signed [12:0] b_v_re;
+  logic signed [12:0] b_v_im;
+  logic signed [15:0] c_m_first;
+  logic signed [16:0] c_m_second;
+  logic signed [12:0] c_v_first;
+  logic signed [12:0] c_v_second;
+
+  logic operand_clk;
+
+  cfe_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    a_m_re <= a_next_m_re;
+    a_m_im <= a_next_m_im;
+    a_v_re <= a_next_v_re;
+    a_v_im <= a_next_v_im;
+    b_m_re <= b_next_m_re;
+    b_m_im <= b_next_m_im;
+    b_v_re <= b_next_v_re;
+    b_v_im <= b_next_v_im;
+    c_m_first <= c_next_m_first;
+    c_m_second <= c_next_m_second;
+    c_v_first <= c_next_v_first;
+    c_v_second <= c_next_v_second;
+  end
+
+  // MAC CONTROL
+  // A load is followed by a product cycle and then a sum cycle. Every sum
+  // cycle adds two operands only, because the rounding half is folded into
+  // the start of each sum. A symbol sum starts from the half. A tap sum
+  // starts from the half shifted down 12 bits, and its low 12 bits fill the
+  // zero bits left by the shift of the high-part sum. The sum cycle of the
+  // last term of a row rounds the sum straight into its field of wm_data.
+  logic       product_valid;
+  logic       sum_valid;
+  logic [1:0] a_product_base;
+  logic [1:0] b_product_base;
+  logic [1:0] c_product_base;
+  logic       a_product_final;
+  logic       b_product_final;
+  logic       c_product_final;
+  logic       b_product_row2;
+  logic       c_product_imag;
+  logic [1:0] a_sum_base;
+  logic [1:0] b_sum_base;
+  logic [1:0] c_sum_base;
+  logic       a_round;
+  logic       b_round;
+  logic       c_round;
+  logic       b_round_row2;
+  logic       c_round_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      a_product_base <= BASE_HIGH;
+      b_product_base <= BASE_HIGH;
+      c_product_base <= BASE_HIGH;
+      a_product_final <= 1'b0;
+      b_product_final <= 1'b0;
+      c_product_final <= 1'b0;
+      b_product_row2 <= 1'b0;
+      c_product_imag <= 1'b0;
+      a_sum_base <= BASE_HIGH;
+      b_sum_base <= BASE_HIGH;
+      c_sum_base <= BASE_HIGH;
+      a_round <= 1'b0;
+      b_round <= 1'b0;
+      c_round <= 1'b0;
+      b_round_row2 <= 1'b0;
+      c_round_imag <= 1'b0;
+    end else if (abort) begin
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      a_product_final <= 1'b0;
+      b_product_final <= 1'b0;
+      c_product_final <= 1'b0;
+      a_round <= 1'b0;
+      b_round <= 1'b0;
+      c_round <= 1'b0;
+    end else begin
+      product_valid <= load;
+      sum_valid <= product_valid;
+      if (load) begin
+        a_product_base <= a_next_base;
+        b_product_base <= b_next_base;
+        c_product_base <= c_next_base;
+        b_product_row2 <= b_next_row2;
+        c_product_imag <= c_next_imag;
+      end
+      a_product_final <= load && a_next_final;
+      b_product_final <= load && b_next_final;
+      c_product_final <= load && c_next_final;
+      if (product_valid) begin
+        a_sum_base <= a_product_base;
+        b_sum_base <= b_product_base;
+        c_sum_base <= c_product_base;
+        b_round_row2 <= b_product_row2;
+        c_round_imag <= c_product_imag;
+      end
+      a_round <= a_product_final;
+      b_round <= b_product_final;
+      c_round <= c_product_final;
+    end
+  end
+
+  // PRODUCTS
+  logic signed [29:0] a_product_re;
+  logic signed [29:0] a_product_im;
+  logic signed [29:0] b_product_re;
+  logic signed [29:0] b_product_im;
+  logic signed [30:0] c_product;
+  logic product_clk;
+
+  cfe_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    a_product_re <= a_m_re * a_v_re - a_m_im * a_v_im;
+    a_product_im <= a_m_re * a_v_im + a_m_im * a_v_re;
+    b_product_re <= b_m_re * b_v_re - b_m_im * b_v_im;
+    b_product_im <= b_m_re * b_v_im + b_m_im * b_v_re;
+    c_product <= c_m_first * c_v_first + c_m_second * c_v_second;
+  end
+
+  // SUMS
+  logic signed [ACC_BITS-1:0] a_acc_re;
+  logic signed [ACC_BITS-1:0] a_acc_im;
+  logic signed [ACC_BITS-1:0] b_acc_re;
+  logic signed [ACC_BITS-1:0] b_acc_im;
+  logic signed [ACC_BITS-1:0] c_acc;
+  logic signed [ACC_BITS-1:0] a_sum_re;
+  logic signed [ACC_BITS-1:0] a_sum_im;
+  logic signed [ACC_BITS-1:0] b_sum_re;
+  logic signed [ACC_BITS-1:0] b_sum_im;
+  logic signed [ACC_BITS-1:0] c_sum;
+
+  function automatic logic signed [ACC_BITS-1:0] base_of(input logic signed [ACC_BITS-1:0] acc, input logic [1:0] select,
+                                                         input logic signed [ACC_BITS-1:0] half);
+    case (select)
+      BASE_ACC: base_of = acc;
+      BASE_SHIFT: base_of = {acc[ACC_BITS-13:0], half[11:0]};
+      BASE_HALF: base_of = half;
+      default: base_of = half >>> 12;
+    endcase
+  endfunction
+
+  assign a_sum_re = base_of(a_acc_re, a_sum_base, round_bias) + ACC_BITS'(a_product_re);
+  assign a_sum_im = base_of(a_acc_im, a_sum_base, round_bias) + ACC_BITS'(a_product_im);
+  assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_product_re);
+  assign b_sum_im = base_of(b_acc_im, b_sum_base, round_bias) + ACC_BITS'(b_product_im);
+  assign c_sum = base_of(c_acc, c_sum_base, round_bias) + ACC_BITS'(c_product);
+
+  logic acc_clk;
+
+  cfe_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .test_mode (test_mode),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    a_acc_re <= a_sum_re;
+    a_acc_im <= a_sum_im;
+    b_acc_re <= b_sum_re;
+    b_acc_im <= b_sum_im;
+    c_acc <= c_sum;
+  end
+
+  // ROUNDING AND SATURATION
+  // A rounder shifts the sum, padded with 8 zero bits, right by out_shift and
+  // keeps 8 bits. The sum saturates when a bit at or above out_shift + 7 of
+  // the padded sum differs from its sign, which the shared mask selects.
+  logic [ACC_BITS+7:0] overflow_mask;
+
+  always_comb begin
+    for (int p = 0; p < ACC_BITS + 8; p++)
+      overflow_mask[p] = (7'(p) >= 7'(out_shift) + 7'd7);
+  end
+
+  function automatic logic [7:0] saturate_shift(input logic signed [ACC_BITS-1:0] value, input logic [5:0] shift,
+                                                input logic [ACC_BITS+7:0] mask);
+    logic [ACC_BITS+7:0] padded;
+    logic [ACC_BITS+7:0] by32;
+    logic [22:0] by16;
+    logic [14:0] by8;
+    logic [10:0] by4;
+    logic [8:0]  by2;
+    logic [7:0]  by1;
+    logic        sign;
+    padded = {value, 8'd0};
+    sign = padded[ACC_BITS+7];
+    for (int i = 0; i < ACC_BITS + 8; i++)
+      by32[i] = (shift[5] && i + 32 < ACC_BITS + 8) ? padded[i + 32] : (shift[5] ? sign : padded[i]);
+    for (int i = 0; i < 23; i++)
+      by16[i] = shift[4] ? by32[i + 16] : by32[i];
+    for (int i = 0; i < 15; i++)
+      by8[i] = shift[3] ? by16[i + 8] : by16[i];
+    for (int i = 0; i < 11; i++)
+      by4[i] = shift[2] ? by8[i + 4] : by8[i];
+    for (int i = 0; i < 9; i++)
+      by2[i] = shift[1] ? by4[i + 2] : by4[i];
+    for (int i = 0; i < 8; i++)
+      by1[i] = shift[0] ? by2[i + 1] : by2[i];
+    if (|((padded ^ {(ACC_BITS + 8){sign}}) & mask))
+      saturate_shift = {sign, {7{!sign}}};
+    else
+      saturate_shift = by1;
+  endfunction
+
+  logic row3_clk;
+  logic row0_clk;
+  logic row2_clk;
+  logic row1_re_clk;
+  logic row1_im_clk;
+
+  cfe_clock_gate u_row3_gate (
+    .clk       (clk),
+    .enable    (a_round),
+    .test_mode (test_mode),
+    .gated_clk (row3_clk)
+  );
+
+  cfe_clock_gate u_row0_gate (
+    .clk       (clk),
+    .enable    (b_round && !b_round_row2),
+    .test_mode (test_mode),
+    .gated_clk (row0_clk)
+  );
+
+  cfe_clock_gate u_row2_gate (
+    .clk       (clk),
+    .enable    (b_round && b_round_row2),
+    .test_mode (test_mode),
+    .gated_clk (row2_clk)
+  );
+
+  cfe_clock_gate u_row1_re_gate (
+    .clk       (clk),
+    .enable    (c_round && !c_round_imag),
+    .test_mode (test_mode),
+    .gated_clk (row1_re_clk)
+  );
+
+  cfe_clock_gate u_row1_im_gate (
+    .clk       (clk),
+    .enable    (c_round && c_round_imag),
+    .test_mode (test_mode),
+    .gated_clk (row1_im_clk)
+  );
+
+  logic [7:0] b_rounded_re;
+  logic [7:0] b_rounded_im;
+  logic [7:0] c_rounded;
+
+  assign b_rounded_re = saturate_shift(b_sum_re, out_shift, overflow_mask);
+  assign b_rounded_im = saturate_shift(b_sum_im, out_shift, overflow_mask);
+  assign c_rounded = saturate_shift(c_sum, out_shift, overflow_mask);
+
+  logic [15:0] row0;
+  logic [7:0]  row1_re;
+  logic [7:0]  row1_im;
+  logic [15:0] row2;
+  logic [15:0] row3;
+
+  always_ff @(posedge row3_clk) begin
+    row3 <= {saturate_shift(a_sum_re, out_shift, overflow_mask), saturate_shift(a_sum_im, out_shift, overflow_mask)};
+  end
+
+  always_ff @(posedge row0_clk) begin
+    row0 <= {b_rounded_re, b_rounded_im};
+  end
+
+  always_ff @(posedge row2_clk) begin
+    row2 <= {b_rounded_re, b_rounded_im};
+  end
+
+  always_ff @(posedge row1_re_clk) begin
+    row1_re <= c_rounded;
+  end
+
+  always_ff @(posedge row1_im_clk) begin
+    row1_im <= c_rounded;
+  end
+
+  assign wm_data = {row0, row1_re, row1_im, row2, row3};
+
+  // WHITENED WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wm_we <= 1'b0;
+      wm_addr <= TAP_ADDRESS;
+      wm_progress <= 8'd0;
+      pass_written <= 1'b0;
+    end else begin
+      wm_we <= a_round && !abort;
+      pass_written <= wm_we && (wm_progress == PASS_WORDS - 8'd1) && !abort;
+      if (pass_start) begin
+        wm_addr <= TAP_ADDRESS;
+        wm_progress <= 8'd0;
+      end else if (wm_we) begin
+        wm_addr <= (wm_addr == PASS_WORDS - 8'd1) ? 8'd0 : wm_addr + 8'd1;
+        wm_progress <= wm_progress + 8'd1;
+      end
+    end
+  end
+
+  // SWEEP OUTPUT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_valid <= 1'b0;
+      sweep_symbol <= 8'd0;
+    end else begin
+      sweep_valid <= stage3 && !pass_mode && !abort;
+      if (sweep_start)
+        sweep_symbol <= 8'd0;
+      else if (sweep_valid)
+        sweep_symbol <= sweep_symbol + 8'd1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      sweep_y_flat[26 * b +: 26] = {held_re[b], held_im[b]};
+  end
+
+  // READ TO WRITE LATENCY
+  // Every symbol read in a pass must be written at most 10 cycles after its
+  // read was granted. A pass restarted in the meantime is still in its tap
+  // beats, which excludes reads left over from an aborted pass.
+  always_ff @(posedge clk) begin
+    if (active && pass_mode && !tap_active && !abort && $past(granted && pass_mode, 10))
+      assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10)) || (wm_progress > $past(rd_addr_whiten, 10) + 8'd5))
+        else $error("whitened write of symbol %0d later than 10 cycles after its read", $past(rd_addr_whiten, 10));
+  end
+
+endmodule
