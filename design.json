@@ -19,6 +19,7 @@
     "rtl/cfe_lane.sv",
     "rtl/cfe_search.sv",
     "rtl/cfe_cov.sv",
+    "rtl/cfe_solver_mul.sv",
     "rtl/cfe_solver_mac.sv",
     "rtl/cfe_solver_root.sv",
     "rtl/cfe_solver_seq.sv",

@@ -29,6 +29,8 @@ M_BITS = 16
 WHITE_SHIFT_BASE = 39
 TAP_EXTRA_SHIFT = 4
 SOLVE_SHIFT = 12
+SLOT_BITS = 34
+MIDDLE_BITS = 32
 H_SCALE_BITS = 4 + 14
 DEFAULT_LOAD_R = 655
 DEFAULT_LOAD_G = 0
@@ -227,7 +229,14 @@ def factor(upper, size, load):
         shift = bit_length(trace) - NORM_BITS
         if shift & 1:
             shift += 1
-    scaled = {key: (shift_floor(v[0], shift), shift_floor(v[1], shift)) for key, v in upper.items()}
+    scaled = {}
+    for (i, j), value in upper.items():
+        real = shift_floor(value[0], shift)
+        imag = shift_floor(value[1], shift)
+        if i != j:
+            real = saturate(real, SLOT_BITS)
+            imag = saturate(imag, SLOT_BITS)
+        scaled[(i, j)] = (real, imag)
     trace_scaled = shift_floor(trace, shift)
     loading = max((trace_scaled * load) >> 16, LOAD_FLOOR)
 
@@ -259,6 +268,10 @@ def factor(upper, size, load):
                 product = cmul_conj(lower[(i, k)], lower[(j, k)])
                 acc_re -= product[0]
                 acc_im -= product[1]
+            # The first column scales the loaded entry directly, so only later columns saturate
+            if j > 0:
+                acc_re = saturate(acc_re, SLOT_BITS)
+                acc_im = saturate(acc_im, SLOT_BITS)
             lower[(i, j)] = (shift_round(acc_re * recip[j], 31), shift_round(acc_im * recip[j], 31))
 
     inverse = {}
@@ -271,9 +284,11 @@ def factor(upper, size, load):
                 product = cmul(lower[(i, k)], inverse[(k, j)])
                 acc_re += product[0]
                 acc_im += product[1]
+            partial_re = saturate(shift_round(acc_re, 16), SLOT_BITS)
+            partial_im = saturate(shift_round(acc_im, 16), SLOT_BITS)
             inverse[(i, j)] = (
-                -shift_round(shift_round(acc_re, 16) * recip[i], 15),
-                -shift_round(shift_round(acc_im, 16) * recip[i], 15),
+                saturate(-shift_round(partial_re * recip[i], 15), SLOT_BITS),
+                saturate(-shift_round(partial_im * recip[i], 15), SLOT_BITS),
             )
     return {
         "inverse": inverse,
@@ -387,7 +402,9 @@ def solve_channel(gram_upper, corr, load):
                 product = cmul(inverse[(l, k)], corr[branch][k])
                 acc_re += product[0]
                 acc_im += product[1]
-            middle.append((saturate(shift_round(acc_re, SOLVE_SHIFT), 32), saturate(shift_round(acc_im, SOLVE_SHIFT), 32)))
+            middle.append(
+                (saturate(shift_round(acc_re, SOLVE_SHIFT), MIDDLE_BITS), saturate(shift_round(acc_im, SOLVE_SHIFT), MIDDLE_BITS))
+            )
         for l in range(TAPS):
             acc_re = 0
             acc_im = 0

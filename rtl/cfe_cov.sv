@@ -170,15 +170,40 @@ module cfe_cov (
     q_right = step[0] ? sample_re[q_first_branch] : sample_im[q_first_branch];
   end
 
+  // Radix-4 Booth products, seven rows each. A negative digit inverts its
+  // row, and the missing +1 is placed in the free low bits of the next row.
+  function automatic logic signed [25:0] booth_product(input logic signed [12:0] a, input logic signed [12:0] b);
+    logic [14:0] window;
+    logic [25:0] row;
+    logic [25:0] total;
+    logic        one;
+    logic        two;
+    logic        negative;
+    window = {b[12], b, 1'b0};
+    total = '0;
+    negative = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      one = window[2 * i] ^ window[2 * i + 1];
+      two = (window[2 * i +: 3] == 3'b011) || (window[2 * i +: 3] == 3'b100);
+      row = one ? 26'(a) : (two ? 26'(a) <<< 1 : 26'd0);
+      row = (row ^ {26{window[2 * i + 2]}}) << (2 * i);
+      if (i > 0)
+        row[2 * i - 2] = negative;
+      total = total + row;
+      negative = window[2 * i + 2];
+    end
+    booth_product = total + (26'(negative) << 12);
+  endfunction
+
   always_ff @(posedge product_clk) begin
-    p_re_re <= pa_re * pb_re;
-    p_im_im <= pa_im * pb_im;
-    p_im_re <= pa_im * pb_re;
-    p_re_im <= pa_re * pb_im;
-    q_first <= q_left * sample_re[3];
-    q_second <= q_right * sample_im[3];
-    d_first <= d_re * d_re;
-    d_second <= d_im * d_im;
+    p_re_re <= booth_product(pa_re, pb_re);
+    p_im_im <= booth_product(pa_im, pb_im);
+    p_im_re <= booth_product(pa_im, pb_re);
+    p_re_im <= booth_product(pa_re, pb_im);
+    q_first <= booth_product(q_left, sample_re[3]);
+    q_second <= booth_product(q_right, sample_im[3]);
+    d_first <= booth_product(d_re, d_re);
+    d_second <= booth_product(d_im, d_im);
     q_imag <= step[0];
   end
 

@@ -7,7 +7,7 @@ module cfe_lane (
     input  logic               abort,
     input  logic        [5:0]  hypothesis,
 
-    // phasor steering, four cycles ahead of the sample it serves
+    // phasor steering, two cycles ahead of the sample it serves
     input  logic               phase_load,
     input  logic               phase_advance,
     input  logic               phase_odd,        // odd sample phase at a load, half step at an advance
@@ -15,73 +15,118 @@ module cfe_lane (
     // operation broadcast
     input  logic               op_sample,
     input  logic               op_mac,
-    input  logic               op_metric,
-    input  logic               op_first,         // first sample of a branch, first product of a row
-    input  logic               op_last,          // last product of a row
-    input  logic               op_round_first,   // first sample of the round
-    input  logic               op_round_last,    // last metric term of the round
+    input  logic               op_metric,        // with op_first, adds the held energy instead
+    input  logic               op_first,         // sample: first of a branch; mac: first of a row
+    input  logic               op_last,          // mac: diagonal product, last of a row
+    input  logic               op_round_first,   // sample: restarts the energy; metric: restarts the metric
+    input  logic               op_round_last,    // metric: metric complete
     input  logic        [2:0]  op_column,
-    input  logic        [31:0] op_data,          // sample {I, Q} in [23:0] or inverse Gram entry {re, im}
-    input  logic        [19:0] rotate_index,     // tap t at [4t+3:4t], four cycles after its sample
+    input  logic        [31:0] op_data,          // sample {I, Q} or inverse Gram entry {re, im}, 16 bits each
+    input  logic        [19:0] rotate_index,     // tap t at [4t+3:4t], five and six cycles after its sample
 
     output logic               metric_valid,
     output logic signed [39:0] metric,
     output logic               result_valid,
     output logic signed [16:0] result_c_re,
     output logic signed [16:0] result_c_im,
-    output logic signed [17:0] result_h_re,       // derotated sample in stage 3 while no result is valid
+    output logic signed [17:0] result_h_re,      // derotated sample in stage 3 while no result is valid
     output logic signed [17:0] result_h_im
 );
 
   localparam int TAPS = 5;
 
-  logic gated_clk;
+  // OPERATION DECODE
+  // op_first without mac or metric hands the finished correlations to the solve, so the
+  // first sample of a branch does it for the branch before. Samples must be two cycles
+  // apart for the correlation, energy and rotation stages, which run at half rate.
+  logic is_metric;
+  logic is_fold;
+  logic is_copy;
 
-  cfe_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (enable),
-      .test_mode(test_mode),
-      .gated_clk(gated_clk)
-  );
+  assign is_metric = op_metric && !op_first;
+  assign is_fold = op_metric && op_first;
+  assign is_copy = op_first && !op_mac && !op_metric;
 
-  // OPERATION PIPELINE
-  // Stage 1 multiplies, 2 sums, 3 rotates or accumulates the row, 4 updates the state.
-  logic [4:1] stage_sample;
-  logic [4:1] stage_mac;
-  logic [4:1] stage_metric;
-  logic [4:1] stage_first;
-  logic [4:1] stage_last;
-  logic [4:1] stage_round_first;
-  logic [4:1] stage_round_last;
+  logic [6:1] stage_sample;
+  logic [6:1] stage_first;
+  logic [3:1] stage_mac;
+  logic [3:1] stage_last;
+  logic [3:1] stage_round_first;
+  logic [2:1] stage_round_last;
+  logic [2:1] stage_metric;
+  logic [2:1] stage_fold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_sample <= '0;
-      stage_mac <= '0;
-      stage_metric <= '0;
       stage_first <= '0;
+      stage_mac <= '0;
       stage_last <= '0;
       stage_round_first <= '0;
       stage_round_last <= '0;
+      stage_metric <= '0;
+      stage_fold <= '0;
       metric_valid <= 1'b0;
       result_valid <= 1'b0;
     end else if (abort) begin
       stage_sample <= '0;
       stage_mac <= '0;
       stage_metric <= '0;
+      stage_fold <= '0;
       metric_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      stage_sample <= {stage_sample[3:1], op_sample};
-      stage_mac <= {stage_mac[3:1], op_mac};
-      stage_metric <= {stage_metric[3:1], op_metric};
-      stage_first <= {stage_first[3:1], op_first};
-      stage_last <= {stage_last[3:1], op_last};
-      stage_round_first <= {stage_round_first[3:1], op_round_first};
-      stage_round_last <= {stage_round_last[3:1], op_round_last};
-      metric_valid <= stage_metric[4] & stage_round_last[4];
-      result_valid <= stage_mac[4] & stage_last[4];
+      stage_sample <= {stage_sample[5:1], op_sample};
+      stage_first <= {stage_first[5:1], op_first};
+      stage_mac <= {stage_mac[2:1], op_mac};
+      stage_last <= {stage_last[2:1], op_last};
+      stage_round_first <= {stage_round_first[2:1], op_round_first};
+      stage_round_last <= {stage_round_last[1], op_round_last};
+      stage_metric <= {stage_metric[1], is_metric};
+      stage_fold <= {stage_fold[1], is_fold};
+      metric_valid <= stage_metric[2] && stage_round_last[2];
+      result_valid <= is_metric;
     end
+  end
+
+  // CLOCK GATES
+  // Register groups that load on some cycles only get their own gate instead of an
+  // enable multiplexer per bit.
+  localparam int PIPE = 0;
+  localparam int KEEP = 1;
+  localparam int SOLVE = 2;
+  localparam int WINDOW = 3;
+  localparam int ROW = 4;
+  localparam int TOTAL = 5;
+  localparam int TAP = 6;
+  localparam int HOLD = 7;
+  localparam int FINE = 8;
+  localparam int ENERGY = 9;
+  localparam int HALF = 10;
+  localparam int GROUPS = 11;
+
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_clk;
+
+  assign group_enable[PIPE] = enable;
+  assign group_enable[KEEP] = enable && op_mac && op_last;
+  assign group_enable[SOLVE] = enable && is_copy;
+  assign group_enable[WINDOW] = enable && stage_sample[2];
+  assign group_enable[HALF] = enable && (stage_sample[2] || stage_sample[3]);
+  assign group_enable[ROW] = enable && stage_mac[2];
+  assign group_enable[TOTAL] = enable && (stage_metric[2] || stage_fold[2]);
+  assign group_enable[TAP] = enable && stage_mac[3] && stage_last[3];
+  assign group_enable[HOLD] = enable && stage_sample[3];
+  assign group_enable[FINE] = enable && stage_sample[4];
+  assign group_enable[ENERGY] = enable && (stage_sample[3] || stage_sample[4]);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
+    cfe_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (group_enable[g]),
+        .test_mode(test_mode),
+        .gated_clk(group_clk[g])
+    );
   end
 
   // PHASOR
@@ -100,8 +145,10 @@ module cfe_lane (
   assign window_phase = (detune_wide << 10) + (detune_wide << 9) + (detune_wide << 4) + (detune_wide << 3);
   assign start_phase = window_phase + (phase_odd ? half_step : 16'd0);
 
-  cfe_phasor u_phasor (
-      .clk       (gated_clk),
+  cfe_phasor #(
+      .LATENCY(1)
+  ) u_phasor (
+      .clk       (group_clk[PIPE]),
       .load      (phase_load),
       .load_phase(start_phase),
       .advance   (phase_advance),
@@ -113,71 +160,80 @@ module cfe_lane (
   // OPERAND SELECT
   // Complex products use three multipliers: with k0 = c (a + b), k1 = a (d - c),
   // k2 = b (c + d), (a + jb)(c + jd) = (k0 - k2) + j (k0 + k1).
-  logic signed [16:0] corr_re [TAPS];   // 22 terms of at most 2897
+  logic signed [16:0] corr_re [TAPS];     // 22 terms of at most 2897
   logic signed [16:0] corr_im [TAPS];
+  logic signed [16:0] solve_re [TAPS];    // correlations of the branch being solved
+  logic signed [16:0] solve_im [TAPS];
   logic signed [16:0] keep_re;
   logic signed [16:0] keep_im;
   logic signed [17:0] h_re;
   logic signed [17:0] h_im;
   logic signed [16:0] column_re;
   logic signed [16:0] column_im;
-  logic signed [11:0] sample_i;
-  logic signed [11:0] sample_q;
-  logic signed [15:0] gram_re;
-  logic signed [15:0] gram_im;
-  logic signed [16:0] operand_a [3];
-  logic signed [17:0] operand_b [3];
+  logic signed [15:0] upper;
+  logic signed [15:0] lower;
+  logic signed [16:0] first_term;
+  logic signed [16:0] second_term;
+  logic signed [17:0] term_sum;
+  logic signed [17:0] term_difference;
+  logic signed [16:0] operand_a0;
+  logic signed [17:0] operand_b0;
+  logic signed [15:0] operand_a1;
+  logic signed [17:0] operand_b1;
+  logic signed [16:0] operand_a2;
+  logic signed [17:0] operand_b2;
 
-  assign column_re = corr_re[op_column];
-  assign column_im = corr_im[op_column];
-  assign sample_i = op_data[23:12];
-  assign sample_q = op_data[11:0];
-  assign gram_re = op_data[31:16];
-  assign gram_im = op_data[15:0];
+  assign column_re = solve_re[op_column];
+  assign column_im = solve_im[op_column];
+  assign upper = op_data[31:16];
+  assign lower = op_data[15:0];
 
-  // product: g c with g the inverse Gram entry and c the correlation of the column
-  // sample: (I + jQ)(cos - j sin)
-  // metric: Re(conj(c) h) of the row just solved, on the first and last multipliers
-  always_ff @(posedge gated_clk) begin
-    operand_a[0] <= column_re;
-    operand_b[0] <= 18'(gram_re) + 18'(gram_im);
-    operand_a[1] <= 17'(gram_re);
-    operand_b[1] <= 18'(column_im) - 18'(column_re);
-    operand_a[2] <= 17'(gram_im);
-    operand_b[2] <= 18'(column_re) + 18'(column_im);
-    if (op_sample) begin
-      operand_a[0] <= 17'(cos_value);
-      operand_b[0] <= 18'(sample_i) + 18'(sample_q);
-      operand_a[1] <= 17'(sample_i);
-      operand_b[1] <= -18'(sin_value) - 18'(cos_value);
-      operand_a[2] <= 17'(sample_q);
-      operand_b[2] <= 18'(cos_value) - 18'(sin_value);
-    end
+  // A sample and a product share the pre-adders: (c, d) is (cos, -sin) or (c_re, c_im),
+  // and -sin is ~sin with the missing one as carry in.
+  assign first_term = op_sample ? 17'(cos_value) : column_re;
+  assign second_term = op_sample ? ~17'(sin_value) : column_im;
+  assign term_sum = 18'(first_term) + 18'(second_term) + 18'(op_sample);
+  assign term_difference = 18'(second_term) - 18'(first_term) + 18'(op_sample);
+
+  // sample: (I + jQ)(cos - j sin); product: g c with g the inverse Gram entry and c the
+  // correlation of the column; metric: Re(conj(c) h) of the row just solved, on the
+  // first and last multipliers; energy: no product on the last multiplier
+  always_ff @(posedge group_clk[PIPE]) begin
+    operand_a1 <= upper;
+    operand_b1 <= term_difference;
     if (op_metric) begin
-      operand_a[0] <= keep_re;
-      operand_b[0] <= h_re;
-      operand_a[2] <= keep_im;
-      operand_b[2] <= h_im;
+      operand_a0 <= keep_re;
+      operand_b0 <= h_re;
+      operand_a2 <= op_first ? 17'sd0 : keep_im;
+      operand_b2 <= h_im;
+    end else begin
+      operand_a0 <= first_term;
+      operand_b0 <= 18'(upper) + 18'(lower);
+      operand_a2 <= 17'(lower);
+      operand_b2 <= term_sum;
     end
   end
 
-  // the correlation of the diagonal column is kept for the metric and the result
-  always_ff @(posedge gated_clk) begin
-    if (op_mac && op_last) begin
-      keep_re <= column_re;
-      keep_im <= column_im;
-    end
+  // the diagonal column is kept for the metric term and the result
+  always_ff @(posedge group_clk[KEEP]) begin
+    keep_re <= column_re;
+    keep_im <= column_im;
+  end
+
+  always_ff @(posedge group_clk[SOLVE]) begin
+    solve_re <= corr_re;
+    solve_im <= corr_im;
   end
 
   // MULTIPLY
-  // Radix-4 Booth product. Each row is |digit| x, inverted when the digit is negative
+  // Radix-4 Booth products. Each row is |digit| x, inverted when the digit is negative
   // with the missing one added at the row's bit 0. The row's sign bit is complemented
-  // and the sum of the 2^18 offsets this leaves is taken off at the end.
-  function automatic logic [34:0] booth_product(input logic signed [16:0] a, input logic signed [17:0] b);
+  // and the sum of the offsets this leaves is taken off at the end.
+  function automatic logic [34:0] booth_wide(input logic signed [16:0] a, input logic signed [17:0] b);
     logic [18:0] window;
     logic [2:0]  digit;
     logic        negative;
-    logic [18:0] row;
+    logic [17:0] row;
     logic [34:0] total;
     window = {b, 1'b0};
     total = '0;
@@ -185,122 +241,102 @@ module cfe_lane (
       digit = window[2*i +: 3];
       negative = digit[2] && (digit != 3'b111);
       case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: row = 19'(a);
-        3'b011, 3'b100: row = 19'(a) << 1;
+        3'b001, 3'b010, 3'b101, 3'b110: row = 18'(a);
+        3'b011, 3'b100: row = 18'(a) << 1;
         default: row = '0;
       endcase
-      row = row ^ {19{negative}};
-      total = total + (35'({~row[18], row[17:0]}) << (2 * i)) + (35'(negative) << (2 * i));
+      row = row ^ {18{negative}};
+      total = total + (35'({~row[17], row[16:0]}) << (2 * i)) + (35'(negative) << (2 * i));
     end
-    return total - (35'h15555 << 18);
+    return total - (35'h15555 << 17);
   endfunction
 
-  logic signed [34:0] product [3];
-
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      product[i] <= booth_product(operand_a[i], operand_b[i]);
+  function automatic logic [33:0] booth_narrow(input logic signed [15:0] a, input logic signed [17:0] b);
+    logic [18:0] window;
+    logic [2:0]  digit;
+    logic        negative;
+    logic [16:0] row;
+    logic [33:0] total;
+    window = {b, 1'b0};
+    total = '0;
+    for (int i = 0; i < 9; i++) begin
+      digit = window[2*i +: 3];
+      negative = digit[2] && (digit != 3'b111);
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: row = 17'(a);
+        3'b011, 3'b100: row = 17'(a) << 1;
+        default: row = '0;
+      endcase
+      row = row ^ {17{negative}};
+      total = total + (34'({~row[16], row[15:0]}) << (2 * i)) + (34'(negative) << (2 * i));
     end
-  end
-
-  // SUMS
-  // Derotation adds the rounding constant here, so its result is a plain bit slice.
-  logic signed [35:0] product_wide [3];
-  logic               flip_last;
-  logic        [35:0] round_constant;
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
-
-  for (genvar i = 0; i < 3; i++) begin : gen_wide
-    assign product_wide[i] = 36'(product[i]);
-  end
-
-  assign flip_last = !stage_metric[2];
-  assign round_constant = stage_sample[2] ? 36'd8192 : 36'd0;
-
-  always_ff @(posedge gated_clk) begin
-    sum_re <= product_wide[0] + (product_wide[2] ^ {36{flip_last}}) + round_constant + 36'(flip_last);
-    sum_im <= product_wide[0] + product_wide[1] + round_constant;
-  end
-
-  // FINE ROTATIONS AND SQUARES
-  // Every rotation by k pi/8 is a quarter turn of one of these four rounded values,
-  // so the taps only select and negate them in the next stage.
-  // A negative value is squared through its complement, (~x + 1)^2 = (~x)^2 + 2 ~x + 1,
-  // and each cross term of the array appears once, doubled. The window keeps |x| below 2^12.
-  function automatic logic [23:0] square(input logic signed [12:0] value);
-    logic [11:0] folded;
-    logic [23:0] total;
-    folded = value[11:0] ^ {12{value[12]}};
-    total = value[12] ? 24'({folded, 1'b1}) : 24'd0;
-    for (int i = 0; i < 12; i++) begin
-      total = total + (folded[i] ? (((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0);
-    end
-    return total;
+    return total - (34'h15555 << 16);
   endfunction
 
-  logic signed [12:0]   derotated_re;
-  logic signed [12:0]   derotated_im;
-  logic [2:0][13:0]     rotated_re;
-  logic [2:0][13:0]     rotated_im;
-  logic signed [13:0]   fine_re [4];
-  logic signed [13:0]   fine_im [4];
-  logic        [23:0]   square_re;
-  logic        [23:0]   square_im;
+  logic signed [34:0] product0;
+  logic signed [33:0] product1;
+  logic signed [34:0] product2;
 
-  assign derotated_re = sum_re[26:14];
-  assign derotated_im = sum_im[26:14];
-
-  cfe_rotate #(
-      .WIDTH(13),
-      .COUNT(3)
-  ) u_rotate (
-      .value_re  (derotated_re),
-      .value_im  (derotated_im),
-      .index     ({4'd3, 4'd2, 4'd1}),
-      .rotated_re(rotated_re),
-      .rotated_im(rotated_im)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    fine_re[0] <= 14'(derotated_re);
-    fine_im[0] <= 14'(derotated_im);
-    for (int f = 1; f < 4; f++) begin
-      fine_re[f] <= $signed(rotated_re[f-1]);
-      fine_im[f] <= $signed(rotated_im[f-1]);
-    end
-    square_re <= square(derotated_re);
-    square_im <= square(derotated_im);
+  always_ff @(posedge group_clk[PIPE]) begin
+    product0 <= booth_wide(operand_a0, operand_b0);
+    product1 <= booth_narrow(operand_a1, operand_b1);
+    product2 <= booth_wide(operand_a2, operand_b2);
   end
 
-  // TAP TERMS
-  // Quarter turns swap and negate. The negation is left to the correlation adder as
-  // an inverted operand and a carry in.
-  logic [TAPS-1:0][3:0] tap_index;
-  logic signed [13:0]   picked_re [TAPS];
-  logic signed [13:0]   picked_im [TAPS];
-  logic [TAPS-1:0]      negate_re;
-  logic [TAPS-1:0]      negate_im;
-
-  assign tap_index = rotate_index;
-
-  for (genvar t = 0; t < TAPS; t++) begin : gen_tap
-    assign picked_re[t] = tap_index[t][2] ? fine_im[tap_index[t][1:0]] : fine_re[tap_index[t][1:0]];
-    assign picked_im[t] = tap_index[t][2] ? fine_re[tap_index[t][1:0]] : fine_im[tap_index[t][1:0]];
-    assign negate_re[t] = tap_index[t][2] ^ tap_index[t][3];
-    assign negate_im[t] = tap_index[t][3];
-  end
-
-  // ROW ACCUMULATOR
-  // Starting the row at 2^13 turns the final shift into round-half-up.
+  // SUM STAGE
+  // One adder pair serves every operation. Derotation and the first product of a row
+  // start from 2^13, so the later shifts are round-half-up bit slices. Metric terms are
+  // subtracted from the running total, and the energy enters it in place of a product.
+  // The search sends the energy operation after the last square of a round and before
+  // the first square of the next.
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
+  logic        [30:0] energy;   // 88 squares of at most 2897^2
+  logic signed [39:0] total;
+  logic signed [39:0] base_re;
+  logic signed [35:0] base_im;
+  logic signed [39:0] addend;
+  logic               negate_product;
+  logic signed [39:0] sum_re;
+  logic signed [35:0] sum_im;
+  logic               row_start;
 
-  always_ff @(posedge gated_clk) begin
-    if (stage_mac[3]) begin
-      acc_re <= (stage_first[3] ? 36'sd8192 : acc_re) + sum_re;
-      acc_im <= (stage_first[3] ? 36'sd8192 : acc_im) + sum_im;
+  assign row_start = stage_sample[2] || stage_first[2];
+  assign negate_product = stage_metric[2];
+
+  always_comb begin
+    if (stage_mac[2]) begin
+      base_re = row_start ? 40'sd8192 : 40'(acc_re);
+    end else if (stage_metric[2] || stage_fold[2]) begin
+      base_re = (stage_metric[2] && stage_round_first[2]) ? 40'sd0 : total;
+    end else begin
+      base_re = 40'sd8192;
     end
+  end
+
+  assign base_im = row_start ? 36'sd8192 : acc_im;
+  assign addend = stage_fold[2] ? 40'({energy, 4'd0}) : (40'(product0) ^ {40{negate_product}});
+  assign sum_re = base_re + addend + 40'(negate_product) + ~40'(product2) + 40'sd1;
+  assign sum_im = base_im + 36'(product0) + 36'(product1);
+
+  logic signed [12:0] window_im;
+  logic signed [12:0] half_value;   // real part in stage 3, imaginary part in stage 4
+
+  always_ff @(posedge group_clk[WINDOW]) begin
+    window_im <= sum_im[26:14];
+  end
+
+  always_ff @(posedge group_clk[HALF]) begin
+    half_value <= stage_sample[2] ? sum_re[26:14] : window_im;
+  end
+
+  always_ff @(posedge group_clk[ROW]) begin
+    acc_re <= sum_re[35:0];
+    acc_im <= sum_im;
+  end
+
+  always_ff @(posedge group_clk[TOTAL]) begin
+    total <= sum_re;
   end
 
   // CHANNEL TAP
@@ -311,46 +347,157 @@ module cfe_lane (
     return value[35] ? -18'sd131072 : 18'sd131071;
   endfunction
 
-  always_ff @(posedge gated_clk) begin
-    if (stage_mac[4] && stage_last[4]) begin
-      h_re <= saturate_tap(acc_re);
-      h_im <= saturate_tap(acc_im);
+  always_ff @(posedge group_clk[TAP]) begin
+    h_re <= saturate_tap(acc_re);
+    h_im <= saturate_tap(acc_im);
+  end
+
+  // FINE ROTATIONS
+  // Rotations by 1, 2 and 3 times pi/8 take two cycles: the real part is multiplied by
+  // the three constants first and held, then the imaginary part, and the sums follow.
+  // Constants at 2^14: cos pi/8 = 15137, sin pi/8 = 6270 = 2 x 3135, cos pi/4 = 11585.
+  logic signed [18:0] times63;
+  logic signed [19:0] times95;
+  logic signed [24:0] times3135;
+  logic signed [26:0] times12097;
+  logic signed [26:0] times_cos;
+  logic signed [25:0] times_sin;
+  logic signed [26:0] times_half;
+  logic signed [26:0] re_cos;
+  logic signed [25:0] re_sin;
+  logic signed [26:0] re_half;
+
+  assign times63 = (19'(half_value) <<< 6) - 19'(half_value);
+  assign times95 = 20'(times63) + (20'(half_value) <<< 5);
+  assign times3135 = (25'(times95) <<< 5) + 25'(times95);
+  assign times12097 = (27'(times95) <<< 7) - 27'(times63);
+  assign times_cos = times12097 + (27'(times95) <<< 5);
+  assign times_sin = 26'(times3135) <<< 1;
+  assign times_half = times12097 - (27'(half_value) <<< 9);
+
+  logic signed [12:0] unrotated_re;
+  logic signed [12:0] unrotated_im;
+  logic signed [12:0] fine_re [1:3];   // |y| stays below 2898 through every rotation
+  logic signed [12:0] fine_im [1:3];
+
+  // The unrotated real part is only read in stage 5, so it is taken a cycle early.
+  always_ff @(posedge group_clk[HOLD]) begin
+    unrotated_re <= half_value;
+    re_cos <= times_cos;
+    re_sin <= times_sin;
+    re_half <= times_half;
+  end
+
+  logic signed [27:0] eighth_re;
+  logic signed [27:0] eighth_im;
+  logic signed [27:0] quarter_re;
+  logic signed [27:0] quarter_im;
+  logic signed [27:0] three_eighths_re;
+  logic signed [27:0] three_eighths_im;
+  assign eighth_re = 28'(re_cos) - 28'(times_sin) + 28'sd8192;
+  assign eighth_im = 28'(re_sin) + 28'(times_cos) + 28'sd8192;
+  assign quarter_re = 28'(re_half) - 28'(times_half) + 28'sd8192;
+  assign quarter_im = 28'(re_half) + 28'(times_half) + 28'sd8192;
+  assign three_eighths_re = 28'(re_sin) - 28'(times_cos) + 28'sd8192;
+  assign three_eighths_im = 28'(re_cos) + 28'(times_sin) + 28'sd8192;
+
+  always_ff @(posedge group_clk[FINE]) begin
+    unrotated_im <= half_value;
+    fine_re[1] <= eighth_re[26:14];
+    fine_im[1] <= eighth_im[26:14];
+    fine_re[2] <= quarter_re[26:14];
+    fine_im[2] <= quarter_im[26:14];
+    fine_re[3] <= three_eighths_re[26:14];
+    fine_im[3] <= three_eighths_im[26:14];
+  end
+
+  // ENERGY
+  // A negative value is squared through its complement, (~x + 1)^2 = (~x)^2 + 2 ~x + 1,
+  // and each cross term of the array appears once, doubled. The window keeps |x| below 2^12.
+  function automatic logic [23:0] square(input logic signed [12:0] value);
+    logic [11:0] folded;
+    logic [23:0] sum;
+    folded = value[11:0] ^ {12{value[12]}};
+    sum = value[12] ? 24'({folded, 1'b1}) : 24'd0;
+    for (int i = 0; i < 12; i++) begin
+      sum = sum + (folded[i] ? (((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0);
     end
+    return sum;
+  endfunction
+
+
+  always_ff @(posedge group_clk[ENERGY]) begin
+    energy <= ((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy) + 31'(square(half_value));
   end
 
   // CORRELATION
-  always_ff @(posedge gated_clk) begin
-    if (stage_sample[4]) begin
-      for (int t = 0; t < TAPS; t++) begin
-        corr_re[t] <= (stage_first[4] ? 17'sd0 : corr_re[t]) + (17'(picked_re[t]) ^ {17{negate_re[t]}}) + 17'(negate_re[t]);
-        corr_im[t] <= (stage_first[4] ? 17'sd0 : corr_im[t]) + (17'(picked_im[t]) ^ {17{negate_im[t]}}) + 17'(negate_im[t]);
-      end
-    end
+  // Stage 5 adds the real parts of the fine values, stage 6 the imaginary parts. A quarter
+  // turn only decides which accumulator a part goes to and with which sign, so each tap
+  // picks one of four parts and writes one of its two accumulators.
+  logic                 imag_phase;
+  logic                 restart;
+  logic signed [12:0]   part [4];
+  logic [TAPS-1:0][3:0] tap_index;
+  logic [TAPS-1:0]      to_imag;
+
+  assign imag_phase = stage_sample[6];
+  assign restart = imag_phase ? stage_first[6] : stage_first[5];
+  assign tap_index = rotate_index;
+
+  assign part[0] = imag_phase ? unrotated_im : unrotated_re;
+
+  for (genvar f = 1; f < 4; f++) begin : gen_part
+    assign part[f] = imag_phase ? fine_im[f] : fine_re[f];
   end
 
-  // METRIC
-  // 16 times the energy less Re(conj(c) h); samples add in stage 4, metric terms subtract in stage 3.
-  logic signed [39:0] metric_acc;
-  logic        [39:0] energy_part;
-  logic        [39:0] explained_part;
+  for (genvar t = 0; t < TAPS; t++) begin : gen_tap
+    logic               negate;
+    logic signed [12:0] picked;
+    logic signed [16:0] previous;
+    logic signed [16:0] tap_sum;
+    logic signed [16:0] tap_re;
+    logic signed [16:0] tap_im;
+    logic               re_clk;
+    logic               im_clk;
 
-  assign energy_part = stage_sample[4] ? ({12'd0, square_re, 4'd0} + {12'd0, square_im, 4'd0}) : 40'd0;
-  assign explained_part = stage_metric[3] ? 40'(sum_re) : 40'd0;
+    assign to_imag[t] = tap_index[t][2] ^ imag_phase;
+    assign negate = imag_phase ? (tap_index[t][2] ^ tap_index[t][3]) : tap_index[t][3];
+    assign picked = part[tap_index[t][1:0]];
+    assign previous = restart ? 17'sd0 : (to_imag[t] ? corr_im[t] : corr_re[t]);
+    assign tap_sum = previous + (17'(picked) ^ {17{negate}}) + 17'(negate);
 
-  always_ff @(posedge gated_clk) begin
-    if (stage_sample[4] || stage_metric[3]) begin
-      metric_acc <= ((stage_sample[4] && stage_round_first[4]) ? 40'sd0 : metric_acc) + energy_part - explained_part;
+    cfe_clock_gate u_re_gate (
+        .clk      (clk),
+        .enable   (enable && (stage_sample[5] || stage_sample[6]) && !to_imag[t]),
+        .test_mode(test_mode),
+        .gated_clk(re_clk)
+    );
+
+    cfe_clock_gate u_im_gate (
+        .clk      (clk),
+        .enable   (enable && (stage_sample[5] || stage_sample[6]) && to_imag[t]),
+        .test_mode(test_mode),
+        .gated_clk(im_clk)
+    );
+
+    always_ff @(posedge re_clk) begin
+      tap_re <= tap_sum;
     end
-    if (stage_metric[4] && stage_round_last[4]) begin
-      metric <= metric_acc;
+
+    always_ff @(posedge im_clk) begin
+      tap_im <= tap_sum;
     end
+
+    assign corr_re[t] = tap_re;
+    assign corr_im[t] = tap_im;
   end
 
   // RESULT
+  // The search reads the derotated window of the winner here during its window pass.
+  assign metric = total;
   assign result_c_re = keep_re;
   assign result_c_im = keep_im;
-  // The search reads the derotated window of the winner here during its window pass.
-  assign result_h_re = result_valid ? h_re : 18'(derotated_re);
-  assign result_h_im = result_valid ? h_im : 18'(derotated_im);
+  assign result_h_re = result_valid ? h_re : 18'(half_value);
+  assign result_h_im = result_valid ? h_im : 18'(window_im);
 
 endmodule

@@ -12,32 +12,32 @@ module cfe_rotate #(
 
   localparam int PRODUCT = WIDTH + 15;  // |re c - im s| < 2^(WIDTH + 14)
 
-  // SCALED INPUTS
-  // Constants at 2^14: cos pi/8 = 15137, sin pi/8 = 6270, cos pi/4 = 11585.
-  logic signed [PRODUCT-1:0] re_wide;
-  logic signed [PRODUCT-1:0] im_wide;
-  logic signed [PRODUCT-1:0] difference_wide;
-  logic signed [PRODUCT-1:0] sum_wide;
-  logic signed [PRODUCT-1:0] re_cos;
-  logic signed [PRODUCT-1:0] re_sin;
-  logic signed [PRODUCT-1:0] im_cos;
-  logic signed [PRODUCT-1:0] im_sin;
-  logic signed [PRODUCT-1:0] difference_half;
-  logic signed [PRODUCT-1:0] sum_half;
+  // CONSTANT PRODUCTS
+  // Constants at 2^14: cos pi/8 = 15137, sin pi/8 = 6270 = 2 x 3135, cos pi/4 = 11585.
+  // All three come from one chain of six adders per input: 63, 95 = 63 + 32,
+  // 3135 = 33 x 95, 12097 = 128 x 95 - 63, 11585 = 12097 - 512, 15137 = 12097 + 32 x 95.
+  logic signed [PRODUCT-1:0] value [2];
+  logic signed [PRODUCT-1:0] times_cos [2];
+  logic signed [PRODUCT-1:0] times_sin [2];
+  logic signed [PRODUCT-1:0] times_half [2];
 
-  assign re_wide = PRODUCT'(value_re);
-  assign im_wide = PRODUCT'(value_im);
-  assign difference_wide = re_wide - im_wide;
-  assign sum_wide = re_wide + im_wide;
+  assign value[0] = PRODUCT'(value_re);
+  assign value[1] = PRODUCT'(value_im);
 
-  assign re_cos = (re_wide <<< 14) - (re_wide <<< 10) - (re_wide <<< 8) + (re_wide <<< 5) + re_wide;
-  assign re_sin = (re_wide <<< 13) - (re_wide <<< 11) + (re_wide <<< 7) - (re_wide <<< 1);
-  assign im_cos = (im_wide <<< 14) - (im_wide <<< 10) - (im_wide <<< 8) + (im_wide <<< 5) + im_wide;
-  assign im_sin = (im_wide <<< 13) - (im_wide <<< 11) + (im_wide <<< 7) - (im_wide <<< 1);
-  assign difference_half = (difference_wide <<< 13) + (difference_wide <<< 12) - (difference_wide <<< 10)
-                         + (difference_wide <<< 8) + (difference_wide <<< 6) + difference_wide;
-  assign sum_half = (sum_wide <<< 13) + (sum_wide <<< 12) - (sum_wide <<< 10)
-                  + (sum_wide <<< 8) + (sum_wide <<< 6) + sum_wide;
+  for (genvar v = 0; v < 2; v++) begin : gen_constant
+    logic signed [PRODUCT-1:0] times63;
+    logic signed [PRODUCT-1:0] times95;
+    logic signed [PRODUCT-1:0] times3135;
+    logic signed [PRODUCT-1:0] times12097;
+
+    assign times63 = (value[v] <<< 6) - value[v];
+    assign times95 = times63 + (value[v] <<< 5);
+    assign times3135 = (times95 <<< 5) + times95;
+    assign times12097 = (times95 <<< 7) - times63;
+    assign times_cos[v] = times12097 + (times95 <<< 5);
+    assign times_sin[v] = times3135 <<< 1;
+    assign times_half[v] = times12097 - (value[v] <<< 9);
+  end
 
   // FINE ROTATIONS
   // Steps 0 to 3 of pi/8, rounded half up. Step 0 is exact.
@@ -50,12 +50,12 @@ module cfe_rotate #(
   logic signed [WIDTH:0]     fine_re [4];
   logic signed [WIDTH:0]     fine_im [4];
 
-  assign eighth_re = re_cos - im_sin + PRODUCT'(8192);
-  assign eighth_im = re_sin + im_cos + PRODUCT'(8192);
-  assign quarter_re = difference_half + PRODUCT'(8192);
-  assign quarter_im = sum_half + PRODUCT'(8192);
-  assign three_eighths_re = re_sin - im_cos + PRODUCT'(8192);
-  assign three_eighths_im = re_cos + im_sin + PRODUCT'(8192);
+  assign eighth_re = times_cos[0] - times_sin[1] + PRODUCT'(8192);
+  assign eighth_im = times_sin[0] + times_cos[1] + PRODUCT'(8192);
+  assign quarter_re = times_half[0] - times_half[1] + PRODUCT'(8192);
+  assign quarter_im = times_half[0] + times_half[1] + PRODUCT'(8192);
+  assign three_eighths_re = times_sin[0] - times_cos[1] + PRODUCT'(8192);
+  assign three_eighths_im = times_cos[0] + times_sin[1] + PRODUCT'(8192);
 
   assign fine_re[0] = (WIDTH + 1)'(value_re);
   assign fine_im[0] = (WIDTH + 1)'(value_im);

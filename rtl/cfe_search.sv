@@ -75,24 +75,24 @@ module cfe_search #(
   localparam int FIRST_SYMBOL = 65;
   localparam int TRAINING_LENGTH = 26;    // symbols 61..86
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     TRAINING,
-    SAMPLES,
-    GAP,
-    SOLVE,
-    TAIL,
+    RUN,
     SETTLE,
     WINDOW,
+    RERUN,
     DRAIN
   } state_t;
 
   state_t state;
   logic   rerun;
   logic   busy;
+  logic   streaming;
   logic   gated_clk;
 
   assign busy = (state != IDLE);
+  assign streaming = (state == RUN) || (state == RERUN);
 
   cfe_clock_gate u_gate (
       .clk      (clk),
@@ -101,48 +101,116 @@ module cfe_search #(
       .gated_clk(gated_clk)
   );
 
-  // SCRIPT POSITION
-  logic [1:0] branch;
-  logic [4:0] count;
+  // Registers that load on some cycles only get their own gate instead of an enable
+  // multiplexer per bit.
+  localparam int RING = 0;
+  localparam int TAPS = 1;
+  localparam int BEST = 2;
+  localparam int WINDOW_Y = 3;   // four groups, one per branch
+  localparam int GROUPS = 7;
+
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
+    cfe_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (group_enable[g]),
+        .test_mode(test_mode),
+        .gated_clk(group_clk[g])
+    );
+  end
+
+  // SCHEDULE
+  // Two streams share the lanes' multipliers. The sample stream derotates a branch at
+  // most every other cycle, and the solve stream fills the other cycles with G^-1 c and
+  // the metric terms of the branch sampled before. A branch's correlations move to the
+  // solve copy when the next branch starts, which needs the solve of the branch before
+  // to be done with the copy and seven cycles since the last sample.
+  logic [1:0] sample_branch;
+  logic [4:0] sample_count;
+  logic [6:0] round_base;
+  logic       round_pending;    // the next round's hypotheses wait for its first sample
+  logic       sample_active;
+  logic [2:0] since_sample;
+  logic       copy_owed;        // a sampled branch waits for its copy
+  logic [1:0] owed_branch;
+
+  logic       solve_busy;
+  logic [1:0] solve_branch;
   logic [2:0] row;
   logic [2:0] position;
-  logic [6:0] round_base;
+  logic       metric_owed;      // metric term of row 4 of the branch solved last
+  logic       metric_owed_last;
+  logic       fold_owed;        // energy of the round, due after its last square
+  logic [2:0] since_diagonal;
 
-  // SLOT DECODE
-  // A row is four products, the metric term of the row before, and the diagonal product.
-  // Row 0 has no metric term. The diagonal goes last so that its correlation can be kept.
-  logic       row_metric_slot;
+  logic       sample_first;
+  logic       sample_last;
+  logic       can_sample;
+  logic       can_copy;
+  logic       tail;
+  logic       extra_slot;
   logic       row_last;
   logic [3:0] column_sum;
   logic [2:0] column;
   logic [4:0] entry;
   logic [4:0] gram_word;
-  logic       want_burst;
-  logic       want_training;
-  logic       step;
+  logic       fold_ready;
+  logic       solve_ready;
+  logic       solve_mac;
+  logic       pick_sample;
+  logic       pick_copy;
+  logic       pick_solve;
+  logic       issued_sample;
+  logic       issued_copy;
+  logic       issued_solve;
+  logic       stream_done;
   logic       window_first;
+  logic       training_step;
 
-  assign row_metric_slot = (row != 3'd0) && (position == 3'd4);
-  assign row_last = (row == 3'd0) ? (position == 3'd4) : (position == 3'd5);
+  assign sample_first = (sample_count == 5'd0);
+  assign sample_last = (sample_count == 5'(SYMBOLS - 1));
+  assign can_sample = streaming && sample_active && (since_sample != 3'd0)
+                    && (!sample_first || ((since_sample >= 3'd6) && !solve_busy));
+  assign can_copy = streaming && !sample_active && copy_owed && (since_sample >= 3'd6) && !solve_busy;
+  assign tail = !sample_active && !copy_owed && !solve_busy && metric_owed;
+
+  // A row is four products, the metric term of the row before, and the diagonal product,
+  // which goes last so that its correlation can be kept for the next metric term.
+  assign extra_slot = (position == 3'd4) && ((row != 3'd0) || metric_owed);
+  assign row_last = (position == 3'd5) || ((position == 3'd4) && !extra_slot);
   assign column_sum = 4'(row) + 4'(position) + 4'd1;
   assign column = row_last ? row : ((column_sum >= 4'd5) ? 3'(column_sum - 4'd5) : column_sum[2:0]);
   assign entry = 5'(row) * 5'd5 + 5'(column);
   assign gram_word = (ctx_mod ? 5'd17 : 5'd4) + 5'(entry[4:1]);
 
-  assign want_burst = (state == SAMPLES) || (state == WINDOW);
-  assign want_training = (state == TRAINING) || ((state == SOLVE) && !row_metric_slot);
-  assign step = want_burst ? rd_gnt_search : (want_training ? trn_gnt : 1'b1);
-  assign window_first = (count == 5'd0) && (branch == 2'd0);
+  // The energy operation goes three cycles after the last sample of a round, when its
+  // last square is in, and always ahead of the next round's first sample.
+  assign fold_ready = fold_owed && (since_sample >= 3'd2);
+  assign solve_ready = fold_ready || solve_busy || (tail && (since_diagonal >= 3'd3));
+  assign solve_mac = !fold_ready && solve_busy && !extra_slot;
 
-  assign rd_req_search = want_burst;
-  assign rd_addr_search = 8'(FIRST_SYMBOL) + 8'(count);
-  assign trn_req = want_training;
-  assign trn_addr = {ctx_page, (state == TRAINING) ? (ctx_mod ? 5'd2 : 5'd0) + 5'(count) : gram_word};
+  assign pick_sample = can_sample || (state == WINDOW);
+  assign pick_copy = !pick_sample && can_copy;
+  assign pick_solve = streaming && !pick_sample && !pick_copy && solve_ready;
+  assign issued_sample = pick_sample && rd_gnt_search;
+  assign issued_copy = pick_copy;
+  assign issued_solve = pick_solve && (!solve_mac || trn_gnt);
+  assign stream_done = !sample_active && !copy_owed && !solve_busy && !metric_owed && !fold_owed;
+  assign window_first = (sample_count == 5'd0) && (sample_branch == 2'd0);
+  assign training_step = (state == TRAINING) && trn_gnt;
+
+  assign rd_req_search = pick_sample;
+  assign rd_addr_search = 8'(FIRST_SYMBOL) + 8'(sample_count);
+  assign trn_req = (state == TRAINING) || (pick_solve && solve_mac);
+  assign trn_addr = {ctx_page, (state == TRAINING) ? (ctx_mod ? 5'd2 : 5'd0) + 5'(sample_count) : gram_word};
 
   // TOKENS
   // A token waits here for the four-cycle memory latency, so that it meets its read data.
   typedef struct packed {
     logic       sample;
+    logic       window;
     logic       mac;
     logic       metric;
     logic       training;
@@ -151,7 +219,6 @@ module cfe_search #(
     logic       round_first;
     logic       round_last;
     logic       ring_step;
-    logic       window;
     logic [2:0] column;
     logic       upper;
     logic [1:0] branch;
@@ -162,42 +229,37 @@ module cfe_search #(
 
   always_comb begin
     token = '0;
-    token.branch = branch;
-    token.column = column;
-    token.upper = entry[0];
-    case (state)
-      TRAINING: begin
-        token.training = 1'b1;
-        token.upper = count[0];
-      end
-      SAMPLES: begin
-        token.sample = 1'b1;
-        token.first = (count == 5'd0);
-        token.round_first = (count == 5'd0) && (branch == 2'd0);
-        token.ring_step = 1'b1;
-      end
-      WINDOW: begin
-        token.sample = 1'b1;
-        token.window = 1'b1;
-        token.branch = {branch[0], branch[1]};
-      end
-      GAP: begin
-        token.metric = (count == 5'd0) && (branch != 2'd0);
-        token.ring_step = 1'b1;
-      end
-      SOLVE: begin
-        token.metric = row_metric_slot;
-        token.mac = !row_metric_slot;
+    if (state == TRAINING) begin
+      token.training = training_step;
+      token.upper = sample_count[0];
+    end else if (state == WINDOW) begin
+      token.sample = issued_sample;
+      token.window = issued_sample;
+      token.branch = {sample_branch[0], sample_branch[1]};
+    end else if (issued_sample) begin
+      token.sample = 1'b1;
+      token.first = sample_first;
+      token.round_first = sample_first && (sample_branch == 2'd0);
+      token.ring_step = 1'b1;
+      token.branch = sample_branch;
+    end else if (issued_copy) begin
+      token.first = 1'b1;
+    end else if (issued_solve) begin
+      if (fold_ready) begin
+        token.metric = 1'b1;
+        token.first = 1'b1;
+      end else if (!solve_busy || extra_slot) begin
+        token.metric = 1'b1;
+        token.round_first = solve_busy && (row == 3'd1) && (solve_branch == 2'd0);
+        token.round_last = ((row == 3'd0) || !solve_busy) && metric_owed_last;
+      end else begin
+        token.mac = 1'b1;
         token.first = (position == 3'd0);
         token.last = row_last;
+        token.column = column;
+        token.upper = entry[0];
       end
-      TAIL: begin
-        token.metric = (count == 5'd4);
-        token.round_last = (count == 5'd4);
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +272,7 @@ module cfe_search #(
         delay[i] <= '0;
       end
     end else begin
-      delay[0] <= step ? token : '0;
+      delay[0] <= token;
       for (int i = 1; i < 4; i++) begin
         delay[i] <= delay[i-1];
       end
@@ -222,118 +284,161 @@ module cfe_search #(
   assign arrived = delay[3];
 
   // CONTROL
-  logic       last_round;
-  logic       compare_active;
-  logic       compare_finish;
-  logic [6:0] compare_base;
-  logic [$clog2(LANES+1)-1:0] compare_index;
-  logic       last_win;
+  logic compare_active;
+  logic compares_done;
+  logic last_win;
 
-  assign last_round = (round_base + 7'(LANES)) >= 7'(HYPOTHESES);
   assign last_win = win_valid && (win_branch == 2'd3) && (win_tap == 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       rerun <= 1'b0;
-      branch <= '0;
-      count <= '0;
+      search_done <= 1'b0;
+      sample_branch <= '0;
+      sample_count <= '0;
+      round_base <= '0;
+      round_pending <= 1'b0;
+      sample_active <= 1'b0;
+      since_sample <= '0;
+      copy_owed <= 1'b0;
+      owed_branch <= '0;
+      solve_busy <= 1'b0;
+      solve_branch <= '0;
       row <= '0;
       position <= '0;
-      round_base <= '0;
-      compare_base <= '0;
-      search_done <= 1'b0;
+      metric_owed <= 1'b0;
+      metric_owed_last <= 1'b0;
+      fold_owed <= 1'b0;
+      since_diagonal <= '0;
     end else if (abort) begin
       state <= IDLE;
       rerun <= 1'b0;
       search_done <= 1'b0;
+      sample_active <= 1'b0;
+      copy_owed <= 1'b0;
+      solve_busy <= 1'b0;
+      metric_owed <= 1'b0;
+      fold_owed <= 1'b0;
     end else begin
       search_done <= 1'b0;
+
+      // sample stream
+      if (issued_sample) begin
+        since_sample <= '0;
+      end else if (since_sample != 3'd7) begin
+        since_sample <= since_sample + 3'd1;
+      end
+      // The lanes' phasors still step the last samples of a round after it is issued,
+      // so the hypotheses change with the first sample of the next round.
+      if (issued_sample && streaming && round_pending) begin
+        round_pending <= 1'b0;
+        round_base <= round_base + 7'(LANES);
+      end
+      if (issued_sample && streaming) begin
+        sample_count <= sample_count + 5'd1;
+        if (sample_last) begin
+          sample_count <= '0;
+          sample_branch <= sample_branch + 2'd1;
+          copy_owed <= 1'b1;
+          owed_branch <= sample_branch;
+          if (sample_branch == 2'd3) begin
+            fold_owed <= 1'b1;
+            if (rerun || (round_base + 7'(LANES) >= 7'(HYPOTHESES))) begin
+              sample_active <= 1'b0;
+            end else begin
+              round_pending <= 1'b1;
+            end
+          end
+        end
+      end
+
+      // solve stream
+      if ((issued_sample && streaming && sample_first && copy_owed) || issued_copy) begin
+        copy_owed <= 1'b0;
+        solve_busy <= 1'b1;
+        solve_branch <= owed_branch;
+        row <= '0;
+        position <= '0;
+      end
+      if (since_diagonal != 3'd7) begin
+        since_diagonal <= since_diagonal + 3'd1;
+      end
+      if (issued_solve) begin
+        if (fold_ready) begin
+          fold_owed <= 1'b0;
+        end else if (!solve_busy) begin
+          metric_owed <= 1'b0;
+        end else if (extra_slot) begin
+          position <= 3'd5;
+          if (row == 3'd0) begin
+            metric_owed <= 1'b0;
+          end
+        end else if (row_last) begin
+          row <= row + 3'd1;
+          position <= '0;
+          since_diagonal <= '0;
+          if (row == 3'd4) begin
+            solve_busy <= 1'b0;
+            metric_owed <= 1'b1;
+            metric_owed_last <= (solve_branch == 2'd3) && !rerun;
+          end
+        end else begin
+          position <= position + 3'd1;
+        end
+      end
+
+      // phases
       case (state)
         IDLE: begin
           if (search_start) begin
             state <= TRAINING;
             rerun <= 1'b0;
-            branch <= '0;
-            count <= '0;
-            round_base <= '0;
+            sample_count <= '0;
           end
         end
         TRAINING: begin
-          if (step) begin
-            count <= count + 5'd1;
-            if (count == 5'd1) begin
-              state <= SAMPLES;
-              count <= '0;
+          if (training_step) begin
+            sample_count <= sample_count + 5'd1;
+            if (sample_count == 5'd1) begin
+              state <= RUN;
+              sample_count <= '0;
+              sample_branch <= '0;
+              round_base <= '0;
+              round_pending <= 1'b0;
+              sample_active <= 1'b1;
+              since_sample <= 3'd7;
+              metric_owed_last <= 1'b0;
             end
           end
         end
-        SAMPLES: begin
-          if (step) begin
-            count <= count + 5'd1;
-            if (count == 5'(SYMBOLS - 1)) begin
-              state <= GAP;
-              count <= '0;
-            end
-          end
-        end
-        GAP: begin
-          count <= count + 5'd1;
-          if (count == 5'd3) begin
-            state <= SOLVE;
-            row <= '0;
-            position <= '0;
-          end
-        end
-        SOLVE: begin
-          if (step) begin
-            position <= position + 3'd1;
-            if (row_last) begin
-              row <= row + 3'd1;
-              position <= '0;
-              if (row == 3'd4) begin
-                count <= '0;
-                branch <= branch + 2'd1;
-                if (branch != 2'd3) begin
-                  state <= SAMPLES;
-                end else if (rerun) begin
-                  state <= DRAIN;
-                end else begin
-                  state <= TAIL;
-                end
-              end
-            end
-          end
-        end
-        TAIL: begin
-          count <= count + 5'd1;
-          if (count == 5'd4) begin
-            count <= '0;
-            compare_base <= round_base;
-            if (last_round) begin
-              state <= SETTLE;
-            end else begin
-              state <= SAMPLES;
-              round_base <= round_base + 7'(LANES);
-            end
+        RUN: begin
+          if (stream_done) begin
+            state <= SETTLE;
           end
         end
         SETTLE: begin
-          if (compare_finish) begin
+          if (compares_done) begin
             state <= WINDOW;
             rerun <= 1'b1;
           end
         end
         WINDOW: begin
-          if (step) begin
-            branch <= branch + 2'd1;
-            if (branch == 2'd3) begin
-              count <= count + 5'd1;
-              if (count == 5'(SYMBOLS - 1)) begin
-                state <= SAMPLES;
-                count <= '0;
+          if (issued_sample) begin
+            sample_branch <= sample_branch + 2'd1;
+            if (sample_branch == 2'd3) begin
+              sample_count <= sample_count + 5'd1;
+              if (sample_count == 5'(SYMBOLS - 1)) begin
+                state <= RERUN;
+                sample_count <= '0;
+                sample_active <= 1'b1;
               end
             end
+          end
+        end
+        RERUN: begin
+          if (stream_done) begin
+            state <= DRAIN;
           end
         end
         DRAIN: begin
@@ -351,8 +456,17 @@ module cfe_search #(
   end
 
   // LANE BROADCAST
+  // The lanes' phasors answer a step in two cycles, so the steering waits two cycles here
+  // to meet its sample four cycles after the grant.
+  logic [1:0] steer_load;
+  logic [1:0] steer_advance;
+  logic [1:0] steer_odd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      steer_load <= '0;
+      steer_advance <= '0;
+      steer_odd <= '0;
       lane_phase_load <= 1'b0;
       lane_phase_advance <= 1'b0;
       lane_phase_odd <= 1'b0;
@@ -365,21 +479,30 @@ module cfe_search #(
       lane_op_round_last <= 1'b0;
       lane_op_column <= '0;
     end else if (abort) begin
+      steer_load <= '0;
+      steer_advance <= '0;
       lane_phase_load <= 1'b0;
       lane_phase_advance <= 1'b0;
       lane_op_sample <= 1'b0;
       lane_op_mac <= 1'b0;
       lane_op_metric <= 1'b0;
+      lane_op_first <= 1'b0;
     end else begin
       if (state == WINDOW) begin
-        lane_phase_load <= step && window_first;
-        lane_phase_advance <= step && !window_first && !branch[0];
-        lane_phase_odd <= !window_first;
+        steer_load[0] <= issued_sample && window_first;
+        steer_advance[0] <= issued_sample && !window_first && !sample_branch[0];
+        steer_odd[0] <= !window_first;
       end else begin
-        lane_phase_load <= want_burst && step && (count == 5'd0);
-        lane_phase_advance <= want_burst && step && (count != 5'd0);
-        lane_phase_odd <= branch[0] && (count == 5'd0);
+        steer_load[0] <= issued_sample && sample_first;
+        steer_advance[0] <= issued_sample && !sample_first;
+        steer_odd[0] <= sample_branch[0] && sample_first;
       end
+      steer_load[1] <= steer_load[0];
+      steer_advance[1] <= steer_advance[0];
+      steer_odd[1] <= steer_odd[0];
+      lane_phase_load <= steer_load[1];
+      lane_phase_advance <= steer_advance[1];
+      lane_phase_odd <= steer_odd[1];
       lane_op_sample <= arrived.sample;
       lane_op_mac <= arrived.mac;
       lane_op_metric <= arrived.metric;
@@ -399,11 +522,7 @@ module cfe_search #(
   assign gram_entry = arrived.upper ? trn_data[63:32] : trn_data[31:0];
 
   always_ff @(posedge gated_clk) begin
-    if (arrived.sample) begin
-      lane_op_data <= {8'd0, branch_sample};
-    end else if (arrived.mac) begin
-      lane_op_data <= gram_entry;
-    end
+    lane_op_data <= arrived.sample ? {16'(signed'(branch_sample[23:12])), 16'(signed'(branch_sample[11:0]))} : gram_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -415,35 +534,67 @@ module cfe_search #(
       assert (trn_valid)
       else $error("training read data missing for a search token");
     end
+    if (issued_sample && streaming) begin
+      assert (since_sample != 3'd0)
+      else $error("search samples closer than two cycles");
+    end
   end
 
   // TRAINING RING
   // Negated training indices, symbol 61 + p at position p. The ring turns once per
-  // sample and once per gap slot, 26 steps a branch, and its head meets the tap
-  // selects four cycles after the sample reaches the lanes.
+  // sample and four more times after the last sample of a branch, 26 steps a branch.
+  // Its head reaches the lanes five cycles after the sample, for the tap stages.
   logic [3:0] ring [TRAINING_LENGTH];
-  logic [3:0] ring_delay;
+  logic [4:0] ring_delay;
+  logic [4:0] ring_uses;
+  logic [2:0] ring_extra;
+  logic       ring_turn;
+
+  assign ring_turn = ring_delay[4] || (ring_extra != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_delay <= '0;
-    end else if (abort) begin
+      ring_uses <= '0;
+      ring_extra <= '0;
+    end else if (abort || (state == IDLE)) begin
       ring_delay <= '0;
+      ring_uses <= '0;
+      ring_extra <= '0;
     end else begin
-      ring_delay <= {ring_delay[2:0], arrived.ring_step};
+      ring_delay <= {ring_delay[3:0], arrived.ring_step};
+      if (ring_extra != 3'd0) begin
+        ring_extra <= ring_extra - 3'd1;
+      end
+      if (ring_delay[4]) begin
+        ring_uses <= ring_uses + 5'd1;
+        if (ring_uses == 5'(SYMBOLS - 1)) begin
+          ring_uses <= '0;
+          ring_extra <= 3'(TRAINING_LENGTH - SYMBOLS);
+        end
+      end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (arrived.training && !arrived.upper) begin
-      for (int p = 0; p < 16; p++) begin
-        ring[p] <= 4'd0 - trn_data[4*p +: 4];
+  // Each training word turns the ring by 16 places and lands at positions 16 to 25, and
+  // the first word also at 0 to 5, so that both words share one write path.
+  assign group_enable[RING] = busy && (arrived.training || ring_turn);
+  assign group_enable[TAPS] = busy && ring_delay[4];
+
+  always_ff @(posedge group_clk[RING]) begin
+    if (arrived.training) begin
+      for (int p = 0; p < TRAINING_LENGTH; p++) begin
+        ring[p] <= ring[(p + 16) % TRAINING_LENGTH];
       end
-    end else if (arrived.training && arrived.upper) begin
       for (int p = 16; p < TRAINING_LENGTH; p++) begin
         ring[p] <= 4'd0 - trn_data[4*(p-16) +: 4];
       end
-    end else if (ring_delay[3]) begin
+      if (!arrived.upper) begin
+        for (int p = 0; p < 6; p++) begin
+          ring[p] <= 4'd0 - trn_data[4*(p+10) +: 4];
+        end
+      end
+    end else begin
       for (int p = 0; p < TRAINING_LENGTH; p++) begin
         ring[p] <= ring[(p + 1) % TRAINING_LENGTH];
       end
@@ -451,10 +602,8 @@ module cfe_search #(
   end
 
   // tap t rotates by the training symbol t places back
-  always_ff @(posedge gated_clk) begin
-    if (ring_delay[3]) begin
-      lane_rotate_index <= {ring[0], ring[1], ring[2], ring[3], ring[4]};
-    end
+  always_ff @(posedge group_clk[TAPS]) begin
+    lane_rotate_index <= {ring[0], ring[1], ring[2], ring[3], ring[4]};
   end
 
   // HYPOTHESES
@@ -476,12 +625,15 @@ module cfe_search #(
 
   // BEST METRIC
   // Metrics are compared one lane a cycle while the next round runs. A strict
-  // comparison in rising k keeps the lowest hypothesis on a tie.
+  // comparison in rising k keeps the lowest hypothesis on a tie. A lane's metric
+  // stays put until the first metric term of the next round, six solve slots later.
   logic signed [39:0] best_metric;
   logic               best_valid;
   logic signed [39:0] candidate;
   logic        [6:0]  candidate_hyp;
   logic               candidate_wins;
+  logic        [6:0]  compare_base;
+  logic [$clog2(LANES+1)-1:0] compare_index;
 
   assign candidate = lane_metric[40*compare_index +: 40];
   assign candidate_hyp = compare_base + 7'(compare_index);
@@ -491,18 +643,19 @@ module cfe_search #(
     if (!rst_n) begin
       compare_active <= 1'b0;
       compare_index <= '0;
-      compare_finish <= 1'b0;
+      compare_base <= '0;
+      compares_done <= 1'b0;
       best_valid <= 1'b0;
       best_hyp <= '0;
     end else if (abort) begin
       compare_active <= 1'b0;
-      compare_finish <= 1'b0;
     end else begin
-      compare_finish <= 1'b0;
       if (state == IDLE && search_start) begin
         best_valid <= 1'b0;
+        compare_base <= '0;
+        compares_done <= 1'b0;
       end
-      if (lane_metric_valid && !rerun) begin
+      if (lane_metric_valid && ((state == RUN) || (state == SETTLE))) begin
         compare_active <= 1'b1;
         compare_index <= '0;
       end
@@ -514,19 +667,40 @@ module cfe_search #(
         compare_index <= compare_index + 1'b1;
         if (compare_index == $bits(compare_index)'(LANES - 1)) begin
           compare_active <= 1'b0;
-          compare_finish <= 1'b1;
+          compare_base <= compare_base + 7'(LANES);
+          if (compare_base + 7'(LANES) >= 7'(HYPOTHESES)) begin
+            compares_done <= 1'b1;
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (compare_active && candidate_wins) begin
-      best_metric <= candidate;
-    end
+  assign group_enable[BEST] = compare_active && candidate_wins;
+
+  always_ff @(posedge group_clk[BEST]) begin
+    best_metric <= candidate;
   end
 
   assign search_hyp = best_hyp;
+
+  // A metric or energy operation rewrites the lanes' metric three cycles after it is sent.
+  logic [2:0] metric_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_sent <= '0;
+    end else begin
+      metric_sent <= {metric_sent[1:0], lane_op_metric};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_active) begin
+      assert (!metric_sent[2])
+      else $error("lane metric rewritten during its comparison");
+    end
+  end
 
   // WINDOW PASS
   // Before the winner rerun, lane 0 derotates symbols 65 to 86 once more, branch by branch
@@ -562,10 +736,16 @@ module cfe_search #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (capture_valid[3]) begin
-      rerun_y_flat[26 * capture_branch[3] +: 26] <= {lane_result_h_re[12:0], lane_result_h_im[12:0]};
+  for (genvar b = 0; b < 4; b++) begin : gen_window_y
+    logic [25:0] branch_y;
+
+    assign group_enable[WINDOW_Y + b] = capture_valid[3] && (capture_branch[3] == 2'(b));
+
+    always_ff @(posedge group_clk[WINDOW_Y + b]) begin
+      branch_y <= {lane_result_h_re[12:0], lane_result_h_im[12:0]};
     end
+
+    assign rerun_y_flat[26 * b +: 26] = branch_y;
   end
 
   always_ff @(posedge clk) begin

@@ -8,7 +8,7 @@ module cfe_solver (
   input  logic         solve_mode,
   input  logic [15:0]  load_r,
   input  logic [15:0]  load_g,
-  input  logic [5:0]   ctx_hyp,
+  input  logic [5:0]   ctx_hyp,         // not used: the covariance arrives derotated
   output logic         solve_done,
   output logic         solve_clamped,
   output logic         solve_kept,
@@ -190,21 +190,31 @@ module cfe_solver (
   );
 
   // STORES
-  logic [35:0]        c_store [20];    // training correlations, 5 * branch + tap
-  logic [35:0]        chan_store [20];
-  logic [31:0]        filter_store [10];
-  logic signed [33:0] slot_re [10];    // L, then its inverse, lower triangle
-  logic signed [33:0] slot_im [10];
-  logic [27:0]        recip [5];
-  logic signed [41:0] diagonal [5];    // raw diagonal, then normalised and loaded
-  logic [43:0]        trace;
-  logic [29:0]        trace_scaled;
-  logic signed [5:0]  shift;
-  logic [29:0]        loading;
-  logic [31:0]        threshold;
-  logic [49:0]        widest;
-  logic [5:0]         drop;
-  logic [2:0]         pivot_column;
+  logic [19:0][35:0] c_store;          // training correlations, 5 * branch + tap
+  logic [19:0][35:0] chan_store;
+  logic [9:0][31:0]  filter_store;
+  logic [9:0][33:0]  slot_re;          // L, then its inverse, lower triangle
+  logic [9:0][33:0]  slot_im;
+  logic [4:0][27:0]  recip;
+  logic [4:0][38:0]  diagonal;         // raw diagonal, then normalised and loaded
+  logic [40:0]       trace;            // five diagonals below 2^38
+  logic [29:0]       trace_scaled;
+  logic signed [5:0] shift;
+  logic [29:0]       loading;
+  logic [31:0]       threshold;
+  logic [48:0]       widest;           // KN times a slot stays below 2^49
+  logic [5:0]        drop;
+  logic [2:0]        pivot_column;
+
+  // SHARED READS
+  // An operation reads at most one reciprocal, so both operands share one multiplexer.
+  // The diagonal is scaled while no operation is issued, so the scaling and the A
+  // operand share one as well.
+  logic [27:0] recip_read;
+  logic [38:0] diagonal_read;
+
+  assign recip_read = recip[(fetch.a_source == A_RECIP) ? fetch.a_index[2:0] : fetch.b_index[2:0]];
+  assign diagonal_read = diagonal[step_base ? base_index : fetch.a_index[2:0]];
 
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
@@ -237,9 +247,9 @@ module cfe_solver (
         a_re = 34'(signed'(reest_rd_re));
         a_im = 34'(signed'(reest_rd_im));
       end
-      A_BASE: a_re = 34'(diagonal[fetch.a_index[2:0]]);
+      A_BASE: a_re = 34'(diagonal_read);
       A_TRACE: a_re = {4'd0, trace_scaled};
-      A_RECIP: a_re = {6'd0, recip[fetch.a_index[2:0]]};
+      A_RECIP: a_re = {6'd0, recip_read};
       default: a_re = '0;
     endcase
   end
@@ -277,7 +287,7 @@ module cfe_solver (
         b_re = 34'(signed'(reest_rd_re));
         b_im = 34'(signed'(reest_rd_im));
       end
-      B_RECIP: b_re = {6'd0, recip[fetch.b_index[2:0]]};
+      B_RECIP: b_re = {6'd0, recip_read};
       B_ONE: b_re = 34'sd1;
       B_SIXTEEN: b_re = 34'sd16;
       B_KN: b_re = {18'd0, mode ? KN_REEST : KN_TRAINING};
@@ -426,11 +436,27 @@ module cfe_solver (
     endcase
   end
 
-  // The extraction shift is chosen one stage early and registered, because it steers
-  // every bit of both shifters.
+  // The extraction shift and the saturation limit are chosen one stage early and
+  // registered, because they steer every bit of the shifters and the overflow test.
+  // The limit is the lowest accumulator bit that must still equal the sign.
+  logic [6:0] limit;
+
+  always_ff @(posedge clk_dp) begin
+    case (stage3.wb_kind)
+      W_NORM: limit <= 7'(7'sd33 + 7'(shift));
+      W_RAW: limit <= 7'd33;
+      W_INVACC: limit <= 7'd49;
+      W_INV: limit <= 7'd48;
+      W_MIDDLE: limit <= 7'd43;
+      W_CHAN: limit <= 7'(7'sd49 + 7'(shift));
+      default: limit <= 7'd65;
+    endcase
+  end
+
   always_ff @(posedge clk_dp) begin
     case (stage3.wb_kind)
       W_NORM: amount <= 7'(7'sd28 + 7'(shift));
+      W_RAW: amount <= 7'd28;
       W_LOWER: amount <= 7'd59;
       W_INVACC: amount <= 7'd44;
       W_INV: amount <= 7'd43;
@@ -441,11 +467,20 @@ module cfe_solver (
     endcase
   end
 
+  logic clk_acc;
+
+  cfe_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (stage2.valid),
+    .test_mode (test_mode),
+    .gated_clk (clk_acc)
+  );
+
   cfe_solver_mac u_mac (
     .clk        (clk_dp),
+    .clk_acc    (clk_acc),
     .a          (a_value),
     .b          (b_value),
-    .update     (stage2.valid),
     .first      (stage2.first),
     .preset     (preset_value),
     .sign_re    (stage2.sign_re),
@@ -506,21 +541,21 @@ module cfe_solver (
   logic signed [5:0] trace_shift;
   logic [5:0]        widest_length;
   logic [5:0]        widest_drop;
-  logic [43:0]       scale_input;
+  logic [40:0]       scale_input;
   logic signed [5:0] scale_shift;
-  logic [71:0]       scale_wide;
+  logic [68:0]       scale_wide;
   logic [30:0]       scale_output;
-  logic signed [41:0] base_diagonal;
+  logic signed [38:0] base_diagonal;
 
   always_comb begin
     trace_length = '0;
-    for (int bit_index = 0; bit_index < 44; bit_index++) begin
+    for (int bit_index = 0; bit_index < 41; bit_index++) begin
       if (trace[bit_index]) begin
         trace_length = 6'(bit_index + 1);
       end
     end
     widest_length = '0;
-    for (int bit_index = 0; bit_index < 50; bit_index++) begin
+    for (int bit_index = 0; bit_index < 49; bit_index++) begin
       if (widest[bit_index]) begin
         widest_length = 6'(bit_index + 1);
       end
@@ -538,8 +573,8 @@ module cfe_solver (
   logic [2:0] base_row;
   logic [30:0] base_scaled;
 
-  assign base_diagonal = diagonal[base_index];
-  assign scale_input = trace_step ? trace : (base_diagonal[41] ? 44'd0 : 44'(base_diagonal));
+  assign base_diagonal = diagonal_read;
+  assign scale_input = trace_step ? trace : (base_diagonal[38] ? 41'd0 : 41'(base_diagonal));
   assign scale_shift = shift;
   assign scale_wide = {scale_input, 28'd0} >> (7'sd28 + 7'(scale_shift));
   assign scale_output = scale_wide[30:0];
@@ -560,6 +595,8 @@ module cfe_solver (
   end
 
   // WRITEBACK
+  logic signed [33:0] slot_word_re;
+  logic signed [33:0] slot_word_im;
   logic signed [31:0] middle_re;
   logic signed [31:0] middle_im;
   logic signed [17:0] chan_re;
@@ -568,108 +605,192 @@ module cfe_solver (
   logic [3:0]         mant_entry;
 
   // Saturation is detected on the unshifted sums, in parallel with the shifters: a
-  // result overflows when any bit at or above its top position differs from the sign.
-  logic [65:0] chan_mask;
-  logic [65:0] outside_re;
-  logic [65:0] outside_im;
-  logic        middle_over_re;
-  logic        middle_over_im;
-  logic        chan_over_re;
-  logic        chan_over_im;
+  // result overflows when any bit at or above its limit differs from the sign.
+  logic [64:0] limit_mask;
+  logic [64:0] outside_re;
+  logic [64:0] outside_im;
+  logic        over_re;
+  logic        over_im;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 66; bit_index++) begin
-      chan_mask[bit_index] = (bit_index >= 49 + int'(shift));
+    for (int bit_index = 0; bit_index < 65; bit_index++) begin
+      limit_mask[bit_index] = (7'(bit_index) >= limit);
     end
   end
 
-  assign outside_re = acc_re ^ {66{acc_re[65]}};
-  assign outside_im = acc_im ^ {66{acc_im[65]}};
-  assign middle_over_re = |outside_re[64:43];
-  assign middle_over_im = |outside_im[64:43];
-  assign chan_over_re = |(outside_re & chan_mask);
-  assign chan_over_im = |(outside_im & chan_mask);
+  assign outside_re = acc_re[64:0] ^ {65{acc_re[65]}};
+  assign outside_im = acc_im[64:0] ^ {65{acc_im[65]}};
+  assign over_re = |(outside_re & limit_mask);
+  assign over_im = |(outside_im & limit_mask);
 
   always_comb begin
+    slot_word_re = shifted_re;
+    slot_word_im = shifted_im;
     middle_re = shifted_re[31:0];
     middle_im = shifted_im[31:0];
     chan_re = shifted_re[17:0];
     chan_im = shifted_im[17:0];
-    if (middle_over_re) begin
-      middle_re = acc_re[65] ? 32'sh80000000 : 32'sh7fffffff;
+    if (over_re) begin
+      slot_word_re = {acc_re[65], {33{!acc_re[65]}}};
+      middle_re = {acc_re[65], {31{!acc_re[65]}}};
+      chan_re = {acc_re[65], {17{!acc_re[65]}}};
     end
-    if (middle_over_im) begin
-      middle_im = acc_im[65] ? 32'sh80000000 : 32'sh7fffffff;
-    end
-    if (chan_over_re) begin
-      chan_re = acc_re[65] ? -18'sd131072 : 18'sd131071;
-    end
-    if (chan_over_im) begin
-      chan_im = acc_im[65] ? -18'sd131072 : 18'sd131071;
+    if (over_im) begin
+      slot_word_im = {acc_im[65], {33{!acc_im[65]}}};
+      middle_im = {acc_im[65], {31{!acc_im[65]}}};
+      chan_im = {acc_im[65], {17{!acc_im[65]}}};
     end
   end
 
   assign widest_term = acc_negative ? 66'(-acc_re) : 66'(acc_re);
   assign mant_entry = stage4.wb_index[3:0];
 
-  always_ff @(posedge clk_dp) begin
-    if (result) begin
-      case (stage4.wb_kind)
-        W_RAW: begin
-          slot_re[stage4.wb_index[3:0]] <= acc_re[33:0];
-          slot_im[stage4.wb_index[3:0]] <= acc_im[33:0];
-        end
-        W_NORM, W_LOWER, W_INVACC, W_INV: begin
-          slot_re[stage4.wb_index[3:0]] <= shifted_re[33:0];
-          slot_im[stage4.wb_index[3:0]] <= shifted_im[33:0];
-        end
-        default: begin
-        end
-      endcase
+  // STORE GATES
+  // Every group of registers written together has its own gate in place of an enable
+  // multiplexer per bit. The gates take the free-running clock, not clk_dp, so that the
+  // stores sit at the same gating depth as the pipeline that feeds them.
+  logic       slot_kind;
+  logic [9:0] slot_write;
+  logic [9:0] slot_clk;
+  logic [4:0] recip_write;
+  logic [4:0] recip_clk;
+  logic [4:0] diagonal_write;
+  logic [4:0] diagonal_clk;
+  logic       diagonal_result;
+  logic       trace_write;
+  logic       trace_clk;
+  logic       widest_write;
+  logic       widest_clk;
+  logic       loading_write;
+  logic       loading_clk;
+  logic       threshold_clk;
+  logic       trace_scaled_clk;
+
+  assign slot_kind = stage4.wb_kind == W_RAW || stage4.wb_kind == W_NORM || stage4.wb_kind == W_LOWER
+                     || stage4.wb_kind == W_INVACC || stage4.wb_kind == W_INV;
+  assign diagonal_result = result && stage4.wb_kind == W_DIAG;
+  assign trace_write = factor_begin || (diagonal_result && !acc_negative);
+  assign widest_write = factor_begin || (result && stage4.wb_kind == W_WIDEST);
+  assign loading_write = result && stage4.wb_kind == W_LOADING;
+
+  for (genvar entry = 0; entry < 10; entry++) begin : g_slot
+    assign slot_write[entry] = result && slot_kind && stage4.wb_index[3:0] == 4'(entry);
+
+    cfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk[entry])
+    );
+
+    logic [33:0] word_re;
+    logic [33:0] word_im;
+
+    always_ff @(posedge slot_clk[entry]) begin
+      word_re <= slot_word_re;
+      word_im <= slot_word_im;
     end
+
+    assign slot_re[entry] = word_re;
+    assign slot_im[entry] = word_im;
+  end
+
+  for (genvar entry = 0; entry < 5; entry++) begin : g_pivot
+    assign recip_write[entry] = root_done && pivot_column == 3'(entry);
+    assign diagonal_write[entry] = (base_step && base_row == 3'(entry))
+                                   || (diagonal_result && stage4.wb_index[2:0] == 3'(entry));
+
+    cfe_clock_gate u_recip_gate (
+      .clk       (clk),
+      .enable    (recip_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (recip_clk[entry])
+    );
+
+    cfe_clock_gate u_diagonal_gate (
+      .clk       (clk),
+      .enable    (diagonal_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (diagonal_clk[entry])
+    );
+
+    logic [27:0] recip_word;
+    logic [38:0] diagonal_word;
+
+    always_ff @(posedge recip_clk[entry]) begin
+      recip_word <= root_recip;
+    end
+
+    always_ff @(posedge diagonal_clk[entry]) begin
+      diagonal_word <= base_step ? 39'({8'd0, base_scaled} + {9'd0, loading}) : acc_re[38:0];
+    end
+
+    assign recip[entry] = recip_word;
+    assign diagonal[entry] = diagonal_word;
+  end
+
+  cfe_clock_gate u_trace_gate (
+    .clk       (clk),
+    .enable    (trace_write),
+    .test_mode (test_mode),
+    .gated_clk (trace_clk)
+  );
+
+  cfe_clock_gate u_widest_gate (
+    .clk       (clk),
+    .enable    (widest_write),
+    .test_mode (test_mode),
+    .gated_clk (widest_clk)
+  );
+
+  cfe_clock_gate u_loading_gate (
+    .clk       (clk),
+    .enable    (loading_write),
+    .test_mode (test_mode),
+    .gated_clk (loading_clk)
+  );
+
+  cfe_clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (step_base),
+    .test_mode (test_mode),
+    .gated_clk (threshold_clk)
+  );
+
+  cfe_clock_gate u_trace_scaled_gate (
+    .clk       (clk),
+    .enable    (trace_step),
+    .test_mode (test_mode),
+    .gated_clk (trace_scaled_clk)
+  );
+
+  always_ff @(posedge trace_clk) begin
+    trace <= factor_begin ? 41'd0 : trace + acc_re[40:0];
+  end
+
+  always_ff @(posedge widest_clk) begin
+    widest <= factor_begin ? 49'd0 : widest | widest_term[48:0];
+  end
+
+  always_ff @(posedge loading_clk) begin
+    loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
+  end
+
+  always_ff @(posedge threshold_clk) begin
+    threshold <= ({1'b0, loading, 1'b0} > {14'd0, trace_scaled[29:12]}) ? {1'b0, loading, 1'b0}
+                                                                        : {14'd0, trace_scaled[29:12]};
+  end
+
+  always_ff @(posedge trace_scaled_clk) begin
+    trace_scaled <= scale_output[29:0];
   end
 
   always_ff @(posedge clk_dp) begin
-    if (root_done) begin
-      recip[pivot_column] <= root_recip;
-    end
     if (result && stage4.wb_kind == W_PIVOT) begin
       pivot_column <= stage4.wb_index[2:0];
     end
-  end
-
-  always_ff @(posedge clk_dp) begin
-    if (base_step) begin
-      diagonal[base_row] <= 42'({11'd0, base_scaled} + {12'd0, loading});
-    end else if (result && stage4.wb_kind == W_DIAG) begin
-      diagonal[stage4.wb_index[2:0]] <= acc_re[41:0];
-    end
-  end
-
-  always_ff @(posedge clk_dp) begin
-    if (factor_begin) begin
-      trace <= '0;
-      widest <= '0;
-    end else begin
-      if (result && stage4.wb_kind == W_DIAG && !acc_negative) begin
-        trace <= trace + acc_re[43:0];
-      end
-      if (result && stage4.wb_kind == W_WIDEST) begin
-        widest <= widest | widest_term[49:0];
-      end
-    end
     if (step_normalise) begin
       shift <= trace_shift;
-    end
-    if (trace_step) begin
-      trace_scaled <= scale_output[29:0];
-    end
-    if (result && stage4.wb_kind == W_LOADING) begin
-      loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
-    end
-    if (step_base) begin
-      threshold <= ({1'b0, loading, 1'b0} > {14'd0, trace_scaled[29:12]}) ? {1'b0, loading, 1'b0}
-                                                                          : {14'd0, trace_scaled[29:12]};
     end
     if (step_drop) begin
       drop <= widest_drop;
@@ -700,33 +821,106 @@ module cfe_solver (
 
   assign win_entry = 5'(5 * win_branch) + {2'b00, win_tap};
 
+  logic        chan_result;
+  logic [35:0] chan_word;
+  logic [19:0] win_write;
+  logic [19:0] chan_write;
+  logic [19:0] win_clk;
+  logic [19:0] chan_clk;
+
+  assign chan_result = result && stage4.wb_kind == W_CHAN;
+  assign chan_word = win_valid ? {win_h_re, win_h_im} : {chan_re, chan_im};
+
   for (genvar entry = 0; entry < 20; entry++) begin : g_chan
-    always_ff @(posedge clk_dp) begin
-      if (win_valid && win_entry == 5'(entry)) begin
-        c_store[entry] <= {win_c_re, win_c_im};
-        chan_store[entry] <= {win_h_re, win_h_im};
-      end else if (result && stage4.wb_kind == W_CHAN && stage4.wb_index == 5'(entry)) begin
-        chan_store[entry] <= {chan_re, chan_im};
-      end
+    assign win_write[entry] = win_valid && win_entry == 5'(entry);
+    assign chan_write[entry] = win_write[entry] || (chan_result && stage4.wb_index == 5'(entry));
+
+    cfe_clock_gate u_win_gate (
+      .clk       (clk),
+      .enable    (win_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (win_clk[entry])
+    );
+
+    cfe_clock_gate u_chan_gate (
+      .clk       (clk),
+      .enable    (chan_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (chan_clk[entry])
+    );
+
+    logic [35:0] c_word;
+    logic [35:0] h_word;
+
+    always_ff @(posedge win_clk[entry]) begin
+      c_word <= {win_c_re, win_c_im};
     end
+
+    always_ff @(posedge chan_clk[entry]) begin
+      h_word <= chan_word;
+    end
+
+    assign c_store[entry] = c_word;
+    assign chan_store[entry] = h_word;
 
     assign chan_flat[36 * entry +: 36] = chan_store[entry];
   end
 
   // The five middle vectors of the channel solve are kept in the whitening filter
   // store, which is rewritten later in the same solve, to avoid a separate store.
-  for (genvar entry = 0; entry < 10; entry++) begin : g_filter
-    always_ff @(posedge clk_dp) begin
-      if (result && stage4.wb_kind == W_MIDDLE && stage4.wb_index[2:0] == 3'(entry / 2)) begin
-        filter_store[entry] <= entry[0] ? middle_im : middle_re;
-      end else if (result && stage4.wb_kind == W_MANT && mant_entry == 4'(entry)) begin
-        if (stage4.wb_index[4]) begin
-          filter_store[entry][15:0] <= shifted_re[15:0];
-        end else begin
-          filter_store[entry] <= {shifted_re[15:0], 16'd0};
-        end
+  // A mantissa real part clears the imaginary half, which a second write fills for the
+  // entries off the diagonal, so the two halves have separate gates.
+  logic        middle_result;
+  logic        mant_result;
+  logic [31:0] filter_word [2];
+  logic [9:0]  upper_write;
+  logic [9:0]  lower_write;
+  logic [9:0]  upper_clk;
+  logic [9:0]  lower_clk;
+
+  assign middle_result = result && stage4.wb_kind == W_MIDDLE;
+  assign mant_result = result && stage4.wb_kind == W_MANT;
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      filter_word[part] = (part == 0) ? middle_re : middle_im;
+      if (stage4.wb_kind != W_MIDDLE) begin
+        filter_word[part] = stage4.wb_index[4] ? {shifted_re[15:0], shifted_re[15:0]} : {shifted_re[15:0], 16'd0};
       end
     end
+  end
+
+  for (genvar entry = 0; entry < 10; entry++) begin : g_filter
+    assign lower_write[entry] = (middle_result && stage4.wb_index[2:0] == 3'(entry / 2))
+                                || (mant_result && mant_entry == 4'(entry));
+    assign upper_write[entry] = lower_write[entry] && !(mant_result && stage4.wb_index[4]);
+
+    cfe_clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    (upper_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (upper_clk[entry])
+    );
+
+    cfe_clock_gate u_lower_gate (
+      .clk       (clk),
+      .enable    (lower_write[entry]),
+      .test_mode (test_mode),
+      .gated_clk (lower_clk[entry])
+    );
+
+    logic [15:0] upper_word;
+    logic [15:0] lower_word;
+
+    always_ff @(posedge upper_clk[entry]) begin
+      upper_word <= filter_word[entry % 2][31:16];
+    end
+
+    always_ff @(posedge lower_clk[entry]) begin
+      lower_word <= filter_word[entry % 2][15:0];
+    end
+
+    assign filter_store[entry] = {upper_word, lower_word};
 
     assign white_m_flat[32 * entry +: 32] = filter_store[entry];
   end

@@ -1,9 +1,9 @@
 // Pipelined 35x35 multiplier and the two carry-save accumulators of the solver.
 module cfe_solver_mac (
   input  logic               clk,
+  input  logic               clk_acc,       // gated by the update of the accumulators
   input  logic signed [34:0] a,
   input  logic signed [34:0] b,
-  input  logic               update,
   input  logic               first,
   input  logic signed [65:0] preset,
   input  logic [1:0]         sign_re,
@@ -26,54 +26,57 @@ module cfe_solver_mac (
 
   // PARTIAL PRODUCTS
   // Each operand is cut into a signed upper half and an unsigned lower 17 bits, so every
-  // piece is an 18x18 signed product.
+  // piece is an 18x18 signed product. The pieces stay in carry-save form.
+  localparam logic [65:0] BOOTH_BIAS = 66'd87381 << 18;
+  localparam logic [65:0] BIAS_CORRECTION = 66'(-(BOOTH_BIAS * ((66'd1 << 34) + (66'd1 << 18) + 66'd1)));
+
   logic signed [17:0] a_low;
   logic signed [17:0] a_high;
   logic signed [17:0] b_low;
   logic signed [17:0] b_high;
-  logic signed [35:0] part_ll;
-  logic signed [35:0] part_lh;
-  logic signed [35:0] part_hl;
-  logic signed [35:0] part_hh;
+  logic [3:0][35:0]   piece_sum;
+  logic [3:0][35:0]   piece_carry;
 
   assign a_low = {1'b0, a_q[16:0]};
   assign a_high = a_q[34:17];
   assign b_low = {1'b0, b_q[16:0]};
   assign b_high = b_q[34:17];
 
-  always_ff @(posedge clk) begin
-    part_ll <= a_low * b_low;
-    part_lh <= a_low * b_high;
-    part_hl <= a_high * b_low;
-    part_hh <= a_high * b_high;
+  cfe_solver_mul u_ll (.a(a_low), .b(b_low), .sum(piece_sum[0]), .carry(piece_carry[0]));
+  cfe_solver_mul u_lh (.a(a_low), .b(b_high), .sum(piece_sum[1]), .carry(piece_carry[1]));
+  cfe_solver_mul u_hl (.a(a_high), .b(b_low), .sum(piece_sum[2]), .carry(piece_carry[2]));
+  cfe_solver_mul u_hh (.a(a_high), .b(b_high), .sum(piece_sum[3]), .carry(piece_carry[3]));
+
+  // PRODUCT REDUCTION
+  // The eight words and the bias correction are reduced to a sum and a carry word in the
+  // multiplier stage, and both accumulators share them. Sums are exact modulo 2^66, which
+  // holds every result.
+  logic [7:0][65:0] rows;
+  logic [65:0]      reduced_sum;
+  logic [65:0]      reduced_carry;
+  logic [65:0]      product_sum;
+  logic [65:0]      product_carry;
+
+  always_comb begin
+    rows[0] = 66'(piece_sum[0]);
+    rows[1] = 66'(piece_carry[0]);
+    rows[2] = 66'(piece_sum[1]) << 17;
+    rows[3] = 66'(piece_carry[1]) << 17;
+    rows[4] = 66'(piece_sum[2]) << 17;
+    rows[5] = 66'(piece_carry[2]) << 17;
+    rows[6] = 66'(piece_sum[3]) << 34;
+    rows[7] = 66'(piece_carry[3]) << 34;
   end
 
-  // CARRY-SAVE ACCUMULATION
-  // The accumulators stay as sum and carry words, so the loop is a short full-adder tree.
-  // A subtracted product enters as the complement of its four pieces plus four. Sums
-  // are exact modulo 2^66, which holds every result.
-  logic [65:0] row_ll;
-  logic [65:0] row_lh;
-  logic [65:0] row_hl;
-  logic [65:0] row_hh;
-
-  assign row_ll = 66'(part_ll);
-  assign row_lh = 66'(part_lh) << 17;
-  assign row_hl = 66'(part_hl) << 17;
-  assign row_hh = 66'(part_hh) << 34;
-
   function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
-    logic [65:0] sum;
-    logic [65:0] carry;
-    sum = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {sum, carry};
+    logic [65:0] total;
+    logic [65:0] spill;
+    total = x ^ y ^ z;
+    spill = ((x & y) | (x & z) | (y & z)) << 1;
+    return {total, spill};
   endfunction
 
-  function automatic logic [131:0] accumulate(input logic [65:0] base_sum, input logic [65:0] base_carry,
-                                              input logic [1:0] sign, input logic [65:0] ll, input logic [65:0] lh,
-                                              input logic [65:0] hl, input logic [65:0] hh);
-    logic [65:0] flip;
+  always_comb begin
     logic [65:0] s1;
     logic [65:0] c1;
     logic [65:0] s2;
@@ -84,16 +87,41 @@ module cfe_solver_mac (
     logic [65:0] c4;
     logic [65:0] s5;
     logic [65:0] c5;
+    logic [65:0] s6;
+    logic [65:0] c6;
+    {s1, c1} = compress(rows[0], rows[1], rows[2]);
+    {s2, c2} = compress(rows[3], rows[4], rows[5]);
+    {s3, c3} = compress(rows[6], rows[7], BIAS_CORRECTION);
+    {s4, c4} = compress(s1, c1, s2);
+    {s5, c5} = compress(c2, s3, c3);
+    {s6, c6} = compress(s4, c4, s5);
+    {reduced_sum, reduced_carry} = compress(s6, c6, c5);
+  end
+
+  always_ff @(posedge clk) begin
+    product_sum <= reduced_sum;
+    product_carry <= reduced_carry;
+  end
+
+  // CARRY-SAVE ACCUMULATION
+  // A subtracted product enters as the complement of both words plus two. The two ones
+  // go into bit 0 of the carry words, which is always clear.
+  function automatic logic [131:0] accumulate(input logic [65:0] base_sum, input logic [65:0] base_carry,
+                                              input logic [65:0] add_sum, input logic [65:0] add_carry,
+                                              input logic [1:0] sign);
+    logic [65:0] flip;
+    logic [65:0] s1;
+    logic [65:0] c1;
+    logic [65:0] s2;
+    logic [65:0] c2;
     if (!sign[1]) begin
       return {base_sum, base_carry};
     end
     flip = {66{sign[0]}};
-    {s1, c1} = compress(ll ^ flip, lh ^ flip, hl ^ flip);
-    {s2, c2} = compress(hh ^ flip, base_sum, base_carry);
-    {s3, c3} = compress(s1, c1, s2);
-    {s4, c4} = compress(s3, c3, c2);
-    {s5, c5} = compress(s4, c4, {63'd0, sign[0], 2'b00});
-    return {s5, c5};
+    {s1, c1} = compress(add_sum ^ flip, add_carry ^ flip, base_sum);
+    c1[0] = sign[0];
+    {s2, c2} = compress(s1, c1, {base_carry[65:1], sign[0]});
+    return {s2, c2};
   endfunction
 
   logic [65:0] sum_re;
@@ -110,11 +138,9 @@ module cfe_solver_mac (
   assign base_sum_im = first ? preset : sum_im;
   assign base_carry_im = first ? 66'd0 : carry_im;
 
-  always_ff @(posedge clk) begin
-    if (update) begin
-      {sum_re, carry_re} <= accumulate(base_sum_re, base_carry_re, sign_re, row_ll, row_lh, row_hl, row_hh);
-      {sum_im, carry_im} <= accumulate(base_sum_im, base_carry_im, sign_im, row_ll, row_lh, row_hl, row_hh);
-    end
+  always_ff @(posedge clk_acc) begin
+    {sum_re, carry_re} <= accumulate(base_sum_re, base_carry_re, product_sum, product_carry, sign_re);
+    {sum_im, carry_im} <= accumulate(base_sum_im, base_carry_im, product_sum, product_carry, sign_im);
   end
 
   // RESOLVED ACCUMULATORS

@@ -47,10 +47,10 @@ module cfe_whiten (
   logic       read_active;
   logic [7:0] read_symbol;
   logic [1:0] since_grant;
-  logic [1:0] stale_reads;
+  logic [3:0] return_pipe;
+  logic       sample_gate;     // copy of data_return for the sample select only
   logic       granted;
   logic       data_return;
-  logic       abandoned_read;
   logic       stage1;
   logic       stage2;
   logic       stage3;
@@ -60,8 +60,7 @@ module cfe_whiten (
   assign rd_req_whiten = read_active && (since_grant == 2'd0);
   assign rd_addr_whiten = read_symbol;
   assign granted = rd_req_whiten && rd_gnt_whiten;
-  assign data_return = rd_valid_whiten && (stale_reads == 2'd0) && active;
-  assign abandoned_read = (since_grant != 2'd0) || granted;
+  assign data_return = return_pipe[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,13 +71,16 @@ module cfe_whiten (
       read_active <= 1'b0;
       read_symbol <= 8'd0;
       since_grant <= 2'd0;
-      stale_reads <= 2'd0;
+      return_pipe <= 4'd0;
+      sample_gate <= 1'b0;
       stage1 <= 1'b0;
       stage2 <= 1'b0;
       stage3 <= 1'b0;
     end else begin
-      // Reads granted before an abort still return and are dropped
-      stale_reads <= stale_reads - 2'(rd_valid_whiten && stale_reads != 2'd0) + 2'(abort && abandoned_read);
+      // Returns are timed from the grant, which keeps rd_valid_whiten off the
+      // derotation select. Reads granted before an abort return unseen.
+      return_pipe <= abort ? 4'd0 : {return_pipe[2:0], granted};
+      sample_gate <= (since_grant == 2'd3) && !abort;
 
       if (abort) begin
         active <= 1'b0;
@@ -173,14 +175,14 @@ module cfe_whiten (
   // shift without rounding. The rounders shift the sum, padded with 8 zero
   // bits, right by the shift plus 8, which covers both directions. Shifts
   // beyond -8 or 37 give the same outputs as those limits, so they are
-  // clamped. The rounding half is kept in round_bias.
+  // clamped.
   logic signed [7:0] tap_total;
   logic signed [7:0] symbol_total;
   logic [5:0] tap_shift;
   logic [5:0] symbol_shift;
   logic [5:0] out_shift;
-  logic signed [ACC_BITS-1:0] round_bias;
   logic       use_symbol_shift;
+  logic signed [ACC_BITS-1:0] round_bias;   // half of the output step
   logic [15:0] phase_step;
 
   function automatic logic [5:0] padded_shift(input logic signed [7:0] total);
@@ -240,25 +242,91 @@ module cfe_whiten (
     .sin_value  (sin_value)
   );
 
+  // BOOTH PRODUCTS
+  // The right operand is recoded in radix-4 digits and every digit selects
+  // 0, a or 2a. A product is negated by negating every digit, which keeps
+  // subtractions out of the adder trees.
+  function automatic logic [2:0] booth_digit(input logic [2:0] window, input logic negate);
+    logic one;
+    logic two;
+    one = window[0] ^ window[1];
+    two = (window == 3'b011) || (window == 3'b100);
+    booth_digit = {window[2] ^ negate, two, one};
+  endfunction
+
+  // The phasor values are recoded, so the late sample only selects rows. The
+  // +1 of a negated row goes into the two free low bits of the next row, and
+  // the last two are merged with the rounding constant into one row.
+  function automatic logic signed [26:0] derotated_part(input logic signed [15:0] a_first, input logic signed [11:0] b_first,
+                                                       input logic signed [15:0] a_second, input logic signed [11:0] b_second,
+                                                       input logic negate_second);
+    logic [16:0] window;
+    logic [2:0]  digit;
+    logic [26:0] row;
+    logic [26:0] total;
+    logic [1:0]  carry;
+    total = '0;
+    carry = '0;
+    for (int p = 0; p < 2; p++) begin
+      window = p == 0 ? {a_first, 1'b0} : {a_second, 1'b0};
+      for (int i = 0; i < 8; i++) begin
+        digit = booth_digit(window[2 * i +: 3], p == 1 && negate_second);
+        if (p == 0)
+          row = digit[0] ? 27'(b_first) : (digit[1] ? 27'(b_first) <<< 1 : 27'd0);
+        else
+          row = digit[0] ? 27'(b_second) : (digit[1] ? 27'(b_second) <<< 1 : 27'd0);
+        row = (row ^ {27{digit[2]}}) << (2 * i);
+        if (i > 0)
+          row[2 * i - 2] = carry[p];
+        total = total + row;
+        carry[p] = digit[2];
+      end
+    end
+    row = 27'd8192;
+    row[14] = carry[0] ^ carry[1];
+    row[15] = carry[0] & carry[1];
+    derotated_part = total + row;
+  endfunction
+
+  function automatic logic signed [28:0] filter_product(input logic signed [15:0] a, input logic signed [12:0] b,
+                                                       input logic negate);
+    logic [14:0] window;
+    logic [2:0]  digit;
+    logic [28:0] row;
+    logic [28:0] carries;
+    logic [28:0] total;
+    window = {b[12], b, 1'b0};
+    total = '0;
+    carries = '0;
+    for (int i = 0; i < 7; i++) begin
+      digit = booth_digit(window[2 * i +: 3], negate);
+      row = digit[0] ? 29'(a) : (digit[1] ? 29'(a) <<< 1 : 29'd0);
+      total = total + ((row ^ {29{digit[2]}}) << (2 * i));
+      carries[2 * i] = digit[2];
+    end
+    filter_product = total + carries;
+  endfunction
+
   // DEROTATION
   // Branch 0 is taken straight from the returned word so that the last branch
   // is derotated three cycles later and the read-to-write loop fits 10 cycles.
-  // The other three wait in a word that shifts by one sample per cycle.
+  // The other three wait in a word that shifts by one sample per cycle. The
+  // derotation has no pipeline register for the same reason.
   logic [71:0] held_word;
   logic [1:0]  derot_branch;
   logic        derot_active;
   logic [23:0] derot_sample;
   logic signed [11:0] derot_in_re;
   logic signed [11:0] derot_in_im;
-  logic signed [29:0] derot_sum_re;
-  logic signed [29:0] derot_sum_im;
+  logic signed [26:0] derot_sum_re;     // bits above 26 never reach the result
+  logic signed [26:0] derot_sum_im;
   logic signed [12:0] new_re;
   logic signed [12:0] new_im;
   logic [3:0][12:0]   held_re;
   logic [3:0][12:0]   held_im;
 
   assign derot_active = data_return || stage1 || stage2 || stage3;
-  assign derot_sample = data_return ? rd_data[95:72] : held_word[71:48];
+  assign derot_sample = (rd_data[95:72] & {24{sample_gate}}) | held_word[71:48];
 
   always_comb begin
     derot_branch = 2'd0;
@@ -272,8 +340,8 @@ module cfe_whiten (
 
   assign derot_in_re = derot_sample[23:12];
   assign derot_in_im = derot_sample[11:0];
-  assign derot_sum_re = derot_in_re * cos_value + derot_in_im * sin_value + 30'sd8192;
-  assign derot_sum_im = derot_in_im * cos_value - derot_in_re * sin_value + 30'sd8192;
+  assign derot_sum_re = derotated_part(cos_value, derot_in_re, sin_value, derot_in_im, 1'b0);
+  assign derot_sum_im = derotated_part(cos_value, derot_in_im, sin_value, derot_in_re, 1'b1);
   assign new_re = derot_sum_re[26:14];
   assign new_im = derot_sum_im[26:14];
 
@@ -281,13 +349,31 @@ module cfe_whiten (
 
   cfe_clock_gate u_word_gate (
     .clk       (clk),
-    .enable    (data_return || stage1 || stage2),
+    .enable    (derot_active || abort),
     .test_mode (test_mode),
     .gated_clk (word_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    held_word <= data_return ? rd_data[71:0] : {held_word[47:0], 24'd0};
+  // The word is empty whenever a read returns, so the sample select is an
+  // OR. It shifts out to zero after branch 3, and an abort clears it. The
+  // load is selected by the stage flags to keep data_return lightly loaded.
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n)
+      held_word <= '0;
+    else if (abort)
+      held_word <= '0;
+    else if (stage1 || stage2 || stage3)
+      held_word <= {held_word[47:0], 24'd0};
+    else
+      held_word <= rd_data[71:0];
+  end
+
+  always_ff @(posedge clk) begin
+    assert (sample_gate == data_return)
+      else $error("sample select out of step with the returned read");
+    if (data_return)
+      assert (held_word[71:48] == 24'd0)
+        else $error("burst read returned before the previous symbol left the derotator");
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_held
@@ -385,7 +471,8 @@ module cfe_whiten (
   logic               b_next_row2;
 
   logic signed [15:0] c_next_m_first;
-  logic signed [16:0] c_next_m_second;
+  logic signed [15:0] c_next_m_second;
+  logic               c_next_negate;
   logic signed [12:0] c_next_v_first;
   logic signed [12:0] c_next_v_second;
   logic [1:0]         c_next_base;
@@ -576,12 +663,12 @@ module cfe_whiten (
       c_next_final = derot_branch[0];
     end
     c_next_m_first = m_re[1][c_column];
+    c_next_m_second = m_im[1][c_column];
+    c_next_negate = !c_next_imag;
     if (c_next_imag) begin
-      c_next_m_second = 17'(m_im[1][c_column]);
       c_early_v_first = c_source_im;
       c_early_v_second = c_source_re;
     end else begin
-      c_next_m_second = -17'(m_im[1][c_column]);
       c_early_v_first = c_source_re;
       c_early_v_second = c_source_im;
     end
@@ -597,7 +684,8 @@ module cfe_whiten (
   logic signed [12:0] b_v_re;
   logic signed [12:0] b_v_im;
   logic signed [15:0] c_m_first;
-  logic signed [16:0] c_m_second;
+  logic signed [15:0] c_m_second;
+  logic               c_negate;
   logic signed [12:0] c_v_first;
   logic signed [12:0] c_v_second;
 
@@ -621,6 +709,7 @@ module cfe_whiten (
     b_v_im <= b_next_v_im;
     c_m_first <= c_next_m_first;
     c_m_second <= c_next_m_second;
+    c_negate <= c_next_negate;
     c_v_first <= c_next_v_first;
     c_v_second <= c_next_v_second;
   end
@@ -630,8 +719,8 @@ module cfe_whiten (
   // cycle adds two operands only, because the rounding half is folded into
   // the start of each sum. A symbol sum starts from the half. A tap sum
   // starts from the half shifted down 12 bits, and its low 12 bits fill the
-  // zero bits left by the shift of the high-part sum. The sum cycle of the
-  // last term of a row rounds the sum straight into its field of wm_data.
+  // zero bits left by the shift of the high-part sum. A finished sum stays
+  // in its register for one cycle, in which it is rounded.
   logic       product_valid;
   logic       sum_valid;
   logic [1:0] a_product_base;
@@ -707,11 +796,18 @@ module cfe_whiten (
   end
 
   // PRODUCTS
-  logic signed [29:0] a_product_re;
-  logic signed [29:0] a_product_im;
-  logic signed [29:0] b_product_re;
-  logic signed [29:0] b_product_im;
-  logic signed [30:0] c_product;
+  // Each real product has its own register, and the two of a complex part
+  // are added in the sum cycle.
+  logic signed [28:0] a_re_first;
+  logic signed [28:0] a_re_second;
+  logic signed [28:0] a_im_first;
+  logic signed [28:0] a_im_second;
+  logic signed [28:0] b_re_first;
+  logic signed [28:0] b_re_second;
+  logic signed [28:0] b_im_first;
+  logic signed [28:0] b_im_second;
+  logic signed [28:0] c_first;
+  logic signed [28:0] c_second;
   logic product_clk;
 
   cfe_clock_gate u_product_gate (
@@ -722,11 +818,16 @@ module cfe_whiten (
   );
 
   always_ff @(posedge product_clk) begin
-    a_product_re <= a_m_re * a_v_re - a_m_im * a_v_im;
-    a_product_im <= a_m_re * a_v_im + a_m_im * a_v_re;
-    b_product_re <= b_m_re * b_v_re - b_m_im * b_v_im;
-    b_product_im <= b_m_re * b_v_im + b_m_im * b_v_re;
-    c_product <= c_m_first * c_v_first + c_m_second * c_v_second;
+    a_re_first <= filter_product(a_m_re, a_v_re, 1'b0);
+    a_re_second <= filter_product(a_m_im, a_v_im, 1'b1);
+    a_im_first <= filter_product(a_m_re, a_v_im, 1'b0);
+    a_im_second <= filter_product(a_m_im, a_v_re, 1'b0);
+    b_re_first <= filter_product(b_m_re, b_v_re, 1'b0);
+    b_re_second <= filter_product(b_m_im, b_v_im, 1'b1);
+    b_im_first <= filter_product(b_m_re, b_v_im, 1'b0);
+    b_im_second <= filter_product(b_m_im, b_v_re, 1'b0);
+    c_first <= filter_product(c_m_first, c_v_first, 1'b0);
+    c_second <= filter_product(c_m_second, c_v_second, c_negate);
   end
 
   // SUMS
@@ -751,11 +852,11 @@ module cfe_whiten (
     endcase
   endfunction
 
-  assign a_sum_re = base_of(a_acc_re, a_sum_base, round_bias) + ACC_BITS'(a_product_re);
-  assign a_sum_im = base_of(a_acc_im, a_sum_base, round_bias) + ACC_BITS'(a_product_im);
-  assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_product_re);
-  assign b_sum_im = base_of(b_acc_im, b_sum_base, round_bias) + ACC_BITS'(b_product_im);
-  assign c_sum = base_of(c_acc, c_sum_base, round_bias) + ACC_BITS'(c_product);
+  assign a_sum_re = base_of(a_acc_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
+  assign a_sum_im = base_of(a_acc_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
+  assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_re_first) + ACC_BITS'(b_re_second);
+  assign b_sum_im = base_of(b_acc_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
+  assign c_sum = base_of(c_acc, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
 
   logic acc_clk;
 
@@ -775,9 +876,10 @@ module cfe_whiten (
   end
 
   // ROUNDING AND SATURATION
-  // A rounder shifts the sum, padded with 8 zero bits, right by out_shift and
-  // keeps 8 bits. The sum saturates when a bit at or above out_shift + 7 of
-  // the padded sum differs from its sign, which the shared mask selects.
+  // A rounder shifts the finished sum, padded with 8 zero bits, right by
+  // out_shift and keeps 8 bits. The sum saturates when a bit at or above
+  // out_shift + 7 of the padded sum differs from its sign, which the shared
+  // mask selects.
   logic [ACC_BITS+7:0] overflow_mask;
 
   always_comb begin
@@ -815,82 +917,59 @@ module cfe_whiten (
       saturate_shift = by1;
   endfunction
 
-  logic row3_clk;
-  logic row0_clk;
-  logic row2_clk;
-  logic row1_re_clk;
-  logic row1_im_clk;
+  // Rows 0 and the real part of row 1 finish early and are held. The other
+  // three are rounded from the sums while wm_we is high, in the cycle after
+  // their last term, so wm_data is not registered here. The memory wrapper
+  // registers it.
+  logic       row0_take;
+  logic       row1_take;
+  logic       row0_clk;
+  logic       row1_clk;
 
-  cfe_clock_gate u_row3_gate (
-    .clk       (clk),
-    .enable    (a_round),
-    .test_mode (test_mode),
-    .gated_clk (row3_clk)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row0_take <= 1'b0;
+      row1_take <= 1'b0;
+    end else begin
+      row0_take <= b_round && !b_round_row2 && !abort;
+      row1_take <= c_round && !c_round_imag && !abort;
+    end
+  end
 
   cfe_clock_gate u_row0_gate (
     .clk       (clk),
-    .enable    (b_round && !b_round_row2),
+    .enable    (row0_take),
     .test_mode (test_mode),
     .gated_clk (row0_clk)
   );
 
-  cfe_clock_gate u_row2_gate (
+  cfe_clock_gate u_row1_gate (
     .clk       (clk),
-    .enable    (b_round && b_round_row2),
+    .enable    (row1_take),
     .test_mode (test_mode),
-    .gated_clk (row2_clk)
-  );
-
-  cfe_clock_gate u_row1_re_gate (
-    .clk       (clk),
-    .enable    (c_round && !c_round_imag),
-    .test_mode (test_mode),
-    .gated_clk (row1_re_clk)
-  );
-
-  cfe_clock_gate u_row1_im_gate (
-    .clk       (clk),
-    .enable    (c_round && c_round_imag),
-    .test_mode (test_mode),
-    .gated_clk (row1_im_clk)
+    .gated_clk (row1_clk)
   );
 
   logic [7:0] b_rounded_re;
   logic [7:0] b_rounded_im;
   logic [7:0] c_rounded;
-
-  assign b_rounded_re = saturate_shift(b_sum_re, out_shift, overflow_mask);
-  assign b_rounded_im = saturate_shift(b_sum_im, out_shift, overflow_mask);
-  assign c_rounded = saturate_shift(c_sum, out_shift, overflow_mask);
-
   logic [15:0] row0;
   logic [7:0]  row1_re;
-  logic [7:0]  row1_im;
-  logic [15:0] row2;
-  logic [15:0] row3;
 
-  always_ff @(posedge row3_clk) begin
-    row3 <= {saturate_shift(a_sum_re, out_shift, overflow_mask), saturate_shift(a_sum_im, out_shift, overflow_mask)};
-  end
+  assign b_rounded_re = saturate_shift(b_acc_re, out_shift, overflow_mask);
+  assign b_rounded_im = saturate_shift(b_acc_im, out_shift, overflow_mask);
+  assign c_rounded = saturate_shift(c_acc, out_shift, overflow_mask);
 
   always_ff @(posedge row0_clk) begin
     row0 <= {b_rounded_re, b_rounded_im};
   end
 
-  always_ff @(posedge row2_clk) begin
-    row2 <= {b_rounded_re, b_rounded_im};
-  end
-
-  always_ff @(posedge row1_re_clk) begin
+  always_ff @(posedge row1_clk) begin
     row1_re <= c_rounded;
   end
 
-  always_ff @(posedge row1_im_clk) begin
-    row1_im <= c_rounded;
-  end
-
-  assign wm_data = {row0, row1_re, row1_im, row2, row3};
+  assign wm_data = {row0, row1_re, c_rounded, b_rounded_re, b_rounded_im,
+                    saturate_shift(a_acc_re, out_shift, overflow_mask), saturate_shift(a_acc_im, out_shift, overflow_mask)};
 
   // WHITENED WRITES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -929,6 +1008,13 @@ module cfe_whiten (
   always_comb begin
     for (int b = 0; b < 4; b++)
       sweep_y_flat[26 * b +: 26] = {held_re[b], held_im[b]};
+  end
+
+  // The burst memory answers exactly four cycles after the grant
+  always_ff @(posedge clk) begin
+    if (data_return)
+      assert (rd_valid_whiten)
+        else $error("burst read returned later than four cycles after its grant");
   end
 
   // READ TO WRITE LATENCY
