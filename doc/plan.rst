@@ -295,3 +295,162 @@ Burst schedule
 The loop from a burst-bank read address to the whitened write of the same symbol is address register, macro
 read, capture register, select, derotation, whitening multiply-accumulate, rounding and write, in at most 10
 cycles. An assertion in ``cfe_whiten`` checks it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 136.5 MHz (7.326 ns)
+     - everything but the host side of the register port
+   * - ``host_clk``
+     - 26 MHz (38.462 ns), asynchronous to ``clk``
+     - register port registers and the acknowledge synchronizer
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer.
+In test mode both synchronizers are bypassed, so the tester drives the resets directly.
+
+The register port is a four-phase handshake. The host side registers the port and passes the request level to
+the core through a two-flop synchronizer. Address, write flag and data are held by the host side and cross as
+qualified data: the core copies them when it sees the synchronized request rise, waits four cycles, and
+performs the access only if the request stayed high throughout. A host reset in that window therefore never
+lets partly cleared data through. The acknowledge level crosses back the same way, and read data is captured
+on the host side when the synchronized acknowledge rises. After a host reset the host side holds ``reg_ack``
+low and passes no request until it has seen the synchronized acknowledge low.
+
+Every crossing and every asynchronous input is bounded by ``set_max_delay`` of one ``clk`` period with the
+clock latencies ignored, and has no hold check. There is no blanket false path and no clock group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Timed
+   * - ``func``
+     - ``clk`` 7.326 ns, ``host_clk`` 38.462 ns, asynchronous
+     - all functional paths; ``test_mode``, ``scan_en`` and the BIST enable held at 0
+   * - ``shift``
+     - both clocks 40 ns from the tester, timed together
+     - shift paths; ``test_mode`` and ``scan_en`` held at 1
+   * - ``mbist``
+     - as ``func``
+     - BIST paths into the macros at speed; the BIST enable register held at 1
+
+Every mode is timed at slow (1.08 V, 125 C, maximum RC) for setup and at slow and fast (1.32 V, -40 C, minimum
+RC) for hold, with 5% OCV derates, 220 ps setup and 50 ps hold uncertainty. Port budgets count from the mean
+clock arrival at the port registers. Every output comes straight from a register, and no input reaches an output
+through logic, since 3.7 ns in and 3.7 ns out plus uncertainty exceed the period.
+
+Floorplan
+---------
+
+The outline is 3:2 with the long side west to east, along the data flow from the antenna pins to the equalizer
+pins. The flow sizes the core from the synthesized netlist so that cells and macros fill 53% of the core outside
+the keep-out. With the keep-out at a twentieth of the core,
+
+``core area = (1.15 (cells + scan) + macros) / (0.53 x 0.95)``
+
+where 1.15 allows for the clock tree, hold buffers and repair, and "scan" is the area the scan flops add over
+the plain flops. The first full synthesis with two lanes gave 1,678,246 um2 of cells, 194,373 um2 of scan
+and 990,010 um2 of macros, which sets a core of 3,072 x 2,030 um.
+
+- West column: the eight burst banks in four face-to-face pairs, one pair per slot, at x = 50 um from y = 40 um.
+  Antenna 0's bank is mirrored with its pins up and antenna 1's bank is upright with its pins down, across a
+  90 um channel that holds both banks' address, data and capture registers. Pairs are 20 um apart.
+- East column: the four whitened banks in two face-to-face pairs with 90 um channels against the east edge.
+  The stream port sits north of them, below the keep-out, beside the equalizer pins.
+- Training memory: upright at the north edge from x = 700 um, above the lanes. It is moved down until a Metal5
+  VDD strap crosses the middle of its VDDARRAY band.
+- Middle band: lanes in the north under the training memory, covariance unit and solver in the middle, the
+  whitening datapath in the south-east next to the whitened channels, register block, host interface and BIST
+  near the south pins. Placement is left to the timing-driven placer within this band.
+- Halos: 10 um on a macro's pin side and 20 um elsewhere, as hard placement blockages, so the gap between
+  back-to-back banks stays empty. Only R0 and MX are used, on the manufacturing grid.
+- Keep-out: the north-east fifth of the width by quarter of the height, a placement blockage and Metal1 to
+  Metal5 obstructions up to the die edge.
+
+A 90 um channel with 10 um halos on the pin side leaves 70 um, or 18 rows, for the 214 registers of a burst
+pair with their scan muxes and hold buffers. With 70 um channels and 20 um halos it was seven rows.
+
+Power grid
+----------
+
+The rails are VDD and VSS. Metal1 followpins carry the cells' rails, and Metal5 straps run east-west every
+eight rows (30.24 um), 3 um wide, crossing every macro's Metal4 supply pins at least once. TopMetal1 straps
+of 3 um run north-south every 37.5 um and TopMetal2 straps of 10 um east-west every 75 um. Metal5 stops at the
+keep-out, and TopMetal1 and TopMetal2 cross it.
+
+Each rail enters through six TopMetal2 pins: on the west edge at a third and two thirds of the height, on the
+south edge at 0.45 and 0.8 of the width, and on the north edge at 0.2 and 0.6 of the width. The strap sizes were
+set for 60 mW of workload power, that is 50 mA a rail and 62.5 mA at 1.25 times. A tap then takes up to a third
+of a rail, about 21 mA, which needs 2.2 um of TopMetal2 at 60% of its DC limit, so taps are 10 um wide and join
+the grid through at least ten TopVia2 cuts. The drop is linear in current, so a different measured power scales
+the margin directly. The sign-off drop analysis and the project's own current-density script decide the final
+widths.
+
+Clock tree
+----------
+
+The root is the ``clk`` pin at the middle of the south edge. Trunks run to the three SRAM groups (burst column,
+whitened column, training memory) at twice minimum width and spacing on Metal4 and Metal5 by a non-default
+rule. Clock gates are ``sg13g2_slgcp_1`` behind ``cfe_clock_gate``, with the test enable on ``test_mode``;
+every unit, every macro and the solver's register groups have their own gate.
+
+Each macro is clocked about 1.0 ns ahead of its channel registers. At the slow corner the macros' hold times are
+0.74 to 0.89 ns on the address and 1.03 to 1.10 ns on the data inputs, against 0.3 to 0.4 ns of clock-to-output,
+so without the offset each of about 850 macro inputs would need a delay cell. The write setup (about -0.9 ns at
+the pin) and the read path (5.3 to 5.5 ns of access) both keep more than 2 ns with the offset. Insertion delay
+at the slow corner must stay at or below 3.0 ns to every sink, macros included.
+
+Test
+----
+
+Full scan in eight chains balanced to within one flop, shifted at 25 MHz. The flow swaps every flop for its scan
+twin before placement and stitches the chains by location after global placement. The ``host_clk`` flops form
+the head of chain 0, followed by a lockup latch before the ``clk`` flops. No chain ends on the first stage of a
+synchronizer. The flow writes the scan definition next to the netlist.
+
+Memory BIST runs from a register write at the functional clock. It tests the 13 macros one after another with
+March C- (all-zero and all-one backgrounds), 2,560 operations for a 256-word macro and 640 for the training
+memory, about 31,400 cycles in all. The BIST enable of a macro changes only after a cycle with every access
+low, and the same gap is kept at the end.
+
+Verification
+------------
+
+The reference model (``model/``) produces the test cases in ``tests/cases/`` and has its own tests of the
+residual covariance at high SNR, the guard exclusion, singular inputs and the second-review cases. The top-level
+bench (``tb/cfe_tb.sv``) was written from ``doc/interface.rst`` and the case files. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - back-to-back bursts over the four slots with the full grid and both iterations; every beat compared;
+       prints ``burst_cycles``, ``search_rounds`` and the power window
+   * - ``backpressure``
+     - random ``eq_vec_ready``; data unchanged
+   * - ``decisions``
+     - missing, extra, wrong-pass and wrong-tag decision beats; counters and status
+   * - ``watchdog``
+     - an equalizer that never answers; abort, release, stale beats of the aborted burst discarded
+   * - ``pages``
+     - training reload during traffic, refused write to the page in use, register reads of the training memory
+   * - ``bist``
+     - BIST requested in mid-burst, then reload and a correct burst
+   * - ``resets``
+     - each reset alone in mid-traffic, an access in the first cycle after, a host reset inside a write
+   * - ``overrun``
+     - burst on an owned slot, ``rx_start`` in mid-burst
+   * - ``cases``
+     - the remaining model cases, one burst each
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/cfe.toml``.

@@ -38,7 +38,8 @@ module cfe_lane (
   // OPERATION DECODE
   // op_first without mac or metric hands the finished correlations to the solve, so the
   // first sample of a branch does it for the branch before. Samples must be two cycles
-  // apart for the correlation, energy and rotation stages, which run at half rate.
+  // apart for the correlation, energy and rotation stages, which run at half rate. Closer
+  // samples still derotate correctly, which the window pass of the search relies on.
   logic is_metric;
   logic is_fold;
   logic is_copy;
@@ -394,6 +395,7 @@ module cfe_lane (
   logic signed [27:0] quarter_im;
   logic signed [27:0] three_eighths_re;
   logic signed [27:0] three_eighths_im;
+
   assign eighth_re = 28'(re_cos) - 28'(times_sin) + 28'sd8192;
   assign eighth_im = 28'(re_sin) + 28'(times_cos) + 28'sd8192;
   assign quarter_re = 28'(re_half) - 28'(times_half) + 28'sd8192;
@@ -424,7 +426,6 @@ module cfe_lane (
     end
     return sum;
   endfunction
-
 
   always_ff @(posedge group_clk[ENERGY]) begin
     energy <= ((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy) + 31'(square(half_value));

@@ -516,13 +516,15 @@ module cfe_search #(
 
   // branch order is antenna 0 phase 0, antenna 0 phase 1, antenna 1 phase 0, antenna 1 phase 1
   logic [23:0] branch_sample;
+  logic [31:0] sample_word;
   logic [31:0] gram_entry;
 
   assign branch_sample = rd_data[95 - 24 * arrived.branch -: 24];
+  assign sample_word = {16'(signed'(branch_sample[23:12])), 16'(signed'(branch_sample[11:0]))};
   assign gram_entry = arrived.upper ? trn_data[63:32] : trn_data[31:0];
 
   always_ff @(posedge gated_clk) begin
-    lane_op_data <= arrived.sample ? {16'(signed'(branch_sample[23:12])), 16'(signed'(branch_sample[11:0]))} : gram_entry;
+    lane_op_data <= arrived.sample ? sample_word : gram_entry;
   end
 
   always_ff @(posedge clk) begin
