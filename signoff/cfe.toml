@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/cfe/1_synth.v"
-odb = "build/cfe/6_final.odb"
-gds = "build/cfe/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # MODES
 [[mode]]
