@@ -41,13 +41,13 @@ the fix now in the plan, and the test or run that covers it.
      - A training-memory reload overlapped a burst's search and scored hypotheses against mixed tables.
      - medium
      - Two pages, the page latched at ``rx_start``, writes to a page in use refused.
-     - bench ``reload``
+     - bench ``pages``
    * - DR-06
      - The decision link had no framing or time limit: too few decisions deadlocked, too many shifted later
        bursts, a core reset mixed two bursts.
      - high
      - Pass, last flag and tag on every beat, stray beats discarded and counted, a watchdog.
-     - bench ``decision_faults`` and ``watchdog``
+     - bench ``decisions`` and ``watchdog``
    * - DR-07
      - A dead antenna, an all-zero burst or all-zero decisions gave a singular matrix and a division by zero.
      - high
@@ -82,19 +82,20 @@ the fix now in the plan, and the test or run that covers it.
      - Macro input hold at the slow corner needed a delay cell on each of about 850 inputs.
      - medium
      - Each macro is clocked about 1.0 ns ahead of its channel registers.
-     - clock-tree run: measured offset and hold-buffer count
+     - clock-tree run: measured offset and hold-buffer count (not run yet: the flow stops at placement)
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.
      - medium
      - Every output comes from a register, no input reaches an output through logic, budgets count from the mean
        clock arrival.
-     - sign-off timing of ``func`` at slow and fast
+     - sign-off timing of ``func`` at slow and fast (not run yet); the placed design is timed with these
+       budgets
    * - DR-14
      - Power averaged over a run at the real slot rate is about a fifth of the busy figure.
      - medium
      - The workload keeps the sequencer busy, and the power window covers only those bursts.
-     - sign-off power and IR drop on the ``workload`` window
+     - bench ``workload`` prints the window; sign-off power and IR drop on it are not run yet
    * - DR-15
      - Re-estimation correlated decisions with raw samples, whose phase turns from symbol to symbol; at 915 Hz the
        correlation fell to 64% and passes 1 and 2 were worse than pass 0.

@@ -419,4 +419,6 @@ Resets
      - all bursts are lost
      - unaffected
 
-An access in the first cycle after either reset ends is handled normally.
+The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, so ``eq_dec_ready`` is high
+from the third edge on, and no port takes or offers anything at an earlier edge. An access in the first cycle
+after either reset ends is handled normally.

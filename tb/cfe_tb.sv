@@ -362,6 +362,22 @@ module cfe_tb;
     if (!host_rst_n) host_up <= 0;
     else if (host_up < 1000) host_up <= host_up + 1;
 
+  // CORE RESET RELEASE
+  // The two-flop synchronizer releases the core at the second clk edge after rst_n rises. A registered
+  // output can first change at the third edge, and eq_dec_ready must be high from then on.
+  int release_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && core_up <= 2 && (eq_dec_ready !== 1'b0 || eq_vec_valid !== 1'b0))
+      fail($sformatf("%0d clk edges after rst_n rose: eq_dec_ready %b eq_vec_valid %b", core_up, eq_dec_ready,
+                     eq_vec_valid));
+    if (rst_n && core_up == 3) begin
+      release_checks++;
+      if (eq_dec_ready !== 1'b1)
+        fail($sformatf("eq_dec_ready %b after the third clk edge after rst_n rose", eq_dec_ready));
+    end
+  end
+
   // ANTENNA STREAMS
   int rx_jobs[$];
   int take_queue[$];     // complete bursts, oldest first
@@ -632,8 +648,16 @@ module cfe_tb;
     if (host_live && !request_open) fail("reg_ack rose without a request");
   end
 
+  // The test sequence has priority over the background training reader on the port.
+  bit port_busy = 0;
+  int port_waiting = 0;
+
   task automatic access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
     int waited = 0;
+    port_waiting++;
+    while (port_busy) @(negedge host_clk);
+    port_busy = 1;
+    port_waiting--;
     @(negedge host_clk);
     request_open = 1;
     reg_req = 1'b1;
@@ -658,6 +682,7 @@ module cfe_tb;
     end while (reg_ack !== 1'b0 && waited < host_timeout);
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the request to 0x%03h fell", addr));
     request_open = 0;
+    port_busy = 0;
   endtask
 
   task automatic write_reg(logic [11:0] addr, logic [31:0] data);
@@ -676,9 +701,15 @@ module cfe_tb;
       fail($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h", what, addr, value, want, mask));
   endtask
 
+  bit train_writing = 0;
+  int train_writes = 0;
+
   task automatic write_train(int word, logic [63:0] value);
+    train_writing = 1;
     write_reg(ADDR_TRAIN + 12'(2 * word), value[31:0]);
     write_reg(ADDR_TRAIN + 12'(2 * word + 1), value[63:32]);
+    train_writes++;
+    train_writing = 0;
   endtask
 
   task automatic read_train(int word, output logic [63:0] value);
@@ -787,6 +818,35 @@ module cfe_tb;
     while (rx_jobs.size() != 0 || take_queue.size() != 0 || (current >= 0 && b_state[current] == RUNNING))
       @(posedge clk);
   endtask
+
+  // BACKGROUND TRAINING READS
+  // These reads take the macro from the lanes while bursts run, and no result may change. A read that
+  // overlaps a training write is not compared.
+  bit train_reads_on = 0;
+  int train_reads = 0;
+  int train_compared = 0;
+
+  initial begin
+    int word;
+    int upper;
+    int writes_before;
+    logic [31:0] value;
+    forever begin
+      @(negedge host_clk);
+      if (!train_reads_on || port_busy || port_waiting != 0 || train_writing) continue;
+      word = $urandom_range(63);
+      upper = $urandom_range(1);
+      writes_before = train_writes;
+      read_reg(ADDR_TRAIN + 12'(2 * word + upper), value);
+      train_reads++;
+      if (train_writes == writes_before && !train_writing && page_known[word / 32]) begin
+        train_compared++;
+        if (value !== page_shadow[word][32*upper+:32])
+          fail($sformatf("background read of training word %0d half %0d: %08h, expected %08h", word, upper, value,
+                         page_shadow[word][32*upper+:32]));
+      end
+    end
+  end
 
   // COMMON CHECKS
   task automatic check_reset_values(logic [3:0] modulation, string what);
@@ -939,7 +999,11 @@ module cfe_tb;
     load_page(1, cases[0], 1'b0);
     decision_delay_min = 1;
     decision_delay_max = 14;
+    train_reads_on = 1;
     run_stream(cases, 1);
+    train_reads_on = 0;
+    $display("background training reads: %0d, %0d compared", train_reads, train_compared);
+    if (train_compared < 100) fail($sformatf("only %0d background training reads compared", train_compared));
     expect_reg(ADDR_OVERRUN_COUNT, '1, 32'h0, "case stream");
     expect_reg(ADDR_DISCARD_COUNT, '1, 32'h0, "case stream");
     expect_reg(ADDR_STATUS, '1, status_want, "STATUS after the case stream");
@@ -1370,6 +1434,7 @@ module cfe_tb;
     repeat (3) @(posedge host_clk);
     #(0.4 * HOST_PERIOD);
     host_rst_n = 1'b1;
+    expect_reg(ADDR_LOADING, '1, loading_shadow, "read in the first host cycle after host_rst_n cut a write");
     expect_reg(ADDR_MODULATION, '1, 32'h3, "write cut by host_rst_n before the core took it");
 
     // host_rst_n after the core performed the write
@@ -1388,6 +1453,7 @@ module cfe_tb;
     repeat (2) @(posedge host_clk);
     #(0.7 * HOST_PERIOD);
     host_rst_n = 1'b1;
+    expect_reg(ADDR_WATCHDOG, '1, WATCHDOG_RESET, "read in the first host cycle after host_rst_n");
     expect_reg(ADDR_MODULATION, '1, 32'hA, "write completed by the core before host_rst_n");
 
     // host_rst_n while reg_ack is high, then a read of another register
@@ -1483,6 +1549,7 @@ module cfe_tb;
     endcase
     wait_cycles(50);
     if (take_queue.size() != 0) fail($sformatf("%0d bursts still waiting at the end", take_queue.size()));
+    if (release_checks == 0) fail("no release of rst_n was checked");
     $display("test %s: %0d bursts finished, %0d decision beats sent, %0d cycles", test_name, finished_total,
              decisions_sent, cycle);
     finish_run();
