@@ -3,6 +3,7 @@ BUILD := build/$(RUN)
 DESIGN_JSON ?= design.json
 LANES ?=
 THREADS := 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -19,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function synth floorplan place ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
+.PHONY: ci model-test function picture synth floorplan place ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -88,6 +89,14 @@ early: $(BUILD)/3_5_place_dp.odb
 	signoff run signoff/cfe.toml --early $(BUILD)/3_3_place_gp.odb --out build/flow_early -j $(THREADS)
 
 ci-flow: place check-timing check-floorplan check-floorplan-bad early
+
+# PICTURE
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+picture: $(BUILD)/3_5_place_dp.odb
+	PICTURE_DB=$< PICTURE_DEF=$(BUILD)/picture.def $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/flow_picture.py $(BUILD)/picture.def $(BUILD)/place.png $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  $(PLATFORM_LEF)/sg13g2_stdcell.lef $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,RM_IHPSG13_1P_256x48_c2_bm_bist \
+	  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist))
 
 # CONTINUOUS INTEGRATION
 model-test:

@@ -36,7 +36,7 @@ setattr -set keep 1 t:sg13g2_slgcp_1
 synth -top cfe -run :fine
 memory_map
 opt -full
-techmap
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -purge
 
 # Assertions and prints are for simulation only.

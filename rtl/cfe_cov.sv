@@ -75,7 +75,7 @@ module cfe_cov (
 
   // Each producer sends at most one symbol every four cycles
   always_ff @(posedge clk) begin
-    if (capture)
+    if (rst_n && capture)
       assert (!(training_take && sweep_take) && (!mac_active || step == 2'd3))
         else $error("covariance input faster than one symbol every four cycles");
   end

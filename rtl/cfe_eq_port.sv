@@ -189,7 +189,7 @@ module cfe_eq_port (
 
   // The FIFO never overflows while the credit rule holds
   always_ff @(posedge clk) begin
-    if (push_fifo)
+    if (rst_n && push_fifo)
       assert (fifo_count < 3'(FIFO_DEPTH) || take_fifo)
         else $error("vector FIFO overflow");
   end

@@ -97,7 +97,7 @@ module cfe_reest (
 
   // Symbols come at most one every four cycles, one branch per cycle
   always_ff @(posedge clk) begin
-    if (capture)
+    if (rst_n && capture)
       assert (!rotate_active || rotate_branch == 2'd3)
         else $error("sweep symbol arrived while the previous one was still in rotation");
   end

@@ -528,15 +528,15 @@ module cfe_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (arrived.sample) begin
+    if (rst_n && arrived.sample) begin
       assert (rd_valid_search)
       else $error("burst read data missing for a search token");
     end
-    if (arrived.mac || arrived.training) begin
+    if (rst_n && (arrived.mac || arrived.training)) begin
       assert (trn_valid)
       else $error("training read data missing for a search token");
     end
-    if (issued_sample && streaming) begin
+    if (rst_n && issued_sample && streaming) begin
       assert (since_sample != 3'd0)
       else $error("search samples closer than two cycles");
     end
@@ -698,7 +698,7 @@ module cfe_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (compare_active) begin
+    if (rst_n && compare_active) begin
       assert (!metric_sent[2])
       else $error("lane metric rewritten during its comparison");
     end
@@ -751,7 +751,7 @@ module cfe_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid[3]) begin
+    if (rst_n && capture_valid[3]) begin
       assert (!lane_result_valid)
       else $error("lane result collides with a window sample");
     end

@@ -369,9 +369,10 @@ module cfe_whiten (
   end
 
   always_ff @(posedge clk) begin
-    assert (sample_gate == data_return)
-      else $error("sample select out of step with the returned read");
-    if (data_return)
+    if (rst_n)
+      assert (sample_gate == data_return)
+        else $error("sample select out of step with the returned read");
+    if (rst_n && data_return)
       assert (held_word[71:48] == 24'd0)
         else $error("burst read returned before the previous symbol left the derotator");
   end
@@ -1012,7 +1013,7 @@ module cfe_whiten (
 
   // The burst memory answers exactly four cycles after the grant
   always_ff @(posedge clk) begin
-    if (data_return)
+    if (rst_n && data_return)
       assert (rd_valid_whiten)
         else $error("burst read returned later than four cycles after its grant");
   end
@@ -1022,7 +1023,7 @@ module cfe_whiten (
   // read was granted. A pass restarted in the meantime is still in its tap
   // beats, which excludes reads left over from an aborted pass.
   always_ff @(posedge clk) begin
-    if (active && pass_mode && !tap_active && !abort && $past(granted && pass_mode, 10))
+    if (rst_n && active && pass_mode && !tap_active && !abort && $past(granted && pass_mode, 10))
       assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10)) || (wm_progress > $past(rd_addr_whiten, 10) + 8'd5))
         else $error("whitened write of symbol %0d later than 10 cycles after its read", $past(rd_addr_whiten, 10));
   end

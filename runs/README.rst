@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner and hold at the fast corner,
+from the flow's own timing at the stage reached. Overflow and DRC are counted once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 0327979
+     - global placement, three lanes
+     - -4.91
+     - -2,193
+     - -0.70
+     - not routed
+     - not routed
+     - 2,347,240
+     - ``place-1.rst``
+   * - synth-lanes
+     - 5d8fb1c
+     - synthesis at two to five lanes
+     -
+     -
+     -
+     -
+     -
+     - 1,678,246 at two lanes
+     - ``synth-lanes.rst``
+   * - place-2
+     - 882e8c0
+     - global placement, two lanes
+     - -5.30
+     - -1,829
+     - -0.70
+     - not routed
+     - not routed
+     - 1,678,246
+     - ``place-2.rst``
+   * - place-3
+     - see record
+     - global placement, two lanes
+     - -4.15
+     - -1,793
+     - -0.69
+     - not routed
+     - not routed
+     - 1,733,942
+     - ``place-3.rst``
+
+Hold is reported before the clock tree is built, so it shows no clock offset yet. Cell areas are those of the
+synthesized netlist before scan and placement buffering.
