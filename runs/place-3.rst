@@ -33,6 +33,42 @@ only in reset guards on simulation assertions, which synthesis removes.
     gen_lane[0].u_lane.product2[34]$_DFF_P_/D (sg13g2_sdfrbpq_1)    6.74   10.79   -4.05 (VIOLATED)
     gen_lane[0].u_lane.product2[28]$_DFF_P_/D (sg13g2_sdfrbpq_1)    6.75   10.71   -3.96 (VIOLATED)
 
+Worst data path ending in each unit (OpenROAD, placement parasitics, slow corner, the flow's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoint
+     - Slack (ns)
+   * - lane 0
+     - ``product2[33]``
+     - -4.15
+   * - lane 1
+     - ``product2[33]``
+     - -2.89
+   * - re-estimation
+     - ``fine_im[27]``
+     - -2.23
+   * - solver
+     - ``read_a_re[12]``
+     - -2.12
+   * - covariance
+     - ``p_im_re[22]``
+     - -1.56
+   * - whitening
+     - ``a_v_re[10]``
+     - -1.48
+   * - stream port
+     - ``eq_vec_data[32]``
+     - -1.40
+   * - BIST
+     - ``bist_first_addr[6]``
+     - -0.71
+   * - whitened memory
+     - ``u_bank_s3.wdata_q[35]``
+     - -0.31
+
 The solver's accumulators, which were worst in placement 2, no longer appear. The worst path now runs
 through a lane's multiplier, from an operand register through about 60 gates to the product register. The
 Booth rows are summed in the RTL as a chain of additions, and each addition is a carry-propagate adder, so
