@@ -227,17 +227,22 @@ module cfe_lane (
   end
 
   // MULTIPLY
-  // Radix-4 Booth products. Each row is |digit| x, inverted when the digit is negative
-  // with the missing one added at the row's bit 0. The row's sign bit is complemented
-  // and the sum of the offsets this leaves is taken off at the end.
-  function automatic logic [34:0] booth_wide(input logic signed [16:0] a, input logic signed [17:0] b);
-    logic [18:0] window;
-    logic [2:0]  digit;
-    logic        negative;
-    logic [17:0] row;
-    logic [34:0] total;
+  // Radix-4 Booth rows, each |digit| x and inverted when the digit is negative. The
+  // missing one of a negative row is placed two columns below the next row, and the
+  // offsets of the complemented sign bits are folded into constant ones at each row's
+  // top, so only the last row's missing one needs a row of its own. The rows are 40
+  // bits wide, so the sum and carry rows add up to the sign-extended product.
+  localparam int ROWS = 10;
+
+  function automatic logic [ROWS-1:0][39:0] booth_rows_wide(input logic signed [16:0] a, input logic signed [17:0] b);
+    logic [18:0]           window;
+    logic [2:0]            digit;
+    logic                  negative;
+    logic                  carry;
+    logic [17:0]           row;
+    logic [ROWS-1:0][39:0] rows;
     window = {b, 1'b0};
-    total = '0;
+    carry = 1'b0;
     for (int i = 0; i < 9; i++) begin
       digit = window[2*i +: 3];
       negative = digit[2] && (digit != 3'b111);
@@ -247,19 +252,27 @@ module cfe_lane (
         default: row = '0;
       endcase
       row = row ^ {18{negative}};
-      total = total + (35'({~row[17], row[16:0]}) << (2 * i)) + (35'(negative) << (2 * i));
+      if (i == 0) begin
+        rows[i] = 40'({~row[17], row[17], row[17:0]});
+      end else begin
+        rows[i] = 40'({1'b1, ~row[17], row[16:0], 1'b0, carry}) << (2 * i - 2);
+      end
+      carry = negative;
     end
-    return total - (35'h15555 << 17);
+    rows[8][39:35] = '1;
+    rows[9] = 40'(carry) << 16;
+    return rows;
   endfunction
 
-  function automatic logic [33:0] booth_narrow(input logic signed [15:0] a, input logic signed [17:0] b);
-    logic [18:0] window;
-    logic [2:0]  digit;
-    logic        negative;
-    logic [16:0] row;
-    logic [33:0] total;
+  function automatic logic [ROWS-1:0][39:0] booth_rows_narrow(input logic signed [15:0] a, input logic signed [17:0] b);
+    logic [18:0]           window;
+    logic [2:0]            digit;
+    logic                  negative;
+    logic                  carry;
+    logic [16:0]           row;
+    logic [ROWS-1:0][39:0] rows;
     window = {b, 1'b0};
-    total = '0;
+    carry = 1'b0;
     for (int i = 0; i < 9; i++) begin
       digit = window[2*i +: 3];
       negative = digit[2] && (digit != 3'b111);
@@ -269,19 +282,52 @@ module cfe_lane (
         default: row = '0;
       endcase
       row = row ^ {17{negative}};
-      total = total + (34'({~row[16], row[15:0]}) << (2 * i)) + (34'(negative) << (2 * i));
+      if (i == 0) begin
+        rows[i] = 40'({~row[16], row[16], row[16:0]});
+      end else begin
+        rows[i] = 40'({1'b1, ~row[16], row[15:0], 1'b0, carry}) << (2 * i - 2);
+      end
+      carry = negative;
     end
-    return total - (34'h15555 << 16);
+    rows[8][39:34] = '1;
+    rows[9] = 40'(carry) << 16;
+    return rows;
   endfunction
 
-  logic signed [34:0] product0;
-  logic signed [33:0] product1;
-  logic signed [34:0] product2;
+  function automatic logic [1:0][39:0] full_add(input logic [39:0] x, input logic [39:0] y, input logic [39:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  // CARRY-SAVE TREE
+  // Five full-adder levels take the ten rows down to a sum row and a carry row. The
+  // carry-propagate addition is left to the sum stage, where it merges with the adders
+  // already there, so the multiply stage has no carry chain at all.
+  function automatic logic [1:0][39:0] reduce(input logic [ROWS-1:0][39:0] rows);
+    logic [2:0][1:0][39:0] first;
+    logic [1:0][1:0][39:0] second;
+    logic [1:0][39:0]      third;
+    logic [1:0][39:0]      fourth;
+    for (int g = 0; g < 3; g++) begin
+      first[g] = full_add(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    second[0] = full_add(first[0][0], first[0][1], first[1][0]);
+    second[1] = full_add(first[1][1], first[2][0], first[2][1]);
+    third = full_add(second[0][0], second[0][1], second[1][0]);
+    fourth = full_add(third[0], third[1], second[1][1]);
+    return full_add(fourth[0], fourth[1], rows[9]);
+  endfunction
+
+  logic [1:0][39:0] narrow_rows;
+  logic [1:0][39:0] product0;   // {carry, sum}
+  logic [1:0][35:0] product1;
+  logic [1:0][39:0] product2;
+
+  assign narrow_rows = reduce(booth_rows_narrow(operand_a1, operand_b1));
 
   always_ff @(posedge group_clk[PIPE]) begin
-    product0 <= booth_wide(operand_a0, operand_b0);
-    product1 <= booth_narrow(operand_a1, operand_b1);
-    product2 <= booth_wide(operand_a2, operand_b2);
+    product0 <= reduce(booth_rows_wide(operand_a0, operand_b0));
+    product1 <= {narrow_rows[1][35:0], narrow_rows[0][35:0]};
+    product2 <= reduce(booth_rows_wide(operand_a2, operand_b2));
   end
 
   // SUM STAGE
@@ -297,6 +343,7 @@ module cfe_lane (
   logic signed [39:0] base_re;
   logic signed [35:0] base_im;
   logic signed [39:0] addend;
+  logic signed [39:0] addend_carry;
   logic               negate_product;
   logic signed [39:0] sum_re;
   logic signed [35:0] sum_im;
@@ -316,9 +363,12 @@ module cfe_lane (
   end
 
   assign base_im = row_start ? 36'sd8192 : acc_im;
-  assign addend = stage_fold[2] ? 40'({energy, 4'd0}) : (40'(product0) ^ {40{negate_product}});
-  assign sum_re = base_re + addend + 40'(negate_product) + ~40'(product2) + 40'sd1;
-  assign sum_im = base_im + 36'(product0) + 36'(product1);
+  // A product arrives as sum and carry rows, and its negation is both rows inverted
+  // plus two. Together with the negation of a metric term that gives 2 or 4 here.
+  assign addend = stage_fold[2] ? 40'({energy, 4'd0}) : (product0[0] ^ {40{negate_product}});
+  assign addend_carry = stage_fold[2] ? 40'sd0 : (product0[1] ^ {40{negate_product}});
+  assign sum_re = base_re + addend + addend_carry + 40'({negate_product, ~negate_product, 1'b0}) + ~product2[0] + ~product2[1];
+  assign sum_im = base_im + product0[0][35:0] + product0[1][35:0] + product1[0] + product1[1];
 
   logic signed [12:0] window_im;
   logic signed [12:0] half_value;   // real part in stage 3, imaginary part in stage 4
