@@ -455,8 +455,8 @@ bench (``tb/cfe_tb.sv``) was written from ``doc/interface.rst`` and the case fil
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/cfe.toml``.
 
-The mutation run at commit d1a3b35 caught 29 of 30 mutants over all modules and 18 of 20 in control logic.
-Three survived, and each was worked through against the bench:
+The mutation runs at commits d1a3b35 and 4578715 each caught 29 of 30 mutants over all modules and 18 of 20
+in control logic. Three survived, and each was worked through against the bench:
 
 - ``u_host_if.u_ack_sync.q`` without its reset. The host reset reaching the synchronizer spans at least two
   ``host_clk`` edges, which load the reset value of the first stage into the second, so the ports cannot

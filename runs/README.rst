@@ -48,7 +48,7 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - 1,678,246
      - ``place-2.rst``
    * - place-3
-     - see record
+     - d1a3b35
      - global placement, two lanes
      - -4.15
      - -1,793
@@ -57,6 +57,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - not routed
      - 1,733,942
      - ``place-3.rst``
+   * - place-4
+     - 4578715
+     - global placement, two lanes
+     - -2.47
+     - -1,785
+     - -0.70
+     - not routed
+     - not routed
+     - 1,762,414
+     - ``place-4.rst``
 
 Hold is reported before the clock tree is built, so it shows no clock offset yet. Cell areas are those of the
 synthesized netlist before scan and placement buffering.

@@ -7,9 +7,9 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Placement](runs/place-3.png)
+![Placement](runs/place-4.png)
 
-The picture is the legalized placement of run place-3: burst banks in the west column, whitened banks in the
+The picture is the legalized placement of run place-4: burst banks in the west column, whitened banks in the
 east column, the training memory at the north edge and the empty keep-out in the north-east corner.
 
 ## Status
@@ -19,15 +19,15 @@ routing and the full sign-off run do not exist yet. RTL freeze has not been decl
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 9 of 9 pass | signoff `bench`, commit d1a3b35 |
-| line and branch coverage | 90% | 98.5% lines, 97.4% branches | signoff `coverage`, commit d1a3b35 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff `mutants`, commit d1a3b35 |
-| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, commit d1a3b35 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 118,368 at two lanes | run place-3, commit d1a3b35 |
-| setup slack at global placement, slow | at least -0.37 ns | -4.15 ns | run place-3 |
+| bench on RTL, all runs | pass | 9 of 9 pass | signoff `bench`, commit 4578715 |
+| line and branch coverage | 90% | 98.5% lines, 97.4% branches | signoff `coverage`, commit 4578715 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff `mutants`, commits d1a3b35 and 4578715 |
+| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, commit 4578715 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 121,138 at two lanes | run place-4, commit 4578715 |
+| setup slack at global placement, slow | at least -0.37 ns | -2.47 ns | run place-4 |
 | hold, fast and slow | met after the clock tree | not built | |
-| utilization outside the keep-out | 53% | sized for 53%; 52.7% placed in place-2 | runs place-2, place-3 |
-| outline | 3:2 | core 3,106.6 x 2,052.5 um | run place-3 |
+| utilization outside the keep-out | 53% | sized for 53%; 52.7% placed in place-2 | run place-2 |
+| outline | 3:2 | core 3,123.4 x 2,063.9 um | run place-4 |
 | static IR drop at the workload power | 1.6% | not run | |
 | supply and clock-trunk current | 60% of the LEF limit | not run | |
 | clock insertion delay | at most 3.0 ns | not built | |
@@ -38,9 +38,10 @@ Each figure names the run or commit it comes from. `runs/` has the run table and
 
 Open items, each listed in `signoff/pending` where `signoff` checks it:
 
-- Size. The block is 3.8 times its planned cell count, over the 93,000 logic cells that synthesis may hold.
+- Size. The block is 3.9 times its planned cell count, over the 93,000 logic cells that synthesis may hold.
   `runs/synth-lanes.rst` gives the causes.
-- Timing at placement misses the -0.37 ns bound (run place-3).
+- Timing at placement misses the -0.37 ns bound by 2.1 ns; the constant rotations, the solver's store read,
+  whitening and covariance are next (run place-4).
 - Clock tree, routing, GDS, power, IR drop, electromigration, DRC and LVS are not built or run.
 
 ## Using it
