@@ -50,3 +50,14 @@ set_input_delay {*}$clk_arrival -max 10.0 [get_ports -filter "direction == input
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports -filter "direction == input" eq_*]
 set_output_delay {*}$clk_arrival -max 10.0 [get_ports -filter "direction == output" eq_*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports -filter "direction == output" eq_*]
+
+# CROSSINGS
+# With scan_en at 1 every scan flop loads its scan data input, so a D pin captures nothing in this mode.
+# The functional crossings between the two clocks end on D pins, where the two trees' latencies differ by
+# up to 1.5 ns; the chain's own crossing, through the lockup latch to a scan data pin, stays timed.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D"]
+set host_data_pins [get_pins -of_objects [all_registers -clock host_clk -edge_triggered -cells] -filter "lib_pin_name == D"]
+# Shift mode holds scan_en at 1, so no D pin of the clk registers captures from the host_clk side
+set_false_path -hold -from [get_clocks host_clk] -to $clk_data_pins
+# Shift mode holds scan_en at 1, so no D pin of the host_clk registers captures from the clk side
+set_false_path -hold -from [get_clocks clk] -to $host_data_pins

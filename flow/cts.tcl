@@ -34,6 +34,62 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 
+# FANOUT SPLIT
+# Where a gated net's flops lie close together, the tree builder drives all its leaf buffers from one
+# root buffer, up to 32 of them (run route-1), against the library's fanout limit of 8. Such loads are
+# halved along their wider spread until each part has at most 8, and each part gets a buffer of the same
+# kind at its centre. Every load of the net gains the same stage, so the branch stays balanced within.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set master [[$driver getInst] getMaster]
+  set part_index 0
+  foreach part [split_loads $loads 8] {
+    set name [[$driver getInst] getName]_split_$part_index
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part]))}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    foreach load $part {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    [$buffer findITerm X] connect $part_net
+    [$buffer findITerm A] connect $net
+    incr part_index
+  }
+  puts "clock fanout: [$net getName] had [llength $loads] loads, now $part_index buffers"
+  incr split_count
+}
+puts "clock fanout: $split_count nets split"
+
 # MACRO TRUNK
 # A root buffer at the clk pin drives one group buffer for each SRAM group, and each group buffer a
 # local buffer beside every gate of its group. Root and group nets are non-leaf clock nets, so they are
