@@ -146,7 +146,7 @@ dict for {group settings} $groups {
     west {set location [list [expr {$x_min / double($dbu) - 30.0}] $y_middle]}
     south {set location [list $x_middle [expr {$y_min / double($dbu) - 30.0}]]}
   }
-  set group_buffer [place_cell sg13g2_buf_16 clk_trunk_$group {*}$location]
+  set group_buffer [place_cell sg13g2_buf_16 clk_trunk_buf_$group {*}$location]
   lappend trunk_pins $group_buffer A
 
   set group_pins [list $group_buffer X]
@@ -233,6 +233,7 @@ dict for {macro gate} $macro_gates {
 close $handle
 detailed_placement
 check_placement
+check_name_clashes
 write_db $run_dir/4_2_cts_trunk.odb
 
 # REPORTS

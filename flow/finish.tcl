@@ -8,6 +8,7 @@ read_constraints constraints/cfe_flow.sdc
 global_connect
 write_db $run_dir/6_final.odb
 write_def $run_dir/6_final.def
+check_name_clashes
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $run_dir/6_final.v
 
 # EXTRACTION

@@ -110,3 +110,23 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$members
   }
 }
+
+# NAME CLASHES
+# A Verilog netlist cannot give a cell and a net one name, and sign-off could not read a final netlist
+# that did (run route-1). Stages that add cells stop on any such pair.
+proc check_name_clashes {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $names [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets share a cell's name: [lrange $clashes 0 9]"
+  }
+  puts "names: no net shares a cell's name"
+}
