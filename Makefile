@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route finish gds signoff \
+.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -50,8 +50,11 @@ $(BUILD)/stamps/global_route: FORCE $(BUILD)/4_cts.odb
 $(BUILD)/stamps/detail_route: FORCE $(BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl $(FLOW_SDC)
 
-$(BUILD)/stamps/finish: FORCE $(BUILD)/5_2_route.odb
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
+$(BUILD)/stamps/eco: FORCE $(BUILD)/5_2_route.odb
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC)
+
+$(BUILD)/stamps/finish: FORCE $(BUILD)/5_3_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/gds: FORCE $(BUILD)/6_final.def
 	@$(STAMP) $@ $(BUILD)/6_final.def scripts/flow_gds.py
@@ -96,6 +99,14 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route
 detail-route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_route.log; exit 1)
+
+# Hold on the routed design's extraction, and the touched nets routed again.
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
+	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl \
+	  > $(BUILD)/logs/5_3_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_extract.log; exit 1)
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco.log; exit 1)
+	@grep '^eco:' $(BUILD)/logs/5_3_eco.log
 
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/stamps/finish
