@@ -414,6 +414,9 @@ The flow (``flow/cts.tcl``) builds it in three steps:
 
 - The 13 macro clock gates are taken off ``clk``, and the tree builder makes the register tree alone, in
   clusters of at most eight sinks (the library's fanout limit), with ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
+  Where a gated net's sinks lie close together, the builder drives up to 32 leaf buffers from one root
+  buffer; such loads are halved along their wider spread into parts of at most eight, each behind a buffer
+  of the same kind at its centre, so the whole branch gains one stage.
 - A hand-placed trunk then runs from an ``sg13g2_buf_16`` at the ``clk`` pin to one ``sg13g2_buf_16`` for each
   SRAM group, on the group's logic side, and from there to an ``sg13g2_buf_4`` beside each macro gate. The
   trunk's root and group nets carry the non-default rule ``clock_trunk`` (twice the width and spacing on
@@ -422,6 +425,20 @@ The flow (``flow/cts.tcl``) builds it in three steps:
   over 1.15 ns at the slow corner and over 0.5 ns at the fast one, a delay cell goes in front of the gate.
   The trunk is mostly wire and the register tree mostly cells, so the offset at the fast corner is about a
   third of the slow one; the fast-corner limit keeps the macro inputs' hold there.
+
+Cells added by the tree carry names apart from their nets (``clk_trunk_buf_*``, ``clk_macro_buf_*``), since a
+Verilog netlist cannot hold a cell and a net of one name; the stage stops on any such pair.
+
+Timing after routing
+--------------------
+
+Repair on the global-routing estimate does not finish at this size, and the resizer cannot work from a read
+extraction. Setup and hold are repaired after the tree, on placement parasitics, and the routed design gets an
+ECO stage (``flow/eco.tcl``): the routed database is extracted in a session of its own (extraction rewrites
+the wires it reads, which the router then refuses), the extraction is read into both corners, and each
+endpoint that misses hold by less than 0.05 ns at the fast corner, and has at least 0.6 ns of setup slack,
+gets a ``sg13g2_dlygate4sd1_1`` on its pin, for three rounds. Previously placed cells are locked while the new
+ones are legalized, and only the nets whose pins changed are routed again.
 
 Test
 ----
