@@ -362,8 +362,9 @@ and 990,010 um2 of macros, which sets a core of 3,072 x 2,030 um.
 
 - West column: the eight burst banks in four face-to-face pairs, one pair per slot, at x = 50 um from y = 40 um.
   Antenna 0's bank is mirrored with its pins up and antenna 1's bank is upright with its pins down, across a
-  90 um channel that holds both banks' address, data and capture registers. Pairs are 20 um apart.
-- East column: the four whitened banks in two face-to-face pairs with 90 um channels, 50 um from the east
+  120 um channel that holds both banks' address, data and capture registers. Pairs are 20 um apart, and the
+  column is 1,550 um tall.
+- East column: the four whitened banks in two face-to-face pairs with 120 um channels, 50 um from the east
   edge. Metal2 and Metal4 are blocked over a macro, so that corridor, like the 50 um west of the burst
   column, carries the buses that two channels share. The stream port sits north of them, below the
   keep-out, beside the equalizer pins.
@@ -377,8 +378,12 @@ and 990,010 um2 of macros, which sets a core of 3,072 x 2,030 um.
 - Keep-out: the north-east fifth of the width by quarter of the height, a placement blockage and Metal1 to
   Metal5 obstructions up to the die edge.
 
-A 90 um channel with 10 um halos on the pin side leaves 70 um, or 18 rows, for the 214 registers of a burst
-pair with their scan muxes and hold buffers. With 70 um channels and 20 um halos it was seven rows.
+A channel carries, besides its own registers, every horizontal wire between its two banks' pins and the rest
+of the block, and the read-data select over the four slots links the channels to each other. With 90 um
+channels global routing overflowed 670 times over the burst column (run route-2), nearly all of it where no
+vertical layer crosses a macro; with 120 um the placement probe ended with no overflow (``runs/route-2.rst``).
+A 120 um channel with 10 um halos on the pin side leaves 100 um, or 26 rows, for the 214 registers of a
+burst pair with their scan muxes and hold buffers.
 
 Power grid
 ----------

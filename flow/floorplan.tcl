@@ -63,9 +63,14 @@ set constant [expr {4 * $margin_x * $margin_y - $core_area}]
 set die_height [expr {(-$linear + sqrt($linear * $linear - 6 * $constant)) / 3}]
 set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
 
-# The burst column needs 40 um below it, four pairs of 2 x 118.78 + 90 um, three 20 um gaps and the
-# top halo. A smaller netlist than planned would not hold it at 53%.
-set column_height [expr {40 + 4 * (2 * 118.78 + 90) + 3 * 20 + 20}]
+# The burst column needs 40 um below it, four pairs of two banks and a channel, three 20 um gaps and
+# the top halo. A smaller netlist than planned would not hold it at 53%.
+# Channels are 120 um. With 90 um, global routing of run route-2 left 670 overflows over the burst
+# column's slot-1 pair, where the read-data select links the channels and the channels' horizontal
+# tracks were full; the placement alone overflowed 75 times after 30 iterations (route-1). With 120 um the
+# same probe ended with none, and the placement's worst slack went from -1.90 to -1.48 ns.
+set channel 120.0
+set column_height [expr {40 + 4 * (2 * 118.78 + $channel) + 3 * 20 + 20}]
 if {$core_height < $column_height} {
   puts "WARNING: core height [format %.1f $core_height] um is below the burst column's $column_height um"
   set core_height [expr {$row_height * ceil($column_height / $row_height)}]
@@ -100,10 +105,9 @@ set metal5_vdd_row 5
 
 # MACROS
 # Burst banks stand in the west column as one face-to-face pair per slot: antenna 0 mirrored with its
-# pins up, antenna 1 upright with its pins down, and a 90 um channel between them for both banks'
+# pins up, antenna 1 upright with its pins down, and a 120 um channel between them for both banks'
 # registers. Whitened banks form two such pairs against the east edge, and the training memory sits
 # upright at the north edge above the lanes.
-set channel 90.0
 set pair_gap 20.0
 set column_base 40.0
 # Buses shared by two channels need a way between them that crosses no macro, where Metal2 and Metal4 are

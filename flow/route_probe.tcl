@@ -11,6 +11,11 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-# The unbuilt clock net has one pin for each register, so it is left out.
+# The unbuilt clock net has one pin for each register, so it is left out. The router writes its
+# congestion report only when overflow is left, so an empty report stands for none once routing has ended.
+file delete $run_dir/probe_congestion.rpt
 global_route -congestion_report_file $run_dir/probe_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations $::env(PROBE_ITERATIONS) -skip_large_fanout_nets 500
+if {![file exists $run_dir/probe_congestion.rpt]} {
+  close [open $run_dir/probe_congestion.rpt w]
+}

@@ -37,6 +37,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds the test inputs low"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_host"]
+reason = "the lockup latch that hands scan chain 0 over from its host_clk flops to its clk flops"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_if.host_req", "u_regs.core_ack"]
+reason = "the request and acknowledge levels of the register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_host_reset.held", "u_host_reset.meta"]
+reason = "the host reset is asynchronous and reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "the core reset is asynchronous and reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.host_wdata", "u_host_if.host_write", "u_host_if.host_addr"]
+to = ["u_regs.mem_wdata", "u_regs.cmd_write", "u_regs.cmd_addr", "u_regs.upper"]
+reason = "held by the host side from before the request rises until the acknowledge returns; the core copies them once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_host_if.reg_rdata"]
+reason = "held by the core from before the acknowledge rises; the host side copies it once its synchronized acknowledge is seen"
+
 # POWER
 [power]
 workload = "test=workload"
