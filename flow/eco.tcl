@@ -51,7 +51,8 @@ foreach net [$block getNets] {
 
 # HOLD
 # An endpoint that misses hold by less than the margin, and has at least setup_reserve ns of setup slack,
-# gets one delay cell on its pin; three rounds, timed again between them. Fill is lifted first so that
+# gets one delay cell on its pin; five rounds, timed again between them (three left 17 endpoints
+# under the margin in run route-2). Fill is lifted first so that
 # the cells find room, and every cell that was placed before is locked through legalization.
 set hold_margin 0.05
 set setup_reserve 0.6
@@ -60,7 +61,7 @@ remove_fillers
 global_route -start_incremental
 set endpoints [all_registers -data_pins]
 set inserted 0
-set rounds 3
+set rounds 5
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   set misses {}
   set short_of_setup 0
@@ -150,6 +151,18 @@ global_route -end_incremental -congestion_report_file $run_dir/eco_congestion.rp
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+
+# ANTENNAS
+# The delay cells' inputs are new nets, and in run route-2 16 of them broke the antenna rule (ratios up to
+# 681 against 200). One round of diodes, as in the detailed-routing stage.
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+}
 check_antennas -report_file $run_dir/eco_antennas.txt
 check_name_clashes
 write_db $run_dir/5_3_eco.odb
