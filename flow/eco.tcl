@@ -58,7 +58,6 @@ set hold_margin 0.05
 set setup_reserve 0.6
 set delay_cell sg13g2_dlygate4sd1_1
 remove_fillers
-global_route -start_incremental
 set endpoints [all_registers -data_pins]
 set inserted 0
 set rounds 5
@@ -102,7 +101,7 @@ check_placement
 
 # TOUCHED NETS
 # A net is routed again when it is new, when its pin count changed, or when one of its cells is new,
-# was resized or moved. Its wires are destroyed, and the incremental global route gives it new guides.
+# was resized or moved. Its wires are destroyed, and global routing gives it new guides.
 set changed_insts {}
 set new_cells 0
 set resized_cells 0
@@ -145,7 +144,17 @@ foreach net [dict keys $touched] {
   }
 }
 puts "eco: $new_cells new cells, $resized_cells resized, $moved_cells moved; [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $run_dir/eco_congestion.rpt -allow_congestion
+# Every net gets new guides from a full global route, not only the touched ones. In run route-2 the
+# incremental global route left guides for the touched nets alone, and the router's repair rounds then
+# rerouted the three trunk nets with the non-default rule into pieces (sign-off LVS and routing: opens);
+# the one trunk net that they did not touch stayed whole. With 120 um channels global routing ends
+# without overflow in under three minutes.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+pin_access
+global_route -congestion_report_file $run_dir/eco_congestion.rpt -allow_congestion
 
 # ROUTING
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
