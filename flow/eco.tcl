@@ -144,10 +144,10 @@ foreach net [dict keys $touched] {
   }
 }
 puts "eco: $new_cells new cells, $resized_cells resized, $moved_cells moved; [dict size $touched] nets to route again"
-# Every net gets new guides from a full global route, not only the touched ones. In run route-2 the
-# incremental global route left guides for the touched nets alone, and the router's repair rounds then
-# rerouted the three trunk nets with the non-default rule into pieces (sign-off LVS and routing: opens);
-# the one trunk net that they did not touch stayed whole. With 120 um channels global routing ends
+# Every net gets new guides from a full global route, not only the touched ones. In run route-2, with an
+# incremental global route here, the router's repair rounds rerouted three trunk nets with the non-default
+# rule and left each in pieces (sign-off LVS and routing: opens), while the trunk net that they did not
+# touch stayed whole. Guides for the touched nets alone are the likely cause; this has not been confirmed. With 120 um channels global routing ends
 # without overflow in under three minutes.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
