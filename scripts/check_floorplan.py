@@ -74,6 +74,20 @@ def rect(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
+def wire_shapes(wire):
+    """Yields (layer, box) for every shape of a routed wire. This OpenROAD's Python has no
+    dbWireShapeItr, and dbWire.getBBox gives an optional that Python cannot open, so the path
+    iterator is used."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            yield item.layer, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
 class Design:
     def __init__(self, db):
         self.db = db
@@ -159,14 +173,9 @@ def check_keepout(design, settings):
                 if any(l and l.getName() in SIGNAL_LAYERS for l in layers) and overlaps(rect(box), keepout):
                     metal += 1
         wire = net.getWire()
-        if wire is not None and overlaps(rect(wire.getBBox()), keepout):
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in SIGNAL_LAYERS and overlaps(
-                        (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keepout):
+        if wire is not None:
+            for layer, box in wire_shapes(wire):
+                if layer is not None and layer.getName() in SIGNAL_LAYERS and overlaps(box, keepout):
                     metal += 1
     for bterm in design.block.getBTerms():
         for pin in bterm.getBPins():
@@ -349,11 +358,7 @@ def check_layers(design, settings):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
+        for layer, _ in wire_shapes(wire):
             if layer is not None and layer.getType() == "ROUTING" and order.index(layer.getName()) > top:
                 high += 1
     if high:
@@ -386,14 +391,15 @@ def is_repeater(inst):
 
 
 def reachable(net):
-    # Repair may buffer a scan connection, so a chain link is any net reached through buffers.
+    # Repair may buffer a scan connection, and hold repair may put delay cells in it, so a chain link is any
+    # net reached through buffers and delay cells.
     seen = {net.getId()}
     frontier = [net]
     while frontier:
         current = frontier.pop()
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if iterm.isOutputSignal() or not inst.getMaster().getName().startswith("sg13g2_buf_"):
+            if iterm.isOutputSignal() or not inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                 continue
             output = inst.findITerm("X").getNet()
             if output is not None and output.getId() not in seen:
