@@ -82,23 +82,24 @@ that covers it.
      - Macro input hold at the slow corner needed a delay cell on each of about 850 inputs.
      - medium
      - Each macro is clocked about 1.0 ns ahead of its channel registers.
-     - run route-1: offsets of 0.87 to 1.27 ns at the slow corner and 0.29 to 0.49 ns at the fast corner,
-       three delay cells; 345 of the 536 hold buffers lie in the fan-in of macro inputs, since the offset at
-       the fast corner is a third of the slow one (``runs/route-1.rst``)
+     - run route-2: offsets of 0.87 to 1.29 ns at the slow corner and 0.29 to 0.49 ns at the fast corner,
+       three delay cells; hold repair after the tree still put in 570 buffers, many in the fan-in of macro
+       inputs, since the offset at the fast corner is a third of the slow one (``runs/route-2.rst``)
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.
      - medium
      - Every output comes from a register, no input reaches an output through logic, budgets count from the mean
        clock arrival.
-     - sign-off timing of ``func`` at slow and fast, first run in route-1, where setup and hold still miss
-       inside the block (``runs/route-1.rst``); the port paths have not been read out of it yet
+     - sign-off timing of ``func`` at slow and fast in route-2: the setup and hold misses it reports end on
+       internal registers (burst read data, scan data pins); the port paths have not been read out of it
+       separately (``runs/route-2.rst``)
    * - DR-14
      - Power averaged over a run at the real slot rate is about a fifth of the busy figure.
      - medium
      - The workload keeps the sequencer busy, and the power window covers only those bursts.
-     - bench ``workload`` prints the window; sign-off power and IR drop on it could not run in route-1,
-       whose final netlist does not read (``runs/route-1.rst``)
+     - bench ``workload`` prints the window; sign-off ``power`` and ``ir`` ran on it in route-2 and pass
+       (``runs/route-2.rst``)
    * - DR-15
      - Re-estimation correlated decisions with raw samples, whose phase turns from symbol to symbol; at 915 Hz the
        correlation fell to 64% and passes 1 and 2 were worse than pass 0.

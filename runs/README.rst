@@ -77,6 +77,26 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - 430 router violations
      - 1,958,786
      - ``route-1.rst``
+   * - route-2
+     - b965d17
+     - GDS, routed ECO; sign-off not finished when recorded
+     - -0.75 after the tree, -2.67 routed, -3.65 at sign-off
+     - -62.8, -62.4, -127.1
+     - +0.05, -0.18, -0.146
+     - 670 after global routing
+     - 286 router violations after the ECO
+     - 1,958,786
+     - ``route-2.rst``
+   * - route-2 trial, 120 um channels
+     - b965d17 with 120 um channels (as 958742b)
+     - global routing
+     - -0.84 after the tree, -1.46 at global routing
+     - -82.2, -649.0
+     - +0.05, -0.09
+     - none
+     - not routed
+     - 1,958,786
+     - ``route-2.rst``, trials
 
 Up to place-4, hold is reported before the clock tree is built, so it shows no clock offset yet. Cell areas are
 those of the synthesized netlist before scan and placement buffering.

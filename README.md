@@ -7,41 +7,50 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-1](runs/route-1.png)
+![Final layout of run route-2](runs/route-2.png)
 
-The picture is the final layout of run route-1: burst banks in four face-to-face pairs in the west
-column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge and the
-empty keep-out in the north-east corner.
+The picture is the final layout of run route-2: burst banks in four face-to-face pairs with 90 um channels in
+the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge
+and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. Run route-1 (`runs/route-1.rst`) took it through scan, the clock tree, global
-and detailed routing to a GDS and into a full `signoff` run in every mode at every corner; that run had not
-finished when these figures were written, and the own checks after it had not run. Lock, design, bench,
-coverage, mutants, sdc, constrained and exceptions pass; placement, grid, macros and corners pass; every
-other check printed so far misses, and each miss stands in `signoff/pending` with its figure.
+The design is not signed off. Run route-2 (`runs/route-2.rst`) took it from the RTL through scan, the clock
+tree, global and detailed routing, a routed ECO for hold, the final views and the GDS, into a full `signoff`
+run in every mode at every corner and the own checks after it, all from `make signoff RECORD=1` in a clean
+clone at commit b965d17. Its results are in `runs/signoff.csv` and below; each miss stands in
+`signoff/pending` with its figure. When these figures were written the sign-off run was still in its DRC, whose two longest deck runs had gone on for over two and a half hours; drc, goals, faults and the record had not printed, so this run has no verdict yet and `runs/signoff.csv` is not written. The own checks were run by hand on its final views in the meantime.
+
+Passing in route-2: lock, design, bench (13 of 13), coverage, mutants, placement, grid, macros, corners, sdc,
+constrained, exceptions; equiv, rtl, gatesim, power and ir pass every item of their own and failed only on
+their pending rows from route-1, which are now removed. structure and crossings failed on an unlisted lockup
+latch and 83 unlisted clock and reset crossings; with the configuration of commit 958742b both pass on
+route-2's final netlist (`signoff run --only structure,crossings`, every item but the stale pending rows).
 
 **RTL freeze** is declared at commit d9482fd, the last change to `rtl/`. All figures here come from the RTL
 as it stands there. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-1 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-2 |
 | line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd) |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12 |
 | burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, run route-1 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-1 |
-| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | run route-1 |
-| utilization outside the keep-out and halos | 53% planned | 48.0% after the clock tree | `check-utilization` on route-1's `4_cts.odb` |
-| setup slack, slow | not negative | -3.99 ns, 299 endpoints, -150.1 ns in all (burst read data) | signoff `slack`, run route-1 |
-| hold | not negative | -0.21 ns fast (195 endpoints); -1.48 ns in `shift` | signoff `slack`, run route-1 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | 0.87 to 1.27 ns slow, 0.29 to 0.49 ns fast | run route-1, after the tree |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.80 ns after the tree, placement parasitics; routed figure not measured | run route-1 |
-| clock-pin slew | 150 ps | 236.9 ps on 3 of 13,916 pins | signoff `clocks`, run route-1 |
-| routing | clean | 430 violations after detailed routing; 3 antenna nets | run route-1, signoff `antenna` |
-| LVS | clean | one short (VDD, VSS, `bist_rdata_burst[73]`) | signoff `lvs`, run route-1 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift passes on the placed netlist | run route-1 |
-| static IR drop, supply and clock-trunk current, DRC | 1.6%; 60% of the LEF limit; clean | not measured: the final netlist does not read, or the run had not reached them | run route-1 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-2 |
+| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 and route-2 |
+| utilization outside the keep-out and halos | 53% planned | 48.3% | `check-utilization`, run route-2 |
+| setup slack, slow | not negative | -3.65 ns, 287 endpoints, -127.1 ns in all (burst read data) | signoff `slack`, run route-2 |
+| hold | not negative | -0.146 ns fast, 5 endpoints (scan data pins of burst slot 0's registers), in every mode | signoff `slack`, run route-2 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | 0.87 to 1.29 ns slow, 0.29 to 0.49 ns fast | run route-2, after the tree |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.489 ns to the latest register sink, 1,198 sinks over 3.0 ns | `check-insertion-delay`, run route-2 |
+| clock-pin slew | 150 ps | 212.7 ps on 2 of 13,916 pins | signoff `clocks`, run route-2 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes (0.35% on VDD and 0.37% on VSS, from the run's node voltages) | signoff `ir`, run route-2 |
+| supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.32 of the derated limit, short while three trunk nets are open; supply current not run, for want of the sign-off report | `check-supply-em`, `check-clock-trunk-em`, run route-2 |
+| routing | clean | 286 router violations after the ECO, all in the burst column; three trunk nets open | run route-2, signoff `routing` |
+| antenna | ratio 200 | 16 nets over | signoff `antenna`, run route-2 |
+| LVS | clean | opens on three trunk nets, one short (VDD, VSS, a read-select net) | signoff `lvs`, run route-2 |
+| DRC | clean | not finished when this was written | signoff `drc`, run route-2 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | run route-2, `check-scan-shift` |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
 
@@ -49,18 +58,25 @@ Open items, each listed in `signoff/pending` where a check judges it:
 
 - Size. The block is four times its planned cell count and over the 93,000 logic cells that synthesis may
   hold; `runs/synth-lanes.rst` gives the causes.
-- Final netlist. A macro trunk buffer and its net share one name, so the final netlist does not read and
-  the netlist, power and drop checks could not run. The flow is fixed (commit 28c1374) but not rerun.
-- Routing. Buses that the burst channels share cross the burst macros, where only Metal5 is free: global
-  routing left 685 overflows there, and detailed routing 430 violations, mostly shorts to the Metal5 straps.
-  The same crossing made the burst read data miss setup by 3.99 ns.
-- Timing. No repair runs after the clock tree, since repair on the routing estimate did not finish at this
-  size; an ECO stage on the routed database is still to be written. Hold misses of 0.21 ns, and 1.48 ns in
-  `shift` between the two clock domains' registers.
-- Clock. The insertion delay is 2.80 ns before derates and routing, close to the 3.0 ns limit. Global routing
-  took the double width and spacing rule off the burst group's trunk net to reduce overflow.
-- Own checks. Scan shift, the four-state reset check and memory BIST pass on the placed or synthesized
-  netlist of route-1, not yet on a final netlist; the supply and clock-trunk current checks have not run.
+- Burst column. With 90 um channels, the read-data select over the four slots links the channels across the
+  macros, where no vertical layer is free: global routing overflowed 670 times there, detailed routing left
+  shorts to the Metal5 and Metal4 straps, and the read data misses setup by 3.65 ns. Commit 958742b widens
+  the channels to 120 um; in a build to global routing (`runs/route-2.rst`, trials) that left no overflow
+  anywhere and moved the worst setup path to the whitening unit (-1.46 ns on the routing estimate). It has
+  not been routed in detail or signed off.
+- Trunk nets. The ECO's routing left the three trunk nets that it rerouted open. Commit cefdf25 gives every
+  net guides from a full global route in the ECO; not run yet.
+- Timing. Setup misses in the burst read data (above) and, with 120 um channels, by about 1.5 ns in the
+  whitening unit on the routing estimate. Hold is repaired by the ECO's delay cells except 5 endpoints.
+- Antennas. The ECO's delay cells left 16 antenna nets; commit d9643f0 adds a diode round to the ECO.
+- Clock. The latest register sink is 2.80 ns from the pin with placement parasitics (2.95 ns with 120 um
+  channels), close to the 3.0 ns limit. Global routing took the non-default rule off the burst trunk net in
+  route-2; with 120 um channels it keeps it.
+- Own checks. Insertion delay fails at 3.489 ns; the supply-current check waits for the sign-off report;
+  the final floorplan check crashed on the routed wires and is fixed at commit a5561f7 (passes by hand on
+  route-2 but for the channel figure it now expects). Utilization, clock-trunk current, scan shift, the
+  four-state reset check and memory BIST pass on route-2's final views.
+- Sign-off record. Route-2's sign-off run had not finished when this was written (above).
 
 ## Using it
 
@@ -72,7 +88,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff` lock, design, bench and mutants, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make route-probe` | global routing of the placement alone, with an overflow map |
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
