@@ -2,12 +2,11 @@ Route 2: the full flow with a routed ECO, and sign-off in every mode
 ===================================================================
 
 Run in a clean clone with 12 threads. Synthesis was taken from route-1's build, since its inputs' content is
-the same. Floorplan, placement, the clock tree, its repair, global and detailed routing ran at commit
-492f40d (floorplan and placement again only because ``flow/setup.tcl`` had changed, with route-1's
-results), and the ECO, the final
-views, the GDS and ``make signoff RECORD=1`` at commit b965d17. The RTL is that of commit d9482fd (RTL
-freeze). The sign-off run had not finished when this record was written; everything it printed by then is
-below, and the own checks were run by hand on the same final views.
+the same. Floorplan, placement, the clock tree, its repair, global and detailed routing ran at commit 492f40d
+(floorplan and placement again only because ``flow/setup.tcl`` had changed, with route-1's results), and the
+ECO, the final views, the GDS and ``make signoff RECORD=1`` at commit b965d17. The RTL is that of commit
+d9482fd (RTL freeze). The sign-off run had not finished when this record was written; everything it printed
+by then is below, and the own checks were run by hand on the same final views.
 
 What changed against route-1
 ----------------------------

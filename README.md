@@ -17,9 +17,12 @@ and the empty keep-out in the north-east corner.
 
 The design is not signed off. Run route-2 (`runs/route-2.rst`) took it from the RTL through scan, the clock
 tree, global and detailed routing, a routed ECO for hold, the final views and the GDS, into a full `signoff`
-run in every mode at every corner and the own checks after it, all from `make signoff RECORD=1` in a clean
-clone at commit b965d17. Its results are in `runs/signoff.csv` and below; each miss stands in
-`signoff/pending` with its figure. When these figures were written the sign-off run was still in its DRC, whose two longest deck runs had gone on for over two and a half hours; drc, goals, faults and the record had not printed, so this run has no verdict yet and `runs/signoff.csv` is not written. The own checks were run by hand on its final views in the meantime.
+run in every mode at every corner, from `make signoff RECORD=1` in a clean clone (stages to detailed routing
+at commit 492f40d; the ECO, final views, GDS and sign-off at b965d17). When these figures were written that
+sign-off run was still in its DRC, whose two longest deck runs had gone on for over two and a half hours:
+drc, goals, faults and the record had not printed, so the run has no verdict yet and `runs/signoff.csv` is
+not written. Its results so far are below, and each miss stands in `signoff/pending` with its figure. The
+own checks were run by hand on the same final views meanwhile.
 
 Passing in route-2: lock, design, bench (13 of 13), coverage, mutants, placement, grid, macros, corners, sdc,
 constrained, exceptions; equiv, rtl, gatesim, power and ir pass every item of their own and failed only on
