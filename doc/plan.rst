@@ -442,8 +442,9 @@ extraction. Setup and hold are repaired after the tree, on placement parasitics,
 ECO stage (``flow/eco.tcl``): the routed database is extracted in a session of its own (extraction rewrites
 the wires it reads, which the router then refuses), the extraction is read into both corners, and each
 endpoint that misses hold by less than 0.05 ns at the fast corner, and has at least 0.6 ns of setup slack,
-gets a ``sg13g2_dlygate4sd1_1`` on its pin, for three rounds. Previously placed cells are locked while the new
-ones are legalized, and only the nets whose pins changed are routed again.
+gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells are locked while the new
+ones are legalized, the nets whose pins changed lose their wires, a full global route gives every net guides,
+and the router repairs from there; one round of antenna diodes follows.
 
 Test
 ----
