@@ -199,4 +199,6 @@ Trials not adopted
   the trunk's non-default rule on every net, and took 2 minutes 26 seconds (route-2: 670 overflows after 30
   extra iterations). On the routing estimate: setup -1.46 ns, total -649.0 ns, now in the whitening unit
   (``c_v_second``, ``a_v_im``, ``sweep_y_flat``) and a lane's ``energy``, no longer on the burst read data;
-  hold -0.09 ns. Detailed routing of this build has not been run.
+  hold -0.09 ns. Detailed routing of this build (4 threads, started while sign-off ran) ended its first pass
+  after 10 rounds with no violation, where route-2 had 202 after 30; ``check_antennas`` then counted 14
+  nets. Its antenna round had not finished when this record was written.

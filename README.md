@@ -65,8 +65,9 @@ Open items, each listed in `signoff/pending` where a check judges it:
   macros, where no vertical layer is free: global routing overflowed 670 times there, detailed routing left
   shorts to the Metal5 and Metal4 straps, and the read data misses setup by 3.65 ns. Commit 958742b widens
   the channels to 120 um; in a build to global routing (`runs/route-2.rst`, trials) that left no overflow
-  anywhere and moved the worst setup path to the whitening unit (-1.46 ns on the routing estimate). It has
-  not been routed in detail or signed off.
+  anywhere and moved the worst setup path to the whitening unit (-1.46 ns on the routing estimate), and
+  the first pass of detailed routing there ended with no violation. It has not been taken to the GDS or
+  signed off.
 - Trunk nets. The ECO's routing left the three trunk nets that it rerouted open. Commit cefdf25 gives every
   net guides from a full global route in the ECO; not run yet.
 - Timing. Setup misses in the burst read data (above) and, with 120 um channels, by about 1.5 ns in the
