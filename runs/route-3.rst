@@ -81,5 +81,5 @@ The final layout (``make picture-final``).
 Sign-off
 --------
 
-Started by ``make signoff RECORD=1`` at 00:55 UTC; its DRC was still running when this part of the record
+Started by ``make signoff RECORD=1`` at 01:03 UTC; its DRC was still running when this part of the record
 was written.
