@@ -51,7 +51,7 @@ $(BUILD)/stamps/detail_route: FORCE $(BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/eco: FORCE $(BUILD)/5_2_route.odb
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/finish: FORCE $(BUILD)/5_3_eco.odb
 	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
@@ -107,6 +107,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	  > $(BUILD)/logs/5_3_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco.log; exit 1)
 	@grep '^eco:' $(BUILD)/logs/5_3_eco.log
+	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_3_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_route.log; exit 1)
 
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/stamps/finish

@@ -14,9 +14,9 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 set block [ord::get_db_block]
 
 # EXTRACTION
-# flow/extract.tcl extracted the routed database in a session of its own; the SPEF goes into both corners.
-read_spef -corner slow $run_dir/5_2_route.spef
-read_spef -corner fast $run_dir/5_2_route.spef
+# flow/extract.tcl extracted the routed database in a session of its own; read_extraction (setup.tcl)
+# puts it into both corners.
+read_extraction $run_dir/5_2_route.spef
 
 proc timing_report {path title} {
   set handle [open $path a]
@@ -49,6 +49,50 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [llength [$net getITerms]]
 }
 
+# SETUP
+# Cells on the worst paths are sized up, timed on the extraction. No buffer is added or removed and no
+# pin swapped, so every net keeps its pins and only the nets of resized cells are routed again. The
+# resizer needs global routing to re-estimate the nets it touches (without it, swapping a cell's master
+# stops the program in the router's callback), so it runs in incremental mode. Where the resizer cannot
+# build a net's tree from its global route (RSZ-0074), that net and its driver are held as they are and
+# the repair goes on.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental -allow_congestion
+
+# ELECTRICAL
+# Routed wires are longer than placement estimated: route-3's sign-off read up to 518 fF on placement
+# buffers (300 fF allowed) and 1.97 ns of slew on a whitened bank's address pin. Net repair on the
+# extraction buffers and sizes those drivers; its new nets are timed on their global routes.
+repair_design
+timing_report $report "after net repair"
+
+set held_nets {}
+for {set attempt 1} {$attempt <= 10} {incr attempt} {
+  set log $run_dir/eco_setup_$attempt.log
+  if {![catch {tee -file $log {repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap -max_passes 4 -repair_tns 100}} message]} {
+    break
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {RSZ-0074\] [^\n]* for pin '([^']+)' and net '([^']+)'} $text -> pin net] || $net in $held_nets} {
+    error "eco: setup sizing stopped: $message"
+  }
+  puts "eco: no tree from the global route of $net, held"
+  lappend held_nets $net
+  set_dont_touch [get_nets $net]
+}
+global_route -end_incremental -allow_congestion
+foreach net $held_nets {
+  unset_dont_touch [get_nets $net]
+}
+puts "eco: setup sizing done, [llength $held_nets] nets held"
+timing_report $report "after setup sizing"
+
 # HOLD
 # An endpoint that misses hold by less than the margin, and has at least setup_reserve ns of setup slack,
 # gets one delay cell on its pin; five rounds, timed again between them (three left 17 endpoints
@@ -58,7 +102,17 @@ set hold_margin 0.05
 set setup_reserve 0.6
 set delay_cell sg13g2_dlygate4sd1_1
 remove_fillers
+# Endpoints are the registers' data pins and the macros' inputs other than their clocks: in a trial of
+# this stage on route-3's database, net repair put a buffer before a burst macro's A_DIN[11], which then
+# missed hold by 0.14 ns.
 set endpoints [all_registers -data_pins]
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"] {
+    if {![string match *CLK [get_property $pin lib_pin_name]]} {
+      lappend endpoints $pin
+    }
+  }
+}
 set inserted 0
 set rounds 5
 for {set round 1} {$round <= $rounds + 1} {incr round} {
@@ -144,36 +198,8 @@ foreach net [dict keys $touched] {
   }
 }
 puts "eco: $new_cells new cells, $resized_cells resized, $moved_cells moved; [dict size $touched] nets to route again"
-# Every net gets new guides from a full global route, not only the touched ones. In run route-2, with an
-# incremental global route here, the router's repair rounds rerouted three trunk nets with the non-default
-# rule and left each in pieces (sign-off LVS and routing: opens), while the trunk net that they did not
-# touch stayed whole. Guides for the touched nets alone are the likely cause; this has not been confirmed. With 120 um channels global routing ends
-# without overflow in under three minutes.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-pin_access
-global_route -congestion_report_file $run_dir/eco_congestion.rpt -allow_congestion
-
-# ROUTING
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
-
-# ANTENNAS
-# The delay cells' inputs are new nets, and in run route-2 16 of them broke the antenna rule (ratios up to
-# 681 against 200). One round of diodes, as in the detailed-routing stage.
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas -ratio_margin 10
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
-}
-check_antennas -report_file $run_dir/eco_antennas.txt
 check_name_clashes
-write_db $run_dir/5_3_eco.odb
+write_db $run_dir/5_3_1_eco_edit.odb
 
-# The timing after the ECO is reported by the final stage, from its own extraction.
+# Routing follows in flow/eco_route.tcl, in a session of its own: a full global route in a session that
+# has routed incrementally stops in the router (a vector range check, seen on route-3's database).

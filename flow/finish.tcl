@@ -15,10 +15,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_d
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $run_dir/6_final.spef
-# The extraction goes into both corners; left to itself it reached neither, and the report of run route-1
-# then read +0.86 ns where sign-off read -3.99.
-read_spef -corner slow $run_dir/6_final.spef
-read_spef -corner fast $run_dir/6_final.spef
+# The extraction goes into both corners, scaled as sign-off scales it; left to itself it reached neither,
+# and the report of run route-1 then read +0.86 ns where sign-off read -3.99.
+read_extraction $run_dir/6_final.spef
 
 # REPORTS
 set report $run_dir/final_timing.txt

@@ -130,3 +130,21 @@ proc check_name_clashes {} {
   }
   puts "names: no net shares a cell's name"
 }
+
+# EXTRACTION INTO CORNERS
+# Sign-off extracts once with the kit's nominal rules and takes the capacitance 12% high at the slow
+# corner and 12% low at the fast one, by the unit in its SPEF header (1.12 pF and 0.88 pF). Stages that
+# read an extraction do the same, with a copy of the SPEF for each corner. Read with the nominal unit in
+# both corners, route-3's final report gave -1.28 ns where sign-off gave -1.92 ns, and its worst driver
+# 158 fF where sign-off counted 177 fF.
+proc read_extraction {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    set unit [exec grep -m1 {^\*C_UNIT} $copy]
+    if {$unit ne "*C_UNIT $scale PF"} {
+      error "cannot set the capacitance unit of $copy: its header reads '$unit'"
+    }
+    read_spef -corner $corner $copy
+  }
+}

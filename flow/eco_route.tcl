@@ -1,0 +1,41 @@
+set database $::env(RUN_DIR)/5_3_1_eco_edit.odb
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_constraints constraints/cfe_flow.sdc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-$max_signal_layer
+
+# ECO ROUTING
+# flow/eco.tcl made the edits and destroyed the wires of every net that they touched.
+# Every net gets new guides from a full global route, not only the touched ones. In run route-2, with an
+# incremental global route here, the router's repair rounds rerouted three trunk nets with the non-default
+# rule and left each in pieces (sign-off LVS and routing: opens), while the trunk net that they did not
+# touch stayed whole. Guides for the touched nets alone are the likely cause; this has not been confirmed. With 120 um channels global routing ends
+# without overflow in under three minutes.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+pin_access
+global_route -congestion_report_file $run_dir/eco_congestion.rpt -allow_congestion
+
+# ROUTING
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+
+# ANTENNAS
+# The delay cells' inputs are new nets, and in run route-2 16 of them broke the antenna rule (ratios up to
+# 681 against 200). One round of diodes, as in the detailed-routing stage.
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+}
+check_antennas -report_file $run_dir/eco_antennas.txt
+check_name_clashes
+write_db $run_dir/5_3_eco.odb
+
+# The timing after the ECO is reported by the final stage, from its own extraction.
