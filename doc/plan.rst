@@ -437,14 +437,25 @@ Verilog netlist cannot hold a cell and a net of one name; the stage stops on any
 Timing after routing
 --------------------
 
-Repair on the global-routing estimate does not finish at this size, and the resizer cannot work from a read
-extraction. Setup and hold are repaired after the tree, on placement parasitics, and the routed design gets an
-ECO stage (``flow/eco.tcl``): the routed database is extracted in a session of its own (extraction rewrites
-the wires it reads, which the router then refuses), the extraction is read into both corners, and each
-endpoint that misses hold by less than 0.05 ns at the fast corner, and has at least 0.6 ns of setup slack,
-gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells are locked while the new
-ones are legalized, the nets whose pins changed lose their wires, a full global route gives every net guides,
-and the router repairs from there; one round of antenna diodes follows.
+Repair on the global-routing estimate does not finish at this size. Setup and hold are repaired after the
+tree, on placement parasitics, and the routed design gets an ECO in two sessions:
+
+- ``flow/eco.tcl`` reads the extraction of the routed database, made in a session of its own (extraction
+  rewrites the wires it reads, which the router then refuses). Sign-off extracts once with nominal rules and
+  scales the capacitance by corner (the unit in its SPEF header is 1.12 pF at the slow corner and 0.88 pF at
+  the fast one); the flow reads a copy of its SPEF at each corner with the same unit, and stops if it cannot
+  rewrite the header. Net repair then buffers and sizes drivers over the slew and capacitance limits, and
+  cells on the worst setup paths are sized up, with no buffer added or removed and no pin swapped, so that
+  only the resized cells' nets are routed again. The resizer re-estimates the nets it touches from the
+  global route, so this runs inside an incremental global route; where it cannot build a net's tree from
+  that route, the net is held as it is and sizing goes on. Last, each endpoint (register data pins and macro
+  inputs other than clocks) that misses hold by less than 0.05 ns at the fast corner, and has at least
+  0.6 ns of setup slack, gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells
+  are locked while the new ones are legalized, and the nets whose pins changed lose their wires.
+- ``flow/eco_route.tcl`` gives every net guides from a full global route (guides for the touched nets alone
+  left three trunk nets open in run route-2), and the detailed router repairs from there; one round of
+  antenna diodes follows. A full global route in the session that routed incrementally stops in the router,
+  hence the second session.
 
 Test
 ----

@@ -97,6 +97,43 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - not routed
      - 1,958,786
      - ``route-2.rst``, trials
+   * - route-3
+     - 6f1cc0f (stages to detailed routing from the 120 um channel trial build, 4 threads)
+     - GDS; sign-off stopped with the machine before its DRC and LVS ended
+     - -1.46 at global routing, -1.28 final (nominal capacitance), -1.917 at sign-off
+     - -649.0, -36.8, -105.8
+     - -0.09, 0.00, hold passes at sign-off
+     - none
+     - none after the ECO; 2 antenna nets
+     - 1,958,786
+     - ``route-3.rst``
+   * - route-3 ECO trial 1
+     - 6f1cc0f with the sizing ECO, nominal capacitance
+     - final views, no sign-off
+     - -0.40 after sizing, -0.60 final (nominal capacitance)
+     - -19.3, -22.6
+     - -0.14 final, on a burst macro data input behind a net-repair buffer
+     - none
+     - none; 5 antenna nets
+     - 1,958,786
+     - this table
+   * - route-3 ECO trial 2
+     - 6f1cc0f with the sizing ECO as in 9458cf0
+     - sizing; routing cut off with the machine
+     - -1.92 on the extraction, -1.95 after net repair, -0.61 after sizing
+     - -106.0, -47.9
+     - not reached
+     - not reached
+     - not reached
+     - 1,958,786
+     - this table
 
 Up to place-4, hold is reported before the clock tree is built, so it shows no clock offset yet. Cell areas are
 those of the synthesized netlist before scan and placement buffering.
+
+The two ECO trials ran on route-3's routed database in a separate build that was lost with the machine, so
+they have no record of their own; their figures are the stage reports' as read at the time. Trial 1 read the
+extraction with the nominal capacitance at both corners; its new worst path ran through a ``sg13g2_buf_1``
+that net repair had put in for the fanout limit, driving 237 fF. Trial 2 reads the extraction as sign-off
+scales it (-1.92 ns on the extraction, as sign-off's -1.917 ns) and takes macro inputs as hold endpoints;
+258 cells were resized.

@@ -81,5 +81,45 @@ The final layout (``make picture-final``).
 Sign-off
 --------
 
-Started by ``make signoff RECORD=1`` at 01:03 UTC; its DRC was still running when this part of the record
-was written.
+Started by ``make signoff RECORD=1`` at 01:03 UTC. The machine running it was shut down at about 03:00 UTC,
+while the DRC's two longest deck runs and the LVS comparison were still going; the build folder went with
+it. The run therefore has no verdict: drc, lvs, goals, faults and the record never printed, the own checks
+did not run, and ``runs/signoff.csv`` is not written. What the log had printed by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - lock, design, coverage, mutants, grid, placement, macros, corners, exceptions, constrained, sdc
+     - pass
+   * - structure, bench, equiv, crossings, gatesim, power, rtl, ir
+     - pass: 7 of 7, 13 of 13, 6 of 6, 9 of 9, 18 of 18, 4 of 4, 7 of 7, 2 of 2
+   * - size
+     - open: 123,961 logic cells against 93,000
+   * - antenna
+     - open: 2 nets, ratios 203.78 and 270.36 against 200, Metal2 on the data pins of
+       ``u_train_mem.rdata[49]`` and ``u_burst_mem.u_bank_a0_s3.rdata[40]``
+   * - electrical
+     - open, 10 of 28: slew on 94 pins at the slow corner, worst 1.97 ns on ``u_white_mem.u_bank_s3``
+       ``A_ADDR[2]`` against 0.595 ns; capacitance on 50 pins, worst 518 fF on ``place55560/X`` against 300 fF,
+       and up to 167 fF on burst bank a0_s3's ``A_DOUT`` against 64 fF
+   * - slack
+     - open, 59 of 63: setup -1.917 ns in ``func`` and ``mbist`` at the slow corner, from
+       ``eq_vec_valid`` to ``u_eq_port.read_index[7]``, 349 endpoints, -105.8 ns in all; removal
+       -0.039 ns at the fast corner and -0.012 ns at the typical corner in ``shift``, from ``rst_n`` to
+       ``u_core_reset.meta``'s reset pin (2 endpoints). Hold passes in every mode and corner.
+   * - clocks
+     - open, 21 of 24: clock-pin slew 228.5 ps at the typical corner against 150 ps on 7 pins, registers of
+       the whitened banks (``u_white_mem.u_bank_s0.wdata_q[33]`` among them) that hang directly on
+       ``clknet_6_32__leaf_clk_regs`` about 370 um from its driver
+   * - routing, parasitics
+     - every item of their own passes; each failed only on its stale pending row from route-2 (opens on
+       three trunk nets), which route-3 routes whole. Both rows are now removed.
+   * - drc, lvs, goals, faults, record
+     - not printed before the machine stopped
+
+Sign-off's SPEF header gives the unit of capacitance as 1.12 pF at the slow corner and 0.88 pF at the fast
+one: one nominal extraction, scaled by corner. The flow read its own extraction with the nominal unit into
+both corners, which is why its final report gave -1.28 ns where sign-off gave -1.92 ns on the same path.
+Commit 9458cf0 makes the ECO and the final report read it as sign-off does.

@@ -7,52 +7,56 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-2](runs/route-2.png)
+![Final layout of run route-3](runs/route-3.png)
 
-The picture is the final layout of run route-2: burst banks in four face-to-face pairs with 90 um channels in
+The picture is the final layout of run route-3: burst banks in four face-to-face pairs with 120 um channels in
 the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge
 and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. Run route-2 (`runs/route-2.rst`) took it from the RTL through scan, the clock
-tree, global and detailed routing, a routed ECO for hold, the final views and the GDS, into a full `signoff`
-run in every mode at every corner, from `make signoff RECORD=1` in a clean clone (stages to detailed routing
-at commit 492f40d; the ECO, final views, GDS and sign-off at b965d17). When these figures were written that
-sign-off run was still in its DRC, whose two longest deck runs had gone on for over two and a half hours:
-drc, goals, faults and the record had not printed, so the run has no verdict yet and `runs/signoff.csv` is
-not written. Its results so far are below, and each miss stands in `signoff/pending` with its figure. The
-own checks were run by hand on the same final views meanwhile.
+The design is not signed off. Run route-3 (`runs/route-3.rst`) took it from the RTL through scan, the clock
+tree, global and detailed routing with no violation, a routed ECO for hold, the final views and the GDS,
+into a full `signoff` run in every mode at every corner (stages to detailed routing from a build of commit
+b965d17 with 120 um channels, the same content as 6f1cc0f for those stages; the ECO, final views, GDS and
+sign-off at 6f1cc0f). The machine running it stopped while the DRC and the LVS comparison were still going:
+drc, lvs, goals, faults and the record never printed, the own checks did not run, and `runs/signoff.csv` is
+not written. Every result that did print is below, and each miss stands in `signoff/pending` with its
+figure.
 
-Passing in route-2: lock, design, bench (13 of 13), coverage, mutants, placement, grid, macros, corners, sdc,
-constrained, exceptions; equiv, rtl, gatesim, power and ir pass every item of their own and failed only on
-their pending rows from route-1, which are now removed. structure and crossings failed on an unlisted lockup
-latch and 83 unlisted clock and reset crossings; with the configuration of commit 958742b both pass on
-route-2's final netlist (`signoff run --only structure,crossings`, every item but the stale pending rows).
+Passing in route-3: lock, design, structure (7 of 7), bench (13 of 13), equiv (6 of 6), crossings (9 of 9),
+coverage, gatesim (18 of 18), mutants, grid, power (4 of 4), placement, macros, rtl (7 of 7), corners, ir
+(2 of 2), exceptions, constrained, sdc; routing and parasitics pass every item of their own (they failed
+only on route-2's stale pending rows, now removed).
+
+Commit 9458cf0 changes the ECO: it reads the extraction with sign-off's capacitance scaling, repairs slew and
+capacitance, and sizes cells on the worst setup paths. On route-3's routed database, sizing took setup from
+-1.92 to -0.61 ns before rerouting (`runs/README.rst`, trial 2). Run route-4 takes that commit from a clean
+checkout through sign-off; it had not finished when this was written.
 
 **RTL freeze** is declared at commit d9482fd, the last change to `rtl/`. All figures here come from the RTL
 as it stands there. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-2 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-3 |
 | line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd) |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12 |
 | burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, run route-1 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-2 |
-| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 and route-2 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-3 |
+| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 to route-3 |
 | utilization outside the keep-out and halos | 53% planned | 48.3% | `check-utilization`, run route-2 |
-| setup slack, slow | not negative | -3.65 ns, 287 endpoints, -127.1 ns in all (burst read data) | signoff `slack`, run route-2 |
-| hold | not negative | -0.146 ns fast, 5 endpoints (scan data pins of burst slot 0's registers), in every mode | signoff `slack`, run route-2 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | 0.87 to 1.29 ns slow, 0.29 to 0.49 ns fast | run route-2, after the tree |
-| clock insertion delay | at most 3.0 ns at the slow corner | 3.489 ns to the latest register sink, 1,198 sinks over 3.0 ns | `check-insertion-delay`, run route-2 |
-| clock-pin slew | 150 ps | 212.7 ps on 2 of 13,916 pins | signoff `clocks`, run route-2 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes (0.35% on VDD and 0.37% on VSS, from the run's node voltages) | signoff `ir`, run route-2 |
-| supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.32 of the derated limit, short while three trunk nets are open; supply current not run, for want of the sign-off report | `check-supply-em`, `check-clock-trunk-em`, run route-2 |
-| routing | clean | 286 router violations after the ECO, all in the burst column; three trunk nets open | run route-2, signoff `routing` |
-| antenna | ratio 200 | 16 nets over | signoff `antenna`, run route-2 |
-| LVS | clean | opens on three trunk nets, one short (VDD, VSS, a read-select net) | signoff `lvs`, run route-2 |
-| DRC | clean | not finished when this was written | signoff `drc`, run route-2 |
+| setup slack, slow | not negative | -1.917 ns, 349 endpoints, -105.8 ns in all (equalizer read index) | signoff `slack`, run route-3 |
+| hold and removal | not negative | hold passes in every mode and corner; removal -0.039 ns fast in `shift` on the core reset synchronizer | signoff `slack`, run route-3 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | 0.89 to 1.20 ns slow, 0.30 to 0.46 ns fast | run route-3, after the tree |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.09 ns to the latest register sink on placement parasitics; 3.489 ns from sign-off's extraction in route-2 | run route-3 after the tree; `check-insertion-delay`, run route-2 |
+| clock-pin slew | 150 ps | 228.5 ps on 7 whitened-bank registers | signoff `clocks`, run route-3 |
+| slew, capacitance | the library's limits | 94 pins over slew (worst 1.97 ns), 50 over capacitance (worst 518 fF) | signoff `electrical`, run route-3 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-3 |
+| supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.32 of the derated limit (route-2, with three trunk nets open); supply current not run, for want of a finished sign-off report | `check-supply-em`, `check-clock-trunk-em`, run route-2 |
+| routing | clean | no router violation; sign-off `routing` passes every item | run route-3 |
+| antenna | ratio 200 | 2 nets over (203.78 and 270.36) | signoff `antenna`, run route-3 |
+| LVS, DRC | clean | not finished in route-3; route-2's LVS had opens on three trunk nets | signoff `lvs`, `drc` |
 | scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | run route-2, `check-scan-shift` |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
@@ -61,26 +65,19 @@ Open items, each listed in `signoff/pending` where a check judges it:
 
 - Size. The block is four times its planned cell count and over the 93,000 logic cells that synthesis may
   hold; `runs/synth-lanes.rst` gives the causes.
-- Burst column. With 90 um channels, the read-data select over the four slots links the channels across the
-  macros, where no vertical layer is free: global routing overflowed 670 times there, detailed routing left
-  shorts to the Metal5 and Metal4 straps, and the read data misses setup by 3.65 ns. Commit 958742b widens
-  the channels to 120 um; in a build to global routing (`runs/route-2.rst`, trials) that left no overflow
-  anywhere and moved the worst setup path to the whitening unit (-1.46 ns on the routing estimate), and
-  the first pass of detailed routing there ended with no violation. It has not been taken to the GDS or
-  signed off.
-- Trunk nets. The ECO's routing left the three trunk nets that it rerouted open. Commit cefdf25 gives every
-  net guides from a full global route in the ECO; not run yet.
-- Timing. Setup misses in the burst read data (above) and, with 120 um channels, by about 1.5 ns in the
-  whitening unit on the routing estimate. Hold is repaired by the ECO's delay cells except 5 endpoints.
-- Antennas. The ECO's delay cells left 16 antenna nets; commit d9643f0 adds a diode round to the ECO.
-- Clock. The latest register sink is 2.80 ns from the pin with placement parasitics (2.95 ns with 120 um
-  channels), close to the 3.0 ns limit. Global routing took the non-default rule off the burst trunk net in
-  route-2; with 120 um channels it keeps it.
-- Own checks. Insertion delay fails at 3.489 ns; the supply-current check waits for the sign-off report;
-  the final floorplan check crashed on the routed wires and is fixed at commit a5561f7 (passes by hand on
-  route-2 but for the channel figure it now expects). Utilization, clock-trunk current, scan shift, the
-  four-state reset check and memory BIST pass on route-2's final views.
-- Sign-off record. Route-2's sign-off run had not finished when this was written (above).
+- Setup. -1.917 ns at sign-off on the equalizer port's read index, where a `nor2b_1` and a `nor3_2` drive
+  about 0.16 pF each; the whitening unit's derotation, whose registers spread over 1.4 mm between the burst
+  and whitened columns, is next. The sizing ECO of commit 9458cf0 is in run route-4.
+- Removal in `shift`. The raw reset reaches the core reset synchronizer's first stage 39 ps early at the fast
+  corner; the flow's constraints take no hold check from the raw resets, so no repair sees it.
+- Electrical. Routed wires are longer than placement estimated: placement buffers and a whitened bank's
+  address drive over their limits. Net repair on the extraction is in the ECO of commit 9458cf0.
+- Clock. Seven whitened-bank registers hang directly on a clock net about 370 um from its driver (228.5 ps of
+  slew). The latest register sink is 3.09 ns from the pin on placement parasitics, over the 3.0 ns limit.
+- Antennas. Two nets over the ratio, on Metal2 into two capture registers.
+- Own checks and sign-off record. Route-3's sign-off stopped before its end (above); route-2's own checks
+  stand: utilization, clock-trunk current, scan shift, the four-state reset check and memory BIST pass,
+  insertion delay fails, the supply-current check waits for a finished sign-off report.
 
 ## Using it
 
