@@ -448,7 +448,10 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   cells on the worst setup paths are sized up, with no buffer added or removed and no pin swapped, so that
   only the resized cells' nets are routed again. The resizer re-estimates the nets it touches from the
   global route, so this runs inside an incremental global route; where it cannot build a net's tree from
-  that route, the net is held as it is and sizing goes on. Last, each endpoint (register data pins and macro
+  that route, the net is held as it is and sizing goes on. In ``shift`` the tester drives the raw resets,
+  which sign-off then times against ``clk``; the register reset pins that a reset port reaches through
+  buffers alone (the synchronizers' two stages) get a delay cell for removal, since the flow's constraints
+  take no hold check from the raw resets. Last, each endpoint (register data pins and macro
   inputs other than clocks) that misses hold by less than 0.05 ns at the fast corner, and has at least
   0.6 ns of setup slack, gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells
   are locked while the new ones are legalized, and the nets whose pins changed lose their wires.

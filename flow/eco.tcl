@@ -6,11 +6,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-$ma
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ROUTED ECO
-# Repair on the global-routing estimate does not finish at 165,000 nets, and the resizer cannot work
-# from an extraction (its estimates and a read SPEF do not mix, EST-0104). Hold is therefore mended here
-# directly: the routed design is extracted, and every endpoint that misses hold at the fast corner gets a
-# delay cell in front of it, where its setup slack can pay for one. Only the nets that this touches are
-# routed again.
+# Repair on the global-routing estimate does not finish at 165,000 nets. The routed design is therefore
+# mended here on its extraction: net repair, cell sizing on the worst setup paths, a delay cell on the
+# synchronizers' reset pins for removal in shift, and a delay cell in front of every endpoint that misses
+# hold at the fast corner, where its setup slack can pay for one. Only the nets that this touches are
+# routed again (flow/eco_route.tcl).
 set block [ord::get_db_block]
 
 # EXTRACTION
@@ -92,6 +92,44 @@ foreach net $held_nets {
 }
 puts "eco: setup sizing done, [llength $held_nets] nets held"
 timing_report $report "after setup sizing"
+
+# RESET REMOVAL
+# In shift the tester drives the raw resets, so sign-off times them against clk, and in route-3 the core
+# reset synchronizer's two stages missed removal by 39 ps at the fast corner: the port's buffer drives their
+# reset pins directly, while clk reaches them through the whole tree. The flow's constraints take no hold
+# check from the raw resets (func has none), so the hold rounds below never see these pins. The register
+# reset pins that a reset port reaches through buffers alone get one delay cell on each net; the
+# synchronizer's test-mode bypass, also on that net, keeps its direct drive.
+set removal_cells 0
+foreach port {rst_n host_rst_n} {
+  # Register reset pins reached from the port through buffers alone (the port's buffer and any that
+  # placement's net repair added), grouped by the net that drives them.
+  set groups {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        set name [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
+        dict lappend groups [$net getName] [get_pins $name/RESET_B]
+      }
+    }
+  }
+  if {[dict size $groups] == 0} {
+    error "eco: no register reset pin hangs on $port through buffers alone"
+  }
+  dict for {net pins} $groups {
+    incr removal_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins \
+      -buffer_name eco_removal_$removal_cells -net_name eco_removal_${removal_cells}_net
+    puts "eco: $port: a delay cell before [llength $pins] reset pins on $net"
+  }
+}
 
 # HOLD
 # An endpoint that misses hold by less than the margin, and has at least setup_reserve ns of setup slack,
