@@ -444,7 +444,9 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   rewrites the wires it reads, which the router then refuses). Sign-off extracts once with nominal rules and
   scales the capacitance by corner (the unit in its SPEF header is 1.12 pF at the slow corner and 0.88 pF at
   the fast one); the flow reads a copy of its SPEF at each corner with the same unit, and stops if it cannot
-  rewrite the header. Net repair then buffers and sizes drivers over the slew and capacitance limits, and
+  rewrite the header. Each register clock pin with over 0.15 ns of slew at the slow corner gets a
+  ``sg13g2_buf_4`` of its own beside it (registers far from their clock driver; macros' clock pins keep
+  their trunk). Net repair then buffers and sizes drivers over the slew and capacitance limits, and
   cells on the worst setup paths are sized up, with no buffer added or removed and no pin swapped, so that
   only the resized cells' nets are routed again. The resizer re-estimates the nets it touches from the
   global route, so this runs inside an incremental global route; where it cannot build a net's tree from

@@ -62,6 +62,24 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental -allow_congestion
 
+# CLOCK PIN SLEW
+# Some registers hang far from their clock driver: gated nets whose few registers spread with their data
+# (the whitening unit's rounding bias over 650 um) and registers left on a net that also drives the tree's
+# next buffers. In route-3 sign-off read 228.5 ps at seven such clock pins against 150 ps at the typical
+# corner. Every register clock pin over clock_pin_slew at the slow corner gets a buffer of its own in front
+# of it, placed beside it: its edge is then the buffer's, and the pin's latency grows by that buffer.
+set clock_pin_slew 0.15
+set clock_buffers 0
+# The macros' clock pins are left alone: their trunk sets their offset (DR-12).
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+  if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+  incr clock_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+}
+puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each"
+
 # ELECTRICAL
 # Routed wires are longer than placement estimated: route-3's sign-off read up to 518 fF on placement
 # buffers (300 fF allowed) and 1.97 ns of slew on a whitened bank's address pin. Net repair on the
