@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco finish gds signoff \
+.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -53,8 +53,11 @@ $(BUILD)/stamps/detail_route: FORCE $(BUILD)/5_1_grt.odb
 $(BUILD)/stamps/eco: FORCE $(BUILD)/5_2_route.odb
 	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC)
 
-$(BUILD)/stamps/finish: FORCE $(BUILD)/5_3_eco.odb
-	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
+$(BUILD)/stamps/eco2: FORCE $(BUILD)/5_3_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC)
+
+$(BUILD)/stamps/finish: FORCE $(BUILD)/5_4_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_4_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/gds: FORCE $(BUILD)/6_final.def
 	@$(STAMP) $@ $(BUILD)/6_final.def scripts/flow_gds.py
@@ -100,7 +103,7 @@ detail-route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_route.log; exit 1)
 
-# Hold on the routed design's extraction, and the touched nets routed again.
+# Net repair, setup sizing and hold on the routed design's extraction, and the touched nets routed again.
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl \
@@ -108,6 +111,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco.log; exit 1)
 	@grep '^eco:' $(BUILD)/logs/5_3_eco.log
 	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_3_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_route.log; exit 1)
+
+# A second pass on the first one's routed extraction, for what routing changed after the first pass timed
+# it on global-route estimates.
+eco2: $(BUILD)/5_4_eco.odb
+$(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco2
+	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl \
+	  > $(BUILD)/logs/5_4_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_extract.log; exit 1)
+	ECO_PASS=2 $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; exit 1)
+	@grep '^eco:' $(BUILD)/logs/5_4_eco.log
+	ECO_PASS=2 $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco_route.log; exit 1)
 
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/stamps/finish

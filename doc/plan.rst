@@ -461,6 +461,12 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   left three trunk nets open in run route-2), and the detailed router repairs from there; one round of
   antenna diodes follows. A full global route in the session that routed incrementally stops in the router,
   hence the second session.
+- The two run again as a second pass (``make eco2``) on the first pass's routed result and its own
+  extraction, the reset pins excepted. The first pass times the nets it changes on their global routes, and
+  routing then moves them: in run route-4 a burst macro's data input read 1.20 ns of slew on its estimate and
+  0.05 ns routed, and missed hold by 0.15 ns in the final views. Net repair takes its buffers from
+  ``sg13g2_buf_4`` up: with smaller ones, sized on estimates, two of route-4's three worst paths ran through a
+  ``sg13g2_buf_1`` driving 0.25 to 0.29 pF of routed wire.
 
 Test
 ----

@@ -1,4 +1,13 @@
-set database $::env(RUN_DIR)/5_2_route.odb
+# Two passes. The first works on the routed design (5_2_route); the second on the first's routed result
+# (5_3_eco), for what the first pass timed on global-route estimates and routing then changed.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+  error "eco: ECO_PASS must be 1 or 2, not $pass"
+}
+set eco_input [dict get {1 5_2_route 2 5_3_eco} $pass]
+set eco_edit [dict get {1 5_3_1_eco_edit 2 5_4_1_eco_edit} $pass]
+set prefix [dict get {1 eco 2 eco2} $pass]
+set database $::env(RUN_DIR)/$eco_input.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/cfe_flow.sdc
@@ -16,7 +25,7 @@ set block [ord::get_db_block]
 # EXTRACTION
 # flow/extract.tcl extracted the routed database in a session of its own; read_extraction (setup.tcl)
 # puts it into both corners.
-read_extraction $run_dir/5_2_route.spef
+read_extraction $run_dir/$eco_input.spef
 
 proc timing_report {path title} {
   set handle [open $path a]
@@ -34,7 +43,7 @@ proc timing_report {path title} {
   }
 }
 
-set report $run_dir/eco_timing.txt
+set report $run_dir/${prefix}_timing.txt
 file delete $report
 timing_report $report "routed, before the ECO"
 
@@ -76,7 +85,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   if {[get_property $pin slew_max] <= $clock_pin_slew} continue
   incr clock_buffers
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+    -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
 }
 puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each"
 
@@ -84,12 +93,17 @@ puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a
 # Routed wires are longer than placement estimated: route-3's sign-off read up to 518 fF on placement
 # buffers (300 fF allowed) and 1.97 ns of slew on a whitened bank's address pin. Net repair on the
 # extraction buffers and sizes those drivers; its new nets are timed on their global routes.
+# Its buffers come from sg13g2_buf_4 up: in route-4 it split fanouts with sg13g2_buf_1 cells, sized on
+# the global-route estimate, that then drove 0.25 pF and 0.29 pF of routed wire (1.3 and 1.5 ns), on two of
+# the three worst paths.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 timing_report $report "after net repair"
 
 set held_nets {}
 for {set attempt 1} {$attempt <= 10} {incr attempt} {
-  set log $run_dir/eco_setup_$attempt.log
+  set log $run_dir/${prefix}_setup_$attempt.log
   if {![catch {tee -file $log {repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning \
       -skip_pin_swap -max_passes 4 -repair_tns 100}} message]} {
     break
@@ -118,34 +132,37 @@ timing_report $report "after setup sizing"
 # check from the raw resets (func has none), so the hold rounds below never see these pins. The register
 # reset pins that a reset port reaches through buffers alone get one delay cell on each net; the
 # synchronizer's test-mode bypass, also on that net, keeps its direct drive.
-set removal_cells 0
-foreach port {rst_n host_rst_n} {
-  # Register reset pins reached from the port through buffers alone (the port's buffer and any that
-  # placement's net repair added), grouped by the net that drives them.
-  set groups {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        set name [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
-        dict lappend groups [$net getName] [get_pins $name/RESET_B]
+# The second pass finds the delay cells in place, so it leaves the reset pins alone.
+if {$pass == 1} {
+  set removal_cells 0
+  foreach port {rst_n host_rst_n} {
+    # Register reset pins reached from the port through buffers alone (the port's buffer and any that
+    # placement's net repair added), grouped by the net that drives them.
+    set groups {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          set name [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
+          dict lappend groups [$net getName] [get_pins $name/RESET_B]
+        }
       }
     }
-  }
-  if {[dict size $groups] == 0} {
-    error "eco: no register reset pin hangs on $port through buffers alone"
-  }
-  dict for {net pins} $groups {
-    incr removal_cells
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins \
-      -buffer_name eco_removal_$removal_cells -net_name eco_removal_${removal_cells}_net
-    puts "eco: $port: a delay cell before [llength $pins] reset pins on $net"
+    if {[dict size $groups] == 0} {
+      error "eco: no register reset pin hangs on $port through buffers alone"
+    }
+    dict for {net pins} $groups {
+      incr removal_cells
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins \
+        -buffer_name eco_removal_$removal_cells -net_name eco_removal_${removal_cells}_net
+      puts "eco: $port: a delay cell before [llength $pins] reset pins on $net"
+    }
   }
 }
 
@@ -189,7 +206,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   foreach pin $misses {
     incr inserted
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+      -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_${inserted}_net
   }
   puts "eco: round $round put in [llength $misses] delay cells, $inserted in all"
 }
@@ -255,7 +272,7 @@ foreach net [dict keys $touched] {
 }
 puts "eco: $new_cells new cells, $resized_cells resized, $moved_cells moved; [dict size $touched] nets to route again"
 check_name_clashes
-write_db $run_dir/5_3_1_eco_edit.odb
+write_db $run_dir/$eco_edit.odb
 
 # Routing follows in flow/eco_route.tcl, in a session of its own: a full global route in a session that
 # has routed incrementally stops in the router (a vector range check, seen on route-3's database).

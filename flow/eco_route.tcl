@@ -1,4 +1,9 @@
-set database $::env(RUN_DIR)/5_3_1_eco_edit.odb
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+  error "eco_route: ECO_PASS must be 1 or 2, not $pass"
+}
+set prefix [dict get {1 eco 2 eco2} $pass]
+set database $::env(RUN_DIR)/[dict get {1 5_3_1_eco_edit 2 5_4_1_eco_edit} $pass].odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/cfe_flow.sdc
@@ -16,12 +21,12 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_report_file $run_dir/eco_congestion.rpt -allow_congestion
+global_route -congestion_report_file $run_dir/${prefix}_congestion.rpt -allow_congestion
 
 # ROUTING
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+detailed_route -output_drc $run_dir/${prefix}_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
 
 # ANTENNAS
 # The delay cells' inputs are new nets, and in run route-2 16 of them broke the antenna rule (ratios up to
@@ -32,10 +37,10 @@ if {[check_antennas]} {
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $run_dir/eco_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
+  detailed_route -output_drc $run_dir/${prefix}_drc.rpt -droute_end_iter 30 -or_seed 42 -verbose 1
 }
-check_antennas -report_file $run_dir/eco_antennas.txt
+check_antennas -report_file $run_dir/${prefix}_antennas.txt
 check_name_clashes
-write_db $run_dir/5_3_eco.odb
+write_db $run_dir/[dict get {1 5_3_eco 2 5_4_eco} $pass].odb
 
 # The timing after the ECO is reported by the final stage, from its own extraction.

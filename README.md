@@ -89,7 +89,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff` lock, design, bench and mutants, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `eco2`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make route-probe` | global routing of the placement alone, with an overflow map |
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
