@@ -127,6 +127,46 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - not reached
      - 1,958,786
      - this table
+   * - route-4
+     - 9458cf0 to detailed routing, 16ef573 from the ECO on
+     - GDS; sign-off killed for want of memory before its verdict
+     - -1.46 at global routing, -0.61 after ECO sizing, -0.88 final
+     - -649.0, -47.9, -59.4
+     - -0.09, -0.17 before the ECO's hold rounds, -0.15 final
+     - none
+     - none after the ECO; 4 antenna nets
+     - 1,958,786
+     - ``route-4.rst``
+   * - route-5
+     - 140e16a from the ECO on, route-4's stages before it
+     - GDS and sign-off
+     - -1.30 before the second ECO pass, -0.62 final
+     - -78.0, -47.7
+     - -0.10, -0.03 final
+     - none
+     - none after either pass; no antenna net
+     - 1,958,786
+     - ``route-5.rst``
+   * - route-4 trial, register tree root buffer
+     - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
+     - ECO edits, routed; stopped before its final views
+     - -1.96 after the tree, -2.10 at global routing, -1.44 routed, -1.45 after sizing
+     - -227.2, -661.5, -189.5, -125.0
+     - +0.05, -0.12, -0.19
+     - none
+     - none after detailed routing
+     - 1,958,786
+     - this table
+   * - synthesis trial, adder trees
+     - 140e16a with ``synth -arith_tree``
+     - global placement
+     - -2.35
+     - -406.9
+     - -0.69
+     - not routed
+     - not routed
+     - 124,669 logic cells
+     - this table
 
 Up to place-4, hold is reported before the clock tree is built, so it shows no clock offset yet. Cell areas are
 those of the synthesized netlist before scan and placement buffering.
@@ -137,3 +177,10 @@ extraction with the nominal capacitance at both corners; its new worst path ran 
 that net repair had put in for the fanout limit, driving 237 fF. Trial 2 reads the extraction as sign-off
 scales it (-1.92 ns on the extraction, as sign-off's -1.917 ns) and takes macro inputs as hold endpoints;
 258 cells were resized.
+
+The register-tree trial took its placement from route-4's build (same content). Its tree reached the
+register of the worst setup skew (``u_white_mem.u_bank_s2.req_q``) in 2.43 ns against route-4's 2.95 ns on
+placement parasitics (``cts_clock.txt``), but repair after the tree ended at -1.96 ns, and after
+the ECO's sizing the solver's read registers still missed by 1.45 ns, against route-4's 0.61 ns; it was
+stopped there and is not taken further. The adder-tree trial turns chains of additions into trees in
+synthesis; placement timing came out 0.87 ns worse than route-4's, and it is not taken further either.

@@ -11,53 +11,46 @@ decisions back and re-estimates channel and covariance twice. It is one flat blo
 
 The picture is the final layout of run route-3: burst banks in four face-to-face pairs with 120 um channels in
 the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge
-and the empty keep-out in the north-east corner.
+and the empty keep-out in the north-east corner. Runs route-4 and route-5 have the same floorplan,
+placement and tree.
 
 ## Status
 
-The design is not signed off. Run route-3 (`runs/route-3.rst`) took it from the RTL through scan, the clock
-tree, global and detailed routing with no violation, a routed ECO for hold, the final views and the GDS,
-into a full `signoff` run in every mode at every corner (stages to detailed routing from a build of commit
-b965d17 with 120 um channels, the same content as 6f1cc0f for those stages; the ECO, final views, GDS and
-sign-off at 6f1cc0f). The machine running it stopped while the DRC and the LVS comparison were still going:
-drc, lvs, goals, faults and the record never printed, the own checks did not run, and `runs/signoff.csv` is
-not written. Every result that did print is below, and each miss stands in `signoff/pending` with its
-figure.
+The design is not signed off. The figures below come from run route-5 (`runs/route-5.rst`) at commit
+140e16a: the RTL of d9482fd through scan, the clock tree, global and detailed routing, the two-pass routed
+ECO, the final views and the GDS, into a full `signoff` run in every mode at every corner
+(`make signoff RECORD=1`; its stages to detailed routing are route-4's, whose inputs have the same content).
+That sign-off run was still going when this was written: its items so far are in `runs/route-5.rst`.
 
-Passing in route-3: lock, design, structure (7 of 7), bench (13 of 13), equiv (6 of 6), crossings (9 of 9),
-coverage, gatesim (18 of 18), mutants, grid, power (4 of 4), placement, macros, rtl (7 of 7), corners, ir
-(2 of 2), exceptions, constrained, sdc; routing and parasitics pass every item of their own (they failed
-only on route-2's stale pending rows, now removed).
-
-Commit 9458cf0 changes the ECO: it reads the extraction with sign-off's capacitance scaling, repairs slew and
-capacitance, and sizes cells on the worst setup paths. On route-3's routed database, sizing took setup from
--1.92 to -0.61 ns before rerouting (`runs/README.rst`, trial 2). Run route-4 takes that commit from a clean
-checkout through sign-off; it had not finished when this was written.
+Run route-4 (`runs/route-4.rst`, a clean checkout: stages to detailed routing at 9458cf0, the ECO and after at
+16ef573) reached the GDS, but its sign-off
+run was killed by the kernel for want of memory twelve minutes in, with no verdict; its own checks ran.
+Route-3's sign-off stopped with its machine (`runs/route-3.rst`).
 
 **RTL freeze** is declared at commit d9482fd, the last change to `rtl/`. All figures here come from the RTL
 as it stands there. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-3 |
-| line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd) |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-5 |
+| line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd); passes again in route-5 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12; passes again in route-5 |
 | burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, run route-1 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-3 |
-| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 to route-3 |
-| utilization outside the keep-out and halos | 53% planned | 48.3% | `check-utilization`, run route-2 |
-| setup slack, slow | not negative | -1.917 ns, 349 endpoints, -105.8 ns in all (equalizer read index) | signoff `slack`, run route-3 |
-| hold and removal | not negative | hold passes in every mode and corner; removal -0.039 ns fast in `shift` on the core reset synchronizer | signoff `slack`, run route-3 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | 0.89 to 1.20 ns slow, 0.30 to 0.46 ns fast | run route-3, after the tree |
-| clock insertion delay | at most 3.0 ns at the slow corner | 3.09 ns to the latest register sink on placement parasitics; 3.489 ns from sign-off's extraction in route-2 | run route-3 after the tree; `check-insertion-delay`, run route-2 |
-| clock-pin slew | 150 ps | 228.5 ps on 7 whitened-bank registers | signoff `clocks`, run route-3 |
-| slew, capacitance | the library's limits | 94 pins over slew (worst 1.97 ns), 50 over capacitance (worst 518 fF) | signoff `electrical`, run route-3 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-5 |
+| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 to route-5 |
+| utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-4 |
+| setup slack, slow | not negative | -0.62 ns, total -47.7 ns, in the whitening unit's derotation (flow's final report, extraction scaled as sign-off scales it); sign-off read -1.917 ns in route-3 | `final_timing.txt`, run route-5; signoff `slack`, run route-3 |
+| hold and removal | not negative | hold -0.03 ns at the fast corner on one endpoint (flow's final report); route-3's sign-off: hold passes, removal -0.039 ns in `shift`, now mended by the ECO's reset delay cells | run route-5; signoff `slack`, run route-3 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | from sign-off's extraction: burst banks 0.90 to 1.07 ns, training memory 1.41 ns, whitened banks 1.47 to 1.54 ns | `check-insertion-delay`, run route-4 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.390 ns to the latest register sink, median 2.852 ns, 1,129 sinks over 3.0 ns | `check-insertion-delay`, run route-4 |
+| clock-pin slew | 150 ps | 228.5 ps on 7 registers far from their driver in route-3; the ECO now buffers every register clock pin over 0.15 ns at the slow corner (19 in route-5) | signoff `clocks`, run route-3 |
+| slew, capacitance | the library's limits | route-3: 94 pins over slew (worst 1.97 ns), 50 over capacitance (worst 518 fF); the ECO now repairs them on the extraction | signoff `electrical`, run route-3 |
 | static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-3 |
-| supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.32 of the derated limit (route-2, with three trunk nets open); supply current not run, for want of a finished sign-off report | `check-supply-em`, `check-clock-trunk-em`, run route-2 |
-| routing | clean | no router violation; sign-off `routing` passes every item | run route-3 |
-| antenna | ratio 200 | 2 nets over (203.78 and 270.36) | signoff `antenna`, run route-3 |
-| LVS, DRC | clean | not finished in route-3; route-2's LVS had opens on three trunk nets | signoff `lvs`, `drc` |
-| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | run route-2, `check-scan-shift` |
+| supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.35 of the derated limit; supply current not judged, for want of a finished sign-off report | `check-clock-trunk-em`, `check-supply-em`, run route-4 |
+| routing | clean | no router violation after either ECO pass | run route-5 |
+| antenna | ratio 200 | no net over | signoff `antenna`, run route-5 |
+| LVS, DRC | clean | no sign-off run has finished them yet | signoff `lvs`, `drc` |
+| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-4 |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
 
@@ -65,19 +58,17 @@ Open items, each listed in `signoff/pending` where a check judges it:
 
 - Size. The block is four times its planned cell count and over the 93,000 logic cells that synthesis may
   hold; `runs/synth-lanes.rst` gives the causes.
-- Setup. -1.917 ns at sign-off on the equalizer port's read index, where a `nor2b_1` and a `nor3_2` drive
-  about 0.16 pF each; the whitening unit's derotation, whose registers spread over 1.4 mm between the burst
-  and whitened columns, is next. The sizing ECO of commit 9458cf0 is in run route-4.
-- Removal in `shift`. The raw reset reaches the core reset synchronizer's first stage 39 ps early at the fast
-  corner; the flow's constraints take no hold check from the raw resets, so no repair sees it.
-- Electrical. Routed wires are longer than placement estimated: placement buffers and a whitened bank's
-  address drive over their limits. Net repair on the extraction is in the ECO of commit 9458cf0.
-- Clock. Seven whitened-bank registers hang directly on a clock net about 370 um from its driver (228.5 ps of
-  slew). The latest register sink is 3.09 ns from the pin on placement parasitics, over the 3.0 ns limit.
-- Antennas. Two nets over the ratio, on Metal2 into two capture registers.
-- Own checks and sign-off record. Route-3's sign-off stopped before its end (above); route-2's own checks
-  stand: utilization, clock-trunk current, scan shift, the four-state reset check and memory BIST pass,
-  insertion delay fails, the supply-current check waits for a finished sign-off report.
+- Setup. The whitening unit's derotation misses by 0.62 ns: 48 cells of logic from the sample select
+  through two Booth-recoded products, with no pipeline register so that the read-to-write loop fits ten
+  cycles. Sizing cannot take it out; the unit's loop and pipelining must change, which is an RTL change
+  under the freeze, with `runs/route-5.rst` as its reason. It has not been made.
+- Clock. The latest register sink is 3.390 ns from the pin at the slow corner, over the 3.0 ns limit, and the
+  whitened banks are clocked 1.5 ns ahead of their registers where about 1.0 ns is planned. A tree with a
+  root buffer of its own beside the pin and repeaters 600 um apart shortened the latency by about 0.5 ns but
+  cost 0.8 ns of setup after the ECO (`runs/README.rst`, trials).
+- Hold. One endpoint at -0.03 ns after the second ECO pass, in the flow's own report.
+- Sign-off. No run has yet reached a verdict: route-3's stopped with its machine, route-4's was killed for
+  want of memory, route-5's is the one above. DRC, LVS, goals and the supply-current check wait on it.
 
 ## Using it
 
