@@ -84,7 +84,10 @@ that covers it.
      - Each macro is clocked about 1.0 ns ahead of its channel registers.
      - run route-2: offsets of 0.87 to 1.29 ns at the slow corner and 0.29 to 0.49 ns at the fast corner,
        three delay cells; hold repair after the tree still put in 570 buffers, many in the fan-in of macro
-       inputs, since the offset at the fast corner is a third of the slow one (``runs/route-2.rst``)
+       inputs, since the offset at the fast corner is a third of the slow one (``runs/route-2.rst``). Run
+       route-4, from sign-off's extraction (``check-insertion-delay``): burst banks 0.90 to 1.07 ns ahead,
+       the training memory 1.41 ns and the whitened banks 1.47 to 1.54 ns, over the plan; the whitened
+       banks' delay cells are set on placement parasitics (``runs/route-4.rst``)
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

@@ -58,8 +58,51 @@ so that the read-to-write loop fits ten cycles (``rtl/cfe_whiten.sv``, derotatio
 Sign-off
 --------
 
-``make signoff RECORD=1 THREADS=8`` started ``signoff run`` at 06:31 UTC, with no other build running. By
-06:46 it had printed: lock, design, structure (7 of 7), bench (13 of 13), equiv (6 of 6), coverage,
-crossings (9 of 9), gatesim (18 of 18) and mutants pass; size is open (123,961 logic cells against 93,000);
-antenna passes its own item, with no net over the ratio, and fails only on its stale pending row from
-route-3.
+``make signoff RECORD=1 THREADS=8`` started ``signoff run`` at 06:31 UTC, with no other build running.
+Results as printed (``build/signoff/cfe.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - lock, design, coverage, mutants, grid, placement, corners, macros, exceptions, constrained, sdc
+     - pass
+   * - structure, bench, equiv, crossings, gatesim, power, rtl, ir
+     - pass: 7 of 7, 13 of 13, 6 of 6, 9 of 9, 18 of 18, 4 of 4, 7 of 7, 2 of 2
+   * - size
+     - open: 123,961 logic cells against 93,000
+   * - antenna
+     - no net over the ratio; fails only on its stale pending row from route-3
+   * - clocks
+     - 24 of 25: clock-pin slew now passes; fails only on its stale pending row from route-3
+   * - slack
+     - open, 58 of 63: setup -0.624 ns in ``func`` and ``mbist`` at the slow corner, from
+       ``u_whiten.sample_gate`` to ``u_whiten.sweep_y_flat[25]``, 180 of 29,753 endpoints, -47.69 ns in
+       all; hold -0.025 ns at the fast corner in every mode, from ``u_white_mem.rd_data[25]`` to
+       ``u_eq_port.fifo_data[153]``, one endpoint. No removal miss in ``shift``: the reset delay cells
+       mend route-3's.
+   * - electrical
+     - open, 13 of 28: slew on 36 pins at the slow corner, worst 1.034 ns on burst bank a0_s3's
+       ``A_ADDR[1]`` against 0.595 ns; capacitance on 39 pins, worst 148.1 fF on the same bank's
+       ``A_DOUT[14]`` against 64 fF (route-3: 94 and 50 pins)
+   * - lvs
+     - open, 11 of 12: ``clk_trunk`` is in 3 pieces and ``clk_trunk_burst`` in 4
+   * - parasitics
+     - fail, 0 of 3: the same two nets have partial parasitics at every corner
+   * - drc, routing, goals, faults, record
+     - not printed when this part of the record was written (the DRC deck runs were still going)
+
+The sign-off timing now agrees with the flow's final report (-0.624 against -0.62 ns setup, -0.025
+against -0.03 ns hold), since both scale the extraction alike.
+
+Trunk nets
+~~~~~~~~~~
+
+``clk_trunk`` and ``clk_trunk_burst`` are whole in ``5_2_route.odb`` and in the first pass's edited
+database ``5_3_1_eco_edit.odb`` (5 and 9 pins, the same wires), and the first pass's routing
+(``flow/eco_route.tcl``) rerouted them: in ``5_3_eco.odb`` ``clk_trunk_burst`` carries 25 antenna diodes
+and ``clk_trunk`` one more, which the ECO's antenna round put in. Route-4's ``5_3_eco.odb`` carries the same
+25 diodes, so route-4's single pass rerouted them too. In route-3, whose ECO edited and routed in one
+session with no net repair or sizing, the trunk nets stayed whole. What makes the router rip them up in
+the separate routing session has not been found.
