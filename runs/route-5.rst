@@ -55,6 +55,10 @@ path through ``sweep_y_flat[25]`` is the same). The RTL keeps the derotation wit
 so that the read-to-write loop fits ten cycles (``rtl/cfe_whiten.sv``, derotation); sizing cannot take
 0.6 ns out of it.
 
+.. image:: route-5.png
+
+The final layout (``make picture-final``).
+
 Sign-off
 --------
 
@@ -90,7 +94,11 @@ Results as printed (``build/signoff/cfe.log``):
      - open, 11 of 12: ``clk_trunk`` is in 3 pieces and ``clk_trunk_burst`` in 4
    * - parasitics
      - fail, 0 of 3: the same two nets have partial parasitics at every corner
-   * - drc, routing, goals, faults, record
+   * - routing
+     - fail, 4 of 7: opens on ``clk_trunk_burst`` (``clk_macro_buf_142323/A`` does not reach
+       ``clk_macro_buf_141993/A``) and ``clk_trunk`` (``clk_trunk_buf_train/A`` does not reach
+       ``clk_trunk_root/X``); minimum area on Metal4 3 and Metal5 3, all on those two nets
+   * - drc, goals, faults, record
      - not printed when this part of the record was written (the DRC deck runs were still going)
 
 The sign-off timing now agrees with the flow's final report (-0.624 against -0.62 ns setup, -0.025

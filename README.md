@@ -7,12 +7,11 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-3](runs/route-3.png)
+![Final layout of run route-5](runs/route-5.png)
 
-The picture is the final layout of run route-3: burst banks in four face-to-face pairs with 120 um channels in
+The picture is the final layout of run route-5: burst banks in four face-to-face pairs with 120 um channels in
 the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge
-and the empty keep-out in the north-east corner. Runs route-4 and route-5 have the same floorplan,
-placement and tree.
+and the empty keep-out in the north-east corner.
 
 ## Status
 
@@ -39,17 +38,18 @@ as it stands there. From here on an RTL change needs a reason from a report, a r
 | logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-5 |
 | die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | runs route-1 to route-5 |
 | utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-4 |
-| setup slack, slow | not negative | -0.62 ns, total -47.7 ns, in the whitening unit's derotation (flow's final report, extraction scaled as sign-off scales it); sign-off read -1.917 ns in route-3 | `final_timing.txt`, run route-5; signoff `slack`, run route-3 |
-| hold and removal | not negative | hold -0.03 ns at the fast corner on one endpoint (flow's final report); route-3's sign-off: hold passes, removal -0.039 ns in `shift`, now mended by the ECO's reset delay cells | run route-5; signoff `slack`, run route-3 |
+| setup slack, slow | not negative | -0.624 ns, 180 endpoints, -47.69 ns in all, in the whitening unit's derotation (`u_whiten.sample_gate` to `sweep_y_flat[25]`); the flow's final report reads -0.62 ns | signoff `slack`, run route-5 |
+| hold and removal | not negative | hold -0.025 ns at the fast corner on one endpoint, in every mode; no removal miss (route-3's -0.039 ns in `shift` is mended by the ECO's reset delay cells) | signoff `slack`, run route-5 |
 | macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | from sign-off's extraction: burst banks 0.90 to 1.07 ns, training memory 1.41 ns, whitened banks 1.47 to 1.54 ns | `check-insertion-delay`, run route-4 |
 | clock insertion delay | at most 3.0 ns at the slow corner | 3.390 ns to the latest register sink, median 2.852 ns, 1,129 sinks over 3.0 ns | `check-insertion-delay`, run route-4 |
-| clock-pin slew | 150 ps | 228.5 ps on 7 registers far from their driver in route-3; the ECO now buffers every register clock pin over 0.15 ns at the slow corner (19 in route-5) | signoff `clocks`, run route-3 |
-| slew, capacitance | the library's limits | route-3: 94 pins over slew (worst 1.97 ns), 50 over capacitance (worst 518 fF); the ECO now repairs them on the extraction | signoff `electrical`, run route-3 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-3 |
+| clock-pin slew | 150 ps | passes (route-3: 228.5 ps on 7 registers; the ECO now buffers every register clock pin over 0.15 ns at the slow corner, 19 in route-5) | signoff `clocks`, run route-5 |
+| slew, capacitance | the library's limits | 36 pins over slew (worst 1.034 ns on a burst macro's address), 39 over capacitance (worst 148.1 fF on its data out) at the slow corner | signoff `electrical`, run route-5 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-5 |
 | supply and clock-trunk current | 60% of the LEF limit | clock trunk 0.35 of the derated limit; supply current not judged, for want of a finished sign-off report | `check-clock-trunk-em`, `check-supply-em`, run route-4 |
-| routing | clean | no router violation after either ECO pass | run route-5 |
+| routing | clean | the router counts no violation after either ECO pass, but sign-off finds `clk_trunk` and `clk_trunk_burst` open, with 6 minimum-area errors on them | signoff `routing`, run route-5 |
 | antenna | ratio 200 | no net over | signoff `antenna`, run route-5 |
-| LVS, DRC | clean | no sign-off run has finished them yet | signoff `lvs`, `drc` |
+| LVS | clean | the same two trunk nets open (3 and 4 pieces); the rest matches | signoff `lvs`, run route-5 |
+| DRC | clean | LVS_DRC_LINE | signoff `drc`, run route-5 |
 | scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-4 |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
@@ -66,7 +66,14 @@ Open items, each listed in `signoff/pending` where a check judges it:
   whitened banks are clocked 1.5 ns ahead of their registers where about 1.0 ns is planned. A tree with a
   root buffer of its own beside the pin and repeaters 600 um apart shortened the latency by about 0.5 ns but
   cost 0.8 ns of setup after the ECO (`runs/README.rst`, trials).
-- Hold. One endpoint at -0.03 ns after the second ECO pass, in the flow's own report.
+- Trunk nets. The ECO's routing session rips up `clk_trunk` and `clk_trunk_burst`, puts 26 antenna diodes
+  on them and leaves them open (LVS, parasitics, routing). Their wires are whole in the ECO's edited
+  database and in route-3, whose ECO edited and routed in one session; the cause is not found yet
+  (`runs/route-5.rst`, trunk nets).
+- Electrical. 36 pins over slew and 39 over capacitance at the slow corner, most on burst bank a0_s3's
+  address and data-out pins (1.034 ns against 0.595 ns; 148 fF against 64 fF): net repair does not
+  buffer a macro's outputs or its long address nets.
+- Hold. One endpoint at -0.025 ns at the fast corner (`u_eq_port.fifo_data[153]`).
 - Sign-off. No run has yet reached a verdict: route-3's stopped with its machine, route-4's was killed for
   want of memory, route-5's is the one above. DRC, LVS, goals and the supply-current check wait on it.
 
