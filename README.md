@@ -49,7 +49,7 @@ as it stands there. From here on an RTL change needs a reason from a report, a r
 | routing | clean | the router counts no violation after either ECO pass, but sign-off finds `clk_trunk` and `clk_trunk_burst` open, with 6 minimum-area errors on them | signoff `routing`, run route-5 |
 | antenna | ratio 200 | no net over | signoff `antenna`, run route-5 |
 | LVS | clean | the same two trunk nets open (3 and 4 pieces); the rest matches | signoff `lvs`, run route-5 |
-| DRC | clean | LVS_DRC_LINE | signoff `drc`, run route-5 |
+| DRC | clean | not finished when this was written | signoff `drc`, run route-5 |
 | scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-4 |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
