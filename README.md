@@ -71,11 +71,11 @@ Open items, each listed in `signoff/pending` where a check judges it:
   database and in route-3, whose ECO edited and routed in one session; the cause is not found yet
   (`runs/route-5.rst`, trunk nets).
 - Electrical. 36 pins over slew and 39 over capacitance at the slow corner, most on burst bank a0_s3's
-  address and data-out pins (1.034 ns against 0.595 ns; 148 fF against 64 fF): net repair does not
-  buffer a macro's outputs or its long address nets.
+  address and data-out pins (1.034 ns against 0.595 ns; 148 fF against 64 fF), which the ECO's net repair
+  left as they were.
 - Hold. One endpoint at -0.025 ns at the fast corner (`u_eq_port.fifo_data[153]`).
 - Sign-off. No run has yet reached a verdict: route-3's stopped with its machine, route-4's was killed for
-  want of memory, route-5's is the one above. DRC, LVS, goals and the supply-current check wait on it.
+  want of memory, route-5's is the one above. DRC, goals and the supply-current check wait on it.
 
 ## Using it
 
@@ -93,6 +93,10 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
+
+`make signoff` needs about 30 GB of memory at 8 threads (route-5: 12.9 GB for `signoff` itself and
+15.4 GB for its DRC deck runs at once); run nothing large beside it, since route-4's was killed by the kernel
+with another build's ECO running.
 
 `make signoff` runs these own checks after `signoff` and lists each verdict in `build/signoff/own.txt`:
 
