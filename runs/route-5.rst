@@ -98,8 +98,16 @@ Results as printed (``build/signoff/cfe.log``):
      - fail, 4 of 7: opens on ``clk_trunk_burst`` (``clk_macro_buf_142323/A`` does not reach
        ``clk_macro_buf_141993/A``) and ``clk_trunk`` (``clk_trunk_buf_train/A`` does not reach
        ``clk_trunk_root/X``); minimum area on Metal4 3 and Metal5 3, all on those two nets
-   * - drc, goals, faults, record
-     - not printed when this part of the record was written (the DRC deck runs were still going)
+   * - drc
+     - not printed when this part of the record was written: two of the nine deck runs (``extra0``,
+       ``extra4``) were still going after 100 CPU-minutes each. Of the seven that had ended, ``back``
+       reports 18 ``TV1.a`` errors, TopVia1 cuts of 0.42 by 0.435 um at the core's west and east edges
+       (x = 25 to 27 um and 3,142 to 3,144 um), at the heights of the burst and whitened macro rows
+       (y = 574, 665, 1,330 and 1,421 um); ``extra5`` reports 3 ``M4.d`` and 3 ``M5.d`` (minimum area), at
+       the six minimum-area places of the open trunk nets; ``front``, ``wells``, ``extra1``, ``extra2`` and
+       ``extra3`` report nothing. Read from the deck runs' own reports (``signoff/cfe/drc/*.lyrdb``)
+   * - goals, faults, record
+     - not printed when this part of the record was written
 
 The sign-off timing now agrees with the flow's final report (-0.624 against -0.62 ns setup, -0.025
 against -0.03 ns hold), since both scale the extraction alike.

@@ -49,7 +49,7 @@ as it stands there. From here on an RTL change needs a reason from a report, a r
 | routing | clean | the router counts no violation after either ECO pass, but sign-off finds `clk_trunk` and `clk_trunk_burst` open, with 6 minimum-area errors on them | signoff `routing`, run route-5 |
 | antenna | ratio 200 | no net over | signoff `antenna`, run route-5 |
 | LVS | clean | the same two trunk nets open (3 and 4 pieces); the rest matches | signoff `lvs`, run route-5 |
-| DRC | clean | not finished when this was written | signoff `drc`, run route-5 |
+| DRC | clean | not finished when this was written; its ended deck runs report 18 TV1.a (TopVia1 cuts 0.42 x 0.435 um at the core's west and east edges, at the macro rows) and 6 minimum-area errors on the open trunk nets | signoff `drc`, run route-5 |
 | scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-4 |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
@@ -74,6 +74,8 @@ Open items, each listed in `signoff/pending` where a check judges it:
   address and data-out pins (1.034 ns against 0.595 ns; 148 fF against 64 fF), which the ECO's net repair
   left as they were.
 - Hold. One endpoint at -0.025 ns at the fast corner (`u_eq_port.fifo_data[153]`).
+- Power grid. The DRC deck runs that ended report 18 TopVia1 cuts of the wrong size (0.42 by 0.435 um) at
+  the core's west and east edges, at the heights of the macro rows; `signoff grid` passes.
 - Sign-off. No run has yet reached a verdict: route-3's stopped with its machine, route-4's was killed for
   want of memory, route-5's is the one above. DRC, goals and the supply-current check wait on it.
 
