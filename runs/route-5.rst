@@ -100,7 +100,8 @@ Results as printed (``build/signoff/cfe.log``):
        ``clk_trunk_root/X``); minimum area on Metal4 3 and Metal5 3, all on those two nets
    * - drc
      - not printed when this part of the record was written: two of the nine deck runs (``extra0``,
-       ``extra4``) were still going after 100 CPU-minutes each. Of the seven that had ended, ``back``
+       ``extra4``, the well, active-area and latch-up rules) were still going after 100 CPU-minutes
+       each, and still at 09:45 UTC after 180. Of the seven that had ended, ``back``
        reports 18 ``TV1.a`` errors, TopVia1 cuts of 0.42 by 0.435 um at the core's west and east edges
        (x = 25 to 27 um and 3,142 to 3,144 um), at the heights of the burst and whitened macro rows
        (y = 574, 665, 1,330 and 1,421 um); ``extra5`` reports 3 ``M4.d`` and 3 ``M5.d`` (minimum area), at
