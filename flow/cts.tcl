@@ -28,10 +28,17 @@ if {[dict size $macro_gates] != 13} {
 }
 
 # REGISTER TREE
-# The library's fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks.
+# The library's fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks. The tree builder
+# takes the 230 clock gates of clk as macro sinks and builds a tree of its own for them, which it then
+# balances against the register tree with delay buffers ahead of both. With the gates clustered eight
+# at most within 200 um, repeaters 600 um apart and a root buffer for each trunk (below), the latest
+# register sink came 0.31 ns earlier at this stage on route-7's placement (2.78 ns against 3.09 ns, by the
+# placement estimate; median 2.57 against 2.92 ns), while the spread from the tenth to the ninetieth
+# percentile grew from 0.19 to 0.28 ns.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
+  -distance_between_buffers 600 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 
 # FANOUT SPLIT
@@ -91,7 +98,7 @@ foreach net [$block getNets] {
 puts "clock fanout: $split_count nets split"
 
 # MACRO TRUNK
-# A root buffer at the clk pin drives one group buffer for each SRAM group, and each group buffer a
+# For each SRAM group a root buffer at the clk pin drives the group buffer, and the group buffer a
 # local buffer beside every gate of its group. Root and group nets are non-leaf clock nets, so they are
 # routed on Metal4 and Metal5, and carry the double width and spacing rule.
 proc place_cell {master name x y} {
@@ -114,16 +121,14 @@ set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[$core yMin] / double($dbu) + 2.0}]
-set root [place_cell sg13g2_buf_16 clk_trunk_root $root_x $root_y]
-[$root findITerm A] connect $clock_net
 
 # The group buffer sits on the logic side of its group, level with the middle of its gates.
+set root_offset 0.0
 set groups {
   burst {u_burst_mem. east}
   white {u_white_mem. west}
   train {u_train_mem. south}
 }
-set trunk_pins [list $root X]
 set trunk_nets {}
 dict for {group settings} $groups {
   lassign $settings prefix side
@@ -147,7 +152,12 @@ dict for {group settings} $groups {
     south {set location [list $x_middle [expr {$y_min / double($dbu) - 30.0}]]}
   }
   set group_buffer [place_cell sg13g2_buf_16 clk_trunk_buf_$group {*}$location]
-  lappend trunk_pins $group_buffer A
+  # Each group has its own root buffer beside the pin. One root buffer for all three drove 0.71 pF of
+  # trunk and took 0.71 ns to the burst group's buffer (placement estimate on route-7's placement).
+  set root [place_cell sg13g2_buf_16 clk_trunk_root_$group [expr {$root_x + $root_offset}] $root_y]
+  set root_offset [expr {$root_offset + 12.0}]
+  [$root findITerm A] connect $clock_net
+  lappend trunk_nets [connect_net clk_trunk_${group}_root [list $root X $group_buffer A]]
 
   set group_pins [list $group_buffer X]
   foreach gate $gates {
@@ -161,7 +171,6 @@ dict for {group settings} $groups {
   }
   lappend trunk_nets [connect_net clk_trunk_$group $group_pins]
 }
-lappend trunk_nets [connect_net clk_trunk $trunk_pins]
 
 create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *2}
 foreach net $trunk_nets {

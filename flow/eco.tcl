@@ -98,7 +98,10 @@ puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a
 # - a macro input over its slew is driven by a buffer of its own beside the pin, whose input allows
 #   2.5 ns of slew at the slow corner;
 # - any other driver over its capacitance or slew has its loads split in two by position, each half
-#   behind a buffer at the half's centre, so that it drives two short branches.
+#   behind a buffer at the half's centre, and a buffer beside the driver takes the two halves. In
+#   route-7 the split alone left the driver on two long wires: sign-off read 379 fF on an sg13g2_buf_1
+#   (300 fF allowed) and 2.94 ns of slew behind an sg13g2_nand3_1 that drove 217 fF. With one load, the
+#   buffer beside the driver takes that load.
 proc limit_violators {checks} {
   set path $::run_dir/${::prefix}_limits.txt
   tee -file $path -quiet "report_check_types $checks -violators"
@@ -200,9 +203,15 @@ foreach name [limit_violators {-max_slew -max_capacitance}] {
         lappend loads [concat [pin_centre $other] [list $other]]
       }
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: [$net getName], over a limit, has no driver in the database"
+    }
+    set dbu [$block getDefUnits]
+    set driver_place [lmap value [pin_centre $driver] {expr {double($value) / $dbu}}]
     if {[llength $loads] < 2} {
-      incr limit_buffers -1
-      puts "eco: [$net getName] is over a limit with one load; left to net repair"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta_pin [lindex $loads 0 2]]] \
+        -location $driver_place -buffer_name ${buffer}_0 -net_name ${buffer}_0_net
       continue
     }
     set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
@@ -210,8 +219,8 @@ foreach name [limit_violators {-max_slew -max_capacitance}] {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set loads [lsort -integer -index $axis $loads]
     set half [expr {[llength $loads] / 2}]
-    set dbu [$block getDefUnits]
     set part 0
+    set part_inputs {}
     foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
       incr part
       set sx 0
@@ -227,12 +236,58 @@ foreach name [limit_violators {-max_slew -max_capacitance}] {
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group_pins \
         -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
         -buffer_name ${buffer}_$part -net_name ${buffer}_${part}_net
+      lappend part_inputs [get_pins ${buffer}_$part/A]
     }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $part_inputs -location $driver_place \
+      -buffer_name ${buffer}_0 -net_name ${buffer}_0_net
     incr split_nets
   }
 }
 puts "eco: $limit_buffers pins or nets over a slew or capacitance limit on the extraction,\
   $split_nets of them split in two"
+
+# WEAK DRIVERS ON LONG WIRES
+# On a path that misses setup, a driver weaker than sg13g2_buf_8 whose extracted net holds over
+# wire_cap_limit gets a buffer beside it that takes the whole net, so that it drives a few microns and the
+# buffer the wire. Route-7's worst path (-0.758 ns) lost about 4 ns in three such stages: a register
+# into 313 fF (0.92 ns), an sg13g2_nand3_1 into 217 fF (2.61 ns) and an sg13g2_nand2_2 into 230 fF
+# with one load (0.84 ns). Macro pins, clock nets and the nets above are left out.
+set wire_cap_limit 100e-15
+set slow_corner [sta::find_scene slow]
+set weak_drivers {}
+# The paths are read in full before the first buffer changes the netlist under them.
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $macro_masters || $master in {sg13g2_buf_8 sg13g2_buf_16}} continue
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq "" || [$sta_net capacitance $slow_corner max] <= $wire_cap_limit} continue
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen_nets [$net getName]]} continue
+    dict set seen_nets [$net getName] 1
+    lappend weak_drivers $net
+  }
+}
+set wire_buffers 0
+set dbu [$block getDefUnits]
+foreach net $weak_drivers {
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads [sta_pin $other]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {![llength $loads] || $driver eq "NULL"} continue
+  incr wire_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [lmap value [pin_centre $driver] {expr {double($value) / $dbu}}] \
+    -buffer_name ${prefix}_wire_$wire_buffers -net_name ${prefix}_wire_${wire_buffers}_net
+}
+puts "eco: $wire_buffers weak drivers on long wires of failing paths, a buffer beside each"
 
 # ELECTRICAL
 # Routed wires are longer than placement estimated: route-3's sign-off read up to 518 fF on placement
