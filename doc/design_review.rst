@@ -87,7 +87,10 @@ that covers it.
        inputs, since the offset at the fast corner is a third of the slow one (``runs/route-2.rst``). Run
        route-4, from sign-off's extraction (``check-insertion-delay``): burst banks 0.90 to 1.07 ns ahead,
        the training memory 1.41 ns and the whitened banks 1.47 to 1.54 ns, over the plan; the whitened
-       banks' delay cells are set on placement parasitics (``runs/route-4.rst``)
+       banks' delay cells are set on placement parasitics (``runs/route-4.rst``). Run route-9, with a root
+       buffer for each SRAM trunk and the register tree 0.35 ns earlier: burst banks 0.88 to 1.11 ns, the
+       training memory 1.22 ns and the whitened banks 1.29 to 1.37 ns ahead, with the latest register at
+       2.954 ns (``runs/route-9.rst``)
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

@@ -421,11 +421,20 @@ The flow (``flow/cts.tcl``) builds it in three steps:
 
 - The 13 macro clock gates are taken off ``clk``, and the tree builder makes the register tree alone, in
   clusters of at most eight sinks (the library's fanout limit), with ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
+  The builder takes the other 230 clock gates on ``clk`` as macro sinks: it gives them a tree of their own,
+  builds each gated net's tree below its gate, and balances the gates' tree against the register tree with
+  delay buffers ahead of both. The gates are clustered eight at most within 200 um, and repeaters stand
+  600 um apart. On route-7's placement, by the placement estimate at this stage, that put the latest
+  register sink at 2.78 ns where the builder's defaults and 300 um put it at 3.09 ns (median 2.57 against
+  2.92 ns); route-7's sign-off extraction read 0.30 ns more than that estimate at its latest sink (3.39 ns).
   Where a gated net's sinks lie close together, the builder drives up to 32 leaf buffers from one root
   buffer; such loads are halved along their wider spread into parts of at most eight, each behind a buffer
   of the same kind at its centre, so the whole branch gains one stage.
-- A hand-placed trunk then runs from an ``sg13g2_buf_16`` at the ``clk`` pin to one ``sg13g2_buf_16`` for each
-  SRAM group, on the group's logic side, and from there to an ``sg13g2_buf_4`` beside each macro gate. The
+- A hand-placed trunk then runs, for each SRAM group, from an ``sg13g2_buf_16`` of its own at the ``clk`` pin
+  to one ``sg13g2_buf_16`` on the group's logic side, and from there to an ``sg13g2_buf_4`` beside each macro
+  gate. Up to route-7 one root buffer drove all three trunks: 0.71 pF, and 0.71 ns to the burst group's
+  buffer at the placement estimate. With a root buffer for each, the burst banks lead their registers by
+  0.89 to 1.01 ns at this stage, with the register tree 0.35 ns earlier than before. The
   trunk's root and group nets carry the non-default rule ``clock_trunk`` (twice the width and spacing on
   Metal4 and Metal5), and every clock net is routed on Metal4 and Metal5.
 - The offset of each macro is measured against the mean arrival at its own wrapper's registers. While it is
@@ -452,7 +461,16 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   its own: a macro output drives an ``sg13g2_buf_8`` placed 3 um outside the macro's edge by its pin, which
   takes the net; a macro input is driven by an ``sg13g2_buf_4`` there (its functional and BIST pins share
   it); any other net has its loads split in two along their wider spread, each half behind an
-  ``sg13g2_buf_8`` at its centre. Net repair alone left these pins as they were, since it times nets on
+  ``sg13g2_buf_8`` at its centre, and an ``sg13g2_buf_8`` beside the driver takes the two halves (with a
+  single load, that buffer takes the load). Route-7 split without the buffer at the driver, which then
+  still drove two long wires: sign-off read 379 fF on an ``sg13g2_buf_1`` and 2.94 ns of slew behind an
+  ``sg13g2_nand3_1``. On every path that misses setup, a driver weaker than ``sg13g2_buf_8`` whose extracted
+  net holds over 100 fF gets an ``sg13g2_buf_8`` beside it that takes the whole net: route-7's worst path lost
+  about 4 ns in three such stages. On route-7's first-pass database, the second pass with both changes
+  took the burst address path (-0.68 ns on the flow's extraction) out of the ten worst endpoints, and the
+  estimate after sizing read -0.65 ns, on the whitening derotation. In route-9 the buffer beside a split
+  net's driver was not placed, since ``insert_buffer`` appends a number to the name it is given; each half
+  buffer is now found as the new driver of its loads, and the stage stops if it is not. Net repair alone left these pins as they were, since it times nets on
   straight estimates and their routes go round the macros (route-6: 36 pins over slew, 39 over
   capacitance). Net repair then buffers and sizes drivers over the slew and capacitance limits, and
   cells on the worst setup paths are sized up, with no buffer added or removed and no pin swapped, so that
@@ -466,8 +484,8 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   0.6 ns of setup slack, gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells
   are locked while the new ones are legalized, and the nets whose pins changed lose their wires.
 - ``flow/eco_route.tcl`` gives every net guides from a full global route (guides for the touched nets alone
-  left three trunk nets open in run route-2), and the detailed router repairs from there; one round of
-  antenna diodes follows. The trunk nets (those with a non-default rule) lose their wires first and are
+  left three trunk nets open in run route-2), and the detailed router repairs from there; up to two rounds of
+  antenna diodes follow (in route-7 one round left a net at 215 against 200). The trunk nets (those with a non-default rule) lose their wires first and are
   routed whole from their new guides: left in place, the router mended their old wires inside guides that
   no longer followed them and left ``clk_trunk`` and ``clk_trunk_burst`` open (runs route-4 to route-6). A full global route in the session that routed incrementally stops in the router,
   hence the second session.
@@ -475,7 +493,9 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   extraction, the reset pins excepted. The first pass times the nets it changes on their global routes, and
   routing then moves them: in run route-4 a burst macro's data input read 1.20 ns of slew on its estimate and
   0.05 ns routed, and missed hold by 0.15 ns in the final views. Net repair takes its buffers from
-  ``sg13g2_buf_4`` up: with smaller ones, sized on estimates, two of route-4's three worst paths ran through a
+  ``sg13g2_buf_4`` up, and never a delay cell (with the small buffers barred, it took
+  ``sg13g2_dlygate4sd3_1`` as its smallest buffer: 38 of them in route-9, two on its worst ``mbist``
+  path): with smaller ones, sized on estimates, two of route-4's three worst paths ran through a
   ``sg13g2_buf_1`` driving 0.25 to 0.29 pF of routed wire.
 
 Test

@@ -236,7 +236,13 @@ foreach name [limit_violators {-max_slew -max_capacitance}] {
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group_pins \
         -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
         -buffer_name ${buffer}_$part -net_name ${buffer}_${part}_net
-      lappend part_inputs [get_pins ${buffer}_$part/A]
+      # insert_buffer appends a number to the name it is given, so the new buffer is found as the
+      # driver of a load it took.
+      set part_driver [[[lindex $group 0 2] getNet] getFirstOutput]
+      if {$part_driver eq "NULL" || [[$part_driver getInst] getName] eq [[$driver getInst] getName]} {
+        error "eco: no buffer took the loads of part $part of [$net getName]"
+      }
+      lappend part_inputs [sta_pin [[$part_driver getInst] findITerm A]]
     }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $part_inputs -location $driver_place \
       -buffer_name ${buffer}_0 -net_name ${buffer}_0_net
@@ -296,9 +302,13 @@ puts "eco: $wire_buffers weak drivers on long wires of failing paths, a buffer b
 # Its buffers come from sg13g2_buf_4 up: in route-4 it split fanouts with sg13g2_buf_1 cells, sized on
 # the global-route estimate, that then drove 0.25 pF and 0.29 pF of routed wire (1.3 and 1.5 ns), on two of
 # the three worst paths.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# With those two barred, net repair took the delay cell sg13g2_dlygate4sd3_1 as its smallest buffer: route-8
+# and route-9 ended with 41 and 38 of them splitting fanouts, and route-9's worst path in mbist ran
+# through two (1.68 and 2.09 ns into 205 and 296 fF). The delay cells are barred here too; the hold
+# rounds below place theirs by name.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_design
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 timing_report $report "after net repair"
 
 set held_nets {}

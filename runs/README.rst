@@ -167,6 +167,27 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - none after either pass; 1 antenna net; sign-off: 18 TV1.a
      - 1,958,786
      - ``route-7.rst``
+   * - route-8
+     - 604eb60, clean checkout, to detailed routing; fafc289 from the ECO on (5 threads)
+     - GDS and a sign-off verdict (FAIL on the stale antenna and drc rows; size, slack, electrical open)
+     - -1.68 at global routing, -1.14 before the second ECO pass, -0.84 final
+     - -654.3, -228.5, -62.7
+     - -0.17 before the ECO, +0.05 final
+     - none
+     - none after either pass; sign-off: main deck and antenna clean
+     - 1,958,786
+     - ``route-8.rst``
+   * - route-9
+     - 5cfba86, clean checkout (8 threads)
+     - GDS and a sign-off verdict (FAIL on the stale antenna and drc rows; size, slack, electrical open);
+       every own check passes
+     - -0.84 after the tree, -2.05 at global routing, -1.23 before the second ECO pass, -0.75 final
+     - -79.4, -597.0, -472.0, -45.8
+     - -0.19 before the ECO, +0.05 final
+     - none
+     - none after either pass; sign-off: main deck and antenna clean
+     - 1,958,786
+     - ``route-9.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

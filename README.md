@@ -7,55 +7,54 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-7](runs/route-7.png)
+![Final layout of run route-9](runs/route-9.png)
 
-The picture is the final layout of run route-7: burst banks in four face-to-face pairs with 120 um channels in
+The picture is the final layout of run route-9: burst banks in four face-to-face pairs with 120 um channels in
 the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north edge
 and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. Two runs of this session reached a sign-off verdict:
+The design is not signed off. Its latest runs:
 
-- Route-6 (`runs/route-6.rst`): a clean checkout of commit 089e768, built by `make signoff RECORD=1
-  THREADS=8` from synthesis through scan, the clock tree, global and detailed routing, the two-pass routed
-  ECO, the final views and the GDS, into `signoff` in every mode at every corner and the own checks, in
-  2 h 45 min. SIGNOFF FAIL on one stale pending row (`cfe:record`, since removed); size, routing, drc,
-  lvs, parasitics, slack and electrical open. It reproduces route-5 stage for stage.
-- Route-7 (`runs/route-7.rst`): the ECO of commit bf9064d (buffers on the pins that the extraction puts
-  over a limit; the trunk nets routed afresh) on route-4's stages to detailed routing, which have the same
-  inputs, with the checks and pending list of 604eb60. SIGNOFF FAIL on one antenna net; size, drc, slack
-  and electrical open; LVS, routing, parasitics and hold now pass.
+- Route-9 (`runs/route-9.rst`): a clean checkout of commit 5cfba86, built by `make signoff RECORD=1
+  THREADS=8` from synthesis to the GDS in 2 h 52 min, `signoff` in every mode at every corner in 37 min,
+  and the own checks. SIGNOFF FAIL only on the pending rows `cfe:antenna` and `cfe:drc`, which had nothing
+  left under them and are removed; size, slack and electrical open. Every own check passes, the insertion
+  delay now among them (2.954 ns against 3.0 ns).
+- Route-8 (`runs/route-8.rst`): a clean checkout of 604eb60 to detailed routing, then fafc289 from the ECO
+  on, at 5 threads. It first showed the kit's main DRC deck and the antenna check clean, with the power
+  grid's overlapping TopVia1 arrays removed and two antenna rounds.
 
-The figures below are route-7's unless a row names another run; `runs/signoff.csv` is route-7's record.
-Commits after route-7 change the power grid (overlapping TopVia1 arrays, the cause of the 18 TV1.a) and
-run up to two antenna rounds in the ECO's routing; no run has judged them yet.
+The figures below are route-9's unless a row names another run; `runs/signoff.csv` is route-9's record.
+Two ECO changes came after route-9 and no run has judged them: the buffer beside the driver of a split
+net, which route-9 did not place (a naming error), and the delay cells barred from net repair.
 
 **RTL freeze** is declared at commit d9482fd, the last change to `rtl/`. All figures here come from the RTL
 as it stands there. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-6 |
-| line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd); passes again in route-6 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12; passes again in route-6 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-9 |
+| line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd); passes again in route-9 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12; passes again in route-9 |
 | burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | bench `workload`, run route-1 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-6 |
-| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | signoff figures, run route-6 |
-| utilization outside the keep-out and halos | 53% planned | 48.6% | `check-utilization`, run route-7 |
-| setup slack, slow | not negative | -0.758 ns in `func`, 192 endpoints, -54.83 ns in all, worst from `u_rx_write.start` to burst bank a1_s3's `addr_q[2]`; -0.644 ns in `mbist` on the whitening derotation (`u_whiten.sample_gate` to `sweep_y_flat[25]`); route-6: -0.624 ns on the derotation | signoff `slack`, run route-7 |
-| hold and removal | not negative | pass in every mode, worst +0.016 ns at the fast corner (route-6: -0.025 ns on one endpoint); no removal miss | signoff `slack`, run route-7 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | from sign-off's extraction: burst banks 0.90 to 1.07 ns, training memory 1.41 ns, whitened banks 1.47 to 1.54 ns | `check-insertion-delay`, run route-4 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 3.393 ns to the latest of 13,858 sinks | `check-insertion-delay`, run route-7 |
-| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-7 |
-| slew, capacitance | the library's limits | at the slow corner 3 pins over slew (2.94 ns against 2.507 ns, on the buffers that split `_179054_`'s loads) and 6 drivers over capacitance (worst `place55559/X` 379.3 fF against 300 fF); no macro pin (route-6: 36 and 39 pins, most on burst bank a0_s3) | signoff `electrical`, run route-7 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-7 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.415 of the derated limit (a Metal1 rail) at 1.25 times 75.40 mW; clock trunk 0.34 | `check-supply-em`, `check-clock-trunk-em`, run route-7 |
-| routing | clean | clean | signoff `routing`, run route-7 |
-| antenna | ratio 200 | one net over: `net61026`, the input of `u_train_mem.rdata[49]`, 215.0 on Metal2 | signoff `antenna`, run route-7 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-7 |
-| DRC | clean | 18 TV1.a (TopVia1 cuts 0.42 x 0.435 um where two via arrays overlap under the ends of TopMetal1 straps); the kit's main deck only, as the release bar runs it above 10,000 cells | signoff `drc`, run route-7 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-7 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes | signoff `size`, run route-9 |
+| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | signoff figures, run route-9 |
+| utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-9 |
+| setup slack, slow | not negative | -0.648 ns in `func` on the whitening derotation (`u_whiten.sample_gate` to `b_v_re[7]`), 165 endpoints, -43.62 ns in all; -0.750 ns in `mbist` (`u_mbist.bist_addr[4]` to burst bank a0_s0's `addr_q[4]`, through two delay cells that net repair took as fanout buffers); route-7: -0.758 ns, 192 endpoints, -54.83 ns | signoff `slack`, run route-9 |
+| hold and removal | not negative | pass in every mode, worst +0.033 ns at the fast corner; no removal miss | signoff `slack`, run route-9 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | from sign-off's extraction: burst banks 0.88 to 1.11 ns, training memory 1.22 ns, whitened banks 1.29 to 1.37 ns | `check-insertion-delay`, run route-9 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.954 ns to the latest of 13,858 sinks (route-8: 3.330 ns) | `check-insertion-delay`, run route-9 |
+| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-9 |
+| slew, capacitance | the library's limits | at the slow corner 5 pins over slew (2.765 ns against 2.507 ns, on the two buffers that split `place55555`'s loads) and 9 drivers over capacitance (worst `place55555/X`, an `sg13g2_buf_1`, 427.4 fF against 300 fF); no macro pin | signoff `electrical`, run route-9 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-9 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.639 of the derated limit (a Metal1 rail) at 1.25 times 72.53 mW; clock trunk 0.32 | `check-supply-em`, `check-clock-trunk-em`, run route-9 |
+| routing | clean | clean | signoff `routing`, run route-9 |
+| antenna | ratio 200 | clean (route-7: one net at 215.0) | signoff `antenna`, runs route-8 and route-9 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-9 |
+| DRC | clean | clean in the kit's main deck (route-7: 18 TV1.a); the extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, runs route-8 and route-9 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-9 |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
 
@@ -63,28 +62,26 @@ Open items, each listed in `signoff/pending` where a check judges it:
 
 - Size. The block is four times its planned cell count and over the 93,000 logic cells that synthesis may
   hold; `runs/synth-lanes.rst` gives the causes.
-- Setup. Route-7 misses by 0.758 ns on a burst bank's address register (`u_rx_write.start` to
-  `u_burst_mem.u_bank_a1_s3.addr_q[2]`), a path of long wires on weak drivers: the second ECO pass split `_179054_`'s
-  loads (an `sg13g2_nand3_1`, 2.61 ns into 217 fF) without a buffer beside the driver (`runs/route-7.rst`). The
-  whitening unit's derotation misses by 0.62 to 0.64 ns: 48 cells of logic from the sample select through
-  two Booth-recoded products, with no pipeline register so that the read-to-write loop fits ten cycles. Its
-  capture registers (`a_v_*`, `b_v_*`, `c_v_*`) have as little slack after them, so clock skew cannot pay
-  for it; the unit's loop and pipelining must change, which is an RTL change under the freeze, with
-  `runs/route-6.rst` as its reason. It has not been made.
-- Clock. The latest register sink is 3.393 ns from the pin at the slow corner, over the 3.0 ns limit, and the
-  whitened banks are clocked 1.5 ns ahead of their registers where about 1.0 ns is planned. The tree builder
-  takes 230 sinks of `clk` as macro sinks, in a tree of their own clustered up to 1,569 um across (the
-  log does not name them), and puts eight `sg13g2_buf_16` (about 0.9 ns) ahead of the register tree,
-  likely to balance the two. That delay is also what gives the macros their lead (DR-12), so a shorter tree
-  needs a faster trunk with it. Not yet tried.
-- Electrical. 3 pins over slew and 6 drivers over capacitance in route-7 (above); the drivers are those whose
-  loads the ECO split in two, and their wires to the two halves are still long; not looked at further.
-- Antenna. One net at 215 against 200 after the second ECO pass's single round of diodes; the routing now
-  runs up to two rounds (not yet run).
-- Power grid. 18 TV1.a in route-6 and route-7. The grid script now removes the overlapping arrays; checked
-  on the floorplan only (six arrays removed, both nets connected), not yet by a run through DRC.
+- Setup, derotation. The whitening unit's derotation misses by 0.648 ns in route-9: 48 cells of logic from
+  the sample select through two Booth-recoded products, with no pipeline register so that the read-to-write
+  loop fits ten cycles. Every launch point of its cone (sample select, burst read register, phasor digits,
+  held word) arrives within 0.05 ns of the worst; its capture registers feed the filter products with
+  -0.18 ns, and the burst read register's input has 0.13 ns, so clock skew cannot pay for it (route-7's
+  reports, `runs/route-9.rst`). The unit's loop and pipelining must change, an RTL change under the freeze
+  with these reports as its reason. It has not been made.
+- Setup, BIST address. -0.750 ns in `mbist` through two `sg13g2_dlygate4sd3_1` that the ECO's net repair
+  took as fanout buffers (38 such cells in route-9's netlist). The ECO now bars the delay cells from net
+  repair; not yet run.
+- Electrical. 5 pins over slew and 9 drivers over capacitance in route-9, on nets that the ECO split in two:
+  the buffer beside their driver was meant to take the two halves but was not placed (a naming error,
+  `runs/route-9.rst`). Mended; the second pass's edit on route-9's database now places 15 of them, not yet
+  routed or signed off.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
+
+Closed since route-7: the insertion delay (2.954 ns, with each SRAM trunk on its own root buffer and the
+clock gates clustered within 200 um), the 18 TV1.a of the power grid, and the antenna net (two rounds of
+diodes).
 
 ## Using it
 
@@ -103,8 +100,8 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
 
-`make signoff` takes about 2 h 45 min at 8 threads from a clean checkout (route-6: 2 h to the GDS, 33 min
-of `signoff`). With the extra decks it needed about 30 GB of memory (route-5); run nothing large beside it, since route-4's was killed by the kernel
+`make signoff` takes about 3 h 45 min at 8 threads from a clean checkout (route-9: 2 h 52 min to the GDS
+with a second build beside it, 37 min of `signoff`, 17 min of own checks). With the extra decks it needed about 30 GB of memory (route-5); run nothing large beside it, since route-4's was killed by the kernel
 with another build's ECO running.
 
 `make signoff` runs these own checks after `signoff` and lists each verdict in `build/signoff/own.txt`:
