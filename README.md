@@ -19,8 +19,8 @@ The design is not signed off. Its latest runs:
 
 - Route-9 (`runs/route-9.rst`): a clean checkout of commit 5cfba86, built by `make signoff RECORD=1
   THREADS=8` from synthesis to the GDS in 2 h 52 min, `signoff` in every mode at every corner in 37 min,
-  and the own checks. SIGNOFF FAIL only on the pending rows `cfe:antenna` and `cfe:drc`, which had nothing
-  left under them and are removed; size, slack and electrical open. Every own check passes, the insertion
+  and the own checks. SIGNOFF FAIL: the two failed checks, antenna and drc, failed because their pending
+  rows had nothing left under them (the rows are removed); size, slack and electrical stay open. Every own check passes, the insertion
   delay now among them (2.954 ns against 3.0 ns).
 - Route-8 (`runs/route-8.rst`): a clean checkout of 604eb60 to detailed routing, then fafc289 from the ECO
   on, at 5 threads. It first showed the kit's main DRC deck and the antenna check clean, with the power
