@@ -136,6 +136,8 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds
 	  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM)/lef/$(macro).lef $(PLATFORM)/gds/$(macro).gds) \
 	  > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 
+include flow/views.mk
+
 # ROUTING PROBE
 # Global routing of the placement alone, for judging floorplan and placement changes; saves nothing.
 PROBE_ITERATIONS ?= 30
