@@ -4,7 +4,7 @@ CORNERS := slow fast
 VIEW_FILES := $(addprefix $(VIEWS)/cfe,.gds .v .lef $(CORNERS:%=_%.spef) $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 # Every session that sources flow/setup.tcl rewrites the same macro library copies, so the views are
 # built one at a time.
@@ -74,3 +74,23 @@ $(CORNERS:%=$(VIEWS)/cfe_%.lib): $(VIEWS)/cfe_%.lib: $(BUILD)/stamps/views_lib_%
 	VIEW=$@ $(OPENROAD) flow/views_read.tcl >> $(BUILD)/logs/7_views_lib_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/7_views_lib_$*.log; exit 1)
 	@grep '^views:' $(BUILD)/logs/7_views_lib_$*.log
+
+# CHECK
+check-views:
+	python3 scripts/check_views.py $(VIEWS) $(BUILD)/6_final.def --corners $(CORNERS) --modes $(MODES)
+
+# The bad case holds one planted fault of each kind. The target passes only when the check fails on
+# every one of them, and not by crashing.
+VIEWS_BAD := tests/cases/views_bad
+check-views-bad:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_views.py $(VIEWS_BAD) $(VIEWS_BAD)/design.def --corners $(CORNERS) --modes $(MODES) \
+	  > $(BUILD)/check_views_bad.txt 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_views returned $$status on the bad case, expected 1"; exit 1; fi; \
+	while read -r fault; do \
+	  grep -qxF -- "$$fault" $(BUILD)/check_views_bad.txt || { echo "bad case not caught: $$fault"; exit 1; }; \
+	done < $(VIEWS_BAD)/expected.txt
+	@echo "check_views refused the bad case with all $$(wc -l < $(VIEWS_BAD)/expected.txt) expected lines"
+
+# CONTINUOUS INTEGRATION
+ci: check-views-bad
