@@ -7,6 +7,7 @@ import sys
 
 DESIGN = "cfe"
 SIZE_TOLERANCE = 0.0005  # um, half a database unit
+FAST_RATIO_MAX = 0.9
 UNPARSED_SHOWN = 5
 
 failures = []
@@ -282,7 +283,8 @@ def liberty_pins(path):
 
 
 def clocked_output_delays(path, pins):
-    """Worst clock-to-output of every output with a clocked arc, or None where there is none."""
+    """Clock-to-output of every output at the smallest load, the later of its clocked arcs' rise and
+    fall, or None where it has no clocked arc."""
     clocks = {name for name, pin in pins.items() if pin.attributes.get("clock") == "true"}
     delays = {}
     for name, pin in pins.items():
@@ -294,8 +296,8 @@ def clocked_output_delays(path, pins):
                 continue
             if timing.attributes.get("related_pin") not in clocks:
                 continue
-            values = [value for kind in ("cell_rise", "cell_fall") for table in timing.children(kind)
-                      for value in table_values(table)]
+            values = [table_values(table)[0] for kind in ("cell_rise", "cell_fall")
+                      for table in timing.children(kind)]
             if values:
                 worst = max(values + ([worst] if worst is not None else []))
         delays[name] = worst
@@ -602,14 +604,14 @@ def main():
                 fail(f"{name}: no clocked arc to {pin}")
         outputs[corner] = delays
 
-    # The fast model must be faster. A model made with both corners loaded takes the slow corner's
-    # clock-to-output for the fast one too.
+    # A model made with both corners loaded takes the slow corner's arrival for the fast one too, and
+    # only the last stage's load slope differs. A true fast model is far below the slow one.
     if "slow" in outputs and "fast" in outputs:
         for pin, fast in sorted(outputs["fast"].items()):
             slow = outputs["slow"].get(pin)
-            if fast is not None and slow is not None and fast >= slow:
-                fail(f"{DESIGN}_fast.lib: clock-to-output of {pin} {fast:.3f} ns, not below "
-                     f"{DESIGN}_slow.lib's {slow:.3f} ns")
+            if fast is not None and slow is not None and fast > FAST_RATIO_MAX * slow:
+                fail(f"{DESIGN}_fast.lib: clock-to-output of {pin} {fast:.3f} ns, over {FAST_RATIO_MAX} "
+                     f"times {DESIGN}_slow.lib's {slow:.3f} ns")
 
     # PARASITICS AND CONSTRAINTS
     units = {}
@@ -621,9 +623,9 @@ def main():
     if failures:
         print(f"FAIL check-views: {len(failures)} faults in {views}")
         return 1
-    print(f"PASS check-views: {len(ports)} ports alike in {DESIGN}.v, {DESIGN}.lef and "
-          f"{', '.join(f'{DESIGN}_{corner}.lib' for corner in args.corners)}; clocked arcs to every output; "
-          f"outline {die[0]:.3f} x {die[1]:.3f} um; SPEF units "
+    names = [f"{DESIGN}.v", f"{DESIGN}.lef"] + [f"{DESIGN}_{corner}.lib" for corner in args.corners]
+    print(f"PASS check-views: {len(ports)} ports alike in {', '.join(names[:-1])} and {names[-1]}; "
+          f"clocked arcs to every output; outline {die[0]:.3f} x {die[1]:.3f} um; SPEF units "
           f"{', '.join(f'{corner} {unit}' for corner, unit in units.items())}")
     return 0
 
