@@ -95,6 +95,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make ci` | the test command: model tests, `signoff` lock, design, bench and mutants, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `eco2`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
+| `make views`, `make check-views` | the views for chip integration in `build/flow/views/` (GDS, abstract LEF, netlist, Liberty and SPEF per corner, SDC per mode) from the final database, and their check; `doc/integration.rst` describes them |
 | `make route-probe` | global routing of the placement alone, with an overflow map |
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
@@ -117,8 +118,8 @@ with another build's ECO running.
 | `check-four-state` | no control output unknown after reset, in a four-state simulation of the final netlist |
 | `check-bist-netlist` | memory BIST on the final netlist, clean and with a planted fault in one and in all 13 macros |
 
-`make check-physical-bad` and `make check-gate-bad` run each own check on planted bad inputs in
-`tests/cases/` and pass only when every one is refused.
+`make check-physical-bad`, `make check-gate-bad` and `make check-views-bad` run each own check on planted bad
+inputs in `tests/cases/` and pass only when every one is refused.
 
 `build/` is a scratch folder that `make` fills from committed files.
 
@@ -134,5 +135,5 @@ with another build's ECO running.
 | `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing and final views |
 | `checks/` | own physical and gate-level sign-off checks |
 | `signoff/` | `signoff` configuration, the specification's limits and the pending list |
-| `doc/` | plan (the specification), interface and design review |
+| `doc/` | plan (the specification), interface, design review and integration notes |
 | `runs/` | run table, run records and the sign-off figures |
