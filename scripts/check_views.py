@@ -99,7 +99,7 @@ def parse_lef(path):
             elif context == "LIBRARY" and keyword in LEF_TOP:
                 pass
             elif context == "MACRO" and keyword == "PIN" and len(words) == 2:
-                pins[words[1]] = {"direction": None, "use": "SIGNAL", "line": line}
+                pins[words[1]] = {"direction": None, "use": "SIGNAL"}
                 stack.append(("PIN", words[1]))
             elif context == "MACRO" and keyword == "OBS" and len(words) == 1:
                 stack.append(("OBS", None))
@@ -124,7 +124,7 @@ def parse_lef(path):
             if unparsed <= UNPARSED_SHOWN:
                 fail(f"{path.name} line {line}: unparsed '{source[line - 1].strip()}'")
     if stack:
-        fail(f"{path.name}: {stack[-1][0]} {stack[-1][1] or ''} has no END")
+        fail(f"{path.name}: {' '.join(word for word in stack[-1] if word)} has no END")
     if unparsed > UNPARSED_SHOWN:
         fail(f"{path.name}: {unparsed - UNPARSED_SHOWN} more unparsed statements")
     if macro != DESIGN:
