@@ -4,7 +4,7 @@ Cotillion-CFE integration notes
 The estimator is one flat hard block, ``cfe``, in IHP SG13G2: about 125,000 logic cells and 13 single-port
 SRAM macros on one supply, clocked by ``clk`` at 136.5 MHz (7.326 ns) and, on the register port, by
 ``host_clk`` at 26 MHz (38.462 ns), asynchronous to ``clk``. Its ports and their protocols are in
-``doc/interface.rst``. These notes give what the top needs to place, power, route and time the block.
+``doc/interface.rst``.
 
 Views
 -----
@@ -116,9 +116,9 @@ Clock insertion delay
 
 The top balances its clock tree against the block's ``clk`` pin with up to 3.0 ns of insertion delay inside
 the block at the slow corner. This is the plan's limit, which ``check-insertion-delay`` judges on sign-off's
-extraction, and route-9 measured 2.954 ns to the latest of 13,858 sinks. Each model gives the latency of the build it comes from as
-the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``host_clk`` at its corner, and
-its clock-to-output and setup arcs already include it.
+extraction, and route-9 measured 2.954 ns to the latest of 13,858 sinks. Each model gives the latency of the
+build it comes from as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``host_clk`` at its corner, and its clock-to-output and setup arcs already include it.
 
 The macros are clocked about 1.0 ns ahead of their channel registers inside the block. This offset stays
 inside the block and asks nothing of the top.
