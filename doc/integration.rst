@@ -118,7 +118,8 @@ The top balances its clock tree against the block's ``clk`` pin with up to 3.0 n
 the block at the slow corner. This is the plan's limit, which ``check-insertion-delay`` judges on sign-off's
 extraction, and route-9 measured 2.954 ns to the latest of 13,858 sinks. Each model gives the latency of the
 build it comes from as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
-``host_clk`` at its corner, and its clock-to-output and setup arcs already include it.
+``host_clk`` at its corner, and its clock-to-output and setup arcs already include it. That latency is
+timed on the flow's extraction without derates, so it reads below the figure of ``check-insertion-delay``.
 
 The macros are clocked about 1.0 ns ahead of their channel registers inside the block. This offset stays
 inside the block and asks nothing of the top.
