@@ -252,6 +252,133 @@ foreach name [limit_violators {-max_slew -max_capacitance}] {
 puts "eco: $limit_buffers pins or nets over a slew or capacitance limit on the extraction,\
   $split_nets of them split in two"
 
+# USEFUL SKEW IN THE WHITENING PIPELINE
+# The whitening datapath crosses the die from the burst read register by the west column to the whitened
+# banks by the east edge. Its derotation has no register of its own (the read-to-write loop holds 10
+# cycles) and misses setup, while the stages behind it have slack at their outputs. Each of the pipeline's
+# clock gates, the last stage first, gets delay cells between the gate and its first tree buffer: its
+# registers' clock moves by half the difference between their output and input slack, no later than
+# skew_latency_limit at the slow corner (the 3.0 ns insertion limit less a margin), and by no more at the
+# fast corner than their data inputs' hold slack less skew_hold_margin. The second pass finds the cells
+# in place and leaves them.
+set skew_latency_limit 2.9
+set skew_hold_margin 0.08
+set skew_cell sg13g2_dlygate4sd1_1
+set skew_gates {
+  u_whiten.u_acc_gate.u_cell
+  u_whiten.u_product_gate.u_cell
+  u_whiten.u_operand_gate.u_cell
+  u_whiten.gen_held\\[0\\].u_gate.u_cell
+  u_whiten.gen_held\\[1\\].u_gate.u_cell
+  u_whiten.gen_held\\[2\\].u_gate.u_cell
+  u_whiten.gen_held\\[3\\].u_gate.u_cell
+}
+
+# Register clock pins below a net, through the tree's buffers and delay cells. The tree's dummy loads
+# (cells with no output net) end there.
+proc clock_sink_pins {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm D] ne "NULL"} {
+        lappend sinks $iterm
+      } else {
+        error "eco: clock net [$net getName] reaches [$inst getName] ($master) in the whitening pipeline"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc skew_figures {sinks} {
+  set input_setup 1e9
+  set output_setup 1e9
+  set input_hold 1e9
+  set latest_slow -1e9
+  set latest_fast -1e9
+  foreach clock_iterm $sinks {
+    set inst [$clock_iterm getInst]
+    set clock_pin [sta_pin $clock_iterm]
+    set latest_slow [expr {max($latest_slow, [get_property $clock_pin arrival_max_rise])}]
+    set latest_fast [expr {max($latest_fast, [get_property $clock_pin arrival_min_rise])}]
+    set data_pin [sta_pin [$inst findITerm D]]
+    set input_setup [expr {min($input_setup, [get_property $data_pin slack_max])}]
+    set input_hold [expr {min($input_hold, [get_property $data_pin slack_min])}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set output_setup [expr {min($output_setup, [get_property [sta_pin $output] slack_max])}]
+      }
+    }
+  }
+  return [list $input_setup $output_setup $input_hold $latest_slow $latest_fast]
+}
+
+set dbu [$block getDefUnits]
+set skew_cells 0
+if {$pass == 1} {
+  foreach gate_name $skew_gates {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "eco: no clock gate $gate_name"
+    }
+    set gate_output [[$gate findITerm GCLK] getNet]
+    set sinks [clock_sink_pins $gate_output]
+    lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
+    set wanted [expr {min(($output_setup - $input_setup) / 2.0, $skew_latency_limit - $latest_slow)}]
+    set hold_room [expr {$input_hold - $skew_hold_margin}]
+    puts [format "eco: skew %s: %d registers, setup in %.3f out %.3f, hold in %.3f, latest %.3f ns; wanted %.3f ns" \
+      $gate_name [llength $sinks] $input_setup $output_setup $input_hold $latest_slow $wanted]
+    set added_slow 0.0
+    set added_fast 0.0
+    set step_slow 0.0
+    set step_fast 0.0
+    while {$added_slow + max($step_slow, 0.05) <= $wanted
+           && $added_fast + $step_fast <= $hold_room} {
+      set loads {}
+      set load_iterm {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta_pin $iterm]
+          set load_iterm $iterm
+        }
+      }
+      incr skew_cells
+      insert_buffer -buffer_cell $skew_cell -load_pins $loads \
+        -location [lmap value [pin_centre [$gate findITerm GCLK]] {expr {double($value) / $dbu}}] \
+        -buffer_name ${prefix}_skew_$skew_cells -net_name ${prefix}_skew_${skew_cells}_net
+      lassign [skew_figures $sinks] input_setup_now output_setup_now input_hold_now latest_slow_now latest_fast_now
+      # A cell that went past either bound is taken out again: its delay depends on the wire it drives.
+      if {$latest_fast_now - $latest_fast > $hold_room || $latest_slow_now - $latest_slow > $wanted} {
+        set skew_inst [[[$load_iterm getNet] getFirstOutput] getInst]
+        if {[[$skew_inst getMaster] getName] ne $skew_cell} {
+          error "eco: the skew cell after $gate_name is not the driver of its loads"
+        }
+        remove_buffers [list [$skew_inst getName]]
+        incr skew_cells -1
+        break
+      }
+      set step_slow [expr {$latest_slow_now - $latest_slow - $added_slow}]
+      set step_fast [expr {$latest_fast_now - $latest_fast - $added_fast}]
+      set added_slow [expr {$latest_slow_now - $latest_slow}]
+      set added_fast [expr {$latest_fast_now - $latest_fast}]
+    }
+    lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
+    puts [format "eco: skew %s: +%.3f ns slow, +%.3f ns fast; setup in %.3f out %.3f, hold in %.3f" \
+      $gate_name $added_slow $added_fast $input_setup $output_setup $input_hold]
+  }
+}
+puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
+
 # WEAK DRIVERS ON LONG WIRES
 # On a path that misses setup, a driver weaker than sg13g2_buf_8 whose extracted net holds over
 # wire_cap_limit gets a buffer beside it that takes the whole net, so that it drives a few microns and the
