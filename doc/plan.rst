@@ -457,7 +457,15 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   the fast one); the flow reads a copy of its SPEF at each corner with the same unit, and stops if it cannot
   rewrite the header. Each register clock pin with over 0.15 ns of slew at the slow corner gets a
   ``sg13g2_buf_4`` of its own beside it (registers far from their clock driver; macros' clock pins keep
-  their trunk). Every pin that the extraction puts over a slew or capacitance limit then gets a buffer of
+  their trunk). The whitening pipeline then takes useful skew. The derotation has no register of its own, since
+  the read-to-write loop holds 10 cycles, and misses setup, while the product and sum stages behind it have
+  slack at their outputs. Each of the pipeline's clock gates (accumulator, product, operand, then the four
+  held-sample gates) gets ``sg13g2_dlygate4sd1_1`` cells between the gate and its first tree buffer. They
+  move its registers' clock by at most half the difference between their output and input setup slack, no
+  later than 2.9 ns at the slow corner (the 3.0 ns insertion limit less a margin), and by less than their
+  inputs' hold slack, less 0.08 ns, at the fast corner. A cell that passes either bound is taken out again.
+  On route-10's routed database this moved the operand registers by 0.19 ns and the derotation's worst
+  endpoint after sizing from -0.65 to -0.48 ns (route-11). Every pin that the extraction puts over a slew or capacitance limit then gets a buffer of
   its own: a macro output drives an ``sg13g2_buf_8`` placed 3 um outside the macro's edge by its pin, which
   takes the net; a macro input is driven by an ``sg13g2_buf_4`` there (its functional and BIST pins share
   it); any other net has its loads split in two along their wider spread, each half behind an

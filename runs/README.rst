@@ -188,6 +188,26 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - none after either pass; sign-off: main deck and antenna clean
      - 1,958,786
      - ``route-9.rst``
+   * - route-10
+     - e124e91, clean checkout (7 threads)
+     - first ECO pass's edit; stopped in its routing to free the cores for route-11
+     - -0.84 after the tree, -2.05 at global routing, -1.85 routed, -0.65 after sizing
+     - -79.4, -597.0, -102.8, -46.1
+     - -0.15 at global routing, -0.19 before the ECO
+     - none
+     - none after detailed routing
+     - 1,958,786 at synthesis
+     - ``route-10.rst``
+   * - route-11
+     - route-10's build to detailed routing; c2cd502's ECO script from the ECO on (7 threads)
+     - second ECO pass's routing when this table was written; no final views or sign-off yet
+     - -1.85 routed, -0.64 after sizing (derotation -0.48), -0.47 before the second pass, -0.46 after it
+     - -102.8, -27.2, -23.6, -23.4
+     - -0.19 before the ECO, -0.06 before the second pass
+     - none
+     - none after the first pass
+     - 1,958,786 at synthesis
+     - ``route-11.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -17,6 +17,14 @@ and the empty keep-out in the north-east corner.
 
 The design is not signed off. Its latest runs:
 
+- Route-11 (`runs/route-11.rst`): route-10's routed database, then the ECO script of commit c2cd502 from the ECO on, which
+  adds useful skew to the whitening pipeline's clock gates. When this was committed it was in the second ECO pass's routing,
+  with no final views and no sign-off yet. After sizing, the second pass read -0.46 ns and -23.40 ns on the
+  routed extraction of the first (route-9: -0.65 ns, -44.0 ns), with the derotation at -0.44 ns and hold
+  mended by 42 delay cells.
+- Route-10 (`runs/route-10.rst`): a clean checkout of e124e91 at 7 threads. It matched route-9 to the last
+  digit up to detailed routing, and its first ECO pass placed the buffer beside the driver of all 68 split
+  nets. It was stopped in that pass's routing to give route-11 the cores.
 - Route-9 (`runs/route-9.rst`): a clean checkout of commit 5cfba86, built by `make signoff RECORD=1
   THREADS=8` from synthesis to the GDS in 2 h 52 min, `signoff` in every mode at every corner in 37 min,
   and the own checks. SIGNOFF FAIL: the two failed checks, antenna and drc, failed because their pending
@@ -27,8 +35,9 @@ The design is not signed off. Its latest runs:
   grid's overlapping TopVia1 arrays removed and two antenna rounds.
 
 The figures below are route-9's unless a row names another run; `runs/signoff.csv` is route-9's record.
-Two ECO changes came after route-9 and no run has judged them: the buffer beside the driver of a split
-net, which route-9 did not place (a naming error), and the delay cells barred from net repair.
+Three ECO changes came after route-9 and no sign-off has judged them yet: the buffer beside the driver of
+a split net, which route-9 did not place (a naming error), the delay cells barred from net repair, and the
+useful skew in the whitening pipeline.
 
 **RTL freeze** is declared at commit d9482fd, the last change to `rtl/`. All figures here come from the RTL
 as it stands there. From here on an RTL change needs a reason from a report, a review or a failing test.
@@ -65,17 +74,23 @@ Open items, each listed in `signoff/pending` where a check judges it:
 - Setup, derotation. The whitening unit's derotation misses by 0.648 ns in route-9: 48 cells of logic from
   the sample select through two Booth-recoded products, with no pipeline register so that the read-to-write
   loop fits ten cycles. Every launch point of its cone (sample select, burst read register, phasor digits,
-  held word) arrives within 0.05 ns of the worst; its capture registers feed the filter products with
-  -0.18 ns, and the burst read register's input has 0.13 ns, so clock skew cannot pay for it (route-7's
-  reports, `runs/route-9.rst`). The unit's loop and pipelining must change, an RTL change under the freeze
-  with these reports as its reason. It has not been made.
+  held word) arrives within 0.05 ns of the worst. The logic alone meets the period (0.76 ns of slack on
+  the synthesized netlist); the cone also crosses about 700 um between the read register by the burst
+  column and its capture registers. The ECO now delays the clocks of the pipeline's later stages, which
+  have slack at their outputs: in route-11's first pass the derotation read -0.48 ns after sizing against
+  -0.65 ns without (route-10), the operand registers' clock being held to +0.19 ns by half their slack
+  difference. The rest needs the unit's loop, pipelining or placement to change; an RTL change under the
+  freeze would have these reports as its reason. It has not been made.
 - Setup, BIST address. -0.750 ns in `mbist` through two `sg13g2_dlygate4sd3_1` that the ECO's net repair
   took as fanout buffers (38 such cells in route-9's netlist). The ECO now bars the delay cells from net
-  repair; not yet run.
+  repair; no sign-off has judged it yet.
 - Electrical. 5 pins over slew and 9 drivers over capacitance in route-9, on nets that the ECO split in two:
   the buffer beside their driver was meant to take the two halves but was not placed (a naming error,
-  `runs/route-9.rst`). Mended; the second pass's edit on route-9's database now places 15 of them, not yet
-  routed or signed off.
+  `runs/route-9.rst`). Mended: the first ECO pass of route-10 and route-11 placed it at all 68 split nets.
+  No sign-off has judged it yet.
+- Integration views. `make views` writes the abstract LEF, a Liberty model and SPEF for each corner, an SDC
+  for each mode, the netlist and the GDS, and `make check-views` judges them (`doc/integration.rst`).
+  No final database has been through them yet; their bad case passes in `make ci`.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
