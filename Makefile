@@ -224,7 +224,26 @@ model-test:
 function:
 	signoff run signoff/cfe.toml --only lock,design,bench,mutants --out build/ci_function -j $(THREADS)
 
-ci: model-test function ci-flow check-physical-bad check-gate-bad
+# The lane's energy step against the 24-bit square, for every input; the bad case drops the row that
+# takes back the wrapped square of -2^12 and must be refused.
+LANE_ENERGY_RTL := rtl/cfe_clock_gate.sv rtl/cfe_sine_table.sv rtl/cfe_phasor.sv rtl/cfe_rotate.sv
+lane-energy-test:
+	@mkdir -p build/lane_energy
+	verilator --binary -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lane_energy_tb \
+	  -Mdir build/lane_energy/good tb/lane_energy_tb.sv $(LANE_ENERGY_RTL) rtl/cfe_lane.sv > build/lane_energy/good.log 2>&1
+	build/lane_energy/good/Vlane_energy_tb
+
+lane-energy-bad:
+	@mkdir -p build/lane_energy
+	sed "s/{7'h7f, 24'd0} : 31'd0/31'd0 : 31'd0/" rtl/cfe_lane.sv > build/lane_energy/bad_lane.sv
+	! cmp -s rtl/cfe_lane.sv build/lane_energy/bad_lane.sv
+	verilator --binary -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lane_energy_tb \
+	  -Mdir build/lane_energy/bad tb/lane_energy_tb.sv $(LANE_ENERGY_RTL) build/lane_energy/bad_lane.sv > build/lane_energy/bad.log 2>&1
+	! build/lane_energy/bad/Vlane_energy_tb > build/lane_energy/bad_run.log 2>&1
+	grep -q '^FAIL lane energy' build/lane_energy/bad_run.log
+	@echo "PASS lane-energy-bad: the planted fault is refused"
+
+ci: model-test lane-energy-test lane-energy-bad function ci-flow check-physical-bad check-gate-bad
 
 # LANES STUDY
 LANE_COUNTS := 2 3 4 5

@@ -102,14 +102,18 @@ puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a
 #   route-7 the split alone left the driver on two long wires: sign-off read 379 fF on an sg13g2_buf_1
 #   (300 fF allowed) and 2.94 ns of slew behind an sg13g2_nand3_1 that drove 217 fF. With one load, the
 #   buffer beside the driver takes that load.
+# A pin within limit_margin of its limit counts as over it. The flow's timer counts no capacitance miss
+# of under 1 fF, and sign-off's extraction differs from the flow's by about that: in route-11 a burst
+# bank's A_DOUT[45] read 64.67 fF against 64 fF in both, and only sign-off counted it.
+set limit_margin 0.02
 proc limit_violators {checks} {
   set path $::run_dir/${::prefix}_limits.txt
-  tee -file $path -quiet "report_check_types $checks -violators"
+  tee -file $path -quiet "report_check_types $checks -max_count 2000 -digits 4"
   set handle [open $path]
   set pins {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-      if {$name ni $pins} {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} {
+      if {$slack < $::limit_margin * $limit && $name ni $pins} {
         lappend pins $name
       }
     }

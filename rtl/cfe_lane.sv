@@ -489,19 +489,51 @@ module cfe_lane (
   // ENERGY
   // A negative value is squared through its complement, (~x + 1)^2 = (~x)^2 + 2 ~x + 1,
   // and each cross term of the array appears once, doubled. The window keeps |x| below 2^12.
-  function automatic logic [23:0] square(input logic signed [12:0] value);
-    logic [11:0] folded;
-    logic [23:0] sum;
-    folded = value[11:0] ^ {12{value[12]}};
-    sum = value[12] ? 24'({folded, 1'b1}) : 24'd0;
-    for (int i = 0; i < 12; i++) begin
-      sum = sum + (folded[i] ? (((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0);
+  // The rows of the square and the running total go through one carry-save tree, so the
+  // new total takes a single carry-propagate adder. The square is a 24-bit value: -2^12,
+  // whose square wraps to zero there, adds a row that takes 2^24 away again.
+  function automatic logic [1:0][30:0] reduce_energy(input logic [14:0][30:0] rows);
+    logic [30:0] x;
+    logic [30:0] y;
+    logic [30:0] z;
+    int count;
+    int next;
+    count = 15;
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        x = rows[i];
+        y = rows[i + 1];
+        z = rows[i + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        rows[next] = rows[i];
+        next++;
+      end
+      count = next;
     end
-    return sum;
+    reduce_energy = {rows[1], rows[0]};
+  endfunction
+
+  function automatic logic [30:0] add_square(input logic [30:0] start, input logic signed [12:0] value);
+    logic [11:0]       folded;
+    logic [14:0][30:0] rows;
+    logic [1:0][30:0]  reduced;
+    folded = value[11:0] ^ {12{value[12]}};
+    for (int i = 0; i < 12; i++)
+      rows[i] = folded[i] ? 31'(((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 31'd0;
+    rows[12] = value[12] ? 31'({folded, 1'b1}) : 31'd0;
+    rows[13] = start;
+    rows[14] = (value[12] && value[11:0] == 12'd0) ? {7'h7f, 24'd0} : 31'd0;
+    reduced = reduce_energy(rows);
+    add_square = reduced[0] + reduced[1];
   endfunction
 
   always_ff @(posedge group_clk[ENERGY]) begin
-    energy <= ((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy) + 31'(square(half_value));
+    energy <= add_square((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy, half_value);
   end
 
   // CORRELATION
