@@ -383,6 +383,172 @@ if {$pass == 1} {
 }
 puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
 
+# EARLY CLOCK FOR THE DEROTATION'S LAUNCH REGISTERS
+# In route-11 the derotation's setup misses (-0.40 to -0.44 ns at sign-off) started at the sample select
+# and at the phasor's recoded digits, whose data inputs had 4.3 to 6.3 ns of setup slack, and whose clocks
+# arrived at 2.27 to 2.47 ns, late in their trees. Each group below takes its clock from a buffer of its
+# own on a net higher up the same tree: the lowest net whose arrival, with early_buffer_delay for the new
+# buffer, lies at or before the registers' latest clock arrival less the wanted advance, or the highest
+# net of the tree's buffers if none does. The wanted advance is half the difference between the input and
+# output setup slack, no more than early_advance_limit (the higher a tap, the longer the new clock wire
+# from it), and no more than the output hold slack at the fast corner less skew_hold_margin. A
+# move that leaves less hold slack than skew_hold_margin is undone. Hold slack here leaves out the scan
+# path to the next register of the chain (its scan data pin): that hop has the shift period's setup slack,
+# and the hold repair below puts a delay cell in it (in route-11 the hop set the hold bound of every group,
+# 0.03 to 0.19 ns, against 1.2 ns on the functional paths). The second pass finds the buffers in place and
+# leaves them.
+set early_buffer_cell sg13g2_buf_16
+set early_buffer_delay 0.15
+set early_advance_limit 0.5
+set early_groups {
+  {u_whiten.sample_gate*}
+  {u_whiten.sin_digits* u_whiten.cos_digits* u_whiten.sin_negated*}
+}
+
+proc early_registers {patterns} {
+  set regs {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+        lappend regs $inst
+        break
+      }
+    }
+  }
+  return $regs
+}
+
+# Setup slack at the data inputs and outputs, hold slack at the outputs (fast corner), latest clock.
+proc early_figures {regs} {
+  set input_setup 1e9
+  set output_setup 1e9
+  set output_hold 1e9
+  set latest -1e9
+  foreach inst $regs {
+    set latest [expr {max($latest, [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise])}]
+    set input_setup [expr {min($input_setup, [get_property [sta_pin [$inst findITerm D]] slack_max])}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set output_setup [expr {min($output_setup, [get_property [sta_pin $output] slack_max])}]
+      }
+    }
+  }
+  set cells [get_cells -of_objects [lmap inst $regs {sta_pin [$inst findITerm CLK]}]]
+  foreach path [find_timing_paths -path_delay min -from $cells -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_property [$path pin] lib_pin_name] ne "SCD"} {
+      set output_hold [expr {min($output_hold, [get_property $path slack])}]
+    }
+  }
+  return [list $input_setup $output_setup $output_hold $latest]
+}
+
+# The nets above a register's clock pin, through the tree's buffers, lowest first, each with the slow
+# arrival at its driver.
+proc clock_ancestors {inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    lappend chain [list $net [get_property [sta_pin $driver] arrival_max_rise]]
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+set early_buffers 0
+if {$pass == 1} {
+  foreach patterns $early_groups {
+    set regs [early_registers $patterns]
+    if {![llength $regs]} {
+      error "eco: no register matches $patterns"
+    }
+    lassign [early_figures $regs] input_setup output_setup output_hold latest
+    set wanted [expr {min(($input_setup - $output_setup) / 2.0, $output_hold - $skew_hold_margin, $early_advance_limit)}]
+    # Nets above every register of the group, in the order of the first register's chain.
+    set common {}
+    set first_chain [clock_ancestors [lindex $regs 0]]
+    foreach entry $first_chain {
+      set shared 1
+      foreach inst [lrange $regs 1 end] {
+        if {[lsearch -exact -index 0 [clock_ancestors $inst] [lindex $entry 0]] < 0} {
+          set shared 0
+          break
+        }
+      }
+      if {$shared} {
+        lappend common $entry
+      }
+    }
+    # The tap must lie above every register's own clock net.
+    set own {}
+    foreach inst $regs {
+      dict set own [[$inst findITerm CLK] getNet] 1
+    }
+    set taps {}
+    foreach entry $common {
+      if {![dict exists $own [lindex $entry 0]]} {
+        lappend taps $entry
+      }
+    }
+    puts [format "eco: early %s: %d registers, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns; wanted %.3f ns, %d nets above" \
+      $patterns [llength $regs] $input_setup $output_setup $output_hold $latest $wanted [llength $taps]]
+    if {$wanted < 0.05 || ![llength $taps]} continue
+    set tap [lindex $taps end]
+    foreach entry $taps {
+      if {[lindex $entry 1] + $early_buffer_delay <= $latest - $wanted} {
+        set tap $entry
+        break
+      }
+    }
+    lassign $tap tap_net tap_arrival
+    set sx 0
+    set sy 0
+    set moved {}
+    foreach inst $regs {
+      set clock_iterm [$inst findITerm CLK]
+      lassign [pin_centre $clock_iterm] x y
+      incr sx $x
+      incr sy $y
+      lappend moved [list $clock_iterm [$clock_iterm getNet]]
+    }
+    incr early_buffers
+    set name ${prefix}_early_$early_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer_cell] $name]
+    set count [llength $regs]
+    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $buffer setPlacementStatus PLACED
+    set early_net [odb::dbNet_create $block ${name}_net]
+    $early_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $early_net
+    foreach entry $moved {
+      set clock_iterm [lindex $entry 0]
+      $clock_iterm disconnect
+      $clock_iterm connect $early_net
+    }
+    lassign [early_figures $regs] input_setup_now output_setup_now output_hold_now latest_now
+    if {$output_hold_now < $skew_hold_margin} {
+      foreach entry $moved {
+        lassign $entry clock_iterm old_net
+        $clock_iterm disconnect
+        $clock_iterm connect $old_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $early_net
+      incr early_buffers -1
+      puts [format "eco: early %s: undone, output hold would be %.3f ns" $patterns $output_hold_now]
+      continue
+    }
+    puts [format "eco: early %s: from %s (%.3f ns), latest %.3f -> %.3f ns; setup in %.3f out %.3f, hold out %.3f" \
+      $patterns [$tap_net getName] $tap_arrival $latest $latest_now $input_setup_now $output_setup_now $output_hold_now]
+  }
+}
+puts "eco: $early_buffers clock buffers for early launch in the whitening derotation"
+
 # WEAK DRIVERS ON LONG WIRES
 # On a path that misses setup, a driver weaker than sg13g2_buf_8 whose extracted net holds over
 # wire_cap_limit gets a buffer beside it that takes the whole net, so that it drives a few microns and the
