@@ -199,15 +199,39 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - 1,958,786 at synthesis
      - ``route-10.rst``
    * - route-11
-     - route-10's build to detailed routing; c2cd502's ECO script from the ECO on (7 threads)
-     - second ECO pass's routing when this table was written; no final views or sign-off yet
-     - -1.85 routed, -0.64 after sizing (derotation -0.48), -0.47 before the second pass, -0.46 after it
-     - -102.8, -27.2, -23.6, -23.4
-     - -0.19 before the ECO, -0.06 before the second pass
+     - route-10's build to detailed routing; c2cd502's ECO script from the ECO on (7 threads); sign-off
+       at 8 threads on the same build
+     - sign-off: SIGNOFF OPEN, size, slack and electrical open, every other check and every own check
+       passes
+     - -1.85 routed, -0.64 after sizing (derotation -0.48), -0.46 after the second pass; sign-off -0.458
+       (lane energy sum)
+     - -102.8, -27.2, -23.4; sign-off -23.92 (137 endpoints)
+     - -0.19 before the ECO; sign-off +0.039
      - none
-     - none after the first pass
-     - 1,958,786 at synthesis
+     - none; sign-off drc, antenna and routing clean
+     - 2,393,580 final (sign-off)
      - ``route-11.rst``
+   * - synthesis mapping trials
+     - 13f7aac and e62fbde's lanes, with the ABC script changed
+     - synthesis; one placement
+     - -2.53 at placement (mixed mapping)
+     - -430.5 at placement
+     -
+     - not routed
+     - not routed
+     - 98,958 to 106,476 logic cells
+     - ``synth-mapping.rst``
+   * - route-12
+     - a clean checkout of e62fbde, switched to b8a0899 during the tree's repair; the two differ in
+       ``flow/eco.tcl`` only, so every stage before the ECO has the same inputs (8 threads)
+     - running when this table was written
+     - -2.15 at placement (re-estimation's rotation, ``u_reest.fine_im``)
+     - -285.2 at placement
+     - -0.69 at placement
+     -
+     -
+     - 124,734 logic cells at synthesis
+     - this table
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

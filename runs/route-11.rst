@@ -130,19 +130,73 @@ lane 1 energy sum (``gen_lane[1].u_lane.energy[28]``, -0.46 ns) and the derotati
 -0.44 ns, then the held samples at -0.40 to -0.41 ns). Hold before the delay-cell rounds was -0.06 ns
 (39 cells, then 3).
 
-What is open
+Final views and sign-off
+------------------------
+
+The second pass's routing ended with one antenna round of one net. The final views
+(``final_timing.txt``) read setup -0.46 ns and -23.93 ns, hold +0.05 ns. After the session that started
+the run had ended, ``make signoff RECORD=1 THREADS=8`` ran again in the same checkout on the same build
+(every stage's stamp matched, so nothing was rebuilt): ``signoff`` in every mode at both corners, then the
+own checks. ``build/signoff/cfe.log``, last line: ``SIGNOFF OPEN cfe (not signed off): 26 passed; open:
+size, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record``. No check failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, setup
+     - open: -0.458 ns in ``func`` and in ``mbist`` at the slow corner, both on the lane 1 energy sum
+       (``gen_lane[1].u_lane.half_value[12]`` to ``energy[28]``); 137 of 29,753 endpoints, -23.92 ns in
+       all (route-9: -0.648 ns in ``func``, 165 endpoints, -43.62 ns; -0.750 ns in ``mbist``)
+   * - slack, hold
+     - pass; worst +0.039 ns (``shift``, fast corner)
+   * - electrical
+     - open, 25 of 28: one pin over capacitance in each mode at the slow corner, burst bank a1_s3's
+       ``A_DOUT[45]`` at 64.67 fF against 64 fF (route-9: 5 pins over slew and 9 drivers over
+       capacitance, up to 427.4 fF against 300 fF)
+   * - size
+     - open: 123,961 logic cells
+   * - drc, antenna, lvs, routing, parasitics, ir, grid, power, clocks, sdc, equiv, gatesim, mutants,
+       coverage, bench and the rest
+     - pass
+
+Figures (``runs/signoff.csv``): cell area 2,393,580 um2, wire 7.99 m, power 72.53 mW, setup -0.458 ns,
+hold +0.039 ns.
+
+So the BIST address path of route-9 is gone with the delay cells barred from net repair (``mbist`` now
+has the same worst path as ``func``), and the buffer beside the driver of every split net took the
+electrical misses from 12 to one. The last one is a macro output that the flow's timer also read at
+64.67 fF, but did not count: it counts no capacitance miss under 1 fF (in ``report_check_types
+-violators`` and its violation count; listed with ``-max_count``, the pin shows -0.0007 pF of slack).
+
+Own checks
+----------
+
+All pass (``build/signoff/own.txt``): ``check-insertion-delay`` at 2.955 ns against 3.0 ns to the
+latest of 13,858 sinks (route-9: 2.954 ns; the skew cells kept the pipeline's registers under it),
+``check-floorplan-final``, ``check-utilization`` (0.484), ``check-clock-trunk-em`` (0.32 on
+``clk_trunk_burst``), ``check-supply-em`` (0.639 on a Metal1 rail), ``check-scan-shift`` (8 chains of
+1,739 and 1,740 flops), ``check-four-state`` and ``check-bist-netlist``.
+
+Macro clock lead over the channel registers (``check-insertion-delay``): burst banks 0.90 to 1.12 ns,
+training memory 1.22 ns, whitened banks 1.25 to 1.32 ns.
+
+The final layout is ``route-11.png`` (``make picture-final``).
+
+What is left
 ------------
 
-The run was still routing the second pass's 190 nets (one antenna round of one net) when this record was
-written, so it has no final views, no sign-off and no own checks yet. Its build stays in the run's cache
-folder for the next session. What it has to show there:
-
-- whether sign-off's slack follows the flow's -0.46 ns, and in mbist whether the BIST address path is gone
-  with the delay cells barred from net repair;
-- whether electrical closes, with the buffer beside the driver of every split net in place;
-- the insertion delay with the skew cells (the step keeps the pipeline's registers at or below 2.9 ns on
-  the flow's extraction).
-
-The derotation and the lane energy sum stay at about -0.45 ns. The skew step has taken what the stages
-behind the derotation give within the insertion limit; the rest needs the whitening unit's placement or
-pipelining to change.
+- Setup. The worst endpoints are the lane energy sums (-0.46 ns) and the derotation with the held
+  samples behind it (-0.40 to -0.44 ns). The energy sum ran through a square written as twelve chained
+  additions: its logic alone left 1.22 ns of slack on the synthesized netlist and lost 1.68 ns to
+  placement, buffering and a launch clock 0.27 ns later than the capture clock. Commit e62fbde puts the
+  square's rows and the running total into one carry-save tree with a single adder (1.73 ns of slack on
+  the synthesized netlist), checked against the 24-bit square for every input by ``make
+  lane-energy-test``; route-12 runs it.
+- The derotation's remaining misses start at the sample select and the phasor's recoded digits, whose
+  inputs have 4.3 to 6.3 ns of setup slack and whose clocks arrive at 2.27 to 2.47 ns.
+- Electrical. Commit e62fbde's ECO counts a pin within 2% of its slew or capacitance limit as over it,
+  and reads the pins from a list of the 2,000 worst of each kind rather than from the violators alone.
+  Run on this build's final database, it picks the burst bank's ``A_DOUT[45]`` and four pins within the
+  margin.
