@@ -222,7 +222,7 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/cfe.toml --only lock,design,bench,mutants --out build/ci_function -j $(THREADS)
+	signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants --out build/ci_function -j $(THREADS)
 
 # The lane's energy step against the 24-bit square, for every input; the bad case drops the row that
 # takes back the wrapped square of -2^12 and must be refused.
