@@ -190,7 +190,7 @@ module cfe_solver (
   );
 
   // STORES
-  logic [19:0][35:0] c_store;          // training correlations, 5 * branch + tap
+  logic [19:0][33:0] c_store;          // training correlations, 5 * branch + tap
   logic [19:0][35:0] chan_store;
   logic [9:0][31:0]  filter_store;
   logic [9:0][33:0]  slot_re;          // L, then its inverse, lower triangle
@@ -240,8 +240,8 @@ module cfe_solver (
       a_im |= slot_im[fetch.a_index[3:0]];
     end
     if (a_pick[A_CSTORE]) begin
-      a_re |= 34'(signed'(c_store[fetch.a_index][35:18]));
-      a_im |= 34'(signed'(c_store[fetch.a_index][17:0]));
+      a_re |= 34'(signed'(c_store[fetch.a_index][33:17]));
+      a_im |= 34'(signed'(c_store[fetch.a_index][16:0]));
     end
     if (a_pick[A_COV]) begin
       a_re |= 34'(signed'(cov_rd_re));
@@ -593,8 +593,7 @@ module cfe_solver (
   logic [5:0]        widest_length;
   logic [5:0]        widest_drop;
   logic [40:0]       scale_input;
-  logic [6:0]        scale_amount;     // 28 + shift, loaded with shift
-  logic [68:0]       scale_wide;
+  logic [4:0]        scale_step;       // (28 + shift) / 2, loaded with shift
   logic [30:0]       scale_output;
   logic signed [38:0] base_diagonal;
 
@@ -618,7 +617,22 @@ module cfe_solver (
   assign trace_shift = (trace == '0) ? 6'sd0 : 6'(trace_excess + 7'(trace_excess[0]));
 
   // The trace and each diagonal are scaled one cycle after their step, by the registered
-  // shift, and the diagonal takes the loading one cycle later still.
+  // shift, and the diagonal takes the loading one cycle later still. The shift is always
+  // even, so the scaling steps by two bits, largest step first.
+  function automatic logic [30:0] scale_down(input logic [40:0] value, input logic [4:0] step);
+    logic [68:0] start;
+    logic [60:0] step32;
+    logic [44:0] step16;
+    logic [36:0] step8;
+    logic [32:0] step4;
+    start = {value, 28'd0};
+    step32 = step[4] ? 61'(start[68:32]) : start[60:0];
+    step16 = step[3] ? step32[60:16] : step32[44:0];
+    step8 = step[2] ? step16[44:8] : step16[36:0];
+    step4 = step[1] ? step8[36:4] : step8[32:0];
+    return step[0] ? step4[32:2] : step4[30:0];
+  endfunction
+
   logic       trace_step;
   logic       base_step;
   logic [2:0] base_row;
@@ -626,8 +640,7 @@ module cfe_solver (
 
   assign base_diagonal = diagonal_read;
   assign scale_input = trace_step ? trace : (base_diagonal[38] ? 41'd0 : 41'(base_diagonal));
-  assign scale_wide = {scale_input, 28'd0} >> scale_amount;
-  assign scale_output = scale_wide[30:0];
+  assign scale_output = scale_down(scale_input, scale_step);
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
     if (!rst_n) begin
@@ -834,7 +847,7 @@ module cfe_solver (
     end
     if (step_normalise) begin
       shift <= trace_shift;
-      scale_amount <= 7'(7'sd28 + 7'(trace_shift));
+      scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
     end
     if (step_drop) begin
       drop <= widest_drop;
@@ -893,11 +906,12 @@ module cfe_solver (
       .gated_clk (chan_clk[entry])
     );
 
-    logic [35:0] c_word;
+    logic [33:0] c_word;
     logic [35:0] h_word;
 
+    // The search sends 17-bit correlations sign-extended, so each half keeps 17 bits.
     always_ff @(posedge win_clk[entry]) begin
-      c_word <= {win_c_re, win_c_im};
+      c_word <= {win_c_re[16:0], win_c_im[16:0]};
     end
 
     always_ff @(posedge chan_clk[entry]) begin

@@ -24,48 +24,18 @@ module cfe_solver_mac (
     b_q <= b;
   end
 
-  // PARTIAL PRODUCTS
-  // Each operand is cut into a signed upper half and an unsigned lower 17 bits, so every
-  // piece is an 18x18 signed product. The pieces stay in carry-save form.
-  localparam logic [65:0] BOOTH_BIAS = 66'd87381 << 18;
-  localparam logic [65:0] BIAS_CORRECTION = 66'(-(BOOTH_BIAS * ((66'd1 << 34) + (66'd1 << 18) + 66'd1)));
+  // PRODUCT
+  // Sums are exact modulo 2^66, which holds every result.
+  logic [65:0] reduced_sum;
+  logic [65:0] reduced_carry;
+  logic [65:0] product_sum;
+  logic [65:0] product_carry;
 
-  logic signed [17:0] a_low;
-  logic signed [17:0] a_high;
-  logic signed [17:0] b_low;
-  logic signed [17:0] b_high;
-  logic [3:0][35:0]   piece_sum;
-  logic [3:0][35:0]   piece_carry;
+  cfe_solver_mul u_mul (.a(a_q), .b(b_q), .sum(reduced_sum), .carry(reduced_carry));
 
-  assign a_low = {1'b0, a_q[16:0]};
-  assign a_high = a_q[34:17];
-  assign b_low = {1'b0, b_q[16:0]};
-  assign b_high = b_q[34:17];
-
-  cfe_solver_mul u_ll (.a(a_low), .b(b_low), .sum(piece_sum[0]), .carry(piece_carry[0]));
-  cfe_solver_mul u_lh (.a(a_low), .b(b_high), .sum(piece_sum[1]), .carry(piece_carry[1]));
-  cfe_solver_mul u_hl (.a(a_high), .b(b_low), .sum(piece_sum[2]), .carry(piece_carry[2]));
-  cfe_solver_mul u_hh (.a(a_high), .b(b_high), .sum(piece_sum[3]), .carry(piece_carry[3]));
-
-  // PRODUCT REDUCTION
-  // The eight words and the bias correction are reduced to a sum and a carry word in the
-  // multiplier stage, and both accumulators share them. Sums are exact modulo 2^66, which
-  // holds every result.
-  logic [7:0][65:0] rows;
-  logic [65:0]      reduced_sum;
-  logic [65:0]      reduced_carry;
-  logic [65:0]      product_sum;
-  logic [65:0]      product_carry;
-
-  always_comb begin
-    rows[0] = 66'(piece_sum[0]);
-    rows[1] = 66'(piece_carry[0]);
-    rows[2] = 66'(piece_sum[1]) << 17;
-    rows[3] = 66'(piece_carry[1]) << 17;
-    rows[4] = 66'(piece_sum[2]) << 17;
-    rows[5] = 66'(piece_carry[2]) << 17;
-    rows[6] = 66'(piece_sum[3]) << 34;
-    rows[7] = 66'(piece_carry[3]) << 34;
+  always_ff @(posedge clk) begin
+    product_sum <= reduced_sum;
+    product_carry <= reduced_carry;
   end
 
   function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
@@ -75,33 +45,6 @@ module cfe_solver_mac (
     spill = ((x & y) | (x & z) | (y & z)) << 1;
     return {total, spill};
   endfunction
-
-  always_comb begin
-    logic [65:0] s1;
-    logic [65:0] c1;
-    logic [65:0] s2;
-    logic [65:0] c2;
-    logic [65:0] s3;
-    logic [65:0] c3;
-    logic [65:0] s4;
-    logic [65:0] c4;
-    logic [65:0] s5;
-    logic [65:0] c5;
-    logic [65:0] s6;
-    logic [65:0] c6;
-    {s1, c1} = compress(rows[0], rows[1], rows[2]);
-    {s2, c2} = compress(rows[3], rows[4], rows[5]);
-    {s3, c3} = compress(rows[6], rows[7], BIAS_CORRECTION);
-    {s4, c4} = compress(s1, c1, s2);
-    {s5, c5} = compress(c2, s3, c3);
-    {s6, c6} = compress(s4, c4, s5);
-    {reduced_sum, reduced_carry} = compress(s6, c6, c5);
-  end
-
-  always_ff @(posedge clk) begin
-    product_sum <= reduced_sum;
-    product_carry <= reduced_carry;
-  end
 
   // CARRY-SAVE ACCUMULATION
   // A subtracted product enters as the complement of both words plus two. The two ones
@@ -151,13 +94,28 @@ module cfe_solver_mac (
 
   // RESULT SHIFTERS
   // The accumulator enters 28 bits up, so amounts below 28 shift left, which the
-  // normalisation of small matrices needs.
-  logic signed [93:0] wide_re;
-  logic signed [93:0] wide_im;
+  // normalisation of small matrices needs. The largest steps come first, so that each
+  // step keeps only the bits that the smaller steps can still reach.
+  function automatic logic [33:0] extract(input logic [65:0] value, input logic [6:0] shift_amount);
+    logic [96:0] step64;
+    logic [64:0] step32;
+    logic [48:0] step16;
+    logic [40:0] step8;
+    logic [36:0] step4;
+    logic [34:0] step2;
+    step64 = 97'(signed'({value, 28'd0}));
+    if (shift_amount[6]) begin
+      step64 = 97'(signed'(step64[96:64]));
+    end
+    step32 = shift_amount[5] ? step64[96:32] : step64[64:0];
+    step16 = shift_amount[4] ? step32[64:16] : step32[48:0];
+    step8 = shift_amount[3] ? step16[48:8] : step16[40:0];
+    step4 = shift_amount[2] ? step8[40:4] : step8[36:0];
+    step2 = shift_amount[1] ? step4[36:2] : step4[34:0];
+    return shift_amount[0] ? step2[34:1] : step2[33:0];
+  endfunction
 
-  assign wide_re = {acc_re, 28'd0};
-  assign wide_im = {acc_im, 28'd0};
-  assign shifted_re = 34'(wide_re >>> amount);
-  assign shifted_im = 34'(wide_im >>> amount);
+  assign shifted_re = extract(acc_re, amount);
+  assign shifted_im = extract(acc_im, amount);
 
 endmodule

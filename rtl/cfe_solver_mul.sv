@@ -1,71 +1,96 @@
-// Radix-4 Booth product of two signed 18-bit words, left as a sum and a carry word.
+// Radix-4 Booth product of two signed 35-bit words modulo 2^66, left as a sum and a carry word.
 module cfe_solver_mul (
-  input  logic signed [17:0] a,
-  input  logic signed [17:0] b,
-  output logic [35:0]        sum,
-  output logic [35:0]        carry
+  input  logic signed [34:0] a,
+  input  logic signed [34:0] b,
+  output logic [65:0]        sum,
+  output logic [65:0]        carry
 );
 
-  // Every row holds its sign bit inverted, which makes it non-negative, so sum + carry
-  // equals a * b + 2^18 * (4^9 - 1) / 3 exactly. The accumulator removes that bias.
+  // Every row holds its sign bit inverted, which makes it non-negative, and the constant row
+  // takes the 2^35 each of them gained back off. The carry word always has bit 0 clear.
+  localparam int DIGITS = 18;
 
-  function automatic logic [71:0] compress(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
-    logic [35:0] total;
-    logic [35:0] spill;
+  function automatic logic [65:0] sign_correction();
+    logic [65:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total += 66'd1 << (35 + 2 * digit);
+    end
+    return -total;
+  endfunction
+
+  localparam logic [65:0] SIGN_CORRECTION = sign_correction();
+
+  function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
+    logic [65:0] total;
+    logic [65:0] spill;
     total = x ^ y ^ z;
     spill = ((x & y) | (x & z) | (y & z)) << 1;
     return {total, spill};
   endfunction
 
   // BOOTH ROWS
-  logic [9:0][35:0] rows;
-  logic [18:0] a_wide;
+  // The negation bit of each digit sits below the next row, which starts two bits higher;
+  // the last one goes into the constant row, which is clear below bit 35.
+  logic [DIGITS:0][65:0] rows;
+  logic [35:0]           a_wide;
+  logic [35:0]           b_wide;
 
-  assign a_wide = {a[17], a};
+  assign a_wide = 36'(a);
+  assign b_wide = 36'(b);
 
   always_comb begin
-    rows[9] = '0;
-    for (int digit = 0; digit < 9; digit++) begin
+    rows[DIGITS] = SIGN_CORRECTION;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[digit] = '0;
+    end
+    for (int digit = 0; digit < DIGITS; digit++) begin
       logic [2:0]  group;
       logic        one;
       logic        two;
       logic        negative;
-      logic [18:0] magnitude;
-      logic [18:0] term;
-      group = {b[2 * digit + 1], b[2 * digit], (digit == 0) ? 1'b0 : b[2 * digit - 1]};
+      logic [35:0] magnitude;
+      logic [35:0] term;
+      group = {b_wide[2 * digit + 1], b_wide[2 * digit], (digit == 0) ? 1'b0 : b_wide[2 * digit - 1]};
       one = group[0] ^ group[1];
       two = (group == 3'b011) || (group == 3'b100);
       negative = group[2];
-      magnitude = one ? a_wide : (two ? {a_wide[17:0], 1'b0} : 19'd0);
+      magnitude = one ? a_wide : (two ? {a_wide[34:0], 1'b0} : 36'd0);
       term = negative ? ~magnitude : magnitude;
-      rows[digit] = 36'({~term[18], term[17:0]}) << (2 * digit);
-      rows[9][2 * digit] = negative;
+      rows[digit] |= 66'({~term[35], term[34:0]}) << (2 * digit);
+      rows[digit + 1][2 * digit] = negative;
     end
   end
 
   // REDUCTION TREE
-  logic [35:0] sum0;
-  logic [35:0] carry0;
-  logic [35:0] sum1;
-  logic [35:0] carry1;
-  logic [35:0] sum2;
-  logic [35:0] carry2;
-  logic [35:0] sum3;
-  logic [35:0] carry3;
-  logic [35:0] sum4;
-  logic [35:0] carry4;
-  logic [35:0] sum5;
-  logic [35:0] carry5;
-  logic [35:0] sum6;
-  logic [35:0] carry6;
+  // Nineteen rows in six levels of carry-save adders.
+  logic [12:0][65:0] level1;
+  logic [8:0][65:0]  level2;
+  logic [5:0][65:0]  level3;
+  logic [3:0][65:0]  level4;
+  logic [2:0][65:0]  level5;
 
-  assign {sum0, carry0} = compress(rows[0], rows[1], rows[2]);
-  assign {sum1, carry1} = compress(rows[3], rows[4], rows[5]);
-  assign {sum2, carry2} = compress(rows[6], rows[7], rows[8]);
-  assign {sum3, carry3} = compress(sum0, carry0, sum1);
-  assign {sum4, carry4} = compress(carry1, sum2, carry2);
-  assign {sum5, carry5} = compress(sum3, carry3, sum4);
-  assign {sum6, carry6} = compress(sum5, carry5, rows[9]);
-  assign {sum, carry} = compress(sum6, carry6, carry4);
+  always_comb begin
+    for (int group = 0; group < 6; group++) begin
+      {level1[2 * group], level1[2 * group + 1]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level1[12] = rows[18];
+    for (int group = 0; group < 4; group++) begin
+      {level2[2 * group], level2[2 * group + 1]} = compress(level1[3 * group], level1[3 * group + 1],
+                                                           level1[3 * group + 2]);
+    end
+    level2[8] = level1[12];
+    for (int group = 0; group < 3; group++) begin
+      {level3[2 * group], level3[2 * group + 1]} = compress(level2[3 * group], level2[3 * group + 1],
+                                                           level2[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {level4[2 * group], level4[2 * group + 1]} = compress(level3[3 * group], level3[3 * group + 1],
+                                                           level3[3 * group + 2]);
+    end
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    {sum, carry} = compress(level5[0], level5[1], level5[2]);
+  end
 
 endmodule

@@ -17,65 +17,89 @@ module cfe_solver_root (
   logic [31:0] operand;                // pivot bits not yet consumed
   logic [17:0] rest;                   // remainder of the root, then of the division
   logic [15:0] root;
-  logic [17:0] triple;                 // three times the root
 
-  // ROOT DIGIT
+  // PREFIX ADDER
+  // Brent-Kung carry tree with a carry in; the root has the slack for its depth.
+  function automatic logic [22:0] add_sparse(input logic [22:0] x, input logic [22:0] y, input logic carry_in);
+    logic [22:0] generate_bits;
+    logic [22:0] propagate_bits;
+    logic [22:0] carry_out;
+    logic [22:0] spans;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    carry_out = generate_bits;
+    carry_out[0] |= propagate_bits[0] & carry_in;
+    spans = propagate_bits;
+    for (int span = 1; span < 23; span *= 2) begin
+      for (int bit_index = 2 * span - 1; bit_index < 23; bit_index += 2 * span) begin
+        carry_out[bit_index] |= spans[bit_index] & carry_out[bit_index - span];
+        spans[bit_index] &= spans[bit_index - span];
+      end
+    end
+    for (int span = 8; span >= 1; span /= 2) begin
+      for (int bit_index = 3 * span - 1; bit_index < 23; bit_index += 2 * span) begin
+        carry_out[bit_index] |= spans[bit_index] & carry_out[bit_index - span];
+        spans[bit_index] &= spans[bit_index - span];
+      end
+    end
+    return propagate_bits ^ {carry_out[21:0], carry_in};
+  endfunction
+
+  // TRIAL SUBTRACTIONS
   // All three trial remainders are formed at once and the sign bits pick the digit, so
-  // no subtraction follows the comparison.
+  // no subtraction follows the comparison. The root and the division never run together,
+  // so they share the three subtractors. The root's third trial subtracts 24 * root + 9,
+  // which is 3 * root + 1 three bits up with a one below; the division's is 3 * root.
   logic [21:0] root_rest;
+  logic [17:0] divide_rest;
+  logic        dividing;
+  logic [22:0] triple;
+  logic [21:0] trial_rest;
+  logic [21:0] trial_one;
+  logic [21:0] trial_two;
+  logic [21:0] trial_three;
   logic [22:0] less_one;
   logic [22:0] less_two;
   logic [22:0] less_three;
-  logic [1:0]  root_digit;
-  logic [21:0] root_left;
+  logic [1:0]  digit;
+  logic [21:0] left;
 
   assign root_rest = {rest, operand[31:28]};
-  assign less_one = {1'b0, root_rest} - {4'b0000, root, 3'b001};
-  assign less_two = {1'b0, root_rest} - {3'b000, root, 4'b0100};
-  assign less_three = {1'b0, root_rest} - ({3'b000, root, 4'b0000} + {4'b0000, root, 3'b000} + 23'd9);
+  assign divide_rest = {rest[15:0], 2'b00};
+  assign dividing = (state == DIVIDE);
+  assign triple = add_sparse(23'({root, 1'b0}), 23'(root), !dividing);
 
   always_comb begin
-    if (!less_three[22]) begin
-      root_digit = 2'd3;
-      root_left = less_three[21:0];
-    end else if (!less_two[22]) begin
-      root_digit = 2'd2;
-      root_left = less_two[21:0];
-    end else if (!less_one[22]) begin
-      root_digit = 2'd1;
-      root_left = less_one[21:0];
+    if (dividing) begin
+      trial_rest = 22'(divide_rest);
+      trial_one = 22'(root);
+      trial_two = 22'({root, 1'b0});
+      trial_three = triple[21:0];
     end else begin
-      root_digit = 2'd0;
-      root_left = root_rest;
+      trial_rest = root_rest;
+      trial_one = 22'({root, 3'b001});
+      trial_two = 22'({root, 4'b0100});
+      trial_three = {triple[18:0], 3'b001};
     end
   end
 
-  // QUOTIENT DIGIT
-  logic [17:0] divide_rest;
-  logic [18:0] minus_one;
-  logic [18:0] minus_two;
-  logic [18:0] minus_three;
-  logic [1:0]  divide_digit;
-  logic [17:0] divide_left;
-
-  assign divide_rest = {rest[15:0], 2'b00};
-  assign minus_one = {1'b0, divide_rest} - {3'b000, root};
-  assign minus_two = {1'b0, divide_rest} - {2'b00, root, 1'b0};
-  assign minus_three = {1'b0, divide_rest} - {1'b0, triple};
+  assign less_one = add_sparse({1'b0, trial_rest}, ~{1'b0, trial_one}, 1'b1);
+  assign less_two = add_sparse({1'b0, trial_rest}, ~{1'b0, trial_two}, 1'b1);
+  assign less_three = add_sparse({1'b0, trial_rest}, ~{1'b0, trial_three}, 1'b1);
 
   always_comb begin
-    if (!minus_three[18]) begin
-      divide_digit = 2'd3;
-      divide_left = minus_three[17:0];
-    end else if (!minus_two[18]) begin
-      divide_digit = 2'd2;
-      divide_left = minus_two[17:0];
-    end else if (!minus_one[18]) begin
-      divide_digit = 2'd1;
-      divide_left = minus_one[17:0];
+    if (!less_three[22]) begin
+      digit = 2'd3;
+      left = less_three[21:0];
+    end else if (!less_two[22]) begin
+      digit = 2'd2;
+      left = less_two[21:0];
+    end else if (!less_one[22]) begin
+      digit = 2'd1;
+      left = less_one[21:0];
     end else begin
-      divide_digit = 2'd0;
-      divide_left = divide_rest;
+      digit = 2'd0;
+      left = trial_rest;
     end
   end
 
@@ -135,17 +159,16 @@ module cfe_solver_root (
       end
       ROOT: begin
         operand <= {operand[27:0], 4'b0000};
-        rest <= root_left[17:0];
-        root <= {root[13:0], root_digit};
+        rest <= left[17:0];
+        root <= {root[13:0], digit};
       end
       SETUP: begin
-        triple <= {1'b0, root, 1'b0} + {2'b00, root};
         rest <= 18'd8;
         recip <= '0;
       end
       DIVIDE: begin
-        rest <= divide_left;
-        recip <= {recip[25:0], divide_digit};
+        rest <= left[17:0];
+        recip <= {recip[25:0], digit};
       end
     endcase
   end
