@@ -55,6 +55,7 @@ module cfe_solver (
   localparam logic [1:0] F_RE = 2'd0;
   localparam logic [1:0] F_IM = 2'd1;
   localparam logic [1:0] F_SUM = 2'd2;
+  localparam logic [1:0] F_DIFF = 2'd3;
 
   localparam logic [2:0] P_ROUND30 = 3'd1;
   localparam logic [2:0] P_ROUND15 = 3'd2;
@@ -229,19 +230,26 @@ module cfe_solver (
   logic signed [34:0] a_value;
   logic [7:0]         a_pick;           // one-hot a_source of the fetch register
   logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD
+  logic [19:0]        a_entry;          // one-hot a_index of the fetch register
+  logic [19:0]        b_entry;          // one-hot b_index of the fetch register
 
-  // The sources are picked by one-hot flags loaded with the fetch register, so the
-  // operand multiplexer is a flat AND-OR.
+  // The sources and the store entries are picked by one-hot flags loaded with the fetch
+  // register, so the operand multiplexer is a flat AND-OR. Slots are below entry 10 and
+  // the middle vectors below entry 5.
   always_comb begin
     a_re = '0;
     a_im = '0;
-    if (a_pick[A_SLOT]) begin
-      a_re |= slot_re[fetch.a_index[3:0]];
-      a_im |= slot_im[fetch.a_index[3:0]];
+    for (int entry = 0; entry < 10; entry++) begin
+      if (a_pick[A_SLOT] && a_entry[entry]) begin
+        a_re |= slot_re[entry];
+        a_im |= slot_im[entry];
+      end
     end
-    if (a_pick[A_CSTORE]) begin
-      a_re |= 34'(signed'(c_store[fetch.a_index][33:17]));
-      a_im |= 34'(signed'(c_store[fetch.a_index][16:0]));
+    for (int entry = 0; entry < 20; entry++) begin
+      if (a_pick[A_CSTORE] && a_entry[entry]) begin
+        a_re |= 34'(signed'(c_store[entry][33:17]));
+        a_im |= 34'(signed'(c_store[entry][16:0]));
+      end
     end
     if (a_pick[A_COV]) begin
       a_re |= 34'(signed'(cov_rd_re));
@@ -275,17 +283,23 @@ module cfe_solver (
   always_comb begin
     b_re = '0;
     b_im = '0;
-    if (b_pick[B_SLOT]) begin
-      b_re |= slot_re[fetch.b_index[3:0]];
-      b_im |= slot_im[fetch.b_index[3:0]];
+    for (int entry = 0; entry < 10; entry++) begin
+      if (b_pick[B_SLOT] && b_entry[entry]) begin
+        b_re |= slot_re[entry];
+        b_im |= slot_im[entry];
+      end
     end
-    if (b_pick[B_CHAN]) begin
-      b_re |= 34'(signed'(chan_store[fetch.b_index][35:18]));
-      b_im |= 34'(signed'(chan_store[fetch.b_index][17:0]));
+    for (int entry = 0; entry < 20; entry++) begin
+      if (b_pick[B_CHAN] && b_entry[entry]) begin
+        b_re |= 34'(signed'(chan_store[entry][35:18]));
+        b_im |= 34'(signed'(chan_store[entry][17:0]));
+      end
     end
-    if (b_pick[B_MIDDLE]) begin
-      b_re |= 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b0}]));
-      b_im |= 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b1}]));
+    for (int entry = 0; entry < 5; entry++) begin
+      if (b_pick[B_MIDDLE] && b_entry[entry]) begin
+        b_re |= 34'(signed'(filter_store[2 * entry]));
+        b_im |= 34'(signed'(filter_store[2 * entry + 1]));
+      end
     end
     if (b_pick[B_CORR]) begin
       b_re |= 34'(signed'(reest_rd_re));
@@ -303,14 +317,16 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  always_comb begin
-    case (read_b_form)
-      F_RE: b_value = 35'(read_b_re);
-      F_IM: b_value = 35'(read_b_im);
-      F_SUM: b_value = 35'(read_b_re) + 35'(read_b_im);
-      default: b_value = 35'(read_b_im) - 35'(read_b_re);
-    endcase
-  end
+  // All four forms go through one adder: the unused word is cleared, and the difference
+  // adds the complement of the real word and a carry.
+  logic [34:0] b_real;
+  logic [34:0] b_imaginary;
+  logic        b_negate;
+
+  assign b_negate = (read_b_form == F_DIFF);
+  assign b_real = (read_b_form == F_IM) ? 35'd0 : 35'(read_b_re) ^ {35{b_negate}};
+  assign b_imaginary = (read_b_form == F_RE) ? 35'd0 : 35'(read_b_im);
+  assign b_value = b_imaginary + b_real + 35'(b_negate);
 
   // PORT ADDRESSES
   assign cov_rd_window = mode;
@@ -336,18 +352,24 @@ module cfe_solver (
     if (!rst_n) begin
       a_pick <= 8'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      a_entry <= 20'd1;
+      b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
       recip_index <= 3'd0;
     end else if (abort) begin
       a_pick <= 8'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      a_entry <= 20'd1;
+      b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
       recip_index <= 3'd0;
     end else if (op_ready) begin
       a_pick <= a_pick_next;
       b_pick <= b_pick_next;
+      a_entry <= 20'(1) << a_index;
+      b_entry <= 20'(1) << b_index;
       reest_rd_sel <= (a_source == A_CORR) || (b_source == B_CORR);
       reest_rd_index <= (b_source == B_CORR) ? b_index : a_index;
       recip_index <= (a_source == A_RECIP) ? a_index[2:0] : b_index[2:0];

@@ -39,10 +39,12 @@ module cfe_solver_mac (
   end
 
   function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
+    logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    total = x ^ y ^ z;
-    spill = ((x & y) | (x & z) | (y & z)) << 1;
+    differ = x ^ y;
+    total = differ ^ z;
+    spill = ((differ & z) | (~differ & x)) << 1;
     return {total, spill};
   endfunction
 
