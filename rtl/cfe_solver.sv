@@ -213,10 +213,25 @@ module cfe_solver (
   // operand share one as well.
   logic [27:0] recip_read;
   logic [38:0] diagonal_read;
-  logic [2:0]  recip_index;
+  logic [4:0]  recip_pick;             // one-hot reciprocal of the fetch register
+  logic [4:0]  diagonal_pick;
+  logic [19:0] a_entry;                // one-hot a_index of the fetch register
+  logic [19:0] b_entry;                // one-hot b_index of the fetch register
 
-  assign recip_read = recip[recip_index];
-  assign diagonal_read = diagonal[step_base ? base_index : fetch.a_index[2:0]];
+  assign diagonal_pick = step_base ? 5'(1) << base_index : a_entry[4:0];
+
+  always_comb begin
+    recip_read = '0;
+    diagonal_read = '0;
+    for (int entry = 0; entry < 5; entry++) begin
+      if (recip_pick[entry]) begin
+        recip_read |= recip[entry];
+      end
+      if (diagonal_pick[entry]) begin
+        diagonal_read |= diagonal[entry];
+      end
+    end
+  end
 
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
@@ -230,8 +245,6 @@ module cfe_solver (
   logic signed [34:0] a_value;
   logic [7:0]         a_pick;           // one-hot a_source of the fetch register
   logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD
-  logic [19:0]        a_entry;          // one-hot a_index of the fetch register
-  logic [19:0]        b_entry;          // one-hot b_index of the fetch register
 
   // The sources and the store entries are picked by one-hot flags loaded with the fetch
   // register, so the operand multiplexer is a flat AND-OR. Slots are below entry 10 and
@@ -356,7 +369,7 @@ module cfe_solver (
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
-      recip_index <= 3'd0;
+      recip_pick <= 5'd1;
     end else if (abort) begin
       a_pick <= 8'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
@@ -364,7 +377,7 @@ module cfe_solver (
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
-      recip_index <= 3'd0;
+      recip_pick <= 5'd1;
     end else if (op_ready) begin
       a_pick <= a_pick_next;
       b_pick <= b_pick_next;
@@ -372,7 +385,7 @@ module cfe_solver (
       b_entry <= 20'(1) << b_index;
       reest_rd_sel <= (a_source == A_CORR) || (b_source == B_CORR);
       reest_rd_index <= (b_source == B_CORR) ? b_index : a_index;
-      recip_index <= (a_source == A_RECIP) ? a_index[2:0] : b_index[2:0];
+      recip_pick <= 5'(1) << ((a_source == A_RECIP) ? a_index[2:0] : b_index[2:0]);
     end
   end
 
@@ -503,9 +516,9 @@ module cfe_solver (
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
-  // The limit is the lowest accumulator bit that must still equal the sign, and it is
-  // registered already expanded to the mask of the bits at or above it.
+  // The limit is the lowest accumulator bit that must still equal the sign.
   logic [6:0]  limit;
+  logic [6:0]  limit_bit;
   logic [64:0] limit_mask;
 
   always_comb begin
@@ -521,8 +534,12 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
+    limit_bit <= limit;
+  end
+
+  always_comb begin
     for (int bit_index = 0; bit_index < 65; bit_index++) begin
-      limit_mask[bit_index] <= (7'(bit_index) >= limit);
+      limit_mask[bit_index] = (7'(bit_index) >= limit_bit);
     end
   end
 

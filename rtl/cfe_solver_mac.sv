@@ -44,7 +44,7 @@ module cfe_solver_mac (
     logic [65:0] spill;
     differ = x ^ y;
     total = differ ^ z;
-    spill = ((differ & z) | (~differ & x)) << 1;
+    spill = ((differ & z) | (~differ & y)) << 1;
     return {total, spill};
   endfunction
 

@@ -27,7 +27,7 @@ module cfe_solver_mul (
     logic [65:0] spill;
     differ = x ^ y;
     total = differ ^ z;
-    spill = ((differ & z) | (~differ & x)) << 1;
+    spill = ((differ & z) | (~differ & y)) << 1;
     return {total, spill};
   endfunction
 
@@ -57,8 +57,8 @@ module cfe_solver_mul (
       one = group[0] ^ group[1];
       two = (group == 3'b011) || (group == 3'b100);
       negative = group[2];
-      magnitude = one ? a_wide : (two ? {a_wide[34:0], 1'b0} : 36'd0);
-      term = negative ? ~magnitude : magnitude;
+      magnitude = ({36{one}} & a_wide) | ({36{two}} & {a_wide[34:0], 1'b0});
+      term = magnitude ^ {36{negative}};
       rows[digit] |= 66'({~term[35], term[34:0]}) << (2 * digit);
       rows[digit + 1][2 * digit] = negative;
     end
