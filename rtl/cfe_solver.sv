@@ -91,10 +91,8 @@ module cfe_solver (
   } control_t;
 
   typedef struct packed {
-    logic [2:0] a_source;
     logic [4:0] a_index;
     logic [1:0] a_form;
-    logic [3:0] b_source;
     logic [4:0] b_index;
     logic [1:0] b_form;
     control_t   control;
@@ -422,13 +420,13 @@ module cfe_solver (
 
   always_comb begin
     stall = 1'b0;
-    if (fetch.a_source == A_SLOT && pending_slot[fetch.a_index[3:0]]) begin
+    if (a_pick[A_SLOT] && |(pending_slot & a_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (fetch.b_source == B_SLOT && pending_slot[fetch.b_index[3:0]]) begin
+    if (b_pick[B_SLOT] && |(pending_slot & b_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (fetch.b_source == B_MIDDLE && pending_middle[fetch.b_index[2:0]]) begin
+    if (b_pick[B_MIDDLE] && |(pending_middle & b_entry[4:0])) begin
       stall = 1'b1;
     end
   end
@@ -459,10 +457,8 @@ module cfe_solver (
       stage4 <= '0;
     end else begin
       if (op_ready) begin
-        fetch.a_source <= a_source;
         fetch.a_index <= a_index;
         fetch.a_form <= a_form;
-        fetch.b_source <= b_source;
         fetch.b_index <= b_index;
         fetch.b_form <= b_form;
         fetch.control.valid <= op_valid;

@@ -97,19 +97,22 @@ module cfe_solver_mac (
   // RESULT SHIFTERS
   // The accumulator enters 28 bits up, so amounts below 28 shift left, which the
   // normalisation of small matrices needs. The largest steps come first, so that each
-  // step keeps only the bits that the smaller steps can still reach.
+  // step keeps only the bits that the smaller steps can still reach. Amounts stay below
+  // 96 (at most 60 plus a shift of 31 or 28 plus a drop of 63), so the steps of 64 and
+  // 32 never combine and share one multiplexer.
   function automatic logic [33:0] extract(input logic [65:0] value, input logic [6:0] shift_amount);
-    logic [96:0] step64;
+    logic [96:0] start;
     logic [64:0] step32;
     logic [48:0] step16;
     logic [40:0] step8;
     logic [36:0] step4;
     logic [34:0] step2;
-    step64 = 97'(signed'({value, 28'd0}));
+    start = 97'(signed'({value, 28'd0}));
     if (shift_amount[6]) begin
-      step64 = 97'(signed'(step64[96:64]));
+      step32 = 65'(signed'(start[96:64]));
+    end else begin
+      step32 = shift_amount[5] ? start[96:32] : start[64:0];
     end
-    step32 = shift_amount[5] ? step64[96:32] : step64[64:0];
     step16 = shift_amount[4] ? step32[64:16] : step32[48:0];
     step8 = shift_amount[3] ? step16[48:8] : step16[40:0];
     step4 = shift_amount[2] ? step8[40:4] : step8[36:0];
