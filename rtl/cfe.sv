@@ -537,25 +537,48 @@ module cfe #(
   logic         sweep_valid;
   logic [7:0]   sweep_symbol;
   logic [103:0] sweep_y_flat;
+  logic         cov_load;
+  logic         cov_multiply;
+  logic [25:0]  cov_pair_first;
+  logic [25:0]  cov_pair_second;
+  logic [25:0]  cov_power;
+  logic [25:0]  cov_cross_left;
+  logic [25:0]  cov_cross_third;
+  logic         cov_cross_negate;
+  logic [103:0] pair_products;
+  logic [51:0]  cross_products;
+  logic [51:0]  power_products;
 
+  // The covariance products are formed on the whitening multipliers
   cfe_cov u_cov (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
-    .abort          (abort),
-    .search_start   (search_start),
-    .sweep_start    (sweep_start),
-    .rerun_y_valid  (rerun_y_valid),
-    .rerun_y_symbol (rerun_y_symbol),
-    .rerun_y_flat   (rerun_y_flat),
-    .sweep_valid    (sweep_valid),
-    .sweep_symbol   (sweep_symbol),
-    .sweep_y_flat   (sweep_y_flat),
-    .cov_idle       (cov_idle),
-    .cov_rd_window  (cov_rd_window),
-    .cov_rd_pair    (cov_rd_pair),
-    .cov_rd_re      (cov_rd_re),
-    .cov_rd_im      (cov_rd_im)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .abort            (abort),
+    .search_start     (search_start),
+    .sweep_start      (sweep_start),
+    .rerun_y_valid    (rerun_y_valid),
+    .rerun_y_symbol   (rerun_y_symbol),
+    .rerun_y_flat     (rerun_y_flat),
+    .sweep_valid      (sweep_valid),
+    .sweep_symbol     (sweep_symbol),
+    .sweep_y_flat     (sweep_y_flat),
+    .cov_idle         (cov_idle),
+    .cov_rd_window    (cov_rd_window),
+    .cov_rd_pair      (cov_rd_pair),
+    .cov_rd_re        (cov_rd_re),
+    .cov_rd_im        (cov_rd_im),
+    .cov_load         (cov_load),
+    .cov_multiply     (cov_multiply),
+    .cov_pair_first   (cov_pair_first),
+    .cov_pair_second  (cov_pair_second),
+    .cov_power        (cov_power),
+    .cov_cross_left   (cov_cross_left),
+    .cov_cross_third  (cov_cross_third),
+    .cov_cross_negate (cov_cross_negate),
+    .pair_products    (pair_products),
+    .cross_products   (cross_products),
+    .power_products   (power_products)
   );
 
   // SOLVER
@@ -632,30 +655,41 @@ module cfe #(
   logic [63:0] wm_data;
 
   cfe_whiten u_whiten (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .abort           (abort),
-    .ctx_hyp         (ctx_hyp),
-    .pass_start      (pass_start),
-    .pass_number     (pass_number),
-    .sweep_start     (sweep_start),
-    .white_m_flat    (white_m_flat),
-    .white_shift     (white_shift),
-    .chan_flat       (chan_flat),
-    .rd_req_whiten   (rd_req_whiten),
-    .rd_addr_whiten  (rd_addr_whiten),
-    .rd_gnt_whiten   (rd_gnt_whiten),
-    .rd_valid_whiten (rd_valid_whiten),
-    .rd_data         (rd_data),
-    .pass_written    (pass_written),
-    .wm_progress     (wm_progress),
-    .sweep_valid     (sweep_valid),
-    .sweep_symbol    (sweep_symbol),
-    .sweep_y_flat    (sweep_y_flat),
-    .wm_we           (wm_we),
-    .wm_addr         (wm_addr),
-    .wm_data         (wm_data)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .abort            (abort),
+    .ctx_hyp          (ctx_hyp),
+    .pass_start       (pass_start),
+    .pass_number      (pass_number),
+    .sweep_start      (sweep_start),
+    .white_m_flat     (white_m_flat),
+    .white_shift      (white_shift),
+    .chan_flat        (chan_flat),
+    .rd_req_whiten    (rd_req_whiten),
+    .rd_addr_whiten   (rd_addr_whiten),
+    .rd_gnt_whiten    (rd_gnt_whiten),
+    .rd_valid_whiten  (rd_valid_whiten),
+    .rd_data          (rd_data),
+    .pass_written     (pass_written),
+    .wm_progress      (wm_progress),
+    .sweep_valid      (sweep_valid),
+    .sweep_symbol     (sweep_symbol),
+    .sweep_y_flat     (sweep_y_flat),
+    .wm_we            (wm_we),
+    .wm_addr          (wm_addr),
+    .wm_data          (wm_data),
+    .cov_load         (cov_load),
+    .cov_multiply     (cov_multiply),
+    .cov_pair_first   (cov_pair_first),
+    .cov_pair_second  (cov_pair_second),
+    .cov_power        (cov_power),
+    .cov_cross_left   (cov_cross_left),
+    .cov_cross_third  (cov_cross_third),
+    .cov_cross_negate (cov_cross_negate),
+    .pair_products    (pair_products),
+    .cross_products   (cross_products),
+    .power_products   (power_products)
   );
 
   // WHITENED MEMORY

@@ -16,7 +16,18 @@ module cfe_cov (
   input  logic         cov_rd_window,
   input  logic [3:0]   cov_rd_pair,
   output logic [31:0]  cov_rd_re,
-  output logic [31:0]  cov_rd_im
+  output logic [31:0]  cov_rd_im,
+  output logic         cov_load,
+  output logic         cov_multiply,
+  output logic [25:0]  cov_pair_first,
+  output logic [25:0]  cov_pair_second,
+  output logic [25:0]  cov_power,
+  output logic [25:0]  cov_cross_left,
+  output logic [25:0]  cov_cross_third,
+  output logic         cov_cross_negate,
+  input  logic [103:0] pair_products,
+  input  logic [51:0]  cross_products,
+  input  logic [51:0]  power_products
 );
 
   localparam logic [7:0] WINDOW_FIRST = 8'd65;
@@ -88,8 +99,6 @@ module cfe_cov (
 
   // CLOCK GATES
   logic capture_clk;
-  logic operand_clk;
-  logic product_clk;
   logic sum_clk;
 
   cfe_clock_gate u_capture_gate (
@@ -97,20 +106,6 @@ module cfe_cov (
     .enable    (capture),
     .test_mode (test_mode),
     .gated_clk (capture_clk)
-  );
-
-  cfe_clock_gate u_operand_gate (
-    .clk       (clk),
-    .enable    (mac_active),
-    .test_mode (test_mode),
-    .gated_clk (operand_clk)
-  );
-
-  cfe_clock_gate u_product_gate (
-    .clk       (clk),
-    .enable    (operand_active),
-    .test_mode (test_mode),
-    .gated_clk (product_clk)
   );
 
   cfe_clock_gate u_sum_gate (
@@ -132,9 +127,12 @@ module cfe_cov (
   end
 
   // PAIR SCHEDULE
-  // Unit P forms the cross pairs (0,1) (0,2) (0,3) (1,2), one per step. Unit
-  // Q forms the real and then the imaginary part of (1,3) and of (2,3). Unit
-  // D forms |x_b|^2 of branch b in step b.
+  // The products are formed on the whitening multipliers, which are idle
+  // while the search reruns its winner and while the sweep streams. Unit P
+  // forms the cross pairs (0,1) (0,2) (0,3) (1,2), one per step. Unit Q forms
+  // the real and then the imaginary part of (1,3) and of (2,3). Unit D forms
+  // |x_b|^2 of branch b in step b. The samples are selected one cycle ahead
+  // of the products and go out as {re, im}.
   logic [1:0] p_first;
   logic [1:0] p_second;
   logic [1:0] q_first_branch;
@@ -149,124 +147,33 @@ module cfe_cov (
     q_first_branch = step[1] ? 2'd2 : 2'd1;
   end
 
-  // BOOTH DIGITS
-  // The right operand of every product is recoded into radix-4 digits when
-  // the operands are registered. A digit is {negative, two, one}. A product
-  // that the rings subtract is negated by inverting the sign of every digit,
-  // so the rings only add.
-  typedef logic [6:0][2:0] digits_t;
-
-  function automatic digits_t booth_digits(input logic signed [12:0] b, input logic negate);
-    logic [14:0] window;
-    window = {b[12], b, 1'b0};
-    for (int i = 0; i < 7; i++) begin
-      booth_digits[i][0] = window[2 * i] ^ window[2 * i + 1];
-      booth_digits[i][1] = (window[2 * i +: 3] == 3'b011) || (window[2 * i +: 3] == 3'b100);
-      booth_digits[i][2] = window[2 * i + 2] ^ negate;
-    end
-  endfunction
-
-  // OPERANDS
-  // The step selects the operands one cycle ahead of the products, so the
-  // wide sample multiplexers and the recoding stay out of the multiplier
-  // stage. The samples of the next symbol are captured in step 3 at the
-  // earliest, after the last selection has been taken.
-  logic signed [12:0] pa_re;
-  logic signed [12:0] pa_im;
-  digits_t            pb_re_digits;
-  digits_t            pb_im_digits;
-  digits_t            pb_im_negated;
-  logic signed [12:0] q_left;
-  logic signed [12:0] q_right;
-  digits_t            q_third_re_digits;
-  digits_t            q_third_im_digits;
-  logic signed [12:0] d_re;
-  logic signed [12:0] d_im;
-  digits_t            d_re_digits;
-  digits_t            d_im_digits;
-
-  always_ff @(posedge operand_clk) begin
-    pa_re <= sample_re[p_first];
-    pa_im <= sample_im[p_first];
-    pb_re_digits <= booth_digits(sample_re[p_second], 1'b0);
-    pb_im_digits <= booth_digits(sample_im[p_second], 1'b0);
-    pb_im_negated <= booth_digits(sample_im[p_second], 1'b1);
-    d_re <= sample_re[step];
-    d_im <= sample_im[step];
-    d_re_digits <= booth_digits(sample_re[step], 1'b0);
-    d_im_digits <= booth_digits(sample_im[step], 1'b0);
-
-    // Q forms re_i re_3 and im_i im_3 in even steps, im_i re_3 and re_i im_3 in odd ones
-    q_left <= step[0] ? sample_im[q_first_branch] : sample_re[q_first_branch];
-    q_right <= step[0] ? sample_re[q_first_branch] : sample_im[q_first_branch];
-    q_third_re_digits <= booth_digits(sample_re[3], 1'b0);
-    q_third_im_digits <= booth_digits(sample_im[3], step[0]);
-  end
+  // Q takes re_i and im_i in even steps and im_i and re_i in odd ones, where
+  // the second product is negated
+  assign cov_load = mac_active;
+  assign cov_multiply = operand_active;
+  assign cov_pair_first = {sample_re[p_first], sample_im[p_first]};
+  assign cov_pair_second = {sample_re[p_second], sample_im[p_second]};
+  assign cov_power = {sample_re[step], sample_im[step]};
+  assign cov_cross_third = {sample_re[3], sample_im[3]};
+  assign cov_cross_left = step[0] ? {sample_im[q_first_branch], sample_re[q_first_branch]}
+                                  : {sample_re[q_first_branch], sample_im[q_first_branch]};
+  assign cov_cross_negate = step[0];
 
   // PRODUCTS
   // x_i conj(x_j) has real part re_i re_j + im_i im_j and imaginary part
-  // im_i re_j - re_i im_j. Every product has its own register and the pairs
-  // of products are added in the ring adders. p_re_im holds -re_i im_j, and
-  // q_second the negated product in odd steps.
-  logic signed [25:0] p_re_re;
-  logic signed [25:0] p_im_im;
-  logic signed [25:0] p_im_re;
-  logic signed [25:0] p_re_im;
+  // im_i re_j - re_i im_j. Each pair of products is added in a ring adder.
+  logic signed [25:0] p_re_first;
+  logic signed [25:0] p_re_second;
+  logic signed [25:0] p_im_first;
+  logic signed [25:0] p_im_second;
   logic signed [25:0] q_first;
   logic signed [25:0] q_second;
   logic signed [25:0] d_first;
   logic signed [25:0] d_second;
 
-  // Seven rows, one per digit. A negative digit inverts its row, and the
-  // missing +1 is placed in the free low bits of the next row. Full-adder
-  // levels take the eight rows to two before the one carry chain.
-  function automatic logic signed [25:0] booth_product(input logic signed [12:0] a, input digits_t digits);
-    logic [25:0]      row;
-    logic [7:0][25:0] rows;
-    logic [25:0]      x;
-    logic [25:0]      y;
-    logic [25:0]      z;
-    int               count;
-    int               next;
-    for (int i = 0; i < 7; i++) begin
-      row = digits[i][0] ? 26'(a) : (digits[i][1] ? 26'(a) <<< 1 : 26'd0);
-      row = (row ^ {26{digits[i][2]}}) << (2 * i);
-      if (i > 0)
-        row[2 * i - 2] = digits[i - 1][2];
-      rows[i] = row;
-    end
-    rows[7] = 26'(digits[6][2]) << 12;
-
-    count = 8;
-    while (count > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        x = rows[i];
-        y = rows[i + 1];
-        z = rows[i + 2];
-        rows[next] = x ^ y ^ z;
-        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-        next += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        rows[next] = rows[i];
-        next++;
-      end
-      count = next;
-    end
-    booth_product = rows[0] + rows[1];
-  endfunction
-
-  always_ff @(posedge product_clk) begin
-    p_re_re <= booth_product(pa_re, pb_re_digits);
-    p_im_im <= booth_product(pa_im, pb_im_digits);
-    p_im_re <= booth_product(pa_im, pb_re_digits);
-    p_re_im <= booth_product(pa_re, pb_im_negated);
-    q_first <= booth_product(q_left, q_third_re_digits);
-    q_second <= booth_product(q_right, q_third_im_digits);
-    d_first <= booth_product(d_re, d_re_digits);
-    d_second <= booth_product(d_im, d_im_digits);
-  end
+  assign {p_re_first, p_re_second, p_im_first, p_im_second} = pair_products;
+  assign {q_first, q_second} = cross_products;
+  assign {d_first, d_second} = power_products;
 
   // ACCUMULATOR RINGS
   // Each ring holds the four sums that one unit output feeds, in step order.
@@ -284,8 +191,8 @@ module cfe_cov (
       q_sum[k] <= q_sum[k + 1];
       d_sum[k] <= d_sum[k + 1];
     end
-    p_re_sum[3] <= (sum_first ? '0 : p_re_sum[0]) + SUM_BITS'(p_re_re) + SUM_BITS'(p_im_im);
-    p_im_sum[3] <= (sum_first ? '0 : p_im_sum[0]) + SUM_BITS'(p_im_re) + SUM_BITS'(p_re_im);
+    p_re_sum[3] <= (sum_first ? '0 : p_re_sum[0]) + SUM_BITS'(p_re_first) + SUM_BITS'(p_re_second);
+    p_im_sum[3] <= (sum_first ? '0 : p_im_sum[0]) + SUM_BITS'(p_im_first) + SUM_BITS'(p_im_second);
     q_sum[3] <= (sum_first ? '0 : q_sum[0]) + SUM_BITS'(q_first) + SUM_BITS'(q_second);
     d_sum[3] <= (sum_first ? '0 : d_sum[0]) + SUM_BITS'(d_first) + SUM_BITS'(d_second);
   end

@@ -23,7 +23,18 @@ module cfe_whiten (
   output logic [7:0]   wm_progress,
   output logic         sweep_valid,
   output logic [7:0]   sweep_symbol,
-  output logic [103:0] sweep_y_flat
+  output logic [103:0] sweep_y_flat,
+  input  logic         cov_load,
+  input  logic         cov_multiply,
+  input  logic [25:0]  cov_pair_first,
+  input  logic [25:0]  cov_pair_second,
+  input  logic [25:0]  cov_power,
+  input  logic [25:0]  cov_cross_left,
+  input  logic [25:0]  cov_cross_third,
+  input  logic         cov_cross_negate,
+  output logic [103:0] pair_products,
+  output logic [51:0]  cross_products,
+  output logic [51:0]  power_products
 );
 
   localparam int ACC_BITS = 38;
@@ -303,32 +314,6 @@ module cfe_whiten (
   // Full-adder levels take the rows of a sum down to two, so every product has
   // a single carry-propagate adder. Carries out of the top bit are dropped, as
   // in the two's complement sum.
-  function automatic logic [1:0][26:0] reduce_derotation(input logic [16:0][26:0] rows);
-    logic [26:0] x;
-    logic [26:0] y;
-    logic [26:0] z;
-    int count;
-    int next;
-    count = 17;
-    while (count > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        x = rows[i];
-        y = rows[i + 1];
-        z = rows[i + 2];
-        rows[next] = x ^ y ^ z;
-        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-        next += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        rows[next] = rows[i];
-        next++;
-      end
-      count = next;
-    end
-    reduce_derotation = {rows[1], rows[0]};
-  endfunction
-
   function automatic logic [1:0][28:0] reduce_filter(input logic [7:0][28:0] rows);
     logic [28:0] x;
     logic [28:0] y;
@@ -353,39 +338,6 @@ module cfe_whiten (
       count = next;
     end
     reduce_filter = {rows[1], rows[0]};
-  endfunction
-
-  // The phasor values are recoded, so the late sample only selects rows. The
-  // +1 of a negated row goes into the two free low bits of the next row, and
-  // the last two are merged with the rounding constant into one row.
-  function automatic logic signed [26:0] derotated_part(input phase_digits_t first_digits, input logic signed [11:0] b_first,
-                                                       input phase_digits_t second_digits, input logic signed [11:0] b_second);
-    logic [2:0]        digit;
-    logic [26:0]       row;
-    logic [16:0][26:0] rows;
-    logic [1:0][26:0]  reduced;
-    logic [1:0]        carry;
-    carry = '0;
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 8; i++) begin
-        digit = p == 0 ? first_digits[i] : second_digits[i];
-        if (p == 0)
-          row = digit[0] ? 27'(b_first) : (digit[1] ? 27'(b_first) <<< 1 : 27'd0);
-        else
-          row = digit[0] ? 27'(b_second) : (digit[1] ? 27'(b_second) <<< 1 : 27'd0);
-        row = (row ^ {27{digit[2]}}) << (2 * i);
-        if (i > 0)
-          row[2 * i - 2] = carry[p];
-        rows[8 * p + i] = row;
-        carry[p] = digit[2];
-      end
-    end
-    row = 27'd8192;
-    row[14] = carry[0] ^ carry[1];
-    row[15] = carry[0] & carry[1];
-    rows[16] = row;
-    reduced = reduce_derotation(rows);
-    derotated_part = reduced[0] + reduced[1];
   endfunction
 
   function automatic logic signed [28:0] filter_product(input logic signed [15:0] a, input logic signed [12:0] b,
@@ -417,19 +369,12 @@ module cfe_whiten (
   logic [71:0] held_word;
   logic [1:0]  derot_branch;
   logic        derot_active;
-  logic [23:0] derot_sample;
-  logic signed [11:0] derot_in_re;
-  logic signed [11:0] derot_in_im;
-  logic signed [26:0] derot_sum_re;     // bits above 26 never reach the result
-  logic signed [26:0] derot_sum_im;
   logic signed [12:0] new_re;
   logic signed [12:0] new_im;
-  phase_digits_t      sin_negative_digits;
   logic [3:0][12:0]   held_re;
   logic [3:0][12:0]   held_im;
 
   assign derot_active = data_return || stage1 || stage2 || stage3;
-  assign derot_sample = (rd_data[95:72] & {24{sample_gate}}) | held_word[71:48];
 
   always_comb begin
     derot_branch = 2'd0;
@@ -441,19 +386,18 @@ module cfe_whiten (
       derot_branch = 2'd3;
   end
 
-  assign derot_in_re = derot_sample[23:12];
-  assign derot_in_im = derot_sample[11:0];
-
-  always_comb begin
-    sin_negative_digits = sin_digits;
-    for (int i = 0; i < 8; i++)
-      sin_negative_digits[i][2] = sin_negated[i];
-  end
-
-  assign derot_sum_re = derotated_part(cos_digits, derot_in_re, sin_digits, derot_in_im);
-  assign derot_sum_im = derotated_part(cos_digits, derot_in_im, sin_negative_digits, derot_in_re);
-  assign new_re = derot_sum_re[26:14];
-  assign new_im = derot_sum_im[26:14];
+  // The derotation is a module of its own so that synthesis maps it apart
+  // from the rest of the unit, and changes elsewhere leave its timing alone.
+  cfe_whiten_derotate u_derotate (
+    .returned    (rd_data[95:72]),
+    .sample_gate (sample_gate),
+    .held        (held_word[71:48]),
+    .cos_digits  (cos_digits),
+    .sin_digits  (sin_digits),
+    .sin_negated (sin_negated),
+    .new_re      (new_re),
+    .new_im      (new_im)
+  );
 
   logic word_clk;
 
@@ -561,7 +505,8 @@ module cfe_whiten (
   // OPERAND SCHEDULE
   // Unit A sums row 3, unit B row 0 and then row 2, and unit C, with two
   // multipliers, the real and then the imaginary part of row 1. A symbol takes
-  // four loads and a tap beat eight (high parts, then low parts).
+  // four loads and a tap beat eight (high parts, then low parts). Outside the
+  // passes, cov_load takes the operands of u_cov instead.
   logic tap_loading;
   logic symbol_loading;
   logic load;
@@ -607,9 +552,9 @@ module cfe_whiten (
   logic               b_take_new;
   logic               c_take_new;
 
-  assign a_take_new = !tap_loading;
-  assign b_take_new = !tap_loading && (derot_branch == 2'd0);
-  assign c_take_new = !tap_loading && !derot_branch[1];
+  assign a_take_new = symbol_loading;
+  assign b_take_new = symbol_loading && (derot_branch == 2'd0);
+  assign c_take_new = symbol_loading && !derot_branch[1];
   assign a_next_v_re = a_take_new ? new_re : a_early_v_re;
   assign a_next_v_im = a_take_new ? new_im : a_early_v_im;
   assign b_next_v_re = b_take_new ? new_re : b_early_v_re;
@@ -638,10 +583,14 @@ module cfe_whiten (
     end else begin
       a_next_m_re = m_re[3][derot_branch];
       a_next_m_im = m_im[3][derot_branch];
-      a_early_v_re = '0;
-      a_early_v_im = '0;
+      a_early_v_re = cov_pair_first[12:0];
+      a_early_v_im = cov_pair_first[25:13];
       a_next_base = (derot_branch == 2'd0) ? BASE_HALF : BASE_ACC;
       a_next_final = (derot_branch == 2'd3);
+    end
+    if (cov_load) begin
+      a_next_m_re = 16'($signed(cov_pair_second[25:13]));
+      a_next_m_im = 16'($signed(cov_pair_second[12:0]));
     end
   end
 
@@ -743,6 +692,12 @@ module cfe_whiten (
         end
       endcase
     end
+    if (cov_load) begin
+      b_next_m_re = 16'($signed(cov_power[25:13]));
+      b_next_m_im = 16'($signed(cov_power[12:0]));
+      b_early_v_re = cov_power[12:0];
+      b_early_v_im = cov_power[25:13];
+    end
   end
 
   always_comb begin
@@ -783,6 +738,13 @@ module cfe_whiten (
       c_early_v_first = c_source_re;
       c_early_v_second = c_source_im;
     end
+    if (cov_load) begin
+      c_next_m_first = 16'($signed(cov_cross_left[25:13]));
+      c_next_m_second = 16'($signed(cov_cross_left[12:0]));
+      c_next_negate = cov_cross_negate;
+      c_early_v_first = cov_cross_third[25:13];
+      c_early_v_second = cov_cross_third[12:0];
+    end
   end
 
   // OPERAND REGISTERS
@@ -804,7 +766,7 @@ module cfe_whiten (
 
   cfe_clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load || cov_load),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
@@ -923,7 +885,7 @@ module cfe_whiten (
 
   cfe_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (product_valid),
+    .enable    (product_valid || cov_multiply),
     .test_mode (test_mode),
     .gated_clk (product_clk)
   );
@@ -939,6 +901,21 @@ module cfe_whiten (
     b_im_second <= filter_product(b_m_im, b_v_re, 1'b0);
     c_first <= filter_product(c_m_first, c_v_first, 1'b0);
     c_second <= filter_product(c_m_second, c_v_second, c_negate);
+  end
+
+  // COVARIANCE PRODUCTS
+  // With m = x_j and v = (im_i, re_i), unit A gives the real part of
+  // x_i conj(x_j) in its imaginary products and the imaginary part in its
+  // real ones. Unit B squares a branch the same way, and unit C forms the
+  // cross pairs with branch 3. Every product fits in 26 bits.
+  assign pair_products = {a_im_first[25:0], a_im_second[25:0], a_re_first[25:0], a_re_second[25:0]};
+  assign power_products = {b_im_first[25:0], b_im_second[25:0]};
+  assign cross_products = {c_first[25:0], c_second[25:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cov_load)
+      assert (!load)
+        else $error("covariance operands loaded during a pass");
   end
 
   // SUMS
@@ -1137,5 +1114,102 @@ module cfe_whiten (
       assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10)) || (wm_progress > $past(rd_addr_whiten, 10) + 8'd5))
         else $error("whitened write of symbol %0d later than 10 cycles after its read", $past(rd_addr_whiten, 10));
   end
+
+endmodule
+
+// Derotation of one sample by the recoded phasor.
+module cfe_whiten_derotate (
+  input  logic        [23:0]     returned,
+  input  logic                   sample_gate,
+  input  logic        [23:0]     held,
+  input  logic        [7:0][2:0] cos_digits,
+  input  logic        [7:0][2:0] sin_digits,
+  input  logic        [7:0]      sin_negated,
+  output logic signed [12:0]     new_re,
+  output logic signed [12:0]     new_im
+);
+
+  typedef logic [7:0][2:0] phase_digits_t;
+
+  // CARRY-SAVE TREE
+  function automatic logic [1:0][26:0] reduce_derotation(input logic [16:0][26:0] rows);
+    logic [26:0] x;
+    logic [26:0] y;
+    logic [26:0] z;
+    int count;
+    int next;
+    count = 17;
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        x = rows[i];
+        y = rows[i + 1];
+        z = rows[i + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        rows[next] = rows[i];
+        next++;
+      end
+      count = next;
+    end
+    reduce_derotation = {rows[1], rows[0]};
+  endfunction
+
+  // ROWS
+  // The phasor values are recoded, so the late sample only selects rows. The
+  // +1 of a negated row goes into the two free low bits of the next row, and
+  // the last two are merged with the rounding constant into one row.
+  function automatic logic signed [26:0] derotated_part(input phase_digits_t first_digits, input logic signed [11:0] b_first,
+                                                       input phase_digits_t second_digits, input logic signed [11:0] b_second);
+    logic [2:0]        digit;
+    logic [26:0]       row;
+    logic [16:0][26:0] rows;
+    logic [1:0][26:0]  reduced;
+    logic [1:0]        carry;
+    carry = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        digit = p == 0 ? first_digits[i] : second_digits[i];
+        if (p == 0)
+          row = digit[0] ? 27'(b_first) : (digit[1] ? 27'(b_first) <<< 1 : 27'd0);
+        else
+          row = digit[0] ? 27'(b_second) : (digit[1] ? 27'(b_second) <<< 1 : 27'd0);
+        row = (row ^ {27{digit[2]}}) << (2 * i);
+        if (i > 0)
+          row[2 * i - 2] = carry[p];
+        rows[8 * p + i] = row;
+        carry[p] = digit[2];
+      end
+    end
+    row = 27'd8192;
+    row[14] = carry[0] ^ carry[1];
+    row[15] = carry[0] & carry[1];
+    rows[16] = row;
+    reduced = reduce_derotation(rows);
+    derotated_part = reduced[0] + reduced[1];
+  endfunction
+
+  // SAMPLE SELECT
+  // The held word is empty whenever a read returns, so the select is an OR.
+  logic [23:0]        sample;
+  logic signed [26:0] sum_re;     // bits above 26 never reach the result
+  logic signed [26:0] sum_im;
+  phase_digits_t      sin_negative_digits;
+
+  assign sample = (returned & {24{sample_gate}}) | held;
+
+  always_comb begin
+    sin_negative_digits = sin_digits;
+    for (int i = 0; i < 8; i++)
+      sin_negative_digits[i][2] = sin_negated[i];
+  end
+
+  assign sum_re = derotated_part(cos_digits, sample[23:12], sin_digits, sample[11:0]);
+  assign sum_im = derotated_part(cos_digits, sample[11:0], sin_negative_digits, sample[23:12]);
+  assign new_re = sum_re[26:14];
+  assign new_im = sum_im[26:14];
 
 endmodule
