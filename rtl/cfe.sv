@@ -545,11 +545,11 @@ module cfe #(
   logic [25:0]  cov_cross_left;
   logic [25:0]  cov_cross_third;
   logic         cov_cross_negate;
-  logic [103:0] pair_products;
-  logic [51:0]  cross_products;
-  logic [51:0]  power_products;
+  logic         cov_sum;
+  logic [127:0] cov_bases;
+  logic [127:0] cov_sums;
 
-  // The covariance products are formed on the whitening multipliers
+  // The covariance products and sums are formed on the whitening units
   cfe_cov u_cov (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -576,9 +576,9 @@ module cfe #(
     .cov_cross_left   (cov_cross_left),
     .cov_cross_third  (cov_cross_third),
     .cov_cross_negate (cov_cross_negate),
-    .pair_products    (pair_products),
-    .cross_products   (cross_products),
-    .power_products   (power_products)
+    .cov_sum          (cov_sum),
+    .cov_bases        (cov_bases),
+    .cov_sums         (cov_sums)
   );
 
   // SOLVER
@@ -687,9 +687,9 @@ module cfe #(
     .cov_cross_left   (cov_cross_left),
     .cov_cross_third  (cov_cross_third),
     .cov_cross_negate (cov_cross_negate),
-    .pair_products    (pair_products),
-    .cross_products   (cross_products),
-    .power_products   (power_products)
+    .cov_sum          (cov_sum),
+    .cov_bases        (cov_bases),
+    .cov_sums         (cov_sums)
   );
 
   // WHITENED MEMORY

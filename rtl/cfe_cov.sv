@@ -25,9 +25,9 @@ module cfe_cov (
   output logic [25:0]  cov_cross_left,
   output logic [25:0]  cov_cross_third,
   output logic         cov_cross_negate,
-  input  logic [103:0] pair_products,
-  input  logic [51:0]  cross_products,
-  input  logic [51:0]  power_products
+  output logic         cov_sum,
+  output logic [127:0] cov_bases,
+  input  logic [127:0] cov_sums
 );
 
   localparam logic [7:0] WINDOW_FIRST = 8'd65;
@@ -127,8 +127,8 @@ module cfe_cov (
   end
 
   // PAIR SCHEDULE
-  // The products are formed on the whitening multipliers, which are idle
-  // while the search reruns its winner and while the sweep streams. Unit P
+  // The products and their sums are formed on the whitening units, which are
+  // idle while the search reruns its winner and while the sweep streams. Unit P
   // forms the cross pairs (0,1) (0,2) (0,3) (1,2), one per step. Unit Q forms
   // the real and then the imaginary part of (1,3) and of (2,3). Unit D forms
   // |x_b|^2 of branch b in step b. The samples are selected one cycle ahead
@@ -158,43 +158,37 @@ module cfe_cov (
   assign cov_cross_left = step[0] ? {sample_im[q_first_branch], sample_re[q_first_branch]}
                                   : {sample_re[q_first_branch], sample_im[q_first_branch]};
   assign cov_cross_negate = step[0];
-
-  // PRODUCTS
-  // x_i conj(x_j) has real part re_i re_j + im_i im_j and imaginary part
-  // im_i re_j - re_i im_j. Each pair of products is added in a ring adder.
-  logic signed [25:0] p_re_first;
-  logic signed [25:0] p_re_second;
-  logic signed [25:0] p_im_first;
-  logic signed [25:0] p_im_second;
-  logic signed [25:0] q_first;
-  logic signed [25:0] q_second;
-  logic signed [25:0] d_first;
-  logic signed [25:0] d_second;
-
-  assign {p_re_first, p_re_second, p_im_first, p_im_second} = pair_products;
-  assign {q_first, q_second} = cross_products;
-  assign {d_first, d_second} = power_products;
+  assign cov_sum = sum_active;
 
   // ACCUMULATOR RINGS
   // Each ring holds the four sums that one unit output feeds, in step order.
   // It turns once per step, so the sum being updated is at the head and all
-  // four are home after a symbol.
-  logic signed [SUM_BITS-1:0] p_re_sum [4];
-  logic signed [SUM_BITS-1:0] p_im_sum [4];
-  logic signed [SUM_BITS-1:0] q_sum [4];
-  logic signed [SUM_BITS-1:0] d_sum [4];
+  // four are home after a symbol. The newest sum of a ring is the whitening
+  // accumulator whose adder adds the products to the head. The passes reuse
+  // those accumulators only after the solve has read the sums.
+  logic signed [SUM_BITS-1:0] p_re_sum [3];
+  logic signed [SUM_BITS-1:0] p_im_sum [3];
+  logic signed [SUM_BITS-1:0] q_sum [3];
+  logic signed [SUM_BITS-1:0] d_sum [3];
+  logic signed [SUM_BITS-1:0] p_re_last;
+  logic signed [SUM_BITS-1:0] p_im_last;
+  logic signed [SUM_BITS-1:0] q_last;
+  logic signed [SUM_BITS-1:0] d_last;
+
+  assign {p_re_last, p_im_last, q_last, d_last} = cov_sums;
+  assign cov_bases = sum_first ? '0 : {p_re_sum[0], p_im_sum[0], q_sum[0], d_sum[0]};
 
   always_ff @(posedge sum_clk) begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       p_re_sum[k] <= p_re_sum[k + 1];
       p_im_sum[k] <= p_im_sum[k + 1];
       q_sum[k] <= q_sum[k + 1];
       d_sum[k] <= d_sum[k + 1];
     end
-    p_re_sum[3] <= (sum_first ? '0 : p_re_sum[0]) + SUM_BITS'(p_re_first) + SUM_BITS'(p_re_second);
-    p_im_sum[3] <= (sum_first ? '0 : p_im_sum[0]) + SUM_BITS'(p_im_first) + SUM_BITS'(p_im_second);
-    q_sum[3] <= (sum_first ? '0 : q_sum[0]) + SUM_BITS'(q_first) + SUM_BITS'(q_second);
-    d_sum[3] <= (sum_first ? '0 : d_sum[0]) + SUM_BITS'(d_first) + SUM_BITS'(d_second);
+    p_re_sum[2] <= p_re_last;
+    p_im_sum[2] <= p_im_last;
+    q_sum[2] <= q_last;
+    d_sum[2] <= d_last;
   end
 
   // READ PORT
@@ -217,8 +211,8 @@ module cfe_cov (
       end
       4'd4: cov_rd_re = d_sum[1];
       4'd5: begin
-        cov_rd_re = p_re_sum[3];
-        cov_rd_im = p_im_sum[3];
+        cov_rd_re = p_re_last;
+        cov_rd_im = p_im_last;
       end
       4'd6: begin
         cov_rd_re = q_sum[0];
@@ -227,9 +221,9 @@ module cfe_cov (
       4'd7: cov_rd_re = d_sum[2];
       4'd8: begin
         cov_rd_re = q_sum[2];
-        cov_rd_im = q_sum[3];
+        cov_rd_im = q_last;
       end
-      4'd9: cov_rd_re = d_sum[3];
+      4'd9: cov_rd_re = d_last;
       default: ;
     endcase
   end

@@ -32,9 +32,9 @@ module cfe_whiten (
   input  logic [25:0]  cov_cross_left,
   input  logic [25:0]  cov_cross_third,
   input  logic         cov_cross_negate,
-  output logic [103:0] pair_products,
-  output logic [51:0]  cross_products,
-  output logic [51:0]  power_products
+  input  logic         cov_sum,
+  input  logic [127:0] cov_bases,
+  output logic [127:0] cov_sums
 );
 
   localparam int ACC_BITS = 38;
@@ -861,6 +861,10 @@ module cfe_whiten (
         c_sum_base <= c_product_base;
         b_round_row2 <= b_product_row2;
         c_round_imag <= c_product_imag;
+      end else if (cov_multiply) begin
+        a_sum_base <= BASE_ACC;
+        b_sum_base <= BASE_ACC;
+        c_sum_base <= BASE_ACC;
       end
       a_round <= a_product_final;
       b_round <= b_product_final;
@@ -903,15 +907,6 @@ module cfe_whiten (
     c_second <= filter_product(c_m_second, c_v_second, c_negate);
   end
 
-  // COVARIANCE PRODUCTS
-  // With m = x_j and v = (im_i, re_i), unit A gives the real part of
-  // x_i conj(x_j) in its imaginary products and the imaginary part in its
-  // real ones. Unit B squares a branch the same way, and unit C forms the
-  // cross pairs with branch 3. Every product fits in 26 bits.
-  assign pair_products = {a_im_first[25:0], a_im_second[25:0], a_re_first[25:0], a_re_second[25:0]};
-  assign power_products = {b_im_first[25:0], b_im_second[25:0]};
-  assign cross_products = {c_first[25:0], c_second[25:0]};
-
   always_ff @(posedge clk) begin
     if (rst_n && cov_load)
       assert (!load)
@@ -940,17 +935,35 @@ module cfe_whiten (
     endcase
   endfunction
 
-  assign a_sum_re = base_of(a_acc_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
-  assign a_sum_im = base_of(a_acc_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
+  // COVARIANCE SUMS
+  // With m = x_j and v = (im_i, re_i), unit A gives the real part of
+  // x_i conj(x_j) in its imaginary sum and the imaginary part in its real
+  // one. Unit B squares a branch the same way, and unit C forms the cross
+  // pairs with branch 3. The running sums of u_cov enter through the
+  // accumulator input of the base, which the sum base selects in cov_sum
+  // cycles, and leave from the accumulators.
+  logic signed [ACC_BITS-1:0] a_start_re;
+  logic signed [ACC_BITS-1:0] a_start_im;
+  logic signed [ACC_BITS-1:0] b_start_im;
+  logic signed [ACC_BITS-1:0] c_start;
+
+  assign a_start_re = cov_sum ? ACC_BITS'($signed(cov_bases[95:64])) : a_acc_re;
+  assign a_start_im = cov_sum ? ACC_BITS'($signed(cov_bases[127:96])) : a_acc_im;
+  assign b_start_im = cov_sum ? ACC_BITS'($signed(cov_bases[31:0])) : b_acc_im;
+  assign c_start = cov_sum ? ACC_BITS'($signed(cov_bases[63:32])) : c_acc;
+  assign cov_sums = {a_acc_im[31:0], a_acc_re[31:0], c_acc[31:0], b_acc_im[31:0]};
+
+  assign a_sum_re = base_of(a_start_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
+  assign a_sum_im = base_of(a_start_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
   assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_re_first) + ACC_BITS'(b_re_second);
-  assign b_sum_im = base_of(b_acc_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
-  assign c_sum = base_of(c_acc, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
+  assign b_sum_im = base_of(b_start_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
+  assign c_sum = base_of(c_start, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
 
   logic acc_clk;
 
   cfe_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (sum_valid),
+    .enable    (sum_valid || cov_sum),
     .test_mode (test_mode),
     .gated_clk (acc_clk)
   );
