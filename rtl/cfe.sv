@@ -546,6 +546,7 @@ module cfe #(
   logic [25:0]  cov_cross_third;
   logic         cov_cross_negate;
   logic         cov_sum;
+  logic         cov_sum_first;
   logic [127:0] cov_bases;
   logic [127:0] cov_sums;
 
@@ -577,6 +578,7 @@ module cfe #(
     .cov_cross_third  (cov_cross_third),
     .cov_cross_negate (cov_cross_negate),
     .cov_sum          (cov_sum),
+    .cov_sum_first    (cov_sum_first),
     .cov_bases        (cov_bases),
     .cov_sums         (cov_sums)
   );
@@ -688,6 +690,7 @@ module cfe #(
     .cov_cross_third  (cov_cross_third),
     .cov_cross_negate (cov_cross_negate),
     .cov_sum          (cov_sum),
+    .cov_sum_first    (cov_sum_first),
     .cov_bases        (cov_bases),
     .cov_sums         (cov_sums)
   );

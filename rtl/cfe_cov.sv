@@ -26,6 +26,7 @@ module cfe_cov (
   output logic [25:0]  cov_cross_third,
   output logic         cov_cross_negate,
   output logic         cov_sum,
+  output logic         cov_sum_first,
   output logic [127:0] cov_bases,
   input  logic [127:0] cov_sums
 );
@@ -159,6 +160,7 @@ module cfe_cov (
                                   : {sample_re[q_first_branch], sample_im[q_first_branch]};
   assign cov_cross_negate = step[0];
   assign cov_sum = sum_active;
+  assign cov_sum_first = sum_first;
 
   // ACCUMULATOR RINGS
   // Each ring holds the four sums that one unit output feeds, in step order.
@@ -176,7 +178,7 @@ module cfe_cov (
   logic signed [SUM_BITS-1:0] d_last;
 
   assign {p_re_last, p_im_last, q_last, d_last} = cov_sums;
-  assign cov_bases = sum_first ? '0 : {p_re_sum[0], p_im_sum[0], q_sum[0], d_sum[0]};
+  assign cov_bases = {p_re_sum[0], p_im_sum[0], q_sum[0], d_sum[0]};
 
   always_ff @(posedge sum_clk) begin
     for (int k = 0; k < 2; k++) begin

@@ -33,6 +33,7 @@ module cfe_whiten (
   input  logic [25:0]  cov_cross_third,
   input  logic         cov_cross_negate,
   input  logic         cov_sum,
+  input  logic         cov_sum_first,
   input  logic [127:0] cov_bases,
   output logic [127:0] cov_sums
 );
@@ -340,23 +341,29 @@ module cfe_whiten (
     reduce_filter = {rows[1], rows[0]};
   endfunction
 
+  // A row is the 17-bit signed multiple of a. Its top bit is inverted in
+  // place of the sign extension, which adds 2^16 to the row, and the sum of
+  // those offsets is taken back by FILTER_SIGNS in the last row.
+  localparam logic [28:0] FILTER_SIGNS = 29'h0AAB0000;     // -(2^16 + 2^18 + ... + 2^28)
+
   function automatic logic signed [28:0] filter_product(input logic signed [15:0] a, input logic signed [12:0] b,
                                                        input logic negate);
     logic [14:0]      window;
     logic [2:0]       digit;
-    logic [28:0]      row;
-    logic [28:0]      carries;
+    logic [16:0]      part;
+    logic [28:0]      low;
     logic [7:0][28:0] rows;
     logic [1:0][28:0] reduced;
     window = {b[12], b, 1'b0};
-    carries = '0;
+    low = FILTER_SIGNS;
     for (int i = 0; i < 7; i++) begin
       digit = booth_digit(window[2 * i +: 3], negate);
-      row = digit[0] ? 29'(a) : (digit[1] ? 29'(a) <<< 1 : 29'd0);
-      rows[i] = (row ^ {29{digit[2]}}) << (2 * i);
-      carries[2 * i] = digit[2];
+      part = digit[0] ? 17'(a) : (digit[1] ? 17'(a) << 1 : 17'd0);
+      part = part ^ {17{digit[2]}};
+      rows[i] = 29'({!part[16], part[15:0]}) << (2 * i);
+      low[2 * i] = digit[2];
     end
-    rows[7] = carries;
+    rows[7] = low;
     reduced = reduce_filter(rows);
     filter_product = reduced[0] + reduced[1];
   endfunction
@@ -941,16 +948,21 @@ module cfe_whiten (
   // one. Unit B squares a branch the same way, and unit C forms the cross
   // pairs with branch 3. The running sums of u_cov enter through the
   // accumulator input of the base, which the sum base selects in cov_sum
-  // cycles, and leave from the accumulators.
+  // cycles, and leave from the accumulators. The first symbol after a restart
+  // adds to zero.
   logic signed [ACC_BITS-1:0] a_start_re;
   logic signed [ACC_BITS-1:0] a_start_im;
   logic signed [ACC_BITS-1:0] b_start_im;
   logic signed [ACC_BITS-1:0] c_start;
+  logic                       take_base;
+  logic                       take_acc;
 
-  assign a_start_re = cov_sum ? ACC_BITS'($signed(cov_bases[95:64])) : a_acc_re;
-  assign a_start_im = cov_sum ? ACC_BITS'($signed(cov_bases[127:96])) : a_acc_im;
-  assign b_start_im = cov_sum ? ACC_BITS'($signed(cov_bases[31:0])) : b_acc_im;
-  assign c_start = cov_sum ? ACC_BITS'($signed(cov_bases[63:32])) : c_acc;
+  assign take_base = cov_sum && !cov_sum_first;
+  assign take_acc = !cov_sum;
+  assign a_start_re = (ACC_BITS'($signed(cov_bases[95:64])) & {ACC_BITS{take_base}}) | (a_acc_re & {ACC_BITS{take_acc}});
+  assign a_start_im = (ACC_BITS'($signed(cov_bases[127:96])) & {ACC_BITS{take_base}}) | (a_acc_im & {ACC_BITS{take_acc}});
+  assign b_start_im = (ACC_BITS'($signed(cov_bases[31:0])) & {ACC_BITS{take_base}}) | (b_acc_im & {ACC_BITS{take_acc}});
+  assign c_start = (ACC_BITS'($signed(cov_bases[63:32])) & {ACC_BITS{take_base}}) | (c_acc & {ACC_BITS{take_acc}});
   assign cov_sums = {a_acc_im[31:0], a_acc_re[31:0], c_acc[31:0], b_acc_im[31:0]};
 
   assign a_sum_re = base_of(a_start_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
@@ -1145,13 +1157,13 @@ module cfe_whiten_derotate (
   typedef logic [7:0][2:0] phase_digits_t;
 
   // CARRY-SAVE TREE
-  function automatic logic [1:0][26:0] reduce_derotation(input logic [16:0][26:0] rows);
+  function automatic logic [1:0][26:0] reduce_derotation(input logic [15:0][26:0] rows);
     logic [26:0] x;
     logic [26:0] y;
     logic [26:0] z;
     int count;
     int next;
-    count = 17;
+    count = 16;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
@@ -1172,14 +1184,19 @@ module cfe_whiten_derotate (
   endfunction
 
   // ROWS
-  // The phasor values are recoded, so the late sample only selects rows. The
-  // +1 of a negated row goes into the two free low bits of the next row, and
-  // the last two are merged with the rounding constant into one row.
+  // The phasor values are recoded, so the late sample only selects rows. A
+  // row is the 13-bit signed multiple of the sample with its top bit inverted
+  // in place of the sign extension. The +1 of a negated row goes into the two
+  // free low bits of the next row. The last two, the rounding constant and the
+  // sum of the sign offsets go into the free top bits of the first rows.
+  localparam logic [26:0] DEROTATION_SIGNS = 27'h5558000;     // 2^13 - 2 (2^12 + 2^14 + ... + 2^26)
+
   function automatic logic signed [26:0] derotated_part(input phase_digits_t first_digits, input logic signed [11:0] b_first,
                                                        input phase_digits_t second_digits, input logic signed [11:0] b_second);
     logic [2:0]        digit;
+    logic [12:0]       part;
     logic [26:0]       row;
-    logic [16:0][26:0] rows;
+    logic [15:0][26:0] rows;
     logic [1:0][26:0]  reduced;
     logic [1:0]        carry;
     carry = '0;
@@ -1187,20 +1204,19 @@ module cfe_whiten_derotate (
       for (int i = 0; i < 8; i++) begin
         digit = p == 0 ? first_digits[i] : second_digits[i];
         if (p == 0)
-          row = digit[0] ? 27'(b_first) : (digit[1] ? 27'(b_first) <<< 1 : 27'd0);
+          part = digit[0] ? 13'(b_first) : (digit[1] ? 13'(b_first) << 1 : 13'd0);
         else
-          row = digit[0] ? 27'(b_second) : (digit[1] ? 27'(b_second) <<< 1 : 27'd0);
-        row = (row ^ {27{digit[2]}}) << (2 * i);
+          part = digit[0] ? 13'(b_second) : (digit[1] ? 13'(b_second) << 1 : 13'd0);
+        part = part ^ {13{digit[2]}};
+        row = 27'({!part[12], part[11:0]}) << (2 * i);
         if (i > 0)
           row[2 * i - 2] = carry[p];
         rows[8 * p + i] = row;
         carry[p] = digit[2];
       end
     end
-    row = 27'd8192;
-    row[14] = carry[0] ^ carry[1];
-    row[15] = carry[0] & carry[1];
-    rows[16] = row;
+    rows[0] = rows[0] | DEROTATION_SIGNS | (27'(carry[0]) << 14);
+    rows[8] = rows[8] | (27'(carry[1]) << 14);
     reduced = reduce_derotation(rows);
     derotated_part = reduced[0] + reduced[1];
   endfunction
