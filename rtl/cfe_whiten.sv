@@ -233,16 +233,14 @@ module cfe_whiten (
 
   // PHASOR
   // A read granted in cycle t returns in t+4, and phases p0, p1, p0, p1 of the
-  // symbol must meet branches 0 to 3 from then on. The phasor answers four
-  // cycles after a load and its output is recoded into a register, so every
-  // phase is loaded one cycle ahead, from the next values of since_grant and
-  // symbol_phase. This is exact because the whitening read is never refused.
+  // symbol must meet branches 0 to 3 from then on. A phase reaches the digit
+  // registers five cycles after it is loaded, so every phase is loaded one
+  // cycle ahead, from the next values of since_grant and symbol_phase. This is
+  // exact because the whitening read is never refused.
   logic [15:0] symbol_phase;
   logic [15:0] symbol_phase_next;
   logic [1:0]  since_grant_next;
   logic [15:0] load_phase;
-  logic signed [15:0] cos_value;
-  logic signed [15:0] sin_value;
 
   always_comb begin
     since_grant_next = since_grant;
@@ -263,15 +261,60 @@ module cfe_whiten (
     symbol_phase <= symbol_phase_next;
   end
 
-  cfe_phasor u_phasor (
-    .clk        (unit_clk),
-    .load       (1'b1),
-    .load_phase (load_phase),
-    .advance    (1'b0),
-    .step       (16'd0),
-    .cos_value  (cos_value),
-    .sin_value  (sin_value)
+  // The phase is loaded every cycle, so the lookup of cfe_phasor is built
+  // here without its accumulator. The quadrant signs are applied to the
+  // digits instead of the values: negating every digit of a recoded value
+  // gives the same products as recoding its negation. The table address
+  // waits one more cycle in place of the phasor's value register.
+  logic [15:0] phase;
+  logic [9:0]  table_index;
+  logic [7:0]  offset;
+  logic        past_octant;
+  logic [1:0]  address_quadrant [2];
+  logic        address_swap [2];
+  logic [7:0]  octant_address [2];
+  logic [14:0] sin_entry;
+  logic [14:0] cos_entry;
+  logic [14:0] sin_magnitude;
+  logic [14:0] cos_magnitude;
+  logic [1:0]  magnitude_quadrant;
+  logic        magnitude_swap;
+  logic [15:0] cos_positive;
+  logic [15:0] sin_positive;
+  logic        cos_negative;
+  logic        sin_negative;
+
+  assign table_index = phase[15:6] + 10'(phase[5]);
+  assign offset = table_index[7:0];
+  assign past_octant = offset[7] && (offset[6:0] != 7'd0);
+
+  always_ff @(posedge unit_clk) begin
+    phase <= load_phase;
+    address_quadrant[0] <= table_index[9:8];
+    address_swap[0] <= past_octant ^ table_index[8];
+    octant_address[0] <= past_octant ? 8'd0 - offset : offset;
+    address_quadrant[1] <= address_quadrant[0];
+    address_swap[1] <= address_swap[0];
+    octant_address[1] <= octant_address[0];
+  end
+
+  cfe_sine_table u_table (
+    .address   (octant_address[1]),
+    .sin_value (sin_entry),
+    .cos_value (cos_entry)
   );
+
+  always_ff @(posedge unit_clk) begin
+    sin_magnitude <= sin_entry;
+    cos_magnitude <= cos_entry;
+    magnitude_quadrant <= address_quadrant[1];
+    magnitude_swap <= address_swap[1];
+  end
+
+  assign cos_positive = {1'b0, magnitude_swap ? sin_magnitude : cos_magnitude};
+  assign sin_positive = {1'b0, magnitude_swap ? cos_magnitude : sin_magnitude};
+  assign cos_negative = magnitude_quadrant[0] ^ magnitude_quadrant[1];
+  assign sin_negative = magnitude_quadrant[1];
 
   // BOOTH PRODUCTS
   // The right operand is recoded in radix-4 digits and every digit selects
@@ -302,10 +345,10 @@ module cfe_whiten (
   phase_digits_t sin_recoded;
   logic [7:0]    sin_negated;
 
-  assign sin_recoded = recode_phase(sin_value, 1'b0);
+  assign sin_recoded = recode_phase(sin_positive, sin_negative);
 
   always_ff @(posedge unit_clk) begin
-    cos_digits <= recode_phase(cos_value, 1'b0);
+    cos_digits <= recode_phase(cos_positive, cos_negative);
     sin_digits <= sin_recoded;
     for (int i = 0; i < 8; i++)
       sin_negated[i] <= !sin_recoded[i][2];
