@@ -55,6 +55,7 @@ module cfe_solver (
   localparam logic [1:0] F_RE = 2'd0;
   localparam logic [1:0] F_IM = 2'd1;
   localparam logic [1:0] F_SUM = 2'd2;
+  localparam logic [1:0] F_DIFF = 2'd3;
 
   localparam logic [2:0] P_ROUND30 = 3'd1;
   localparam logic [2:0] P_ROUND15 = 3'd2;
@@ -90,10 +91,8 @@ module cfe_solver (
   } control_t;
 
   typedef struct packed {
-    logic [2:0] a_source;
     logic [4:0] a_index;
     logic [1:0] a_form;
-    logic [3:0] b_source;
     logic [4:0] b_index;
     logic [1:0] b_form;
     control_t   control;
@@ -190,7 +189,7 @@ module cfe_solver (
   );
 
   // STORES
-  logic [19:0][35:0] c_store;          // training correlations, 5 * branch + tap
+  logic [19:0][33:0] c_store;          // training correlations, 5 * branch + tap
   logic [19:0][35:0] chan_store;
   logic [9:0][31:0]  filter_store;
   logic [9:0][33:0]  slot_re;          // L, then its inverse, lower triangle
@@ -212,10 +211,25 @@ module cfe_solver (
   // operand share one as well.
   logic [27:0] recip_read;
   logic [38:0] diagonal_read;
-  logic [2:0]  recip_index;
+  logic [4:0]  recip_pick;             // one-hot reciprocal of the fetch register
+  logic [4:0]  diagonal_pick;
+  logic [19:0] a_entry;                // one-hot a_index of the fetch register
+  logic [19:0] b_entry;                // one-hot b_index of the fetch register
 
-  assign recip_read = recip[recip_index];
-  assign diagonal_read = diagonal[step_base ? base_index : fetch.a_index[2:0]];
+  assign diagonal_pick = step_base ? 5'(1) << base_index : a_entry[4:0];
+
+  always_comb begin
+    recip_read = '0;
+    diagonal_read = '0;
+    for (int entry = 0; entry < 5; entry++) begin
+      if (recip_pick[entry]) begin
+        recip_read |= recip[entry];
+      end
+      if (diagonal_pick[entry]) begin
+        diagonal_read |= diagonal[entry];
+      end
+    end
+  end
 
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
@@ -230,18 +244,23 @@ module cfe_solver (
   logic [7:0]         a_pick;           // one-hot a_source of the fetch register
   logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD
 
-  // The sources are picked by one-hot flags loaded with the fetch register, so the
-  // operand multiplexer is a flat AND-OR.
+  // The sources and the store entries are picked by one-hot flags loaded with the fetch
+  // register, so the operand multiplexer is a flat AND-OR. Slots are below entry 10 and
+  // the middle vectors below entry 5.
   always_comb begin
     a_re = '0;
     a_im = '0;
-    if (a_pick[A_SLOT]) begin
-      a_re |= slot_re[fetch.a_index[3:0]];
-      a_im |= slot_im[fetch.a_index[3:0]];
+    for (int entry = 0; entry < 10; entry++) begin
+      if (a_pick[A_SLOT] && a_entry[entry]) begin
+        a_re |= slot_re[entry];
+        a_im |= slot_im[entry];
+      end
     end
-    if (a_pick[A_CSTORE]) begin
-      a_re |= 34'(signed'(c_store[fetch.a_index][35:18]));
-      a_im |= 34'(signed'(c_store[fetch.a_index][17:0]));
+    for (int entry = 0; entry < 20; entry++) begin
+      if (a_pick[A_CSTORE] && a_entry[entry]) begin
+        a_re |= 34'(signed'(c_store[entry][33:17]));
+        a_im |= 34'(signed'(c_store[entry][16:0]));
+      end
     end
     if (a_pick[A_COV]) begin
       a_re |= 34'(signed'(cov_rd_re));
@@ -275,17 +294,23 @@ module cfe_solver (
   always_comb begin
     b_re = '0;
     b_im = '0;
-    if (b_pick[B_SLOT]) begin
-      b_re |= slot_re[fetch.b_index[3:0]];
-      b_im |= slot_im[fetch.b_index[3:0]];
+    for (int entry = 0; entry < 10; entry++) begin
+      if (b_pick[B_SLOT] && b_entry[entry]) begin
+        b_re |= slot_re[entry];
+        b_im |= slot_im[entry];
+      end
     end
-    if (b_pick[B_CHAN]) begin
-      b_re |= 34'(signed'(chan_store[fetch.b_index][35:18]));
-      b_im |= 34'(signed'(chan_store[fetch.b_index][17:0]));
+    for (int entry = 0; entry < 20; entry++) begin
+      if (b_pick[B_CHAN] && b_entry[entry]) begin
+        b_re |= 34'(signed'(chan_store[entry][35:18]));
+        b_im |= 34'(signed'(chan_store[entry][17:0]));
+      end
     end
-    if (b_pick[B_MIDDLE]) begin
-      b_re |= 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b0}]));
-      b_im |= 34'(signed'(filter_store[{fetch.b_index[2:0], 1'b1}]));
+    for (int entry = 0; entry < 5; entry++) begin
+      if (b_pick[B_MIDDLE] && b_entry[entry]) begin
+        b_re |= 34'(signed'(filter_store[2 * entry]));
+        b_im |= 34'(signed'(filter_store[2 * entry + 1]));
+      end
     end
     if (b_pick[B_CORR]) begin
       b_re |= 34'(signed'(reest_rd_re));
@@ -303,14 +328,16 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  always_comb begin
-    case (read_b_form)
-      F_RE: b_value = 35'(read_b_re);
-      F_IM: b_value = 35'(read_b_im);
-      F_SUM: b_value = 35'(read_b_re) + 35'(read_b_im);
-      default: b_value = 35'(read_b_im) - 35'(read_b_re);
-    endcase
-  end
+  // All four forms go through one adder: the unused word is cleared, and the difference
+  // adds the complement of the real word and a carry.
+  logic [34:0] b_real;
+  logic [34:0] b_imaginary;
+  logic        b_negate;
+
+  assign b_negate = (read_b_form == F_DIFF);
+  assign b_real = (read_b_form == F_IM) ? 35'd0 : 35'(read_b_re) ^ {35{b_negate}};
+  assign b_imaginary = (read_b_form == F_RE) ? 35'd0 : 35'(read_b_im);
+  assign b_value = b_imaginary + b_real + 35'(b_negate);
 
   // PORT ADDRESSES
   assign cov_rd_window = mode;
@@ -336,21 +363,27 @@ module cfe_solver (
     if (!rst_n) begin
       a_pick <= 8'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      a_entry <= 20'd1;
+      b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
-      recip_index <= 3'd0;
+      recip_pick <= 5'd1;
     end else if (abort) begin
       a_pick <= 8'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      a_entry <= 20'd1;
+      b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
-      recip_index <= 3'd0;
+      recip_pick <= 5'd1;
     end else if (op_ready) begin
       a_pick <= a_pick_next;
       b_pick <= b_pick_next;
+      a_entry <= 20'(1) << a_index;
+      b_entry <= 20'(1) << b_index;
       reest_rd_sel <= (a_source == A_CORR) || (b_source == B_CORR);
       reest_rd_index <= (b_source == B_CORR) ? b_index : a_index;
-      recip_index <= (a_source == A_RECIP) ? a_index[2:0] : b_index[2:0];
+      recip_pick <= 5'(1) << ((a_source == A_RECIP) ? a_index[2:0] : b_index[2:0]);
     end
   end
 
@@ -387,13 +420,13 @@ module cfe_solver (
 
   always_comb begin
     stall = 1'b0;
-    if (fetch.a_source == A_SLOT && pending_slot[fetch.a_index[3:0]]) begin
+    if (a_pick[A_SLOT] && |(pending_slot & a_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (fetch.b_source == B_SLOT && pending_slot[fetch.b_index[3:0]]) begin
+    if (b_pick[B_SLOT] && |(pending_slot & b_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (fetch.b_source == B_MIDDLE && pending_middle[fetch.b_index[2:0]]) begin
+    if (b_pick[B_MIDDLE] && |(pending_middle & b_entry[4:0])) begin
       stall = 1'b1;
     end
   end
@@ -424,10 +457,8 @@ module cfe_solver (
       stage4 <= '0;
     end else begin
       if (op_ready) begin
-        fetch.a_source <= a_source;
         fetch.a_index <= a_index;
         fetch.a_form <= a_form;
-        fetch.b_source <= b_source;
         fetch.b_index <= b_index;
         fetch.b_form <= b_form;
         fetch.control.valid <= op_valid;
@@ -481,9 +512,9 @@ module cfe_solver (
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
-  // The limit is the lowest accumulator bit that must still equal the sign, and it is
-  // registered already expanded to the mask of the bits at or above it.
+  // The limit is the lowest accumulator bit that must still equal the sign.
   logic [6:0]  limit;
+  logic [6:0]  limit_bit;
   logic [64:0] limit_mask;
 
   always_comb begin
@@ -499,8 +530,12 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
+    limit_bit <= limit;
+  end
+
+  always_comb begin
     for (int bit_index = 0; bit_index < 65; bit_index++) begin
-      limit_mask[bit_index] <= (7'(bit_index) >= limit);
+      limit_mask[bit_index] = (7'(bit_index) >= limit_bit);
     end
   end
 
@@ -593,8 +628,7 @@ module cfe_solver (
   logic [5:0]        widest_length;
   logic [5:0]        widest_drop;
   logic [40:0]       scale_input;
-  logic [6:0]        scale_amount;     // 28 + shift, loaded with shift
-  logic [68:0]       scale_wide;
+  logic [4:0]        scale_step;       // (28 + shift) / 2, loaded with shift
   logic [30:0]       scale_output;
   logic signed [38:0] base_diagonal;
 
@@ -618,7 +652,22 @@ module cfe_solver (
   assign trace_shift = (trace == '0) ? 6'sd0 : 6'(trace_excess + 7'(trace_excess[0]));
 
   // The trace and each diagonal are scaled one cycle after their step, by the registered
-  // shift, and the diagonal takes the loading one cycle later still.
+  // shift, and the diagonal takes the loading one cycle later still. The shift is always
+  // even, so the scaling steps by two bits, largest step first.
+  function automatic logic [30:0] scale_down(input logic [40:0] value, input logic [4:0] step);
+    logic [68:0] start;
+    logic [60:0] step32;
+    logic [44:0] step16;
+    logic [36:0] step8;
+    logic [32:0] step4;
+    start = {value, 28'd0};
+    step32 = step[4] ? 61'(start[68:32]) : start[60:0];
+    step16 = step[3] ? step32[60:16] : step32[44:0];
+    step8 = step[2] ? step16[44:8] : step16[36:0];
+    step4 = step[1] ? step8[36:4] : step8[32:0];
+    return step[0] ? step4[32:2] : step4[30:0];
+  endfunction
+
   logic       trace_step;
   logic       base_step;
   logic [2:0] base_row;
@@ -626,8 +675,7 @@ module cfe_solver (
 
   assign base_diagonal = diagonal_read;
   assign scale_input = trace_step ? trace : (base_diagonal[38] ? 41'd0 : 41'(base_diagonal));
-  assign scale_wide = {scale_input, 28'd0} >> scale_amount;
-  assign scale_output = scale_wide[30:0];
+  assign scale_output = scale_down(scale_input, scale_step);
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
     if (!rst_n) begin
@@ -834,7 +882,7 @@ module cfe_solver (
     end
     if (step_normalise) begin
       shift <= trace_shift;
-      scale_amount <= 7'(7'sd28 + 7'(trace_shift));
+      scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
     end
     if (step_drop) begin
       drop <= widest_drop;
@@ -893,11 +941,12 @@ module cfe_solver (
       .gated_clk (chan_clk[entry])
     );
 
-    logic [35:0] c_word;
+    logic [33:0] c_word;
     logic [35:0] h_word;
 
+    // The search sends 17-bit correlations sign-extended, so each half keeps 17 bits.
     always_ff @(posedge win_clk[entry]) begin
-      c_word <= {win_c_re, win_c_im};
+      c_word <= {win_c_re[16:0], win_c_im[16:0]};
     end
 
     always_ff @(posedge chan_clk[entry]) begin
