@@ -158,6 +158,35 @@ module cfe_lane (
       .sin_value (sin_value)
   );
 
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. Paths with time to spare call this
+  // Brent-Kung adder instead, which has about half the prefix cells for a few more levels.
+  function automatic logic [39:0] prefix_sum(input logic [39:0] a, input logic [39:0] b, input logic carry_in);
+    logic [39:0] half;
+    logic [39:0] generate_bit;
+    logic [39:0] propagate_bit;
+    half = a ^ b;
+    generate_bit = a & b;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+
+    for (int d = 1; d < 40; d *= 2) begin
+      for (int i = 2 * d - 1; i < 40; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    for (int d = 16; d >= 1; d /= 2) begin
+      for (int i = 3 * d - 1; i < 40; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    return half ^ {generate_bit[38:0], carry_in};
+  endfunction
+
   // OPERAND SELECT
   // Complex products use three multipliers: with k0 = c (a + b), k1 = a (d - c),
   // k2 = b (c + d), (a + jb)(c + jd) = (k0 - k2) + j (k0 + k1).
@@ -570,7 +599,7 @@ module cfe_lane (
     assign negate = imag_phase ? (tap_index[t][2] ^ tap_index[t][3]) : tap_index[t][3];
     assign picked = part[tap_index[t][1:0]];
     assign previous = restart ? 17'sd0 : (to_imag[t] ? corr_im[t] : corr_re[t]);
-    assign tap_sum = previous + (17'(picked) ^ {17{negate}}) + 17'(negate);
+    assign tap_sum = 17'(prefix_sum(40'(previous), 40'(17'(picked) ^ {17{negate}}), negate));
 
     cfe_clock_gate u_re_gate (
         .clk      (clk),
