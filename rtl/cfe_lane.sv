@@ -238,7 +238,7 @@ module cfe_lane (
       operand_b2 <= h_im;
     end else begin
       operand_a0 <= first_term;
-      operand_b0 <= 18'(upper) + 18'(lower);
+      operand_b0 <= 18'(prefix_sum(40'(18'(upper)), 40'(18'(lower)), 1'b0));
       operand_a2 <= 17'(lower);
       operand_b2 <= term_sum;
     end
@@ -349,14 +349,14 @@ module cfe_lane (
   logic [1:0][39:0] narrow_rows;
   logic [1:0][39:0] product0;   // {carry, sum}
   logic [1:0][35:0] product1;
-  logic [1:0][39:0] product2;
+  logic [1:0][39:0] product2;   // complemented, as the sum stage only subtracts it
 
   assign narrow_rows = reduce(booth_rows_narrow(operand_a1, operand_b1));
 
   always_ff @(posedge group_clk[PIPE]) begin
     product0 <= reduce(booth_rows_wide(operand_a0, operand_b0));
     product1 <= {narrow_rows[1][35:0], narrow_rows[0][35:0]};
-    product2 <= reduce(booth_rows_wide(operand_a2, operand_b2));
+    product2 <= ~reduce(booth_rows_wide(operand_a2, operand_b2));
   end
 
   // SUM STAGE
@@ -396,7 +396,7 @@ module cfe_lane (
   // plus two. Together with the negation of a metric term that gives 2 or 4 here.
   assign addend = stage_fold[2] ? 40'({energy, 4'd0}) : (product0[0] ^ {40{negate_product}});
   assign addend_carry = stage_fold[2] ? 40'sd0 : (product0[1] ^ {40{negate_product}});
-  assign sum_re = base_re + addend + addend_carry + 40'({negate_product, ~negate_product, 1'b0}) + ~product2[0] + ~product2[1];
+  assign sum_re = base_re + addend + addend_carry + 40'({negate_product, ~negate_product, 1'b0}) + product2[0] + product2[1];
   assign sum_im = base_im + product0[0][35:0] + product0[1][35:0] + product1[0] + product1[1];
 
   logic signed [12:0] window_im;
@@ -469,7 +469,7 @@ module cfe_lane (
   function automatic logic [26:0] resolve(input logic [1:0][39:0] product, input int offset);
     logic [1:0][39:0] rows;
     rows = full_add(product[0], product[1], 40'(offset));
-    return 27'(rows[0] + rows[1]);
+    return 27'(prefix_sum(rows[0], rows[1], 1'b0));
   endfunction
 
   // The held part and the constant are ready at the clock, so they share the first adder level.
