@@ -225,27 +225,36 @@ module cfe_reest (
     endcase
   endfunction
 
+  // Ring position k holds lag k between symbols. The ring turns once per
+  // branch, so branch b finds lag b + 1 at the head and adds it at the tail.
+  // An abort may leave the ring turned, which is harmless because the first
+  // symbol of the next sweep rewrites every position.
   logic signed [GRAM_BITS-1:0] gram_re [1:TAPS-1];
   logic signed [GRAM_BITS-1:0] gram_im [1:TAPS-1];
   logic [7:0]  decision_count;
-  logic [31:0] lag_term [1:TAPS-1];
+  logic [2:0]  lag_index;
+  logic        lag_present;
+  logic [31:0] lag_term;
+  logic signed [GRAM_BITS-1:0] lag_re;
+  logic signed [GRAM_BITS-1:0] lag_im;
 
-  always_comb begin
-    for (int k = 1; k < TAPS; k++)
-      lag_term[k] = unit_phasor(history[k] - history[0]);
-  end
+  assign lag_index = 3'(rotate_branch) + 3'd1;
+  assign lag_present = history_present[0] && history_present[lag_index];
+  assign lag_term = unit_phasor(history[lag_index] - history[0]);
+  assign lag_re = lag_present ? GRAM_BITS'($signed(lag_term[31:16])) : '0;
+  assign lag_im = lag_present ? GRAM_BITS'($signed(lag_term[15:0])) : '0;
 
   always_ff @(posedge gram_clk) begin
     decision_count <= (rotate_first ? 8'd0 : decision_count) + 8'(history_present[0]);
-    for (int k = 1; k < TAPS; k++) begin
-      if (history_present[0] && history_present[k]) begin
-        gram_re[k] <= (rotate_first ? '0 : gram_re[k]) + GRAM_BITS'($signed(lag_term[k][31:16]));
-        gram_im[k] <= (rotate_first ? '0 : gram_im[k]) + GRAM_BITS'($signed(lag_term[k][15:0]));
-      end else if (rotate_first) begin
-        gram_re[k] <= '0;
-        gram_im[k] <= '0;
-      end
+  end
+
+  always_ff @(posedge rotate_clk) begin
+    for (int k = 1; k < TAPS - 1; k++) begin
+      gram_re[k] <= gram_re[k + 1];
+      gram_im[k] <= gram_im[k + 1];
     end
+    gram_re[TAPS-1] <= (rotate_first ? '0 : gram_re[1]) + lag_re;
+    gram_im[TAPS-1] <= (rotate_first ? '0 : gram_im[1]) + lag_im;
   end
 
   // TAP SELECTION
@@ -325,6 +334,8 @@ module cfe_reest (
   logic signed [13:0] chosen_im [TAPS];
   logic signed [13:0] term_re [TAPS];
   logic signed [13:0] term_im [TAPS];
+  logic signed [CORR_BITS-1:0] addend_re [TAPS];
+  logic signed [CORR_BITS-1:0] addend_im [TAPS];
   logic negate_re [TAPS];
   logic negate_im [TAPS];
 
@@ -339,12 +350,10 @@ module cfe_reest (
       negate_im[l] = tap_index[l][3];
       head_re[l] = sum_first ? '0 : corr_re[l][0];
       head_im[l] = sum_first ? '0 : corr_im[l][0];
-      next_re[l] = head_re[l];
-      next_im[l] = head_im[l];
-      if (tap_present[l]) begin
-        next_re[l] = negate_re[l] ? head_re[l] - CORR_BITS'(term_re[l]) : head_re[l] + CORR_BITS'(term_re[l]);
-        next_im[l] = negate_im[l] ? head_im[l] - CORR_BITS'(term_im[l]) : head_im[l] + CORR_BITS'(term_im[l]);
-      end
+      addend_re[l] = tap_present[l] ? CORR_BITS'(term_re[l]) ^ {CORR_BITS{negate_re[l]}} : '0;
+      addend_im[l] = tap_present[l] ? CORR_BITS'(term_im[l]) ^ {CORR_BITS{negate_im[l]}} : '0;
+      next_re[l] = head_re[l] + addend_re[l] + CORR_BITS'(tap_present[l] && negate_re[l]);
+      next_im[l] = head_im[l] + addend_im[l] + CORR_BITS'(tap_present[l] && negate_im[l]);
     end
   end
 
@@ -360,53 +369,67 @@ module cfe_reest (
   end
 
   // READ PORT
-  logic [2:0] lag;
-  logic [1:0] read_branch;
-  logic [2:0] read_tap;
-
-  always_comb begin
-    if (reest_rd_index < 5'd5)
-      lag = 3'(reest_rd_index);
-    else if (reest_rd_index < 5'd9)
-      lag = 3'(reest_rd_index - 5'd5);
-    else if (reest_rd_index < 5'd12)
-      lag = 3'(reest_rd_index - 5'd9);
-    else if (reest_rd_index < 5'd14)
-      lag = 3'(reest_rd_index - 5'd12);
+  // Each index is resolved to its word at elaboration, so the port is a
+  // plain multiplexer on the index.
+  function automatic logic [2:0] gram_lag(input logic [4:0] index);
+    if (index < 5'd5)
+      return 3'(index);
+    else if (index < 5'd9)
+      return 3'(index - 5'd5);
+    else if (index < 5'd12)
+      return 3'(index - 5'd9);
+    else if (index < 5'd14)
+      return 3'(index - 5'd12);
     else
-      lag = 3'd0;
-  end
+      return 3'd0;
+  endfunction
 
-  always_comb begin
-    if (reest_rd_index < 5'd5) begin
-      read_branch = 2'd0;
-      read_tap = 3'(reest_rd_index);
-    end else if (reest_rd_index < 5'd10) begin
-      read_branch = 2'd1;
-      read_tap = 3'(reest_rd_index - 5'd5);
-    end else if (reest_rd_index < 5'd15) begin
-      read_branch = 2'd2;
-      read_tap = 3'(reest_rd_index - 5'd10);
+  function automatic logic [4:0] corr_entry(input logic [4:0] index);
+    logic [1:0] branch;
+    logic [2:0] tap;
+    if (index < 5'd5) begin
+      branch = 2'd0;
+      tap = 3'(index);
+    end else if (index < 5'd10) begin
+      branch = 2'd1;
+      tap = 3'(index - 5'd5);
+    end else if (index < 5'd15) begin
+      branch = 2'd2;
+      tap = 3'(index - 5'd10);
     end else begin
-      read_branch = 2'd3;
-      read_tap = 3'(reest_rd_index - 5'd15);
+      branch = 2'd3;
+      tap = 3'(index - 5'd15);
+    end
+    return {branch, tap};
+  endfunction
+
+  logic [31:0][31:0] corr_word_re;
+  logic [31:0][31:0] corr_word_im;
+  logic [31:0][31:0] gram_word_re;
+  logic [31:0][31:0] gram_word_im;
+
+  for (genvar i = 0; i < 32; i++) begin : gen_word
+    localparam logic [2:0] LAG = gram_lag(5'(i));
+    localparam logic [4:0] ENTRY = corr_entry(5'(i));  // {branch, tap}
+
+    if (ENTRY[2:0] < 3'(TAPS)) begin : gen_corr
+      assign corr_word_re[i] = 32'(corr_re[ENTRY[2:0]][ENTRY[4:3]]);
+      assign corr_word_im[i] = 32'(corr_im[ENTRY[2:0]][ENTRY[4:3]]);
+    end else begin : gen_none
+      assign corr_word_re[i] = '0;
+      assign corr_word_im[i] = '0;
+    end
+
+    if (LAG == 3'd0) begin : gen_count
+      assign gram_word_re[i] = {10'd0, decision_count, 14'd0};
+      assign gram_word_im[i] = '0;
+    end else begin : gen_lag
+      assign gram_word_re[i] = 32'(gram_re[LAG]);
+      assign gram_word_im[i] = 32'(gram_im[LAG]);
     end
   end
 
-  always_comb begin
-    reest_rd_re = '0;
-    reest_rd_im = '0;
-    if (reest_rd_sel) begin
-      if (read_tap < 3'(TAPS)) begin
-        reest_rd_re = 32'(corr_re[read_tap][read_branch]);
-        reest_rd_im = 32'(corr_im[read_tap][read_branch]);
-      end
-    end else if (lag == 3'd0) begin
-      reest_rd_re = {10'd0, decision_count, 14'd0};
-    end else begin
-      reest_rd_re = 32'(gram_re[lag]);
-      reest_rd_im = 32'(gram_im[lag]);
-    end
-  end
+  assign reest_rd_re = reest_rd_sel ? corr_word_re[reest_rd_index] : gram_word_re[reest_rd_index];
+  assign reest_rd_im = reest_rd_sel ? corr_word_im[reest_rd_index] : gram_word_im[reest_rd_index];
 
 endmodule
