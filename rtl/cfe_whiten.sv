@@ -23,7 +23,19 @@ module cfe_whiten (
   output logic [7:0]   wm_progress,
   output logic         sweep_valid,
   output logic [7:0]   sweep_symbol,
-  output logic [103:0] sweep_y_flat
+  output logic [103:0] sweep_y_flat,
+  input  logic         cov_load,
+  input  logic         cov_multiply,
+  input  logic [25:0]  cov_pair_first,
+  input  logic [25:0]  cov_pair_second,
+  input  logic [25:0]  cov_power,
+  input  logic [25:0]  cov_cross_left,
+  input  logic [25:0]  cov_cross_third,
+  input  logic         cov_cross_negate,
+  input  logic         cov_sum,
+  input  logic         cov_sum_first,
+  input  logic [127:0] cov_bases,
+  output logic [127:0] cov_sums
 );
 
   localparam int ACC_BITS = 38;
@@ -221,16 +233,14 @@ module cfe_whiten (
 
   // PHASOR
   // A read granted in cycle t returns in t+4, and phases p0, p1, p0, p1 of the
-  // symbol must meet branches 0 to 3 from then on. The phasor answers four
-  // cycles after a load and its output is recoded into a register, so every
-  // phase is loaded one cycle ahead, from the next values of since_grant and
-  // symbol_phase. This is exact because the whitening read is never refused.
+  // symbol must meet branches 0 to 3 from then on. A phase reaches the digit
+  // registers five cycles after it is loaded, so every phase is loaded one
+  // cycle ahead, from the next values of since_grant and symbol_phase. This is
+  // exact because the whitening read is never refused.
   logic [15:0] symbol_phase;
   logic [15:0] symbol_phase_next;
   logic [1:0]  since_grant_next;
   logic [15:0] load_phase;
-  logic signed [15:0] cos_value;
-  logic signed [15:0] sin_value;
 
   always_comb begin
     since_grant_next = since_grant;
@@ -251,15 +261,60 @@ module cfe_whiten (
     symbol_phase <= symbol_phase_next;
   end
 
-  cfe_phasor u_phasor (
-    .clk        (unit_clk),
-    .load       (1'b1),
-    .load_phase (load_phase),
-    .advance    (1'b0),
-    .step       (16'd0),
-    .cos_value  (cos_value),
-    .sin_value  (sin_value)
+  // The phase is loaded every cycle, so the lookup of cfe_phasor is built
+  // here without its accumulator. The quadrant signs are applied to the
+  // digits instead of the values: negating every digit of a recoded value
+  // gives the same products as recoding its negation. The table address
+  // waits one more cycle in place of the phasor's value register.
+  logic [15:0] phase;
+  logic [9:0]  table_index;
+  logic [7:0]  offset;
+  logic        past_octant;
+  logic [1:0]  address_quadrant [2];
+  logic        address_swap [2];
+  logic [7:0]  octant_address [2];
+  logic [14:0] sin_entry;
+  logic [14:0] cos_entry;
+  logic [14:0] sin_magnitude;
+  logic [14:0] cos_magnitude;
+  logic [1:0]  magnitude_quadrant;
+  logic        magnitude_swap;
+  logic [15:0] cos_positive;
+  logic [15:0] sin_positive;
+  logic        cos_negative;
+  logic        sin_negative;
+
+  assign table_index = phase[15:6] + 10'(phase[5]);
+  assign offset = table_index[7:0];
+  assign past_octant = offset[7] && (offset[6:0] != 7'd0);
+
+  always_ff @(posedge unit_clk) begin
+    phase <= load_phase;
+    address_quadrant[0] <= table_index[9:8];
+    address_swap[0] <= past_octant ^ table_index[8];
+    octant_address[0] <= past_octant ? 8'd0 - offset : offset;
+    address_quadrant[1] <= address_quadrant[0];
+    address_swap[1] <= address_swap[0];
+    octant_address[1] <= octant_address[0];
+  end
+
+  cfe_sine_table u_table (
+    .address   (octant_address[1]),
+    .sin_value (sin_entry),
+    .cos_value (cos_entry)
   );
+
+  always_ff @(posedge unit_clk) begin
+    sin_magnitude <= sin_entry;
+    cos_magnitude <= cos_entry;
+    magnitude_quadrant <= address_quadrant[1];
+    magnitude_swap <= address_swap[1];
+  end
+
+  assign cos_positive = {1'b0, magnitude_swap ? sin_magnitude : cos_magnitude};
+  assign sin_positive = {1'b0, magnitude_swap ? cos_magnitude : sin_magnitude};
+  assign cos_negative = magnitude_quadrant[0] ^ magnitude_quadrant[1];
+  assign sin_negative = magnitude_quadrant[1];
 
   // BOOTH PRODUCTS
   // The right operand is recoded in radix-4 digits and every digit selects
@@ -290,10 +345,10 @@ module cfe_whiten (
   phase_digits_t sin_recoded;
   logic [7:0]    sin_negated;
 
-  assign sin_recoded = recode_phase(sin_value, 1'b0);
+  assign sin_recoded = recode_phase(sin_positive, sin_negative);
 
   always_ff @(posedge unit_clk) begin
-    cos_digits <= recode_phase(cos_value, 1'b0);
+    cos_digits <= recode_phase(cos_positive, cos_negative);
     sin_digits <= sin_recoded;
     for (int i = 0; i < 8; i++)
       sin_negated[i] <= !sin_recoded[i][2];
@@ -303,32 +358,6 @@ module cfe_whiten (
   // Full-adder levels take the rows of a sum down to two, so every product has
   // a single carry-propagate adder. Carries out of the top bit are dropped, as
   // in the two's complement sum.
-  function automatic logic [1:0][26:0] reduce_derotation(input logic [16:0][26:0] rows);
-    logic [26:0] x;
-    logic [26:0] y;
-    logic [26:0] z;
-    int count;
-    int next;
-    count = 17;
-    while (count > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        x = rows[i];
-        y = rows[i + 1];
-        z = rows[i + 2];
-        rows[next] = x ^ y ^ z;
-        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-        next += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        rows[next] = rows[i];
-        next++;
-      end
-      count = next;
-    end
-    reduce_derotation = {rows[1], rows[0]};
-  endfunction
-
   function automatic logic [1:0][28:0] reduce_filter(input logic [7:0][28:0] rows);
     logic [28:0] x;
     logic [28:0] y;
@@ -355,56 +384,29 @@ module cfe_whiten (
     reduce_filter = {rows[1], rows[0]};
   endfunction
 
-  // The phasor values are recoded, so the late sample only selects rows. The
-  // +1 of a negated row goes into the two free low bits of the next row, and
-  // the last two are merged with the rounding constant into one row.
-  function automatic logic signed [26:0] derotated_part(input phase_digits_t first_digits, input logic signed [11:0] b_first,
-                                                       input phase_digits_t second_digits, input logic signed [11:0] b_second);
-    logic [2:0]        digit;
-    logic [26:0]       row;
-    logic [16:0][26:0] rows;
-    logic [1:0][26:0]  reduced;
-    logic [1:0]        carry;
-    carry = '0;
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 8; i++) begin
-        digit = p == 0 ? first_digits[i] : second_digits[i];
-        if (p == 0)
-          row = digit[0] ? 27'(b_first) : (digit[1] ? 27'(b_first) <<< 1 : 27'd0);
-        else
-          row = digit[0] ? 27'(b_second) : (digit[1] ? 27'(b_second) <<< 1 : 27'd0);
-        row = (row ^ {27{digit[2]}}) << (2 * i);
-        if (i > 0)
-          row[2 * i - 2] = carry[p];
-        rows[8 * p + i] = row;
-        carry[p] = digit[2];
-      end
-    end
-    row = 27'd8192;
-    row[14] = carry[0] ^ carry[1];
-    row[15] = carry[0] & carry[1];
-    rows[16] = row;
-    reduced = reduce_derotation(rows);
-    derotated_part = reduced[0] + reduced[1];
-  endfunction
+  // A row is the 17-bit signed multiple of a. Its top bit is inverted in
+  // place of the sign extension, which adds 2^16 to the row, and the sum of
+  // those offsets is taken back by FILTER_SIGNS in the last row.
+  localparam logic [28:0] FILTER_SIGNS = 29'h0AAB0000;     // -(2^16 + 2^18 + ... + 2^28)
 
   function automatic logic signed [28:0] filter_product(input logic signed [15:0] a, input logic signed [12:0] b,
                                                        input logic negate);
     logic [14:0]      window;
     logic [2:0]       digit;
-    logic [28:0]      row;
-    logic [28:0]      carries;
+    logic [16:0]      part;
+    logic [28:0]      low;
     logic [7:0][28:0] rows;
     logic [1:0][28:0] reduced;
     window = {b[12], b, 1'b0};
-    carries = '0;
+    low = FILTER_SIGNS;
     for (int i = 0; i < 7; i++) begin
       digit = booth_digit(window[2 * i +: 3], negate);
-      row = digit[0] ? 29'(a) : (digit[1] ? 29'(a) <<< 1 : 29'd0);
-      rows[i] = (row ^ {29{digit[2]}}) << (2 * i);
-      carries[2 * i] = digit[2];
+      part = digit[0] ? 17'(a) : (digit[1] ? 17'(a) << 1 : 17'd0);
+      part = part ^ {17{digit[2]}};
+      rows[i] = 29'({!part[16], part[15:0]}) << (2 * i);
+      low[2 * i] = digit[2];
     end
-    rows[7] = carries;
+    rows[7] = low;
     reduced = reduce_filter(rows);
     filter_product = reduced[0] + reduced[1];
   endfunction
@@ -417,19 +419,12 @@ module cfe_whiten (
   logic [71:0] held_word;
   logic [1:0]  derot_branch;
   logic        derot_active;
-  logic [23:0] derot_sample;
-  logic signed [11:0] derot_in_re;
-  logic signed [11:0] derot_in_im;
-  logic signed [26:0] derot_sum_re;     // bits above 26 never reach the result
-  logic signed [26:0] derot_sum_im;
   logic signed [12:0] new_re;
   logic signed [12:0] new_im;
-  phase_digits_t      sin_negative_digits;
   logic [3:0][12:0]   held_re;
   logic [3:0][12:0]   held_im;
 
   assign derot_active = data_return || stage1 || stage2 || stage3;
-  assign derot_sample = (rd_data[95:72] & {24{sample_gate}}) | held_word[71:48];
 
   always_comb begin
     derot_branch = 2'd0;
@@ -441,19 +436,18 @@ module cfe_whiten (
       derot_branch = 2'd3;
   end
 
-  assign derot_in_re = derot_sample[23:12];
-  assign derot_in_im = derot_sample[11:0];
-
-  always_comb begin
-    sin_negative_digits = sin_digits;
-    for (int i = 0; i < 8; i++)
-      sin_negative_digits[i][2] = sin_negated[i];
-  end
-
-  assign derot_sum_re = derotated_part(cos_digits, derot_in_re, sin_digits, derot_in_im);
-  assign derot_sum_im = derotated_part(cos_digits, derot_in_im, sin_negative_digits, derot_in_re);
-  assign new_re = derot_sum_re[26:14];
-  assign new_im = derot_sum_im[26:14];
+  // The derotation is a module of its own so that synthesis maps it apart
+  // from the rest of the unit, and changes elsewhere leave its timing alone.
+  cfe_whiten_derotate u_derotate (
+    .returned    (rd_data[95:72]),
+    .sample_gate (sample_gate),
+    .held        (held_word[71:48]),
+    .cos_digits  (cos_digits),
+    .sin_digits  (sin_digits),
+    .sin_negated (sin_negated),
+    .new_re      (new_re),
+    .new_im      (new_im)
+  );
 
   logic word_clk;
 
@@ -561,7 +555,8 @@ module cfe_whiten (
   // OPERAND SCHEDULE
   // Unit A sums row 3, unit B row 0 and then row 2, and unit C, with two
   // multipliers, the real and then the imaginary part of row 1. A symbol takes
-  // four loads and a tap beat eight (high parts, then low parts).
+  // four loads and a tap beat eight (high parts, then low parts). Outside the
+  // passes, cov_load takes the operands of u_cov instead.
   logic tap_loading;
   logic symbol_loading;
   logic load;
@@ -607,9 +602,9 @@ module cfe_whiten (
   logic               b_take_new;
   logic               c_take_new;
 
-  assign a_take_new = !tap_loading;
-  assign b_take_new = !tap_loading && (derot_branch == 2'd0);
-  assign c_take_new = !tap_loading && !derot_branch[1];
+  assign a_take_new = symbol_loading;
+  assign b_take_new = symbol_loading && (derot_branch == 2'd0);
+  assign c_take_new = symbol_loading && !derot_branch[1];
   assign a_next_v_re = a_take_new ? new_re : a_early_v_re;
   assign a_next_v_im = a_take_new ? new_im : a_early_v_im;
   assign b_next_v_re = b_take_new ? new_re : b_early_v_re;
@@ -638,10 +633,14 @@ module cfe_whiten (
     end else begin
       a_next_m_re = m_re[3][derot_branch];
       a_next_m_im = m_im[3][derot_branch];
-      a_early_v_re = '0;
-      a_early_v_im = '0;
+      a_early_v_re = cov_pair_first[12:0];
+      a_early_v_im = cov_pair_first[25:13];
       a_next_base = (derot_branch == 2'd0) ? BASE_HALF : BASE_ACC;
       a_next_final = (derot_branch == 2'd3);
+    end
+    if (cov_load) begin
+      a_next_m_re = 16'($signed(cov_pair_second[25:13]));
+      a_next_m_im = 16'($signed(cov_pair_second[12:0]));
     end
   end
 
@@ -743,6 +742,12 @@ module cfe_whiten (
         end
       endcase
     end
+    if (cov_load) begin
+      b_next_m_re = 16'($signed(cov_power[25:13]));
+      b_next_m_im = 16'($signed(cov_power[12:0]));
+      b_early_v_re = cov_power[12:0];
+      b_early_v_im = cov_power[25:13];
+    end
   end
 
   always_comb begin
@@ -783,6 +788,13 @@ module cfe_whiten (
       c_early_v_first = c_source_re;
       c_early_v_second = c_source_im;
     end
+    if (cov_load) begin
+      c_next_m_first = 16'($signed(cov_cross_left[25:13]));
+      c_next_m_second = 16'($signed(cov_cross_left[12:0]));
+      c_next_negate = cov_cross_negate;
+      c_early_v_first = cov_cross_third[25:13];
+      c_early_v_second = cov_cross_third[12:0];
+    end
   end
 
   // OPERAND REGISTERS
@@ -804,7 +816,7 @@ module cfe_whiten (
 
   cfe_clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load || cov_load),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
@@ -899,6 +911,10 @@ module cfe_whiten (
         c_sum_base <= c_product_base;
         b_round_row2 <= b_product_row2;
         c_round_imag <= c_product_imag;
+      end else if (cov_multiply) begin
+        a_sum_base <= BASE_ACC;
+        b_sum_base <= BASE_ACC;
+        c_sum_base <= BASE_ACC;
       end
       a_round <= a_product_final;
       b_round <= b_product_final;
@@ -923,7 +939,7 @@ module cfe_whiten (
 
   cfe_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (product_valid),
+    .enable    (product_valid || cov_multiply),
     .test_mode (test_mode),
     .gated_clk (product_clk)
   );
@@ -939,6 +955,12 @@ module cfe_whiten (
     b_im_second <= filter_product(b_m_im, b_v_re, 1'b0);
     c_first <= filter_product(c_m_first, c_v_first, 1'b0);
     c_second <= filter_product(c_m_second, c_v_second, c_negate);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cov_load)
+      assert (!load)
+        else $error("covariance operands loaded during a pass");
   end
 
   // SUMS
@@ -963,17 +985,40 @@ module cfe_whiten (
     endcase
   endfunction
 
-  assign a_sum_re = base_of(a_acc_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
-  assign a_sum_im = base_of(a_acc_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
+  // COVARIANCE SUMS
+  // With m = x_j and v = (im_i, re_i), unit A gives the real part of
+  // x_i conj(x_j) in its imaginary sum and the imaginary part in its real
+  // one. Unit B squares a branch the same way, and unit C forms the cross
+  // pairs with branch 3. The running sums of u_cov enter through the
+  // accumulator input of the base, which the sum base selects in cov_sum
+  // cycles, and leave from the accumulators. The first symbol after a restart
+  // adds to zero.
+  logic signed [ACC_BITS-1:0] a_start_re;
+  logic signed [ACC_BITS-1:0] a_start_im;
+  logic signed [ACC_BITS-1:0] b_start_im;
+  logic signed [ACC_BITS-1:0] c_start;
+  logic                       take_base;
+  logic                       take_acc;
+
+  assign take_base = cov_sum && !cov_sum_first;
+  assign take_acc = !cov_sum;
+  assign a_start_re = (ACC_BITS'($signed(cov_bases[95:64])) & {ACC_BITS{take_base}}) | (a_acc_re & {ACC_BITS{take_acc}});
+  assign a_start_im = (ACC_BITS'($signed(cov_bases[127:96])) & {ACC_BITS{take_base}}) | (a_acc_im & {ACC_BITS{take_acc}});
+  assign b_start_im = (ACC_BITS'($signed(cov_bases[31:0])) & {ACC_BITS{take_base}}) | (b_acc_im & {ACC_BITS{take_acc}});
+  assign c_start = (ACC_BITS'($signed(cov_bases[63:32])) & {ACC_BITS{take_base}}) | (c_acc & {ACC_BITS{take_acc}});
+  assign cov_sums = {a_acc_im[31:0], a_acc_re[31:0], c_acc[31:0], b_acc_im[31:0]};
+
+  assign a_sum_re = base_of(a_start_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
+  assign a_sum_im = base_of(a_start_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
   assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_re_first) + ACC_BITS'(b_re_second);
-  assign b_sum_im = base_of(b_acc_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
-  assign c_sum = base_of(c_acc, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
+  assign b_sum_im = base_of(b_start_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
+  assign c_sum = base_of(c_start, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
 
   logic acc_clk;
 
   cfe_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (sum_valid),
+    .enable    (sum_valid || cov_sum),
     .test_mode (test_mode),
     .gated_clk (acc_clk)
   );
@@ -1137,5 +1182,106 @@ module cfe_whiten (
       assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10)) || (wm_progress > $past(rd_addr_whiten, 10) + 8'd5))
         else $error("whitened write of symbol %0d later than 10 cycles after its read", $past(rd_addr_whiten, 10));
   end
+
+endmodule
+
+// Derotation of one sample by the recoded phasor.
+module cfe_whiten_derotate (
+  input  logic        [23:0]     returned,
+  input  logic                   sample_gate,
+  input  logic        [23:0]     held,
+  input  logic        [7:0][2:0] cos_digits,
+  input  logic        [7:0][2:0] sin_digits,
+  input  logic        [7:0]      sin_negated,
+  output logic signed [12:0]     new_re,
+  output logic signed [12:0]     new_im
+);
+
+  typedef logic [7:0][2:0] phase_digits_t;
+
+  // CARRY-SAVE TREE
+  function automatic logic [1:0][26:0] reduce_derotation(input logic [15:0][26:0] rows);
+    logic [26:0] x;
+    logic [26:0] y;
+    logic [26:0] z;
+    int count;
+    int next;
+    count = 16;
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        x = rows[i];
+        y = rows[i + 1];
+        z = rows[i + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        rows[next] = rows[i];
+        next++;
+      end
+      count = next;
+    end
+    reduce_derotation = {rows[1], rows[0]};
+  endfunction
+
+  // ROWS
+  // The phasor values are recoded, so the late sample only selects rows. A
+  // row is the 13-bit signed multiple of the sample with its top bit inverted
+  // in place of the sign extension. The +1 of a negated row goes into the two
+  // free low bits of the next row. The last two, the rounding constant and the
+  // sum of the sign offsets go into the free top bits of the first rows.
+  localparam logic [26:0] DEROTATION_SIGNS = 27'h5558000;     // 2^13 - 2 (2^12 + 2^14 + ... + 2^26)
+
+  function automatic logic signed [26:0] derotated_part(input phase_digits_t first_digits, input logic signed [11:0] b_first,
+                                                       input phase_digits_t second_digits, input logic signed [11:0] b_second);
+    logic [2:0]        digit;
+    logic [12:0]       part;
+    logic [26:0]       row;
+    logic [15:0][26:0] rows;
+    logic [1:0][26:0]  reduced;
+    logic [1:0]        carry;
+    carry = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        digit = p == 0 ? first_digits[i] : second_digits[i];
+        if (p == 0)
+          part = digit[0] ? 13'(b_first) : (digit[1] ? 13'(b_first) << 1 : 13'd0);
+        else
+          part = digit[0] ? 13'(b_second) : (digit[1] ? 13'(b_second) << 1 : 13'd0);
+        part = part ^ {13{digit[2]}};
+        row = 27'({!part[12], part[11:0]}) << (2 * i);
+        if (i > 0)
+          row[2 * i - 2] = carry[p];
+        rows[8 * p + i] = row;
+        carry[p] = digit[2];
+      end
+    end
+    rows[0] = rows[0] | DEROTATION_SIGNS | (27'(carry[0]) << 14);
+    rows[8] = rows[8] | (27'(carry[1]) << 14);
+    reduced = reduce_derotation(rows);
+    derotated_part = reduced[0] + reduced[1];
+  endfunction
+
+  // SAMPLE SELECT
+  // The held word is empty whenever a read returns, so the select is an OR.
+  logic [23:0]        sample;
+  logic signed [26:0] sum_re;     // bits above 26 never reach the result
+  logic signed [26:0] sum_im;
+  phase_digits_t      sin_negative_digits;
+
+  assign sample = (returned & {24{sample_gate}}) | held;
+
+  always_comb begin
+    sin_negative_digits = sin_digits;
+    for (int i = 0; i < 8; i++)
+      sin_negative_digits[i][2] = sin_negated[i];
+  end
+
+  assign sum_re = derotated_part(cos_digits, sample[23:12], sin_digits, sample[11:0]);
+  assign sum_im = derotated_part(cos_digits, sample[11:0], sin_negative_digits, sample[23:12]);
+  assign new_re = sum_re[26:14];
+  assign new_im = sum_im[26:14];
 
 endmodule
