@@ -224,13 +224,34 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
    * - route-12
      - a clean checkout of e62fbde, switched to b8a0899 during the tree's repair; the two differ in
        ``flow/eco.tcl`` only, so every stage before the ECO has the same inputs (8 threads)
-     - running when this table was written
-     - -2.15 at placement (re-estimation's rotation, ``u_reest.fine_im``)
-     - -285.2 at placement
+     - detailed routing and antenna repair done; cut off in the first ECO pass when its machine was
+       shut down, and its build folder was lost with it
+     - -2.15 at placement, -1.17 after the tree, -1.89 at global routing
+     - -285.2, -125.7, -665.6
      - -0.69 at placement
-     -
-     -
+     - none at global routing
+     - not counted
      - 124,734 logic cells at synthesis
+     - ``route-12.rst``
+   * - synthesis area
+     - e62fbde against d74a925
+     - synthesis
+     - +0.68 and +1.38 on the synthesized netlist
+     -
+     -
+     - not routed
+     - not routed
+     - 124,734 and 104,589 logic cells
+     - ``synth-area.rst``
+   * - route-13
+     - a clean checkout of d74a925 (8 threads)
+     - running when this table was written
+     -
+     -
+     -
+     -
+     -
+     - 104,589 logic cells at synthesis
      - this table
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
