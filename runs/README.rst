@@ -245,14 +245,15 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - ``synth-area.rst``
    * - route-13
      - a clean checkout of d74a925 (8 threads)
-     - running when this table was written
-     -
-     -
-     -
-     -
-     -
-     - 104,589 logic cells at synthesis
-     - this table
+     - sign-off: SIGNOFF FAIL, rtl and clocks fail, size, slack and electrical open, every own check passes
+     - -1.08 placed, -0.73 after the tree, -2.27 at global routing, -0.37 and -0.44 after the ECO passes;
+       sign-off -0.517 (derotation)
+     - -142.1, -42.8, -655.9, -8.29, -10.65; sign-off -16.86 (88 endpoints)
+     - +0.05 after the ECO; sign-off +0.020
+     - none
+     - none; sign-off drc, antenna and routing clean
+     - 2,158,679 final (sign-off)
+     - ``route-13.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

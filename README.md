@@ -7,89 +7,77 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-11](runs/route-11.png)
+![Final layout of run route-13](runs/route-13.png)
 
-The picture is the final layout of run route-11: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-13: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off: `signoff` reads SIGNOFF OPEN, with size, slack and electrical open and every
-other check passing. Its latest runs:
+The design is not signed off. `signoff` reads SIGNOFF FAIL on route-13, the latest run: `rtl` and `clocks`
+fail, size, slack and electrical are open, and every other check and every own check passes. Its runs:
 
-- Route-12 (`runs/README.rst`): a clean checkout of e62fbde, switched to b8a0899 while its clock tree
-  was repaired (the two differ only in `flow/eco.tcl`, which no stage before the ECO reads), at 8
-  threads. It carries the lane energy sum as one carry-save tree, the ECO's 2% limit margin and an
-  earlier clock for the derotation's launch registers. It was in the clock tree stage when this was
-  committed, and has no figures past placement yet.
-- Route-11 (`runs/route-11.rst`): route-10's routed database (a clean checkout of e124e91), then the ECO
-  script of c2cd502 from the ECO on, with `make signoff RECORD=1`. SIGNOFF OPEN: size, slack and
-  electrical open; every other check and every own check passes. The figures below are route-11's unless
+- Route-13 (`runs/route-13.rst`): a clean checkout of d74a925, built by `make signoff RECORD=1 THREADS=8`
+  from synthesis to the GDS in about 2 h and signed off in 32 min. The figures below are route-13's unless
   a row names another run, and `runs/signoff.csv` is its record.
-- Route-9 (`runs/route-9.rst`): a clean checkout of 5cfba86, built by `make signoff RECORD=1 THREADS=8`
-  from synthesis to the GDS in 2 h 52 min, `signoff` in 37 min and the own checks in 17 min.
+- Route-12 (`runs/route-12.rst`): e62fbde's RTL with the flow of b8a0899. It was cut off in its first ECO
+  pass when its machine was shut down, and its build was lost.
+- Route-11 (`runs/route-11.rst`): SIGNOFF OPEN on the RTL of d9482fd, with size, slack and electrical open.
 
-**RTL freeze** is declared at commit d9482fd. One RTL change has been made since, with a report as its
-reason: e62fbde rewrites the lane's energy step (route-11's worst path, -0.458 ns at sign-off) as one
-carry-save tree; `make lane-energy-test` checks it against the 24-bit square for every input, the bench
-passes, and coverage and mutants pass on it (a run of `signoff --only coverage,mutants` on e62fbde). No
-sign-off has judged a layout of it yet. Figures from route-11 and earlier come from the RTL of d9482fd.
+**RTL freeze** is declared at commit d9482fd. Two RTL changes have been made since, each with a report as
+its reason. e62fbde rewrites the lane's energy step (route-11's worst path) as one carry-save tree, and
+`make lane-energy-test` checks it against the 24-bit square for every input. d74a925 changes the
+architecture of the solver, whitening, covariance, re-estimation and lane units to cut the cell count that
+route-11's size check failed on (`runs/synth-area.rst`). The bench, coverage and mutants pass on both.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-11 |
-| line and branch coverage | 90% | 98.4% lines, 97.5% branches | signoff `coverage`, commit c5fcd12 (RTL of d9482fd); passes again in route-11 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants`, commit c5fcd12; passes again in route-11 |
-| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | signoff `goals`, run route-11 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 123,961 at two lanes; 124,734 with e62fbde's lanes | signoff `size`, run route-11; synthesis of route-12 |
-| die, core | outline 3:2 | die 3,186.72 x 2,124.36 um (6.77 mm2, 3:2), core 3,146.40 x 2,079.00 um (6.54 mm2) | signoff figures, run route-11 |
-| utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-11 |
-| setup slack, slow | not negative | -0.458 ns in `func` and in `mbist`, on the lane 1 energy sum (`half_value[12]` to `energy[28]`), 137 endpoints, -23.92 ns in all; then the whitening derotation at -0.40 to -0.44 ns (route-9: -0.648 ns, 165 endpoints, -43.62 ns; -0.750 ns in `mbist`) | signoff `slack`, run route-11 |
-| hold and removal | not negative | pass in every mode, worst +0.039 ns (`shift`, fast corner); no removal miss | signoff `slack`, run route-11 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | from sign-off's extraction: burst banks 0.90 to 1.12 ns, training memory 1.22 ns, whitened banks 1.25 to 1.32 ns | `check-insertion-delay`, run route-11 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.955 ns to the latest of 13,858 sinks | `check-insertion-delay`, run route-11 |
-| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-11 |
-| slew, capacitance | the library's limits | one pin over capacitance at the slow corner: burst bank a1_s3's `A_DOUT[45]`, 64.67 fF against 64 fF; no slew miss (route-9: 5 pins over slew, 9 drivers over capacitance) | signoff `electrical`, run route-11 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-11 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.639 of the derated limit (a Metal1 rail) at 1.25 times 72.53 mW; clock trunk 0.32 | `check-supply-em`, `check-clock-trunk-em`, run route-11 |
-| routing | clean | clean | signoff `routing`, run route-11 |
-| antenna | ratio 200 | clean | signoff `antenna`, run route-11 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-11 |
-| DRC | clean | clean in the kit's main deck; the extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-11 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,739 and 1,740 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-11 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database: 249 ports alike in every view, outline 3,186.720 x 2,124.360 um | `doc/integration.rst` |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-13 |
+| line and branch coverage | 90% | 98.3% lines, 97.3% branches | signoff `coverage` on d74a925 (`runs/synth-area.rst`); passes again in route-13 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants` on d74a925; passes again in route-13 |
+| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | signoff `goals`, run route-13 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 104,589 at two lanes (route-11: 123,961) | signoff `size`, run route-13 |
+| die, core | outline 3:2 | die 3,067.68 x 2,044.98 um (6.27 mm2, 3:2), core 3,027.36 x 1,999.62 um (6.05 mm2) | signoff figures, run route-13 |
+| utilization outside the keep-out and halos | 53% planned | 48.1% | `check-utilization`, run route-13 |
+| setup slack, slow | not negative | -0.517 ns in `func` and in `mbist`, on the whitening derotation (`cos_digits[4]` to `a_v_im[11]`), 88 endpoints, -16.86 ns in all (route-11: -0.458 ns, 137 endpoints, -23.92 ns) | signoff `slack`, run route-13 |
+| hold and removal | not negative | pass in every mode, worst +0.020 ns; no removal miss | signoff `slack`, run route-13 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.75 to 0.99 ns, training memory 1.04 ns, whitened banks 1.29 to 1.37 ns | `check-insertion-delay`, run route-13 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.785 ns to the latest of 13,223 sinks | `check-insertion-delay`, run route-13 |
+| clock-pin slew | 150 ps | 180.13 ps at the typical corner on 3 phasor digit registers behind the early launch buffer | signoff `clocks`, run route-13 |
+| slew, capacitance, fanout | the library's limits | no pin over slew or capacitance; the early launch buffer `eco_early_2` drives 56 loads against a fanout limit of 8 (route-11: one macro pin at 64.67 fF against 64 fF) | signoff `electrical`, run route-13 |
+| netlist against RTL | every register alike | 3 registers proved different (the whitening phasor's `address_swap` and `magnitude_swap`), 181 undecided; `equiv` and `gatesim` pass | signoff `rtl`, run route-13 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-13 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.657 of the derated limit (a Metal1 rail); clock trunk 0.30 | `check-supply-em`, `check-clock-trunk-em`, run route-13 |
+| routing | clean | clean | signoff `routing`, run route-13 |
+| antenna | ratio 200 | clean | signoff `antenna`, run route-13 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-13 |
+| DRC | clean | clean in the kit's main deck; the extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-13 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,660 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-13 |
+| integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database; not built from route-13 | `doc/integration.rst` |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
 
 Open items, each listed in `signoff/pending` where a check judges it:
 
-- Size. The block is four times its planned cell count and over the 93,000 logic cells that synthesis may
-  hold. `runs/synth-lanes.rst` gives the causes. `runs/synth-mapping.rst` shows that mapping alone cannot
-  close it: mapping with area recovery gives 98,958 cells but takes the whitening unit to -0.37 ns on
-  the synthesized netlist, and a mixed mapping (106,476 cells) put the solver's store read at -2.53 ns
-  after placement. The unit architecture must change.
-- Setup. Route-11's worst paths are the lane energy sums (-0.458 ns) and the whitening derotation with
-  the held samples behind it (-0.40 to -0.44 ns). The energy sum ran through a square written as twelve
-  chained additions; e62fbde makes it one carry-save tree (1.73 ns of slack on the synthesized netlist
-  against 1.22 ns). The derotation's misses start at the sample select and the phasor's recoded digits,
-  whose inputs have 4.3 to 6.3 ns of slack; b8a0899's ECO gives them an earlier clock from higher up
-  their trees (on route-11's routed database before sizing: `b_v_re` -0.13 ns against -0.63 ns, the held
-  samples -0.24 ns). Route-12 runs both; no sign-off has judged them.
-- Electrical. The last pin over its limit in route-11 was a macro output at 64.67 fF against 64 fF, which
-  the flow's timer read but did not count: it counts no capacitance miss under 1 fF. Since e62fbde the ECO
-  counts a pin within 2% of its limit; on route-11's final database that picks this pin and four more.
+- Size. d74a925 took the block from 124,734 to 104,589 logic cells, still 11,589 over the limit. The
+  solver, whitening and re-estimation units and the two lanes hold about 89,000 of them.
+- Setup. The derotation (-0.517 ns) runs through 45 cells of logic that end in a ripple carry, and the
+  early launch clock moved its phasor digits by 0.23 ns only, as they sit below the unit's clock gate. The
+  lane accumulator comes next (-0.445 ns on the first ECO pass): its launch register is on the ungated
+  tree at 2.62 ns and its capture register below a lane clock gate at 2.09 ns.
+- Electrical and clock slew. Both misses come from the early launch clock, whose one buffer drives all 56
+  phasor digit registers. It needs a buffer for every eight registers.
+- RTL. `rtl` proves three of the whitening phasor's octant registers different from the RTL since
+  d74a925 left them without reset. The cause is not found yet.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
-- Route-12's placement reads -2.15 ns on the re-estimation's rotation (`u_reest.fine_im`), which was not
-  among route-11's worst at that stage; whether it survives the tree and the ECO is not known yet.
 
-Closed: the insertion delay (route-9, and 2.955 ns in route-11 with the skew cells), the 18 TV1.a of the
-power grid and the antenna net (route-8), the BIST address path in `mbist` (route-11: the delay cells
-barred from net repair) and the drivers over slew and capacitance behind split nets (route-11: the buffer
-beside the driver of every split net). The integration views have been built and checked on route-11's
-final database (`make views` and `make check-views`, run with `make -o` on a copy of its final files);
-they are not part of `make signoff`.
+Closed: the insertion delay, the power grid's TV1.a and antenna, the BIST address path in `mbist`, the
+drivers over slew and capacitance behind split nets, the lane energy sum (route-11's worst path, not among
+route-13's worst sign-off paths) and route-11's macro pin over capacitance (the ECO's 2% margin).
+The integration views have been built and checked on route-11's final database (`make views` and `make
+check-views`); they are not part of `make signoff`.
 
 ## Using it
 
@@ -110,10 +98,10 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
 
-`make signoff` takes four to six hours at 8 threads from a clean checkout (route-9: 2 h 52 min to the GDS
-with a second build beside it, 37 min of `signoff`, 17 min of own checks; route-11's two ECO passes alone
-took 2 h 55 min at 7 threads, with more cells to route again). With the extra decks it needed about 30 GB of memory (route-5); run nothing large beside it, since route-4's was killed by the kernel
-with another build's ECO running.
+`make signoff` takes two and a half to six hours at 8 threads from a clean checkout (route-13, at 104,589
+logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after it; route-11's two ECO
+passes alone took 2 h 55 min at 123,961). With the extra decks it needed about 30 GB of memory (route-5);
+run nothing large beside it, since route-4's was killed by the kernel with another build's ECO running.
 
 `make signoff` runs these own checks after `signoff` and lists each verdict in `build/signoff/own.txt`:
 
