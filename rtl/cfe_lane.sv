@@ -347,16 +347,41 @@ module cfe_lane (
   endfunction
 
   logic [1:0][39:0] narrow_rows;
+  logic [1:0][39:0] wide_rows0;
+  logic [1:0][39:0] wide_rows2;
   logic [1:0][39:0] product0;   // {carry, sum}
   logic [1:0][35:0] product1;
   logic [1:0][39:0] product2;   // complemented, as the sum stage only subtracts it
+  logic [75:0]      held0;
+  logic [70:0]      held1;
+  logic [70:0]      held2;
 
   assign narrow_rows = reduce(booth_rows_narrow(operand_a1, operand_b1));
+  assign wide_rows0 = reduce(booth_rows_wide(operand_a0, operand_b0));
+  assign wide_rows2 = ~reduce(booth_rows_wide(operand_a2, operand_b2));
+
+  // The sign rows fix some product bits at one for every operand: the top
+  // four sum bits of a wide product, the top sum bit of the narrow one, and
+  // the low five bits, bit 6 and the top three bits of the complemented carry
+  // row. They are not held, because a register with a constant input is
+  // removed in synthesis and then has no partner for the equivalence proof.
+  always_ff @(posedge group_clk[PIPE]) begin
+    held0 <= {wide_rows0[1], wide_rows0[0][35:0]};
+    held1 <= {narrow_rows[1][35:0], narrow_rows[0][34:0]};
+    held2 <= {wide_rows2[1][36:7], wide_rows2[1][5], wide_rows2[0]};
+  end
+
+  assign product0 = {held0[75:36], 4'b1111, held0[35:0]};
+  assign product1 = {held1[70:35], 1'b1, held1[34:0]};
+  assign product2 = {3'b111, held2[70:41], 1'b1, held2[40], 5'b11111, held2[39:0]};
 
   always_ff @(posedge group_clk[PIPE]) begin
-    product0 <= reduce(booth_rows_wide(operand_a0, operand_b0));
-    product1 <= {narrow_rows[1][35:0], narrow_rows[0][35:0]};
-    product2 <= ~reduce(booth_rows_wide(operand_a2, operand_b2));
+    if (rst_n && (stage_sample[1] || stage_mac[1] || stage_metric[1])) begin
+      assert (wide_rows0[0][39:36] == 4'b1111 && narrow_rows[0][35] == 1'b1)
+        else $error("product sign bits not one");
+      assert (wide_rows2[1][39:37] == 3'b111 && wide_rows2[1][6] == 1'b1 && wide_rows2[1][4:0] == 5'b11111)
+        else $error("complemented carry bits not one");
+    end
   end
 
   // SUM STAGE

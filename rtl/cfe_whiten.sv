@@ -270,9 +270,9 @@ module cfe_whiten (
   logic [9:0]  table_index;
   logic [7:0]  offset;
   logic        past_octant;
-  logic [1:0]  address_quadrant [2];
-  logic        address_swap [2];
-  logic [7:0]  octant_address [2];
+  logic [1:0][1:0] address_quadrant;   // packed, so netlist bit names follow the stages
+  logic [1:0]      address_swap;
+  logic [1:0][7:0] octant_address;
   logic [14:0] sin_entry;
   logic [14:0] cos_entry;
   logic [14:0] sin_magnitude;
