@@ -465,14 +465,21 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   later than 2.9 ns at the slow corner (the 3.0 ns insertion limit less a margin), and by less than their
   inputs' hold slack, less 0.08 ns, at the fast corner. A cell that passes either bound is taken out again.
   On route-10's routed database this moved the operand registers by 0.19 ns and the derotation's worst
-  endpoint after sizing from -0.65 to -0.48 ns (route-11). The derotation's launch registers (the sample
-  select and the phasor's recoded digits) have 4.3 to 6.3 ns of setup slack at their inputs, so their clock
-  moves the other way: each group gets an ``sg13g2_buf_16`` of its own, driven from a net higher up its
-  tree, by at most half its input-output slack difference, 0.5 ns, and its functional hold slack at the
-  fast corner less 0.08 ns (the scan hop to the next register is left to the hold repair). On route-11's
-  routed database this moved the sample select from 2.47 to 1.84 ns and the digits from 2.29 to 2.07 ns (the
-  digits sit below the whitening unit's clock gate, whose output is at 1.78 ns), and took ``b_v_re`` from
-  -0.63 to -0.13 ns before sizing. Every pin that the extraction puts within 2% of a slew or capacitance limit then gets a buffer of
+  endpoint after sizing from -0.65 to -0.48 ns (route-11). Launch registers
+  with setup to spare at their inputs take their clock earlier instead: the derotation's sample select and
+  the phasor's recoded digits (4.3 to 6.3 ns of input slack), and each lane's stage flags into its
+  accumulators (about 3 ns). Each group gets a small tree of its own, hung on a net higher up its clock
+  tree: registers are split by place into clusters of at most six, each behind a leaf driver beside it, and
+  the leaves into groups of at most seven behind an ``sg13g2_buf_8``, so that no driver passes the
+  library's fanout limit of 8. That buffer stands beside the tap net's driver and drives the long wire, so
+  the tap net, which clocks the rest of its tree, gains only a short branch. The tap is the lowest net that gives the wanted advance (half the
+  group's input-output slack difference, at most 0.9 ns). Above a clock gate, each leaf driver is a copy of
+  that gate with the same enable and test pins, so the registers keep their gating; elsewhere it is an
+  ``sg13g2_buf_4``. A move that leaves less than 0.08 ns of hold at the fast corner on an output without
+  1 ns of setup slack, or a gate copy without setup, is undone and the next net down is tried; the hold
+  repair below pays for the other outputs. In route-13 a single ``sg13g2_buf_16`` below the unit's clock
+  gate took all 56 digit registers, moved them by 0.23 ns only, and failed sign-off's fanout limit (56
+  loads) and clock-pin slew (180 ps against 150 ps). Every pin that the extraction puts within 2% of a slew or capacitance limit then gets a buffer of
   its own (the flow's timer counts no capacitance miss under 1 fF, and route-11's sign-off failed on a macro
   pin at 64.67 fF against 64 fF): a macro output drives an ``sg13g2_buf_8`` placed 3 um outside the macro's edge by its pin, which
   takes the net; a macro input is driven by an ``sg13g2_buf_4`` there (its functional and BIST pins share

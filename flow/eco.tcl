@@ -383,32 +383,57 @@ if {$pass == 1} {
 }
 puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
 
-# EARLY CLOCK FOR THE DEROTATION'S LAUNCH REGISTERS
+# EARLY CLOCK FOR LAUNCH REGISTERS WITH SETUP TO SPARE
 # In route-11 the derotation's setup misses (-0.40 to -0.44 ns at sign-off) started at the sample select
 # and at the phasor's recoded digits, whose data inputs had 4.3 to 6.3 ns of setup slack, and whose clocks
-# arrived at 2.27 to 2.47 ns, late in their trees. Each group below takes its clock from a buffer of its
-# own on a net higher up the same tree: the lowest net whose arrival, with early_buffer_delay for the new
-# buffer, lies at or before the registers' latest clock arrival less the wanted advance, or the highest
-# net of the tree's buffers if none does. The wanted advance is half the difference between the input and
-# output setup slack, no more than early_advance_limit (the higher a tap, the longer the new clock wire
-# from it), and no more than the output hold slack at the fast corner less skew_hold_margin. A
-# move that leaves less hold slack than skew_hold_margin is undone. Hold slack here leaves out the scan
-# path to the next register of the chain (its scan data pin): that hop has the shift period's setup slack,
-# and the hold repair below puts a delay cell in it (in route-11 the hop set the hold bound of every group,
-# 0.03 to 0.19 ns, against 1.2 ns on the functional paths). The second pass finds the buffers in place and
-# leaves them.
-set early_buffer_cell sg13g2_buf_16
-set early_buffer_delay 0.15
-set early_advance_limit 0.5
+# arrived at 2.27 to 2.47 ns, late in their trees. In route-13 the same held for the lanes' stage flags
+# (stage_sample[2] at 2.48 ns into the accumulators, -0.43 ns). Each group below takes its clock from a
+# small tree of its own, hung on a net higher up its tree: the lowest net whose arrival, with
+# early_tree_delay for the new tree, lies at or before the registers' latest clock arrival less the wanted
+# advance, and whose driver can take the new loads within the fanout limit of 8. The wanted advance is
+# half the difference between the input and output setup slack, and no more than early_advance_limit.
+# A move that leaves less hold slack than skew_hold_margin at the fast corner, or a clock gate copy
+# without setup, is undone, and the next net down is tried. Hold slack here counts only outputs whose
+# endpoints have less than early_hold_setup ns of setup slack: the hold repair below puts a delay cell in
+# front of the others. That leaves out the scan path to the next register of the chain, whose hop has
+# the shift period's setup slack. In route-13 the next stage flag bounded a lane's advance to 0.19 ns at
+# 0.27 ns of hold, with over 3 ns of setup slack at its input.
+#
+# The new tree has two levels. Registers are split by place into clusters of at most early_leaf_size,
+# each behind a leaf driver beside it, and the leaves into groups of at most early_feed_size behind a
+# feeder. A feeder stands beside the tap's driver and drives the long wire itself, so the tap net, which
+# clocks the rest of its tree, gains one short branch per feeder. In route-13 one sg13g2_buf_16 took all 56 digit registers: sign-off read 56 loads against a
+# fanout limit of 8 and 180 ps of clock slew against 150 ps. Where the tap lies above the registers'
+# clock gate, each leaf driver is a copy of that gate, with the same enable and test pins, so that the
+# registers keep their gating; an sg13g2_slgcp_1 reads about 105 ps of slew at 23 fF at the typical
+# corner, which sets the leaf size. The second pass finds the trees in place and leaves them.
+set early_feed_cell sg13g2_buf_8
+set early_leaf_cell sg13g2_buf_4
+set early_leaf_size 6
+set early_feed_size 7
+set early_fanout_limit 8
+set early_tree_delay 0.3
+set early_advance_limit 0.9
+set early_gate_masters {sg13g2_slgcp_1}
+set early_hold_setup 1.0
 set early_groups {
   {u_whiten.sample_gate*}
   {u_whiten.sin_digits* u_whiten.cos_digits* u_whiten.sin_negated*}
 }
+# The lane flags sit under different branches of the tree, whose lowest common net is too early for
+# their hold, so each takes a tree of its own. Synthesis may name stage_metric[2] after its alias.
+foreach lane {0 1} {
+  foreach flags {stage_sample?2? stage_first?2? stage_mac?2? stage_fold?2? stage_round_first?2?
+                 {stage_metric?2? negate_product}} {
+    lappend early_groups [lmap flag $flags {string cat gen_lane?$lane?.u_lane. $flag *}]
+  }
+}
 
+# Patterns match names with the database's escapes taken out; ? stands for a bracket.
 proc early_registers {patterns} {
   set regs {}
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
         lappend regs $inst
@@ -435,31 +460,153 @@ proc early_figures {regs} {
     }
   }
   set cells [get_cells -of_objects [lmap inst $regs {sta_pin [$inst findITerm CLK]}]]
-  foreach path [find_timing_paths -path_delay min -from $cells -group_path_count 200 -endpoint_path_count 1] {
+  # Path ends go stale once a pin's slack is asked for, so they are read out first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -from $cells -group_path_count 400 -endpoint_path_count 1] {
     if {[get_property [$path pin] lib_pin_name] ne "SCD"} {
-      set output_hold [expr {min($output_hold, [get_property $path slack])}]
+      lappend ends [list [$path pin] [get_property $path slack]]
+    }
+  }
+  foreach end $ends {
+    lassign $end endpoint hold
+    if {[get_property $endpoint slack_max] < $::early_hold_setup} {
+      set output_hold [expr {min($output_hold, $hold)}]
     }
   }
   return [list $input_setup $output_setup $output_hold $latest]
 }
 
-# The nets above a register's clock pin, through the tree's buffers, lowest first, each with the slow
-# arrival at its driver.
+# The nets above a register's clock pin, lowest first, through the tree's buffers and at most one clock
+# gate: each with the slow arrival at its driver, its load count, and the gate that lies between it and
+# the register (empty below the gate).
 proc clock_ancestors {inst} {
   set chain {}
+  set gate {}
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    lappend chain [list $net [get_property [sta_pin $driver] arrival_max_rise]]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    lappend chain [list $net [get_property [sta_pin $driver] arrival_max_rise] $loads $gate]
     set driver_inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
-    set net [[$driver_inst findITerm A] getNet]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver_inst findITerm A] getNet]
+    } elseif {$master in $::early_gate_masters && $gate eq ""} {
+      set gate $driver_inst
+      set net [[$driver_inst findITerm CLK] getNet]
+    } else {
+      break
+    }
   }
   return $chain
 }
 
-set early_buffers 0
+# Items {object x y} split in halves across their longer side until each part holds at most limit.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {items} {
+  set sx 0
+  set sy 0
+  foreach item $items {
+    incr sx [lindex $item 1]
+    incr sy [lindex $item 2]
+  }
+  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
+}
+
+proc early_cell {master name location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc early_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A tree from the tap net: feeders, leaf drivers (gate copies above a gate), registers moved to the
+# leaves. Returns the new cells, the new nets and each moved clock pin with its old net.
+proc early_build {feeds tap_net gate tree} {
+  set cells {}
+  set nets {}
+  set moved {}
+  set leaf_count 0
+  foreach feed $feeds {
+    set feed_name ${::prefix}_early_${tree}_feed_[llength $nets]
+    set feeder [early_cell $::early_feed_cell $feed_name [[[$tap_net getFirstOutput] getInst] getLocation]]
+    set feed_net [early_net ${feed_name}_net]
+    lappend cells $feeder
+    lappend nets $feed_net
+    [$feeder findITerm A] connect $tap_net
+    [$feeder findITerm X] connect $feed_net
+    foreach leaf_place $feed {
+      set leaf [lindex $leaf_place 0]
+      incr leaf_count
+      set leaf_name ${::prefix}_early_${tree}_leaf_$leaf_count
+      set leaf_net [early_net ${leaf_name}_net]
+      lappend nets $leaf_net
+      if {$gate ne ""} {
+        set driver [early_cell [[$gate getMaster] getName] $leaf_name [centre_of $leaf]]
+        [$driver findITerm CLK] connect $feed_net
+        foreach pin {GATE SCE} {
+          [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$driver findITerm GCLK] connect $leaf_net
+      } else {
+        set driver [early_cell $::early_leaf_cell $leaf_name [centre_of $leaf]]
+        [$driver findITerm A] connect $feed_net
+        [$driver findITerm X] connect $leaf_net
+      }
+      lappend cells $driver
+      foreach item $leaf {
+        set clock_iterm [lindex $item 0]
+        lappend moved [list $clock_iterm [$clock_iterm getNet]]
+        $clock_iterm disconnect
+        $clock_iterm connect $leaf_net
+      }
+    }
+  }
+  return [list $cells $nets $moved]
+}
+
+proc early_undo {cells nets moved} {
+  foreach entry $moved {
+    lassign $entry clock_iterm old_net
+    $clock_iterm disconnect
+    $clock_iterm connect $old_net
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+set early_trees 0
+set early_cells 0
+set early_tries 3
 if {$pass == 1} {
   foreach patterns $early_groups {
     set regs [early_registers $patterns]
@@ -467,87 +614,92 @@ if {$pass == 1} {
       error "eco: no register matches $patterns"
     }
     lassign [early_figures $regs] input_setup output_setup output_hold latest
-    set wanted [expr {min(($input_setup - $output_setup) / 2.0, $output_hold - $skew_hold_margin, $early_advance_limit)}]
-    # Nets above every register of the group, in the order of the first register's chain.
-    set common {}
-    set first_chain [clock_ancestors [lindex $regs 0]]
-    foreach entry $first_chain {
-      set shared 1
-      foreach inst [lrange $regs 1 end] {
-        if {[lsearch -exact -index 0 [clock_ancestors $inst] [lindex $entry 0]] < 0} {
-          set shared 0
-          break
-        }
-      }
-      if {$shared} {
-        lappend common $entry
-      }
+    set wanted [expr {min(($input_setup - $output_setup) / 2.0, $early_advance_limit)}]
+
+    # Clusters and the nets above every register of the group, in the order of the first one's chain.
+    set pins {}
+    foreach inst $regs {
+      set clock_iterm [$inst findITerm CLK]
+      lappend pins [list $clock_iterm {*}[pin_centre $clock_iterm]]
     }
-    # The tap must lie above every register's own clock net.
+    set leaves [split_by_place $pins $early_leaf_size]
+    set leaf_places {}
+    foreach leaf $leaves {
+      lappend leaf_places [list $leaf {*}[centre_of $leaf]]
+    }
+    set feeds [split_by_place $leaf_places $early_feed_size]
+    set chains [lmap inst $regs {clock_ancestors $inst}]
     set own {}
     foreach inst $regs {
       dict set own [[$inst findITerm CLK] getNet] 1
     }
     set taps {}
-    foreach entry $common {
-      if {![dict exists $own [lindex $entry 0]]} {
+    foreach entry [lindex $chains 0] {
+      if {[dict exists $own [lindex $entry 0]]} continue
+      set shared 1
+      foreach chain [lrange $chains 1 end] {
+        set match [lsearch -exact -index 0 $chain [lindex $entry 0]]
+        if {$match < 0 || [lindex $chain $match 3] ne [lindex $entry 3]} {
+          set shared 0
+          break
+        }
+      }
+      if {$shared && [lindex $entry 2] + [llength $feeds] <= $early_fanout_limit} {
         lappend taps $entry
       }
     }
-    puts [format "eco: early %s: %d registers, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns; wanted %.3f ns, %d nets above" \
-      $patterns [llength $regs] $input_setup $output_setup $output_hold $latest $wanted [llength $taps]]
+    puts [format "eco: early %s: %d registers in %d clusters, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns;\
+      wanted %.3f ns, %d nets above" [join $patterns] [llength $regs] [llength $leaves] $input_setup $output_setup \
+      $output_hold $latest $wanted [llength $taps]]
     if {$wanted < 0.05 || ![llength $taps]} continue
-    set tap [lindex $taps end]
-    foreach entry $taps {
-      if {[lindex $entry 1] + $early_buffer_delay <= $latest - $wanted} {
-        set tap $entry
+
+    # The first tap that reaches the wanted advance; where the move leaves too little hold or a gate
+    # copy without setup, the next tap down, early_tries in all.
+    set choice [expr {[llength $taps] - 1}]
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      if {[lindex $taps $index 1] + $early_tree_delay <= $latest - $wanted} {
+        set choice $index
         break
       }
     }
-    lassign $tap tap_net tap_arrival
-    set sx 0
-    set sy 0
-    set moved {}
-    foreach inst $regs {
-      set clock_iterm [$inst findITerm CLK]
-      lassign [pin_centre $clock_iterm] x y
-      incr sx $x
-      incr sy $y
-      lappend moved [list $clock_iterm [$clock_iterm getNet]]
-    }
-    incr early_buffers
-    set name ${prefix}_early_$early_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer_cell] $name]
-    set count [llength $regs]
-    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-    $buffer setPlacementStatus PLACED
-    set early_net [odb::dbNet_create $block ${name}_net]
-    $early_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm X] connect $early_net
-    foreach entry $moved {
-      set clock_iterm [lindex $entry 0]
-      $clock_iterm disconnect
-      $clock_iterm connect $early_net
-    }
-    lassign [early_figures $regs] input_setup_now output_setup_now output_hold_now latest_now
-    if {$output_hold_now < $skew_hold_margin} {
-      foreach entry $moved {
-        lassign $entry clock_iterm old_net
-        $clock_iterm disconnect
-        $clock_iterm connect $old_net
+    incr early_trees
+    set kept 0
+    for {set index $choice} {$index >= 0 && $index > $choice - $early_tries} {incr index -1} {
+      lassign [lindex $taps $index] tap_net tap_arrival tap_loads gate
+      lassign [early_build $feeds $tap_net $gate $early_trees] created_cells created_nets moved
+      lassign [early_figures $regs] input_setup_now output_setup_now output_hold_now latest_now
+      set gating_setup 1e9
+      if {$gate ne ""} {
+        foreach driver $created_cells {
+          if {[[$driver getMaster] getName] eq [[$gate getMaster] getName]} {
+            set gating_setup [expr {min($gating_setup, [get_property [sta_pin [$driver findITerm GATE]] slack_max])}]
+          }
+        }
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $early_net
-      incr early_buffers -1
-      puts [format "eco: early %s: undone, output hold would be %.3f ns" $patterns $output_hold_now]
+      if {$output_hold_now >= $skew_hold_margin && $gating_setup >= 0} {
+        set kept 1
+        break
+      }
+      early_undo $created_cells $created_nets $moved
+      puts [format "eco: early %s: from %s undone, output hold would be %.3f ns, gate setup %.3f ns" \
+        [join $patterns] [$tap_net getName] $output_hold_now $gating_setup]
+    }
+    if {!$kept} {
+      incr early_trees -1
       continue
     }
-    puts [format "eco: early %s: from %s (%.3f ns), latest %.3f -> %.3f ns; setup in %.3f out %.3f, hold out %.3f" \
-      $patterns [$tap_net getName] $tap_arrival $latest $latest_now $input_setup_now $output_setup_now $output_hold_now]
+    incr early_cells [llength $created_cells]
+    set clock_slew 0.0
+    foreach inst $regs {
+      set clock_slew [expr {max($clock_slew, [get_property [sta_pin [$inst findITerm CLK]] slew_max])}]
+    }
+    puts [format "eco: early %s: from %s (%.3f ns, %d loads)%s, %d cells; latest %.3f -> %.3f ns;\
+      setup in %.3f out %.3f, hold out %.3f, clock slew %.3f ns" [join $patterns] [$tap_net getName] $tap_arrival \
+      $tap_loads [expr {$gate ne "" ? " above [$gate getName]" : ""}] [llength $created_cells] $latest $latest_now \
+      $input_setup_now $output_setup_now $output_hold_now $clock_slew]
   }
 }
-puts "eco: $early_buffers clock buffers for early launch in the whitening derotation"
+puts "eco: $early_trees clock trees for early launch, $early_cells cells"
 
 # WEAK DRIVERS ON LONG WIRES
 # On a path that misses setup, a driver weaker than sg13g2_buf_8 whose extracted net holds over
