@@ -606,7 +606,8 @@ proc early_undo {cells nets moved} {
 
 set early_trees 0
 set early_cells 0
-set early_tries 3
+set early_tries 12
+set early_skip_setup 0.5
 if {$pass == 1} {
   foreach patterns $early_groups {
     set regs [early_registers $patterns]
@@ -651,10 +652,12 @@ if {$pass == 1} {
     puts [format "eco: early %s: %d registers in %d clusters, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns;\
       wanted %.3f ns, %d nets above" [join $patterns] [llength $regs] [llength $leaves] $input_setup $output_setup \
       $output_hold $latest $wanted [llength $taps]]
-    if {$wanted < 0.05 || ![llength $taps]} continue
+    if {$wanted < 0.05 || $output_setup >= $early_skip_setup || ![llength $taps]} continue
 
     # The first tap that reaches the wanted advance; where the move leaves too little hold or a gate
-    # copy without setup, the next tap down, early_tries in all.
+    # copy without setup, the next tap down, early_tries in all. In route-14 three tries from a
+    # 0.9 ns advance left both lanes' sample flags where they were. A group whose outputs already
+    # have early_skip_setup ns of setup keeps its clock.
     set choice [expr {[llength $taps] - 1}]
     for {set index 0} {$index < [llength $taps]} {incr index} {
       if {[lindex $taps $index 1] + $early_tree_delay <= $latest - $wanted} {
