@@ -467,8 +467,8 @@ tree, on placement parasitics, and the routed design gets an ECO in two sessions
   On route-10's routed database this moved the operand registers by 0.19 ns and the derotation's worst
   endpoint after sizing from -0.65 to -0.48 ns (route-11). Launch registers
   with setup to spare at their inputs take their clock earlier instead: the derotation's sample select and
-  the phasor's recoded digits (4.3 to 6.3 ns of input slack), and each lane's stage flags into its
-  accumulators (about 3 ns). Each group gets a small tree of its own, hung on a net higher up its clock
+  the phasor's recoded digits (4.3 to 6.3 ns of input slack), the burst read register's sample word
+  (1.5 to 2.4 ns in route-14), and each lane's stage flags into its accumulators (about 3 ns). Each group gets a small tree of its own, hung on a net higher up its clock
   tree: registers are split by place into clusters of at most six, each behind a leaf driver beside it, and
   the leaves into groups of at most seven behind an ``sg13g2_buf_8``, so that no driver passes the
   library's fanout limit of 8. That buffer stands beside the tap net's driver and drives the long wire, so

@@ -387,7 +387,9 @@ puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
 # In route-11 the derotation's setup misses (-0.40 to -0.44 ns at sign-off) started at the sample select
 # and at the phasor's recoded digits, whose data inputs had 4.3 to 6.3 ns of setup slack, and whose clocks
 # arrived at 2.27 to 2.47 ns, late in their trees. In route-13 the same held for the lanes' stage flags
-# (stage_sample[2] at 2.48 ns into the accumulators, -0.43 ns). Each group below takes its clock from a
+# (stage_sample[2] at 2.48 ns into the accumulators, -0.43 ns), and in route-14 for the burst read
+# register's sample word (rd_data[72] to rd_data[95], 1.5 to 2.4 ns of input slack, -0.20 ns into the
+# derotation, clocked at 2.68 ns). Each group below takes its clock from a
 # small tree of its own, hung on a net higher up its tree: the lowest net whose arrival, with
 # early_tree_delay for the new tree, lies at or before the registers' latest clock arrival less the wanted
 # advance, and whose driver can take the new loads within the fanout limit of 8. The wanted advance is
@@ -419,6 +421,7 @@ set early_hold_setup 1.0
 set early_groups {
   {u_whiten.sample_gate*}
   {u_whiten.sin_digits* u_whiten.cos_digits* u_whiten.sin_negated*}
+  {u_burst_mem.rd_data?7[2-9]?* u_burst_mem.rd_data?8[0-9]?* u_burst_mem.rd_data?9[0-5]?*}
 }
 # The lane flags sit under different branches of the tree, whose lowest common net is too early for
 # their hold, so each takes a tree of its own. Synthesis may name stage_metric[2] after its alias.
