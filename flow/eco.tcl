@@ -433,13 +433,62 @@ foreach lane {0 1} {
 }
 
 # Patterns match names with the database's escapes taken out; ? stands for a bracket.
+# Registers on a port path keep their clock: sign-off holds their arrivals within 0.5 ns of the mean
+# (in route-14 the early tree took u_whiten.sin_digits[2], the last register of a scan chain, to 1.675 ns
+# against a mean of 2.387). A register counts as one when a port reaches its D or SCD pin, or its Q
+# reaches a port, through buffers and delay cells only.
+proc buffered_net {net direction} {
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+      if {$direction eq "out" && [$iterm isInputSignal]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {$direction eq "in" && [$iterm isOutputSignal]} {
+        lappend nets [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc port_register {inst} {
+  foreach pin {D SCD} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [buffered_net [$iterm getNet] in]} {
+      return 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [buffered_net [$iterm getNet] out]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc early_registers {patterns} {
   set regs {}
+  set ::early_matched 0
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
-        lappend regs $inst
+        incr ::early_matched
+        if {[port_register $inst]} {
+          puts "eco: early: [$inst getName] is on a port path and keeps its clock"
+        } else {
+          lappend regs $inst
+        }
         break
       }
     }
@@ -614,9 +663,10 @@ set early_skip_setup 0.5
 if {$pass == 1} {
   foreach patterns $early_groups {
     set regs [early_registers $patterns]
-    if {![llength $regs]} {
+    if {!$early_matched} {
       error "eco: no register matches $patterns"
     }
+    if {![llength $regs]} continue
     lassign [early_figures $regs] input_setup output_setup output_hold latest
     set wanted [expr {min(($input_setup - $output_setup) / 2.0, $early_advance_limit)}]
 
