@@ -254,6 +254,19 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - none; sign-off drc, antenna and routing clean
      - 2,158,679 final (sign-off)
      - ``route-13.rst``
+   * - route-14
+     - a clean checkout of 2ece49b to the routed database, then fd91ed1 (``flow/eco.tcl`` only) from the
+       first ECO pass (8 threads)
+     - sign-off: SIGNOFF FAIL, rtl and electrical fail only on their stale pending rows (closed), size,
+       slack and clocks (port skew) open; ``check-insertion-delay`` fails at 3.048 ns
+     - -2.12 placed (scan enable), -0.67 after the tree, -1.41 at global routing, -0.36 and -0.36 after
+       the ECO passes; sign-off -0.362 (solver ``widest``)
+     - -1,767, -39.4, -598.9, -6.10, -6.21; sign-off -6.22 (55 endpoints)
+     - +0.02 after the ECO; sign-off +0.020
+     - none
+     - none; sign-off drc, antenna and routing clean
+     - 2,159,499 final (sign-off)
+     - ``route-14.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views
