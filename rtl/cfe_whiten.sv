@@ -227,9 +227,10 @@ module cfe_whiten (
 
   always_ff @(posedge config_clk) begin
     out_shift <= pass_start ? tap_shift : symbol_shift;
-    round_bias <= half_of(pass_start ? tap_shift : symbol_shift);
     phase_step <= phase_step_next;
   end
+
+  assign round_bias = half_of(out_shift);
 
   // PHASOR
   // A read granted in cycle t returns in t+4, and phases p0, p1, p0, p1 of the
