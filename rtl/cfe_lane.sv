@@ -104,7 +104,8 @@ module cfe_lane (
   localparam int FINE = 8;
   localparam int ENERGY = 9;
   localparam int HALF = 10;
-  localparam int GROUPS = 11;
+  localparam int LATE = 11;
+  localparam int GROUPS = 12;
 
   logic [GROUPS-1:0] group_enable;
   logic [GROUPS-1:0] group_clk;
@@ -119,6 +120,7 @@ module cfe_lane (
   assign group_enable[TAP] = enable && stage_mac[3] && stage_last[3];
   assign group_enable[HOLD] = enable && stage_sample[3];
   assign group_enable[FINE] = enable && stage_sample[4];
+  assign group_enable[LATE] = enable && stage_sample[5];
   assign group_enable[ENERGY] = enable && (stage_sample[3] || stage_sample[4]);
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
@@ -433,16 +435,19 @@ module cfe_lane (
   end
 
   // FINE ROTATIONS
-  // Rotations by 1, 2 and 3 times pi/8 take two cycles: the real part is multiplied by
-  // the three constants first and held, then the imaginary part, and the sums follow.
+  // Rotations by 1, 2 and 3 times pi/8 take three cycles. The products of the real part
+  // are resolved first and held, then those of the imaginary part go through the same
+  // adders. The real parts of the rotations are formed while the imaginary products are
+  // still in carry-save form, and the imaginary parts one cycle later from the two
+  // resolved sets. Every held real product carries the rounding half.
   // Constants at 2^14 in signed digits: cos pi/8 = 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1,
   // sin pi/8 = 6270 = 2^13 - 2^11 + 2^7 - 2, cos pi/4 = 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1.
-  // A negative digit enters as the complemented copy, so each carry-save product is short
-  // of the ones that complement misses, and every sum adds them back in its constant row.
-  // Rows are 40 bits for the shared full_add, but only bits 26 and below are read, so synthesis
-  // trims the rest.
-  localparam int COS_MISSING = 2 ** 10 + 2 ** 8;
-  localparam int SIN_MISSING = 2 ** 11 + 2 ** 1;
+  // A negative digit enters as the complemented copy, and the ones that complement misses
+  // sit in the free low bits of the leading row, so every product is exact. Rows are 40
+  // bits for the shared full_add, but only bits 26 and below are read, so synthesis trims
+  // the rest.
+  localparam logic [39:0] COS_MISSING = 40'(2 ** 10 + 2 ** 8);
+  localparam logic [39:0] SIN_MISSING = 40'(2 ** 11 + 2 ** 1);
 
   function automatic logic [2:0][1:0][39:0] constant_products(input logic signed [12:0] value);
     logic [39:0]           x;
@@ -454,10 +459,10 @@ module cfe_lane (
     logic [1:0][39:0]      half_third;
     logic [2:0][1:0][39:0] products;
     x = 40'(value);
-    cos_first = full_add(x << 14, ~x << 10, ~x << 8);
+    cos_first = full_add((x << 14) | COS_MISSING, ~x << 10, ~x << 8);
     cos_second = full_add(cos_first[0], cos_first[1], x << 5);
     products[0] = full_add(cos_second[0], cos_second[1], x);
-    sin_first = full_add(x << 13, ~x << 11, x << 7);
+    sin_first = full_add((x << 13) | SIN_MISSING, ~x << 11, x << 7);
     products[1] = full_add(sin_first[0], sin_first[1], ~x << 1);
     half_first = full_add(x << 13, x << 11, x << 10);
     half_second = full_add(x << 8, x << 6, x);
@@ -466,30 +471,43 @@ module cfe_lane (
     return products;
   endfunction
 
-  function automatic logic [26:0] resolve(input logic [1:0][39:0] product, input int offset);
+  function automatic logic [26:0] resolve(input logic [1:0][39:0] product, input logic add_half);
     logic [1:0][39:0] rows;
-    rows = full_add(product[0], product[1], 40'(offset));
+    rows = full_add(product[0], product[1], 40'(add_half) << 13);
     return 27'(prefix_sum(rows[0], rows[1], 1'b0));
   endfunction
 
-  // The held part and the constant are ready at the clock, so they share the first adder level.
-  function automatic logic [12:0] rotated_part(input logic signed [26:0] held, input logic [1:0][39:0] product,
-                                               input int offset);
-    logic [1:0][39:0] first;
-    logic [1:0][39:0] second;
-    logic [26:0]      sum;
-    first = full_add(40'(held), 40'(8192 + offset), product[0]);
-    second = full_add(first[0], first[1], product[1]);
-    sum = 27'(second[0] + second[1]);
+  // A subtracted product is both rows complemented, which is short of 2. The free low
+  // bit of the carry row and the carry in of the adder take the two ones.
+  function automatic logic [12:0] rotated_part(input logic [26:0] held, input logic [1:0][39:0] negated);
+    logic [1:0][39:0] rows;
+    logic [27:0]      sum;
+    rows = full_add(40'(held), negated[0], negated[1]);
+    sum = {rows[0][26:0], 1'b1} + {rows[1][26:1], 1'b1, 1'b1};
+    return sum[27:15];
+  endfunction
+
+  function automatic logic [12:0] late_part(input logic [26:0] real_product, input logic [26:0] imag_product);
+    logic [39:0] sum;
+    sum = prefix_sum(40'(real_product), 40'(imag_product), 1'b0);
     return sum[26:14];
   endfunction
 
   logic [2:0][1:0][39:0] products;   // {cos, sin, half} of half_value, each {carry, sum}
-  logic signed [26:0]    re_cos;
-  logic signed [25:0]    re_sin;
-  logic signed [26:0]    re_half;
+  logic        [26:0]    resolved_cos;
+  logic        [26:0]    resolved_sin;
+  logic        [26:0]    resolved_half;
+  logic        [26:0]    re_cos;
+  logic        [25:0]    re_sin;
+  logic        [26:0]    re_half;
+  logic        [26:0]    im_cos;
+  logic        [25:0]    im_sin;
+  logic        [26:0]    im_half;
 
   assign products = constant_products(half_value);
+  assign resolved_cos = resolve(products[0], stage_sample[3]);
+  assign resolved_sin = resolve(products[1], stage_sample[3]);
+  assign resolved_half = resolve(products[2], stage_sample[3]);
 
   logic signed [12:0] unrotated_re;
   logic signed [12:0] unrotated_im;
@@ -499,20 +517,27 @@ module cfe_lane (
   // The unrotated real part is only read in stage 5, so it is taken a cycle early.
   always_ff @(posedge group_clk[HOLD]) begin
     unrotated_re <= half_value;
-    re_cos <= resolve(products[0], COS_MISSING);
-    re_sin <= 26'(resolve(products[1], SIN_MISSING));
-    re_half <= resolve(products[2], 0);
+    re_cos <= resolved_cos;
+    re_sin <= 26'(resolved_sin);
+    re_half <= resolved_half;
   end
 
-  // A subtracted product is both rows complemented, which is short of 2.
   always_ff @(posedge group_clk[FINE]) begin
     unrotated_im <= half_value;
-    fine_re[1] <= rotated_part(re_cos, ~products[1], 2 - SIN_MISSING);
-    fine_im[1] <= rotated_part(27'(re_sin), products[0], COS_MISSING);
-    fine_re[2] <= rotated_part(re_half, ~products[2], 2);
-    fine_im[2] <= rotated_part(re_half, products[2], 0);
-    fine_re[3] <= rotated_part(27'(re_sin), ~products[0], 2 - COS_MISSING);
-    fine_im[3] <= rotated_part(re_cos, products[1], SIN_MISSING);
+    im_cos <= resolved_cos;
+    im_sin <= 26'(resolved_sin);
+    im_half <= resolved_half;
+    fine_re[1] <= rotated_part(re_cos, ~products[1]);
+    fine_re[2] <= rotated_part(re_half, ~products[2]);
+    fine_re[3] <= rotated_part(27'(signed'(re_sin)), ~products[0]);
+  end
+
+  // The real products are still in place here, as the next sample reloads them at the
+  // end of this cycle.
+  always_ff @(posedge group_clk[LATE]) begin
+    fine_im[1] <= late_part(27'(signed'(re_sin)), im_cos);
+    fine_im[2] <= late_part(re_half, im_half);
+    fine_im[3] <= late_part(re_cos, 27'(signed'(im_sin)));
   end
 
   // ENERGY
