@@ -192,18 +192,6 @@ module cfe_reest (
     end
   end
 
-  // SAMPLE CAPTURE
-  // Branch 0 goes straight to the rotation register below.
-  logic signed [12:0] sample_re [1:BRANCHES-1];
-  logic signed [12:0] sample_im [1:BRANCHES-1];
-
-  always_ff @(posedge capture_clk) begin
-    for (int b = 1; b < BRANCHES; b++) begin
-      sample_re[b] <= sweep_y_flat[26 * b + 13 +: 13];
-      sample_im[b] <= sweep_y_flat[26 * b +: 13];
-    end
-  end
-
   // GRAM SUMS
   // G is Toeplitz here because every decision outside 0..147 is absent and
   // the sample range 0..151 covers all five taps, so G[l][m] depends on m - l
@@ -274,13 +262,16 @@ module cfe_reest (
   // The rotations by 0, pi/8, pi/4 and 3pi/8 of the current branch serve all
   // five taps. Each tap then picks one and adds its quarter turn.
   // The branch being rotated sits in its own register, loaded one cycle
-  // ahead, which keeps the branch select out of the rotation path.
+  // ahead, which keeps the branch select out of the rotation path. Branch b
+  // is taken from the port b cycles after the capture. The whitening unit
+  // rewrites it on the same edge at the earliest, when it derotates branch b
+  // of the next symbol four cycles after this one, so no copy is held here.
   logic signed [12:0] branch_re;
   logic signed [12:0] branch_im;
   logic [2:0][13:0]   rotated_re;
   logic [2:0][13:0]   rotated_im;
-  logic signed [13:0] fine_re [4];
-  logic signed [13:0] fine_im [4];
+  logic signed [12:0] fine_re [4];   // |y| stays below 2898 through every rotation
+  logic signed [12:0] fine_im [4];
 
   logic branch_clk;
 
@@ -291,14 +282,13 @@ module cfe_reest (
     .gated_clk (branch_clk)
   );
 
+  logic [1:0] next_branch;
+
+  assign next_branch = capture ? 2'd0 : rotate_branch + 2'd1;
+
   always_ff @(posedge branch_clk) begin
-    if (capture) begin
-      branch_re <= sweep_y_flat[13 +: 13];
-      branch_im <= sweep_y_flat[0 +: 13];
-    end else begin
-      branch_re <= sample_re[rotate_branch + 2'd1];
-      branch_im <= sample_im[rotate_branch + 2'd1];
-    end
+    branch_re <= sweep_y_flat[26 * next_branch + 13 +: 13];
+    branch_im <= sweep_y_flat[26 * next_branch +: 13];
   end
 
   cfe_rotate #(
@@ -313,11 +303,11 @@ module cfe_reest (
   );
 
   always_ff @(posedge rotate_clk) begin
-    fine_re[0] <= 14'(branch_re);
-    fine_im[0] <= 14'(branch_im);
+    fine_re[0] <= branch_re;
+    fine_im[0] <= branch_im;
     for (int f = 1; f < 4; f++) begin
-      fine_re[f] <= $signed(rotated_re[f - 1]);
-      fine_im[f] <= $signed(rotated_im[f - 1]);
+      fine_re[f] <= 13'(rotated_re[f - 1]);
+      fine_im[f] <= 13'(rotated_im[f - 1]);
     end
   end
 
@@ -330,10 +320,10 @@ module cfe_reest (
   logic signed [CORR_BITS-1:0] head_im [TAPS];
   logic signed [CORR_BITS-1:0] next_re [TAPS];
   logic signed [CORR_BITS-1:0] next_im [TAPS];
-  logic signed [13:0] chosen_re [TAPS];
-  logic signed [13:0] chosen_im [TAPS];
-  logic signed [13:0] term_re [TAPS];
-  logic signed [13:0] term_im [TAPS];
+  logic signed [12:0] chosen_re [TAPS];
+  logic signed [12:0] chosen_im [TAPS];
+  logic signed [12:0] term_re [TAPS];
+  logic signed [12:0] term_im [TAPS];
   logic signed [CORR_BITS-1:0] addend_re [TAPS];
   logic signed [CORR_BITS-1:0] addend_im [TAPS];
   logic negate_re [TAPS];
