@@ -192,6 +192,7 @@ module cfe_tb;
       7: return "decision_errors";
       8: return "coloured";
       9: return "gram_kept";
+      10: return "psk8_tie";
       default: return "";
     endcase
   endfunction
