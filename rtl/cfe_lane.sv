@@ -90,6 +90,39 @@ module cfe_lane (
     end
   end
 
+  // SAMPLE SPACING
+  // A sample one cycle after another spoils the correlation and energy terms of the one
+  // before. The window pass takes only the derotated values, so it may do that, but a
+  // solve or a fold must never read spoiled terms. A lane that is not enabled computes
+  // nothing that is read.
+  logic spoiled;         // since the last energy restart
+  logic spoiled_solve;   // correlations in the solve copy
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spoiled <= 1'b0;
+      spoiled_solve <= 1'b0;
+    end else begin
+      if (op_sample && stage_sample[1]) begin
+        spoiled <= 1'b1;
+      end else if (op_sample && op_round_first) begin
+        spoiled <= 1'b0;
+      end
+      if (is_copy) begin
+        spoiled_solve <= spoiled;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && enable && (op_mac || is_metric))
+      assert (!spoiled_solve)
+        else $error("lane solve reads correlations of samples closer than two cycles");
+    if (rst_n && enable && is_fold)
+      assert (!spoiled)
+        else $error("lane energy holds squares of samples closer than two cycles");
+  end
+
   // CLOCK GATES
   // Register groups that load on some cycles only get their own gate instead of an
   // enable multiplexer per bit.
@@ -400,6 +433,14 @@ module cfe_lane (
   assign addend_carry = stage_fold[2] ? 40'sd0 : (product0[1] ^ {40{negate_product}});
   assign sum_re = base_re + addend + addend_carry + 40'({negate_product, ~negate_product, 1'b0}) + product2[0] + product2[1];
   assign sum_im = base_im + product0[0][35:0] + product0[1][35:0] + product1[0] + product1[1];
+
+  // A 12-bit sample derotates to a magnitude of at most 2897.1, which keeps every fine
+  // rotation inside 13 bits.
+  always_ff @(posedge clk) begin
+    if (rst_n && enable && stage_sample[2])
+      assert (longint'($signed(sum_re[39:14])) ** 2 + longint'($signed(sum_im[35:14])) ** 2 < 64'd8398404)
+        else $error("derotated sample (%0d, %0d) not below 2898", $signed(sum_re[39:14]), $signed(sum_im[35:14]));
+  end
 
   logic signed [12:0] window_im;
   logic signed [12:0] half_value;   // real part in stage 3, imaginary part in stage 4

@@ -291,6 +291,21 @@ module cfe_reest (
     branch_im <= sweep_y_flat[26 * next_branch +: 13];
   end
 
+  for (genvar b = 1; b < BRANCHES; b++) begin : gen_branch_check
+    always_ff @(posedge clk) begin
+      if (rst_n && !abort && rotate_active && rotate_branch == 2'(b - 1))
+        assert (sweep_y_flat[26 * b +: 26] == $past(sweep_y_flat[26 * b +: 26], b))
+          else $error("sweep branch %0d changed before it was rotated", b);
+    end
+  end
+
+  // A 12-bit sample derotates to a magnitude of at most 2897.1
+  always_ff @(posedge clk) begin
+    if (rst_n && rotate_active)
+      assert (int'(branch_re) * int'(branch_re) + int'(branch_im) * int'(branch_im) < 8398404)
+        else $error("sweep sample (%0d, %0d) not below 2898", branch_re, branch_im);
+  end
+
   cfe_rotate #(
     .WIDTH (13),
     .COUNT (3)
