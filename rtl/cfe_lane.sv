@@ -522,9 +522,9 @@ module cfe_lane (
   // bit of the carry row and the carry in of the adder take the two ones.
   function automatic logic [12:0] rotated_part(input logic [26:0] held, input logic [1:0][39:0] negated);
     logic [1:0][39:0] rows;
-    logic [27:0]      sum;
+    logic [39:0]      sum;
     rows = full_add(40'(held), negated[0], negated[1]);
-    sum = {rows[0][26:0], 1'b1} + {rows[1][26:1], 1'b1, 1'b1};
+    sum = prefix_sum(40'({rows[0][26:0], 1'b1}), 40'({rows[1][26:1], 1'b1, 1'b1}), 1'b0);
     return sum[27:15];
   endfunction
 

@@ -54,6 +54,38 @@ module cfe_rotate #(
     assign times_half[v] = full_add(half_third[0], half_third[1], half_second[1]);
   end
 
+  // PREFIX ADDER
+  // Han-Carlson: a Kogge-Stone tree over the odd bits and one more level for the even ones.
+  // It has about half the prefix cells of the Kogge-Stone adder that synthesis maps a + to,
+  // for that one level.
+  function automatic logic [PRODUCT-1:0] prefix_sum(input logic [PRODUCT-1:0] a, input logic [PRODUCT-1:0] b);
+    logic [PRODUCT-1:0] half;
+    logic [PRODUCT-1:0] generate_bit;
+    logic [PRODUCT-1:0] propagate_bit;
+    half = a ^ b;
+    generate_bit = a & b;
+    propagate_bit = half;
+
+    for (int i = 1; i < PRODUCT; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+      propagate_bit[i] = propagate_bit[i] & propagate_bit[i - 1];
+    end
+
+    // falling, so that each bit reads the level before
+    for (int d = 2; d < PRODUCT; d *= 2) begin
+      for (int i = PRODUCT - 1 - PRODUCT % 2; i > d; i -= 2) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    for (int i = 2; i < PRODUCT; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+    end
+
+    return half ^ {generate_bit[PRODUCT-2:0], 1'b0};
+  endfunction
+
   // FINE ROTATIONS
   // Steps 0 to 3 of pi/8, rounded half up. Step 0 is exact. Each step adds two products
   // in one more carry-save pair and a single carry-propagate adder. A subtracted product
@@ -67,7 +99,7 @@ module cfe_rotate #(
     first = full_add(early[0], early[1], PRODUCT'(8192 + offset));
     second = full_add(late[0], late[1], first[0]);
     third = full_add(second[0], second[1], first[1]);
-    return third[0] + third[1];
+    return prefix_sum(third[0], third[1]);
   endfunction
 
   logic [PRODUCT-1:0]    eighth_re;
