@@ -46,4 +46,7 @@ case = {
 }
 path = gen_cases.CASE_FOLDER / "psk8_tie.hex"
 path.write_text(gen_cases.image_text(gen_cases.case_image(case)))
-print(f"{path.name}: winner {estimate.hypothesis}, metric {best}, clamped {int(estimate.clamped)}, kept {int(estimate.kept)}")
+print(
+    f"{path.name}: winner {estimate.hypothesis}, metric {best},"
+    f" clamped {int(estimate.clamped)}, kept {int(estimate.kept)}"
+)
