@@ -175,10 +175,8 @@ module cfe_solver (
   control_t stage1;
   control_t stage2;
   control_t stage3;
-  control_t stage4;
 
-  assign pipe_idle = !(fetch.control.valid || read.valid || stage1.valid || stage2.valid || stage3.valid
-                       || stage4.valid);
+  assign pipe_idle = !(fetch.control.valid || read.valid || stage1.valid || stage2.valid || stage3.valid);
   assign gate_enable = seq_busy || solve_start || !pipe_idle || root_busy || root_done || win_valid;
 
   cfe_clock_gate u_gate (
@@ -395,14 +393,13 @@ module cfe_solver (
   always_comb begin
     pending_slot = '0;
     pending_middle = '0;
-    for (int stage = 0; stage < 5; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       control_t control;
       case (stage)
         0: control = read;
         1: control = stage1;
         2: control = stage2;
-        3: control = stage3;
-        default: control = stage4;
+        default: control = stage3;
       endcase
       if (control.valid && control.last) begin
         if (control.wb_kind == W_NORM || control.wb_kind == W_RAW || control.wb_kind == W_LOWER
@@ -447,14 +444,12 @@ module cfe_solver (
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
-      stage4 <= '0;
     end else if (abort) begin
       fetch <= '0;
       read <= '0;
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
-      stage4 <= '0;
     end else begin
       if (op_ready) begin
         fetch.a_index <= a_index;
@@ -475,7 +470,6 @@ module cfe_solver (
       stage1 <= read;
       stage2 <= stage1;
       stage3 <= stage2;
-      stage4 <= stage3;
     end
   end
 
@@ -518,7 +512,7 @@ module cfe_solver (
   logic [64:0] limit_mask;
 
   always_comb begin
-    case (stage3.wb_kind)
+    case (stage2.wb_kind)
       W_NORM: limit = 7'(7'sd33 + 7'(shift));
       W_RAW: limit = 7'd33;
       W_INVACC: limit = 7'd49;
@@ -540,7 +534,7 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
-    case (stage3.wb_kind)
+    case (stage2.wb_kind)
       W_NORM: amount <= 7'(7'sd28 + 7'(shift));
       W_RAW: amount <= 7'd28;
       W_LOWER: amount <= 7'd59;
@@ -591,7 +585,7 @@ module cfe_solver (
   logic [30:0] pivot_value;
   logic [27:0] root_recip;
 
-  assign result = stage4.valid && stage4.last;
+  assign result = stage3.valid && stage3.last;
   assign acc_negative = acc_re[65];
   assign acc_large = |acc_re[64:32];
   assign pivot_below_floor = acc_negative || (!acc_large && acc_re[31:0] < threshold);
@@ -606,7 +600,7 @@ module cfe_solver (
     if (!rst_n) begin
       pivot_start <= 1'b0;
     end else begin
-      pivot_start <= result && stage4.wb_kind == W_PIVOT && !abort;
+      pivot_start <= result && stage3.wb_kind == W_PIVOT && !abort;
     end
   end
 
@@ -734,7 +728,7 @@ module cfe_solver (
   end
 
   assign widest_term = acc_negative ? 66'(-acc_re) : 66'(acc_re);
-  assign mant_entry = stage4.wb_index[3:0];
+  assign mant_entry = stage3.wb_index[3:0];
 
   // STORE GATES
   // Every group of registers written together has its own gate in place of an enable
@@ -757,15 +751,15 @@ module cfe_solver (
   logic       threshold_clk;
   logic       trace_scaled_clk;
 
-  assign slot_kind = stage4.wb_kind == W_RAW || stage4.wb_kind == W_NORM || stage4.wb_kind == W_LOWER
-                     || stage4.wb_kind == W_INVACC || stage4.wb_kind == W_INV;
-  assign diagonal_result = result && stage4.wb_kind == W_DIAG;
+  assign slot_kind = stage3.wb_kind == W_RAW || stage3.wb_kind == W_NORM || stage3.wb_kind == W_LOWER
+                     || stage3.wb_kind == W_INVACC || stage3.wb_kind == W_INV;
+  assign diagonal_result = result && stage3.wb_kind == W_DIAG;
   assign trace_write = factor_begin || (diagonal_result && !acc_negative);
-  assign widest_write = factor_begin || (result && stage4.wb_kind == W_WIDEST);
-  assign loading_write = result && stage4.wb_kind == W_LOADING;
+  assign widest_write = factor_begin || (result && stage3.wb_kind == W_WIDEST);
+  assign loading_write = result && stage3.wb_kind == W_LOADING;
 
   for (genvar entry = 0; entry < 10; entry++) begin : g_slot
-    assign slot_write[entry] = result && slot_kind && stage4.wb_index[3:0] == 4'(entry);
+    assign slot_write[entry] = result && slot_kind && stage3.wb_index[3:0] == 4'(entry);
 
     cfe_clock_gate u_gate (
       .clk       (clk),
@@ -789,7 +783,7 @@ module cfe_solver (
   for (genvar entry = 0; entry < 5; entry++) begin : g_pivot
     assign recip_write[entry] = root_done && pivot_column == 3'(entry);
     assign diagonal_write[entry] = (base_step && base_row == 3'(entry))
-                                   || (diagonal_result && stage4.wb_index[2:0] == 3'(entry));
+                                   || (diagonal_result && stage3.wb_index[2:0] == 3'(entry));
 
     cfe_clock_gate u_recip_gate (
       .clk       (clk),
@@ -877,8 +871,8 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
-    if (result && stage4.wb_kind == W_PIVOT) begin
-      pivot_column <= stage4.wb_index[2:0];
+    if (result && stage3.wb_kind == W_PIVOT) begin
+      pivot_column <= stage3.wb_index[2:0];
     end
     if (step_normalise) begin
       shift <= trace_shift;
@@ -920,12 +914,12 @@ module cfe_solver (
   logic [19:0] win_clk;
   logic [19:0] chan_clk;
 
-  assign chan_result = result && stage4.wb_kind == W_CHAN;
+  assign chan_result = result && stage3.wb_kind == W_CHAN;
   assign chan_word = win_valid ? {win_h_re, win_h_im} : {chan_re, chan_im};
 
   for (genvar entry = 0; entry < 20; entry++) begin : g_chan
     assign win_write[entry] = win_valid && win_entry == 5'(entry);
-    assign chan_write[entry] = win_write[entry] || (chan_result && stage4.wb_index == 5'(entry));
+    assign chan_write[entry] = win_write[entry] || (chan_result && stage3.wb_index == 5'(entry));
 
     cfe_clock_gate u_win_gate (
       .clk       (clk),
@@ -971,22 +965,22 @@ module cfe_solver (
   logic [9:0]  upper_clk;
   logic [9:0]  lower_clk;
 
-  assign middle_result = result && stage4.wb_kind == W_MIDDLE;
-  assign mant_result = result && stage4.wb_kind == W_MANT;
+  assign middle_result = result && stage3.wb_kind == W_MIDDLE;
+  assign mant_result = result && stage3.wb_kind == W_MANT;
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       filter_word[part] = (part == 0) ? middle_re : middle_im;
-      if (stage4.wb_kind != W_MIDDLE) begin
-        filter_word[part] = stage4.wb_index[4] ? {shifted_re[15:0], shifted_re[15:0]} : {shifted_re[15:0], 16'd0};
+      if (stage3.wb_kind != W_MIDDLE) begin
+        filter_word[part] = stage3.wb_index[4] ? {shifted_re[15:0], shifted_re[15:0]} : {shifted_re[15:0], 16'd0};
       end
     end
   end
 
   for (genvar entry = 0; entry < 10; entry++) begin : g_filter
-    assign lower_write[entry] = (middle_result && stage4.wb_index[2:0] == 3'(entry / 2))
+    assign lower_write[entry] = (middle_result && stage3.wb_index[2:0] == 3'(entry / 2))
                                 || (mant_result && mant_entry == 4'(entry));
-    assign upper_write[entry] = lower_write[entry] && !(mant_result && stage4.wb_index[4]);
+    assign upper_write[entry] = lower_write[entry] && !(mant_result && stage3.wb_index[4]);
 
     cfe_clock_gate u_upper_gate (
       .clk       (clk),

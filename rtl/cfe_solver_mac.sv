@@ -1,4 +1,4 @@
-// Pipelined 35x35 multiplier and the two carry-save accumulators of the solver.
+// Pipelined 35x35 multiplier and the two accumulators of the solver.
 module cfe_solver_mac (
   input  logic               clk,
   input  logic               clk_acc,       // gated by the update of the accumulators
@@ -38,60 +38,38 @@ module cfe_solver_mac (
     product_carry <= reduced_carry;
   end
 
-  function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
+  // ACCUMULATION
+  // The product's two words and the base go through one row of full adders and one adder,
+  // so the accumulators hold resolved sums. A subtracted product enters as the complement
+  // of both words plus two: one in bit 0 of the carry word, which is always clear, and one
+  // as the adder's carry in. An unsigned part adds nothing.
+  function automatic logic [65:0] accumulate(input logic [65:0] base, input logic [65:0] add_sum,
+                                             input logic [65:0] add_carry, input logic [1:0] sign);
+    logic [65:0] flip;
+    logic [65:0] x;
+    logic [65:0] y;
     logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    differ = x ^ y;
-    total = differ ^ z;
-    spill = ((differ & z) | (~differ & y)) << 1;
-    return {total, spill};
-  endfunction
-
-  // CARRY-SAVE ACCUMULATION
-  // A subtracted product enters as the complement of both words plus two. The two ones
-  // go into bit 0 of the carry words, which is always clear.
-  function automatic logic [131:0] accumulate(input logic [65:0] base_sum, input logic [65:0] base_carry,
-                                              input logic [65:0] add_sum, input logic [65:0] add_carry,
-                                              input logic [1:0] sign);
-    logic [65:0] flip;
-    logic [65:0] s1;
-    logic [65:0] c1;
-    logic [65:0] s2;
-    logic [65:0] c2;
-    if (!sign[1]) begin
-      return {base_sum, base_carry};
-    end
     flip = {66{sign[0]}};
-    {s1, c1} = compress(add_sum ^ flip, add_carry ^ flip, base_sum);
-    c1[0] = sign[0];
-    {s2, c2} = compress(s1, c1, {base_carry[65:1], sign[0]});
-    return {s2, c2};
+    x = (add_sum ^ flip) & {66{sign[1]}};
+    y = (add_carry ^ flip) & {66{sign[1]}};
+    differ = x ^ y;
+    total = differ ^ base;
+    spill = ((differ & base) | (~differ & y)) << 1;
+    spill[0] = sign[1] & sign[0];
+    return total + spill + 66'(sign[1] & sign[0]);
   endfunction
 
-  logic [65:0] sum_re;
-  logic [65:0] carry_re;
-  logic [65:0] sum_im;
-  logic [65:0] carry_im;
-  logic [65:0] base_sum_re;
-  logic [65:0] base_carry_re;
-  logic [65:0] base_sum_im;
-  logic [65:0] base_carry_im;
+  logic [65:0] base_re;
+  logic [65:0] base_im;
 
-  assign base_sum_re = first ? preset : sum_re;
-  assign base_carry_re = first ? 66'd0 : carry_re;
-  assign base_sum_im = first ? preset : sum_im;
-  assign base_carry_im = first ? 66'd0 : carry_im;
+  assign base_re = first ? preset : acc_re;
+  assign base_im = first ? preset : acc_im;
 
   always_ff @(posedge clk_acc) begin
-    {sum_re, carry_re} <= accumulate(base_sum_re, base_carry_re, product_sum, product_carry, sign_re);
-    {sum_im, carry_im} <= accumulate(base_sum_im, base_carry_im, product_sum, product_carry, sign_im);
-  end
-
-  // RESOLVED ACCUMULATORS
-  always_ff @(posedge clk) begin
-    acc_re <= sum_re + carry_re;
-    acc_im <= sum_im + carry_im;
+    acc_re <= accumulate(base_re, product_sum, product_carry, sign_re);
+    acc_im <= accumulate(base_im, product_sum, product_carry, sign_im);
   end
 
   // RESULT SHIFTERS
