@@ -57,12 +57,6 @@ module cfe_solver (
   localparam logic [1:0] F_SUM = 2'd2;
   localparam logic [1:0] F_DIFF = 2'd3;
 
-  localparam logic [2:0] P_ROUND30 = 3'd1;
-  localparam logic [2:0] P_ROUND15 = 3'd2;
-  localparam logic [2:0] P_FLOOR14 = 3'd3;
-  localparam logic [2:0] P_ROUND11 = 3'd4;
-  localparam logic [2:0] P_CHAN = 3'd5;
-
   localparam logic [3:0] W_DIAG = 4'd0;
   localparam logic [3:0] W_LOADING = 4'd1;
   localparam logic [3:0] W_RAW = 4'd2;
@@ -203,6 +197,49 @@ module cfe_solver (
   logic [5:0]        drop;
   logic [2:0]        pivot_column;
 
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. This Han-Carlson adder runs Kogge-Stone
+  // on the odd bits only and takes each even bit from its odd neighbour's carry in one more
+  // level, for about two thirds of the cells. Narrower sums pass zero-extended words and keep
+  // the bits they need. The loaded diagonal keeps a plain +, because through this function
+  // it was mapped as a carry chain too slow for its path.
+  function automatic logic [49:0] prefix_sum(input logic [49:0] x, input logic [49:0] y, input logic carry_in);
+    logic [49:0] half;
+    logic [49:0] generate_bit;
+    logic [49:0] propagate_bit;
+    logic [49:0] next_generate;
+    logic [49:0] next_propagate;
+    half = x ^ y;
+    generate_bit = x & y;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+    for (int i = 1; i < 50; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+      propagate_bit[i] = propagate_bit[i] & propagate_bit[i - 1];
+    end
+    for (int d = 2; d < 50; d *= 2) begin
+      next_generate = generate_bit;
+      next_propagate = propagate_bit;
+      for (int i = d + 1; i < 50; i += 2) begin
+        next_generate[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        next_propagate[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+      generate_bit = next_generate;
+      propagate_bit = next_propagate;
+    end
+    for (int i = 2; i < 50; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+    end
+    return half ^ {generate_bit[48:0], carry_in};
+  endfunction
+
+  // Unsigned x < y, from the sign of x - y one bit wider.
+  function automatic logic less_than(input logic [31:0] x, input logic [31:0] y);
+    logic [49:0] difference;
+    difference = prefix_sum(50'({1'b0, x}), 50'(~{1'b0, y}), 1'b1);
+    return difference[32];
+  endfunction
+
   // SHARED READS
   // An operation reads at most one reciprocal, so both operands share one multiplexer.
   // The diagonal is scaled while no operation is issued, so the scaling and the A
@@ -232,42 +269,44 @@ module cfe_solver (
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
   logic signed [33:0] read_a_im;
-  logic [1:0]         read_a_form;
   logic signed [33:0] read_b_re;
   logic signed [33:0] read_b_im;
-  logic [1:0]         read_b_form;
+  logic               read_b_negate;
   logic signed [33:0] a_re;
   logic signed [33:0] a_im;
   logic signed [34:0] a_value;
-  logic [7:0]         a_pick;           // one-hot a_source of the fetch register
-  logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD
+  logic [7:0]         a_pick;           // one-hot a_source of the fetch register, real word
+  logic [4:0]         a_pick_im;        // the same for the imaginary word
+  logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD, real word
+  logic [3:0]         b_pick_im;
 
   // The sources and the store entries are picked by one-hot flags loaded with the fetch
   // register, so the operand multiplexer is a flat AND-OR. Slots are below entry 10 and
-  // the middle vectors below entry 5.
+  // the middle vectors below entry 5. A word that the form leaves out has its flags
+  // cleared, so it is read as zero and the forms need no masks behind the read registers.
   always_comb begin
     a_re = '0;
     a_im = '0;
     for (int entry = 0; entry < 10; entry++) begin
-      if (a_pick[A_SLOT] && a_entry[entry]) begin
+      if (a_pick[A_SLOT] && a_entry[entry])
         a_re |= slot_re[entry];
+      if (a_pick_im[A_SLOT] && a_entry[entry])
         a_im |= slot_im[entry];
-      end
     end
     for (int entry = 0; entry < 20; entry++) begin
-      if (a_pick[A_CSTORE] && a_entry[entry]) begin
+      if (a_pick[A_CSTORE] && a_entry[entry])
         a_re |= 34'(signed'(c_store[entry][33:17]));
+      if (a_pick_im[A_CSTORE] && a_entry[entry])
         a_im |= 34'(signed'(c_store[entry][16:0]));
-      end
     end
-    if (a_pick[A_COV]) begin
+    if (a_pick[A_COV])
       a_re |= 34'(signed'(cov_rd_re));
+    if (a_pick_im[A_COV])
       a_im |= 34'(signed'(cov_rd_im));
-    end
-    if (a_pick[A_GRAM] || a_pick[A_CORR]) begin
+    if (a_pick[A_GRAM] || a_pick[A_CORR])
       a_re |= 34'(signed'(reest_rd_re));
+    if (a_pick_im[A_GRAM] || a_pick_im[A_CORR])
       a_im |= 34'(signed'(reest_rd_im));
-    end
     if (a_pick[A_BASE])
       a_re |= 34'(diagonal_read);
     if (a_pick[A_TRACE])
@@ -277,11 +316,9 @@ module cfe_solver (
   end
 
   always_comb begin
-    case (read_a_form)
-      F_RE: a_value = 35'(read_a_re);
-      F_IM: a_value = 35'(read_a_im);
-      default: a_value = 35'(read_a_re) + 35'(read_a_im);
-    endcase
+    logic [49:0] a_total;
+    a_total = prefix_sum(50'(read_a_re), 50'(read_a_im), 1'b0);
+    a_value = a_total[34:0];
   end
 
   // B OPERAND
@@ -293,27 +330,27 @@ module cfe_solver (
     b_re = '0;
     b_im = '0;
     for (int entry = 0; entry < 10; entry++) begin
-      if (b_pick[B_SLOT] && b_entry[entry]) begin
+      if (b_pick[B_SLOT] && b_entry[entry])
         b_re |= slot_re[entry];
+      if (b_pick_im[B_SLOT] && b_entry[entry])
         b_im |= slot_im[entry];
-      end
     end
     for (int entry = 0; entry < 20; entry++) begin
-      if (b_pick[B_CHAN] && b_entry[entry]) begin
+      if (b_pick[B_CHAN] && b_entry[entry])
         b_re |= 34'(signed'(chan_store[entry][35:18]));
+      if (b_pick_im[B_CHAN] && b_entry[entry])
         b_im |= 34'(signed'(chan_store[entry][17:0]));
-      end
     end
     for (int entry = 0; entry < 5; entry++) begin
-      if (b_pick[B_MIDDLE] && b_entry[entry]) begin
+      if (b_pick[B_MIDDLE] && b_entry[entry])
         b_re |= 34'(signed'(filter_store[2 * entry]));
+      if (b_pick_im[B_MIDDLE] && b_entry[entry])
         b_im |= 34'(signed'(filter_store[2 * entry + 1]));
-      end
     end
-    if (b_pick[B_CORR]) begin
+    if (b_pick[B_CORR])
       b_re |= 34'(signed'(reest_rd_re));
+    if (b_pick_im[B_CORR])
       b_im |= 34'(signed'(reest_rd_im));
-    end
     if (b_pick[B_RECIP])
       b_re |= {6'd0, recip_read};
     if (b_pick[B_ONE])
@@ -326,16 +363,14 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  // All four forms go through one adder: the unused word is cleared, and the difference
-  // adds the complement of the real word and a carry.
-  logic [34:0] b_real;
-  logic [34:0] b_imaginary;
-  logic        b_negate;
+  // All four forms go through one adder: the unused word is read as zero, and the
+  // difference registers the complement of the real word and adds a carry.
+  logic        fetch_negate;
+  logic [49:0] b_total;
 
-  assign b_negate = (read_b_form == F_DIFF);
-  assign b_real = (read_b_form == F_IM) ? 35'd0 : 35'(read_b_re) ^ {35{b_negate}};
-  assign b_imaginary = (read_b_form == F_RE) ? 35'd0 : 35'(read_b_im);
-  assign b_value = b_imaginary + b_real + 35'(b_negate);
+  assign fetch_negate = (fetch.b_form == F_DIFF);
+  assign b_total = prefix_sum(50'(read_b_im), 50'(read_b_re), read_b_negate);
+  assign b_value = b_total[34:0];
 
   // PORT ADDRESSES
   assign cov_rd_window = mode;
@@ -346,6 +381,15 @@ module cfe_solver (
   // sits in another unit and its output returns to the operand multiplexer.
   logic [7:0] a_pick_next;
   logic [8:0] b_pick_next;
+  logic       a_real_next;
+  logic       a_imaginary_next;
+  logic       b_real_next;
+  logic       b_imaginary_next;
+
+  assign a_real_next = (a_form != F_IM);
+  assign a_imaginary_next = (a_form != F_RE);
+  assign b_real_next = (b_form != F_IM);
+  assign b_imaginary_next = (b_form != F_RE);
 
   always_comb begin
     a_pick_next = '0;
@@ -360,7 +404,9 @@ module cfe_solver (
   always_ff @(posedge clk_dp or negedge rst_n) begin
     if (!rst_n) begin
       a_pick <= 8'(1) << A_SLOT;
+      a_pick_im <= 5'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      b_pick_im <= 4'(1) << B_SLOT;
       a_entry <= 20'd1;
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
@@ -368,15 +414,19 @@ module cfe_solver (
       recip_pick <= 5'd1;
     end else if (abort) begin
       a_pick <= 8'(1) << A_SLOT;
+      a_pick_im <= 5'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      b_pick_im <= 4'(1) << B_SLOT;
       a_entry <= 20'd1;
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
       recip_pick <= 5'd1;
     end else if (op_ready) begin
-      a_pick <= a_pick_next;
-      b_pick <= b_pick_next;
+      a_pick <= a_pick_next & {8{a_real_next}};
+      a_pick_im <= a_pick_next[4:0] & {5{a_imaginary_next}};
+      b_pick <= b_pick_next & {9{b_real_next}};
+      b_pick_im <= b_pick_next[3:0] & {4{b_imaginary_next}};
       a_entry <= 20'(1) << a_index;
       b_entry <= 20'(1) << b_index;
       reest_rd_sel <= (a_source == A_CORR) || (b_source == B_CORR);
@@ -417,13 +467,13 @@ module cfe_solver (
 
   always_comb begin
     stall = 1'b0;
-    if (a_pick[A_SLOT] && |(pending_slot & a_entry[9:0])) begin
+    if ((a_pick[A_SLOT] || a_pick_im[A_SLOT]) && |(pending_slot & a_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (b_pick[B_SLOT] && |(pending_slot & b_entry[9:0])) begin
+    if ((b_pick[B_SLOT] || b_pick_im[B_SLOT]) && |(pending_slot & b_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (b_pick[B_MIDDLE] && |(pending_middle & b_entry[4:0])) begin
+    if ((b_pick[B_MIDDLE] || b_pick_im[B_MIDDLE]) && |(pending_middle & b_entry[4:0])) begin
       stall = 1'b1;
     end
   end
@@ -476,33 +526,18 @@ module cfe_solver (
   always_ff @(posedge clk_dp) begin
     read_a_re <= a_re;
     read_a_im <= a_im;
-    read_a_form <= fetch.a_form;
-    read_b_re <= b_re;
+    read_b_re <= b_re ^ {34{fetch_negate}};
     read_b_im <= b_im;
-    read_b_form <= fetch.b_form;
+    read_b_negate <= fetch_negate;
   end
 
   // MULTIPLY AND ACCUMULATE
-  logic signed [65:0] preset_value;
   logic [6:0]         amount;
   logic signed [65:0] acc_re;
   logic signed [65:0] acc_im;
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
-  logic [6:0]         chan_exponent;
-
-  assign chan_exponent = 7'(7'sd31 + 7'(shift));
-
-  always_comb begin
-    case (stage2.preset)
-      P_ROUND30: preset_value = 66'sd1 <<< 30;
-      P_ROUND15: preset_value = 66'sd1 <<< 15;
-      P_FLOOR14: preset_value = (66'sd1 <<< 14) - 66'sd1;
-      P_ROUND11: preset_value = 66'sd1 <<< 11;
-      P_CHAN: preset_value = 66'sd1 <<< chan_exponent;
-      default: preset_value = '0;
-    endcase
-  end
+  logic [6:0]         chan_exponent;    // 31 + shift, loaded with shift
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
@@ -557,19 +592,20 @@ module cfe_solver (
   );
 
   cfe_solver_mac u_mac (
-    .clk        (clk_dp),
-    .clk_acc    (clk_acc),
-    .a          (a_value),
-    .b          (b_value),
-    .first      (stage2.first),
-    .preset     (preset_value),
-    .sign_re    (stage2.sign_re),
-    .sign_im    (stage2.sign_im),
-    .amount     (amount),
-    .acc_re     (acc_re),
-    .acc_im     (acc_im),
-    .shifted_re (shifted_re),
-    .shifted_im (shifted_im)
+    .clk           (clk_dp),
+    .clk_acc       (clk_acc),
+    .a             (a_value),
+    .b             (b_value),
+    .first         (stage2.first),
+    .preset        (stage2.preset),
+    .chan_exponent (chan_exponent),
+    .sign_re       (stage2.sign_re),
+    .sign_im       (stage2.sign_im),
+    .amount        (amount),
+    .acc_re        (acc_re),
+    .acc_im        (acc_im),
+    .shifted_re    (shifted_re),
+    .shifted_im    (shifted_im)
   );
 
   // ROOT AND RECIPROCAL
@@ -588,8 +624,8 @@ module cfe_solver (
   assign result = stage3.valid && stage3.last;
   assign acc_negative = acc_re[65];
   assign acc_large = |acc_re[64:32];
-  assign pivot_below_floor = acc_negative || (!acc_large && acc_re[31:0] < threshold);
-  assign pivot_below_load = acc_negative || (!acc_large && acc_re[31:0] < {2'b00, loading});
+  assign pivot_below_floor = acc_negative || (!acc_large && less_than(acc_re[31:0], threshold));
+  assign pivot_below_load = acc_negative || (!acc_large && less_than(acc_re[31:0], {2'b00, loading}));
 
   always_ff @(posedge clk_dp) begin
     pivot_value <= pivot_below_load ? {1'b0, loading} : acc_re[30:0];
@@ -727,7 +763,10 @@ module cfe_solver (
     end
   end
 
-  assign widest_term = acc_negative ? 66'(-acc_re) : 66'(acc_re);
+  logic [49:0] widest_negated;
+
+  assign widest_negated = prefix_sum(~acc_re[49:0], 50'd0, 1'b1);
+  assign widest_term = acc_negative ? 66'(widest_negated) : 66'(acc_re);
   assign mant_entry = stage3.wb_index[3:0];
 
   // STORE GATES
@@ -850,7 +889,7 @@ module cfe_solver (
   );
 
   always_ff @(posedge trace_clk) begin
-    trace <= factor_begin ? 41'd0 : trace + acc_re[40:0];
+    trace <= factor_begin ? 41'd0 : 41'(prefix_sum(50'(trace), 50'(acc_re[40:0]), 1'b0));
   end
 
   always_ff @(posedge widest_clk) begin
@@ -862,7 +901,7 @@ module cfe_solver (
   end
 
   always_ff @(posedge threshold_clk) begin
-    threshold <= ({1'b0, loading, 1'b0} > {14'd0, trace_scaled[29:12]}) ? {1'b0, loading, 1'b0}
+    threshold <= less_than({14'd0, trace_scaled[29:12]}, {1'b0, loading, 1'b0}) ? {1'b0, loading, 1'b0}
                                                                         : {14'd0, trace_scaled[29:12]};
   end
 
@@ -876,6 +915,7 @@ module cfe_solver (
     end
     if (step_normalise) begin
       shift <= trace_shift;
+      chan_exponent <= 7'(7'sd31 + 7'(trace_shift));
       scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
     end
     if (step_drop) begin

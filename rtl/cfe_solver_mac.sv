@@ -5,7 +5,8 @@ module cfe_solver_mac (
   input  logic signed [34:0] a,
   input  logic signed [34:0] b,
   input  logic               first,
-  input  logic signed [65:0] preset,
+  input  logic [2:0]         preset,        // rounding constant of the first part
+  input  logic [6:0]         chan_exponent,
   input  logic [1:0]         sign_re,
   input  logic [1:0]         sign_im,
   input  logic [6:0]         amount,
@@ -38,6 +39,40 @@ module cfe_solver_mac (
     product_carry <= reduced_carry;
   end
 
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. This Han-Carlson adder runs Kogge-Stone
+  // on the odd bits only and takes each even bit from its odd neighbour's carry in one more
+  // level, for about two thirds of the cells.
+  function automatic logic [65:0] prefix_sum(input logic [65:0] x, input logic [65:0] y, input logic carry_in);
+    logic [65:0] half;
+    logic [65:0] generate_bit;
+    logic [65:0] propagate_bit;
+    logic [65:0] next_generate;
+    logic [65:0] next_propagate;
+    half = x ^ y;
+    generate_bit = x & y;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+    for (int i = 1; i < 66; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+      propagate_bit[i] = propagate_bit[i] & propagate_bit[i - 1];
+    end
+    for (int d = 2; d < 66; d *= 2) begin
+      next_generate = generate_bit;
+      next_propagate = propagate_bit;
+      for (int i = d + 1; i < 66; i += 2) begin
+        next_generate[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        next_propagate[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+      generate_bit = next_generate;
+      propagate_bit = next_propagate;
+    end
+    for (int i = 2; i < 66; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+    end
+    return half ^ {generate_bit[64:0], carry_in};
+  endfunction
+
   // ACCUMULATION
   // The product's two words and the base go through one row of full adders and one adder,
   // so the accumulators hold resolved sums. A subtracted product enters as the complement
@@ -58,14 +93,35 @@ module cfe_solver_mac (
     total = differ ^ base;
     spill = ((differ & base) | (~differ & y)) << 1;
     spill[0] = sign[1] & sign[0];
-    return total + spill + 66'(sign[1] & sign[0]);
+    return prefix_sum(total, spill, sign[1] & sign[0]);
   endfunction
+
+  // The rounding constants are decoded here from registered codes, so that the mapping
+  // sees the whole path into the accumulators.
+  localparam logic [2:0] P_ROUND30 = 3'd1;
+  localparam logic [2:0] P_ROUND15 = 3'd2;
+  localparam logic [2:0] P_FLOOR14 = 3'd3;
+  localparam logic [2:0] P_ROUND11 = 3'd4;
+  localparam logic [2:0] P_CHAN = 3'd5;
+
+  logic [65:0] preset_value;
+
+  always_comb begin
+    case (preset)
+      P_ROUND30: preset_value = 66'd1 << 30;
+      P_ROUND15: preset_value = 66'd1 << 15;
+      P_FLOOR14: preset_value = (66'd1 << 14) - 66'd1;
+      P_ROUND11: preset_value = 66'd1 << 11;
+      P_CHAN: preset_value = 66'd1 << chan_exponent;
+      default: preset_value = '0;
+    endcase
+  end
 
   logic [65:0] base_re;
   logic [65:0] base_im;
 
-  assign base_re = first ? preset : acc_re;
-  assign base_im = first ? preset : acc_im;
+  assign base_re = first ? preset_value : acc_re;
+  assign base_im = first ? preset_value : acc_im;
 
   always_ff @(posedge clk_acc) begin
     acc_re <= accumulate(base_re, product_sum, product_carry, sign_re);
