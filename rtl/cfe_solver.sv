@@ -76,6 +76,7 @@ module cfe_solver (
   typedef struct packed {
     logic       valid;
     logic       first;
+    logic       first_im;
     logic [2:0] preset;
     logic [1:0] sign_re;
     logic [1:0] sign_im;
@@ -114,6 +115,7 @@ module cfe_solver (
   logic [1:0] sign_re;
   logic [1:0] sign_im;
   logic       first;
+  logic       first_im;
   logic [2:0] preset;
   logic       last;
   logic [3:0] wb_kind;
@@ -153,6 +155,7 @@ module cfe_solver (
     .sign_re        (sign_re),
     .sign_im        (sign_im),
     .first          (first),
+    .first_im       (first_im),
     .preset         (preset),
     .last           (last),
     .wb_kind        (wb_kind),
@@ -508,6 +511,7 @@ module cfe_solver (
         fetch.b_form <= b_form;
         fetch.control.valid <= op_valid;
         fetch.control.first <= first;
+        fetch.control.first_im <= first_im;
         fetch.control.preset <= preset;
         fetch.control.sign_re <= sign_re;
         fetch.control.sign_im <= sign_im;
@@ -538,6 +542,9 @@ module cfe_solver (
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
   logic [6:0]         chan_exponent;    // 31 + shift, loaded with shift
+  logic               scale;
+  logic [40:0]        scale_input;
+  logic [4:0]         scale_step;       // (28 + shift) / 2, loaded with shift
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
@@ -582,26 +589,40 @@ module cfe_solver (
     endcase
   end
 
-  logic clk_acc;
+  // Each sum is clocked only by the parts that add to it, so no part adds zero.
+  logic clk_acc_re;
+  logic clk_acc_im;
 
-  cfe_clock_gate u_acc_gate (
+  cfe_clock_gate u_acc_re_gate (
     .clk       (clk),
-    .enable    (stage2.valid),
+    .enable    (stage2.valid && stage2.sign_re[1]),
     .test_mode (test_mode),
-    .gated_clk (clk_acc)
+    .gated_clk (clk_acc_re)
+  );
+
+  cfe_clock_gate u_acc_im_gate (
+    .clk       (clk),
+    .enable    (stage2.valid && stage2.sign_im[1]),
+    .test_mode (test_mode),
+    .gated_clk (clk_acc_im)
   );
 
   cfe_solver_mac u_mac (
     .clk           (clk_dp),
-    .clk_acc       (clk_acc),
+    .clk_acc_re    (clk_acc_re),
+    .clk_acc_im    (clk_acc_im),
     .a             (a_value),
     .b             (b_value),
     .first         (stage2.first),
+    .first_im      (stage2.first_im),
     .preset        (stage2.preset),
     .chan_exponent (chan_exponent),
-    .sign_re       (stage2.sign_re),
-    .sign_im       (stage2.sign_im),
+    .subtract_re   (stage2.sign_re[0]),
+    .subtract_im   (stage2.sign_im[0]),
     .amount        (amount),
+    .scale         (scale),
+    .scale_value   (scale_input),
+    .scale_step    (scale_step),
     .acc_re        (acc_re),
     .acc_im        (acc_im),
     .shifted_re    (shifted_re),
@@ -657,8 +678,6 @@ module cfe_solver (
   logic signed [5:0] trace_shift;
   logic [5:0]        widest_length;
   logic [5:0]        widest_drop;
-  logic [40:0]       scale_input;
-  logic [4:0]        scale_step;       // (28 + shift) / 2, loaded with shift
   logic [30:0]       scale_output;
   logic signed [38:0] base_diagonal;
 
@@ -682,22 +701,8 @@ module cfe_solver (
   assign trace_shift = (trace == '0) ? 6'sd0 : 6'(trace_excess + 7'(trace_excess[0]));
 
   // The trace and each diagonal are scaled one cycle after their step, by the registered
-  // shift, and the diagonal takes the loading one cycle later still. The shift is always
-  // even, so the scaling steps by two bits, largest step first.
-  function automatic logic [30:0] scale_down(input logic [40:0] value, input logic [4:0] step);
-    logic [68:0] start;
-    logic [60:0] step32;
-    logic [44:0] step16;
-    logic [36:0] step8;
-    logic [32:0] step4;
-    start = {value, 28'd0};
-    step32 = step[4] ? 61'(start[68:32]) : start[60:0];
-    step16 = step[3] ? step32[60:16] : step32[44:0];
-    step8 = step[2] ? step16[44:8] : step16[36:0];
-    step4 = step[1] ? step8[36:4] : step8[32:0];
-    return step[0] ? step4[32:2] : step4[30:0];
-  endfunction
-
+  // shift, and the diagonal takes the loading one cycle later still. The pipeline is empty
+  // in those steps, so the scaling borrows the real result shifter of the MAC.
   logic       trace_step;
   logic       base_step;
   logic [2:0] base_row;
@@ -705,7 +710,8 @@ module cfe_solver (
 
   assign base_diagonal = diagonal_read;
   assign scale_input = trace_step ? trace : (base_diagonal[38] ? 41'd0 : 41'(base_diagonal));
-  assign scale_output = scale_down(scale_input, scale_step);
+  assign scale = trace_step || step_base;
+  assign scale_output = shifted_re[30:0];
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,15 +1,20 @@
 // Pipelined 35x35 multiplier and the two accumulators of the solver.
 module cfe_solver_mac (
   input  logic               clk,
-  input  logic               clk_acc,       // gated by the update of the accumulators
+  input  logic               clk_acc_re,    // gated by the parts that add to each sum
+  input  logic               clk_acc_im,
   input  logic signed [34:0] a,
   input  logic signed [34:0] b,
   input  logic               first,
+  input  logic               first_im,      // first part that adds to the imaginary sum
   input  logic [2:0]         preset,        // rounding constant of the first part
   input  logic [6:0]         chan_exponent,
-  input  logic [1:0]         sign_re,
-  input  logic [1:0]         sign_im,
+  input  logic               subtract_re,
+  input  logic               subtract_im,
   input  logic [6:0]         amount,
+  input  logic               scale,         // the real shifter scales scale_value instead
+  input  logic [40:0]        scale_value,
+  input  logic [4:0]         scale_step,    // half the amount of the scaling
   output logic signed [65:0] acc_re,
   output logic signed [65:0] acc_im,
   output logic signed [33:0] shifted_re,
@@ -77,23 +82,21 @@ module cfe_solver_mac (
   // The product's two words and the base go through one row of full adders and one adder,
   // so the accumulators hold resolved sums. A subtracted product enters as the complement
   // of both words plus two: one in bit 0 of the carry word, which is always clear, and one
-  // as the adder's carry in. An unsigned part adds nothing.
+  // as the adder's carry in.
   function automatic logic [65:0] accumulate(input logic [65:0] base, input logic [65:0] add_sum,
-                                             input logic [65:0] add_carry, input logic [1:0] sign);
-    logic [65:0] flip;
+                                             input logic [65:0] add_carry, input logic subtract);
     logic [65:0] x;
     logic [65:0] y;
     logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    flip = {66{sign[0]}};
-    x = (add_sum ^ flip) & {66{sign[1]}};
-    y = (add_carry ^ flip) & {66{sign[1]}};
+    x = add_sum ^ {66{subtract}};
+    y = add_carry ^ {66{subtract}};
     differ = x ^ y;
     total = differ ^ base;
     spill = ((differ & base) | (~differ & y)) << 1;
-    spill[0] = sign[1] & sign[0];
-    return prefix_sum(total, spill, sign[1] & sign[0]);
+    spill[0] = subtract;
+    return prefix_sum(total, spill, subtract);
   endfunction
 
   // The rounding constants are decoded here from registered codes, so that the mapping
@@ -121,11 +124,14 @@ module cfe_solver_mac (
   logic [65:0] base_im;
 
   assign base_re = first ? preset_value : acc_re;
-  assign base_im = first ? preset_value : acc_im;
+  assign base_im = first_im ? preset_value : acc_im;
 
-  always_ff @(posedge clk_acc) begin
-    acc_re <= accumulate(base_re, product_sum, product_carry, sign_re);
-    acc_im <= accumulate(base_im, product_sum, product_carry, sign_im);
+  always_ff @(posedge clk_acc_re) begin
+    acc_re <= accumulate(base_re, product_sum, product_carry, subtract_re);
+  end
+
+  always_ff @(posedge clk_acc_im) begin
+    acc_im <= accumulate(base_im, product_sum, product_carry, subtract_im);
   end
 
   // RESULT SHIFTERS
@@ -154,7 +160,12 @@ module cfe_solver_mac (
     return shift_amount[0] ? step2[34:1] : step2[33:0];
   endfunction
 
-  assign shifted_re = extract(acc_re, amount);
+  logic [65:0] extract_re;
+  logic [6:0]  amount_re;
+
+  assign extract_re = scale ? 66'(scale_value) : acc_re;
+  assign amount_re = scale ? {1'b0, scale_step, 1'b0} : amount;
+  assign shifted_re = extract(extract_re, amount_re);
   assign shifted_im = extract(acc_im, amount);
 
 endmodule

@@ -29,6 +29,7 @@ module cfe_solver_seq (
   output logic [1:0] sign_re,
   output logic [1:0] sign_im,
   output logic       first,
+  output logic       first_im,
   output logic [2:0] preset,
   output logic       last,
   output logic [3:0] wb_kind,
@@ -395,6 +396,7 @@ module cfe_solver_seq (
   logic [1:0] last_part;
   logic [1:0] plus_re;
   logic [1:0] plus_im;
+  logic       start_im;                // first part of a term that adds to the imaginary sum
 
   always_comb begin
     last_part = 2'd0;
@@ -402,9 +404,11 @@ module cfe_solver_seq (
     b_form = F_RE;
     plus_re = 2'b00;
     plus_im = 2'b00;
+    start_im = 1'b0;
     case (kind)
       K_CMUL, K_CMULC, K_CCMUL: begin
         last_part = 2'd2;
+        start_im = (part == 2'd0);
         case (part)
           2'd0: begin
             a_form = F_SUM;
@@ -429,12 +433,14 @@ module cfe_solver_seq (
         a_form = part[0] ? F_IM : F_RE;
         plus_re = part[0] ? 2'b00 : 2'b10;
         plus_im = part[0] ? {1'b1, kind == K_RMULAC} : 2'b00;
+        start_im = part[0];
       end
       K_RMULB: begin
         last_part = 2'd1;
         b_form = part[0] ? F_IM : F_RE;
         plus_re = part[0] ? 2'b00 : 2'b10;
         plus_im = part[0] ? 2'b10 : 2'b00;
+        start_im = part[0];
       end
       K_REDOT: begin
         last_part = 2'd1;
@@ -455,6 +461,7 @@ module cfe_solver_seq (
   assign sign_re = {plus_re[1], plus_re[0] ^ (negate & plus_re[1])};
   assign sign_im = {plus_im[1], plus_im[0] ^ (negate & plus_im[1])};
   assign first = (term == 4'd0) && (part == 2'd0);
+  assign first_im = (term == 4'd0) && start_im;
   assign last = (term == last_term) && (part == last_part);
 
   // SEQUENCE
