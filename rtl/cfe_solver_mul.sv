@@ -7,8 +7,9 @@ module cfe_solver_mul (
 );
 
   // Every row holds its sign bit inverted, which makes it non-negative, and the constant row
-  // takes the 2^36 each of them gained back off. The carry word always has bit 0 clear.
+  // takes the 2^36 each of them gained back off.
   localparam int DIGITS = 12;
+  localparam int DEPTH = 16;           // most bits in one column
 
   function automatic logic [65:0] sign_correction();
     logic [65:0] total;
@@ -20,16 +21,6 @@ module cfe_solver_mul (
   endfunction
 
   localparam logic [65:0] SIGN_CORRECTION = sign_correction();
-
-  function automatic logic [131:0] compress(input logic [65:0] x, input logic [65:0] y, input logic [65:0] z);
-    logic [65:0] differ;
-    logic [65:0] total;
-    logic [65:0] spill;
-    differ = x ^ y;
-    total = differ ^ z;
-    spill = ((differ & z) | (~differ & y)) << 1;
-    return {total, spill};
-  endfunction
 
   // MULTIPLES
   // Digits run from -4 to 4, so the rows pick one of a, 2a, 3a and 4a, each at most
@@ -76,29 +67,82 @@ module cfe_solver_mul (
     end
   end
 
+  // The rows are known to be clear outside their span, so each column holds only the bits
+  // that can be set, and the constant row only its ones.
+  function automatic logic live(input int row, input int column);
+    if (row == DIGITS) begin
+      return SIGN_CORRECTION[column] || column == 3 * (DIGITS - 1);
+    end
+    return (column >= 3 * row && column < 3 * row + 37) || (row > 0 && column == 3 * row - 3);
+  endfunction
+
   // REDUCTION TREE
-  // Thirteen rows in five levels of carry-save adders.
-  logic [8:0][65:0] level1;
-  logic [5:0][65:0] level2;
-  logic [3:0][65:0] level3;
-  logic [2:0][65:0] level4;
+  // Dadda reduction: each step brings every column down to the next height of the series
+  // 2, 3, 4, 6, 9, 13 with the fewest full and half adders, counting the carries that the
+  // column below sends in the same step.
+  logic [65:0][DEPTH-1:0] heap;
+  logic [65:0][DEPTH-1:0] next_heap;
+  int                     height [66];
+  int                     next_height [66];
 
   always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      {level1[2 * group], level1[2 * group + 1]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    heap = '0;
+    for (int column = 0; column < 66; column++) begin
+      height[column] = 0;
+      for (int row = 0; row <= DIGITS; row++) begin
+        if (live(row, column)) begin
+          heap[column][height[column]] = rows[row][column];
+          height[column] = height[column] + 1;
+        end
+      end
     end
-    level1[8] = rows[12];
-    for (int group = 0; group < 3; group++) begin
-      {level2[2 * group], level2[2 * group + 1]} = compress(level1[3 * group], level1[3 * group + 1],
-                                                           level1[3 * group + 2]);
+    for (int target = 9; target >= 2; target = (target == 9) ? 6 : (target == 6) ? 4 : target - 1) begin
+      int carry_in;
+      next_heap = '0;
+      for (int column = 0; column < 66; column++) begin
+        next_height[column] = 0;
+      end
+      carry_in = 0;
+      for (int column = 0; column < 66; column++) begin
+        int excess;
+        int taken;
+        int adders;
+        excess = height[column] + carry_in - target;
+        taken = 0;
+        adders = 0;
+        while (excess > 0) begin
+          logic x;
+          logic y;
+          logic z;
+          x = heap[column][taken];
+          y = heap[column][taken + 1];
+          z = (excess > 1) ? heap[column][taken + 2] : 1'b0;
+          next_heap[column][next_height[column]] = x ^ y ^ z;
+          next_height[column] = next_height[column] + 1;
+          if (column < 65) begin
+            next_heap[column + 1][next_height[column + 1]] = (x & y) | (z & (x ^ y));
+            next_height[column + 1] = next_height[column + 1] + 1;
+          end
+          taken = taken + ((excess > 1) ? 3 : 2);
+          excess = excess - 2;
+          adders = adders + 1;
+        end
+        while (taken < height[column]) begin
+          next_heap[column][next_height[column]] = heap[column][taken];
+          next_height[column] = next_height[column] + 1;
+          taken = taken + 1;
+        end
+        carry_in = adders;
+      end
+      heap = next_heap;
+      for (int column = 0; column < 66; column++) begin
+        height[column] = next_height[column];
+      end
     end
-    for (int group = 0; group < 2; group++) begin
-      {level3[2 * group], level3[2 * group + 1]} = compress(level2[3 * group], level2[3 * group + 1],
-                                                           level2[3 * group + 2]);
+    for (int column = 0; column < 66; column++) begin
+      sum[column] = heap[column][0];
+      carry[column] = heap[column][1];
     end
-    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    {sum, carry} = compress(level4[0], level4[1], level4[2]);
   end
 
 endmodule
