@@ -183,6 +183,17 @@ module cfe_solver (
     .gated_clk (clk_dp)
   );
 
+  // The fetch register and its one-hot picks hold while an operation waits, so they load
+  // on their own gate, which an abort opens as well to clear them.
+  logic fetch_clk;
+
+  cfe_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (gate_enable && (op_ready || abort)),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
   // STORES
   logic [19:0][33:0] c_store;          // training correlations, 5 * branch + tap
   logic [19:0][35:0] chan_store;
@@ -404,7 +415,7 @@ module cfe_solver (
       b_pick_next[b_source] = 1'b1;
   end
 
-  always_ff @(posedge clk_dp or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_pick <= 8'(1) << A_SLOT;
       a_pick_im <= 5'(1) << A_SLOT;
@@ -425,7 +436,7 @@ module cfe_solver (
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
       recip_pick <= 5'd1;
-    end else if (op_ready) begin
+    end else begin
       a_pick <= a_pick_next & {8{a_real_next}};
       a_pick_im <= a_pick_next[4:0] & {5{a_imaginary_next}};
       b_pick <= b_pick_next & {9{b_real_next}};
@@ -490,35 +501,40 @@ module cfe_solver (
   assign issue = fetch.control.valid && !stall;
   assign op_ready = !fetch.control.valid || !stall;
 
-  always_ff @(posedge clk_dp or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch <= '0;
+    end else if (abort) begin
+      fetch <= '0;
+    end else begin
+      fetch.a_index <= a_index;
+      fetch.a_form <= a_form;
+      fetch.b_index <= b_index;
+      fetch.b_form <= b_form;
+      fetch.control.valid <= op_valid;
+      fetch.control.first <= first;
+      fetch.control.first_im <= first_im;
+      fetch.control.preset <= preset;
+      fetch.control.sign_re <= sign_re;
+      fetch.control.sign_im <= sign_im;
+      fetch.control.last <= last;
+      fetch.control.wb_kind <= wb_kind;
+      fetch.control.wb_index <= wb_index;
+    end
+  end
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
       read <= '0;
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
     end else if (abort) begin
-      fetch <= '0;
       read <= '0;
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
     end else begin
-      if (op_ready) begin
-        fetch.a_index <= a_index;
-        fetch.a_form <= a_form;
-        fetch.b_index <= b_index;
-        fetch.b_form <= b_form;
-        fetch.control.valid <= op_valid;
-        fetch.control.first <= first;
-        fetch.control.first_im <= first_im;
-        fetch.control.preset <= preset;
-        fetch.control.sign_re <= sign_re;
-        fetch.control.sign_im <= sign_im;
-        fetch.control.last <= last;
-        fetch.control.wb_kind <= wb_kind;
-        fetch.control.wb_index <= wb_index;
-      end
       read <= fetch.control;
       read.valid <= issue;
       stage1 <= read;
@@ -661,15 +677,25 @@ module cfe_solver (
     end
   end
 
+  logic clk_root;
+
+  cfe_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (pivot_start || root_busy),
+    .test_mode (test_mode),
+    .gated_clk (clk_root)
+  );
+
   cfe_solver_root u_root (
-    .clk    (clk_dp),
-    .rst_n  (rst_n),
-    .clear  (abort),
-    .start  (pivot_start),
-    .pivot  (pivot_value),
-    .busy   (root_busy),
-    .done   (root_done),
-    .recip  (root_recip)
+    .clk      (clk_dp),
+    .clk_data (clk_root),
+    .rst_n    (rst_n),
+    .clear    (abort),
+    .start    (pivot_start),
+    .pivot    (pivot_value),
+    .busy     (root_busy),
+    .done     (root_done),
+    .recip    (root_recip)
   );
 
   // NORMALISATION
