@@ -945,15 +945,34 @@ module cfe_solver (
     if (result && stage3.wb_kind == W_PIVOT) begin
       pivot_column <= stage3.wb_index[2:0];
     end
-    if (step_normalise) begin
-      shift <= trace_shift;
-      chan_exponent <= 7'(7'sd31 + 7'(trace_shift));
-      scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
-    end
-    if (step_drop) begin
-      drop <= widest_drop;
-      white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
-    end
+  end
+
+  logic shift_clk;
+  logic drop_clk;
+
+  cfe_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (step_normalise),
+    .test_mode (test_mode),
+    .gated_clk (shift_clk)
+  );
+
+  cfe_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (step_drop),
+    .test_mode (test_mode),
+    .gated_clk (drop_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift <= trace_shift;
+    chan_exponent <= 7'(7'sd31 + 7'(trace_shift));
+    scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
+  end
+
+  always_ff @(posedge drop_clk) begin
+    drop <= widest_drop;
+    white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
   end
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
