@@ -215,9 +215,19 @@ module cfe_eq_port (
   );
 
   // The gate already holds the handshake, so the source is picked by the FIFO
-  // count alone, which keeps eq_vec_ready off the data multiplexer.
+  // count and read pointer alone, which keeps eq_vec_ready off the data
+  // select. The select is an AND-OR of decoded terms, which maps smaller than
+  // an indexed multiplexer.
+  logic [63:0] beat_source;
+
+  always_comb begin
+    beat_source = rd_data & {64{fifo_count == 3'd0}};
+    for (int k = 0; k < FIFO_DEPTH; k++)
+      beat_source |= fifo_data[k] & {64{fifo_count != 3'd0 && fifo_read == 3'(k)}};
+  end
+
   always_ff @(posedge beat_clk) begin
-    eq_vec_data <= (fifo_count != 3'd0) ? fifo_data[fifo_read] : rd_data;
+    eq_vec_data <= beat_source;
   end
 
   // The FIFO never overflows while the credit rule holds
