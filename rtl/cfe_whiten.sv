@@ -195,7 +195,7 @@ module cfe_whiten (
   logic [5:0] out_shift;
   logic       use_symbol_shift;
   logic signed [ACC_BITS-1:0] round_bias;   // half of the output step
-  logic [15:0] phase_step;
+  logic signed [7:0] phase_step;      // units of 4
 
   function automatic logic [5:0] padded_shift(input logic signed [7:0] total);
     if (total < -8'sd8)
@@ -221,9 +221,11 @@ module cfe_whiten (
 
   assign config_enable = pass_start || sweep_start || use_symbol_shift;
 
-  logic [15:0] phase_step_next;
+  logic signed [7:0] phase_step_next;
 
-  assign phase_step_next = config_enable ? 16'($signed(7'(ctx_hyp) - 7'sd32) * 16'sd12) : phase_step;
+  // The step of (ctx_hyp - 32) * 12 is a multiple of 4, so it is held in units
+  // of 4 and the symbol phase, which moves by twice the step, in units of 8.
+  assign phase_step_next = config_enable ? 8'($signed(7'(ctx_hyp) - 7'sd32) * 8'sd3) : phase_step;
 
   always_ff @(posedge config_clk) begin
     out_shift <= pass_start ? tap_shift : symbol_shift;
@@ -238,8 +240,9 @@ module cfe_whiten (
   // registers five cycles after it is loaded, so every phase is loaded one
   // cycle ahead, from the next values of since_grant and symbol_phase. This is
   // exact because the whitening read is never refused.
-  logic [15:0] symbol_phase;
-  logic [15:0] symbol_phase_next;
+  logic [12:0] symbol_phase;     // units of 8
+  logic [12:0] symbol_phase_next;
+  logic [13:0] load_quarters;
   logic [1:0]  since_grant_next;
   logic [15:0] load_phase;
 
@@ -255,8 +258,10 @@ module cfe_whiten (
 
   assign phase_enable = pass_start || sweep_start || (since_grant == 2'd3);
   assign symbol_phase_next = !phase_enable ? symbol_phase
-                           : (pass_start || sweep_start) ? 16'd0 : symbol_phase + {phase_step[14:0], 1'b0};
-  assign load_phase = since_grant_next[0] ? symbol_phase_next + phase_step_next : symbol_phase_next;
+                           : (pass_start || sweep_start) ? 13'd0 : symbol_phase + 13'(phase_step);
+  assign load_quarters = since_grant_next[0] ? {symbol_phase_next, 1'b0} + 14'(phase_step_next)
+                                             : {symbol_phase_next, 1'b0};
+  assign load_phase = {load_quarters, 2'b00};
 
   always_ff @(posedge phase_clk) begin
     symbol_phase <= symbol_phase_next;
@@ -593,10 +598,8 @@ module cfe_whiten (
       column_re[b] = '0;
       column_im[b] = '0;
       for (int l = 0; l < 5; l++) begin
-        if (tap_number == 3'(l)) begin
-          column_re[b] = chan_flat[36 * (5 * b + l) + 18 +: 18];
-          column_im[b] = chan_flat[36 * (5 * b + l) +: 18];
-        end
+        column_re[b] |= chan_flat[36 * (5 * b + l) + 18 +: 18] & {18{tap_number == 3'(l)}};
+        column_im[b] |= chan_flat[36 * (5 * b + l) +: 18] & {18{tap_number == 3'(l)}};
       end
       high_re[b] = 13'($signed(column_re[b][17:12]));
       high_im[b] = 13'($signed(column_im[b][17:12]));
@@ -831,8 +834,8 @@ module cfe_whiten (
       c_next_base = derot_branch[0] ? BASE_ACC : BASE_HALF;
       c_next_final = derot_branch[0];
     end
-    c_next_m_first = m_re[1][c_column];
-    c_next_m_second = m_im[1][c_column];
+    c_next_m_first = (m_re[1][0] & {16{!c_column[0]}}) | (m_re[1][1] & {16{c_column[0]}});
+    c_next_m_second = (m_im[1][0] & {16{!c_column[0]}}) | (m_im[1][1] & {16{c_column[0]}});
     c_next_negate = !c_next_imag;
     if (c_next_imag) begin
       c_early_v_first = c_source_im;
