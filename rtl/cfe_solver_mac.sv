@@ -9,7 +9,7 @@ module cfe_solver_mac (
   input  logic               first_im,      // first part that adds to the imaginary sum
   input  logic [2:0]         preset,        // rounding constant of the first part
   input  logic [6:0]         chan_exponent,
-  input  logic               subtract_re,
+  input  logic               subtract_re,   // of the part entering the product register
   input  logic               subtract_im,
   input  logic [6:0]         amount,
   input  logic               scale,         // the real shifter scales scale_value instead
@@ -42,6 +42,25 @@ module cfe_solver_mac (
   always_ff @(posedge clk) begin
     product_sum <= reduced_sum;
     product_carry <= reduced_carry;
+  end
+
+  // SUBTRACT FLAGS
+  // Each flag is registered with the product in four copies, one per quarter of the
+  // accumulator, because one flop would drive every bit through a long buffer chain.
+  // The keep attribute stops synthesis from merging the copies.
+  logic [3:0]  subtract_re_copy;
+  logic [3:0]  subtract_im_copy;
+  logic [65:0] subtract_re_bits;
+  logic [65:0] subtract_im_bits;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_subtract
+    (* keep *) always_ff @(posedge clk) subtract_re_copy[copy] <= subtract_re;
+    (* keep *) always_ff @(posedge clk) subtract_im_copy[copy] <= subtract_im;
+  end
+
+  for (genvar bit_index = 0; bit_index < 66; bit_index++) begin : g_subtract_bits
+    assign subtract_re_bits[bit_index] = subtract_re_copy[bit_index * 4 / 66];
+    assign subtract_im_bits[bit_index] = subtract_im_copy[bit_index * 4 / 66];
   end
 
   // PREFIX ADDER
@@ -84,19 +103,19 @@ module cfe_solver_mac (
   // of both words plus two: one in bit 0 of the carry word, which is always clear, and one
   // as the adder's carry in.
   function automatic logic [65:0] accumulate(input logic [65:0] base, input logic [65:0] add_sum,
-                                             input logic [65:0] add_carry, input logic subtract);
+                                             input logic [65:0] add_carry, input logic [65:0] subtract);
     logic [65:0] x;
     logic [65:0] y;
     logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    x = add_sum ^ {66{subtract}};
-    y = add_carry ^ {66{subtract}};
+    x = add_sum ^ subtract;
+    y = add_carry ^ subtract;
     differ = x ^ y;
     total = differ ^ base;
     spill = ((differ & base) | (~differ & y)) << 1;
-    spill[0] = subtract;
-    return prefix_sum(total, spill, subtract);
+    spill[0] = subtract[0];
+    return prefix_sum(total, spill, subtract[0]);
   endfunction
 
   // The rounding constants are decoded here from registered codes, so that the mapping
@@ -127,11 +146,11 @@ module cfe_solver_mac (
   assign base_im = first_im ? preset_value : acc_im;
 
   always_ff @(posedge clk_acc_re) begin
-    acc_re <= accumulate(base_re, product_sum, product_carry, subtract_re);
+    acc_re <= accumulate(base_re, product_sum, product_carry, subtract_re_bits);
   end
 
   always_ff @(posedge clk_acc_im) begin
-    acc_im <= accumulate(base_im, product_sum, product_carry, subtract_im);
+    acc_im <= accumulate(base_im, product_sum, product_carry, subtract_im_bits);
   end
 
   // RESULT SHIFTERS
