@@ -283,6 +283,7 @@ module cfe_solver (
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
   logic signed [33:0] read_a_im;
+  logic               read_a_negate;
   logic signed [33:0] read_b_re;
   logic signed [33:0] read_b_im;
   logic               read_b_negate;
@@ -329,11 +330,12 @@ module cfe_solver (
       a_re |= {6'd0, recip_read};
   end
 
-  always_comb begin
-    logic [49:0] a_total;
-    a_total = prefix_sum(50'(read_a_re), 50'(read_a_im), 1'b0);
-    a_value = a_total[34:0];
-  end
+  logic        fetch_a_negate;
+  logic [49:0] a_total;
+
+  assign fetch_a_negate = (fetch.a_form == F_DIFF);
+  assign a_total = prefix_sum(50'(read_a_im), 50'(read_a_re), read_a_negate);
+  assign a_value = a_total[34:0];
 
   // B OPERAND
   logic signed [33:0] b_re;
@@ -377,12 +379,13 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  // All four forms go through one adder: the unused word is read as zero, and the
-  // difference registers the complement of the real word and adds a carry.
-  logic        fetch_negate;
+  // All four forms of either operand go through one adder: the unused word is read as
+  // zero, and the difference (imaginary less real) registers the complement of the real
+  // word and adds a carry.
+  logic        fetch_b_negate;
   logic [49:0] b_total;
 
-  assign fetch_negate = (fetch.b_form == F_DIFF);
+  assign fetch_b_negate = (fetch.b_form == F_DIFF);
   assign b_total = prefix_sum(50'(read_b_im), 50'(read_b_re), read_b_negate);
   assign b_value = b_total[34:0];
 
@@ -544,11 +547,12 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
-    read_a_re <= a_re;
+    read_a_re <= a_re ^ {34{fetch_a_negate}};
     read_a_im <= a_im;
-    read_b_re <= b_re ^ {34{fetch_negate}};
+    read_a_negate <= fetch_a_negate;
+    read_b_re <= b_re ^ {34{fetch_b_negate}};
     read_b_im <= b_im;
-    read_b_negate <= fetch_negate;
+    read_b_negate <= fetch_b_negate;
   end
 
   // MULTIPLY AND ACCUMULATE
@@ -623,6 +627,12 @@ module cfe_solver (
     .gated_clk (clk_acc_im)
   );
 
+  // A part that updates both sums adds the same signed product to each, so the
+  // multiplier takes the sign.
+  logic read_negate;
+
+  assign read_negate = read.sign_re[1] ? read.sign_re[0] : read.sign_im[0];
+
   cfe_solver_mac u_mac (
     .clk           (clk_dp),
     .clk_acc_re    (clk_acc_re),
@@ -633,8 +643,7 @@ module cfe_solver (
     .first_im      (stage2.first_im),
     .preset        (stage2.preset),
     .chan_exponent (chan_exponent),
-    .subtract_re   (stage1.sign_re[0]),
-    .subtract_im   (stage1.sign_im[0]),
+    .negate        (read_negate),
     .amount        (amount),
     .scale         (scale),
     .scale_value   (scale_input),

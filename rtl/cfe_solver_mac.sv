@@ -9,8 +9,7 @@ module cfe_solver_mac (
   input  logic               first_im,      // first part that adds to the imaginary sum
   input  logic [2:0]         preset,        // rounding constant of the first part
   input  logic [6:0]         chan_exponent,
-  input  logic               subtract_re,   // of the part entering the product register
-  input  logic               subtract_im,
+  input  logic               negate,        // of the part entering the multiplier stage
   input  logic [6:0]         amount,
   input  logic               scale,         // the real shifter scales scale_value instead
   input  logic [40:0]        scale_value,
@@ -24,10 +23,17 @@ module cfe_solver_mac (
   // OPERANDS
   logic signed [34:0] a_q;
   logic signed [34:0] b_q;
+  logic [11:0]        negate_q;
 
   always_ff @(posedge clk) begin
     a_q <= a;
     b_q <= b;
+  end
+
+  // The sign is registered once per Booth row, because one flop would drive every row
+  // through a long buffer chain. The keep attribute stops synthesis from merging the copies.
+  for (genvar row = 0; row < 12; row++) begin : g_negate
+    (* keep *) always_ff @(posedge clk) negate_q[row] <= negate;
   end
 
   // PRODUCT
@@ -37,30 +43,11 @@ module cfe_solver_mac (
   logic [65:0] product_sum;
   logic [65:0] product_carry;
 
-  cfe_solver_mul u_mul (.a(a_q), .b(b_q), .sum(reduced_sum), .carry(reduced_carry));
+  cfe_solver_mul u_mul (.a(a_q), .b(b_q), .negate(negate_q), .sum(reduced_sum), .carry(reduced_carry));
 
   always_ff @(posedge clk) begin
     product_sum <= reduced_sum;
     product_carry <= reduced_carry;
-  end
-
-  // SUBTRACT FLAGS
-  // Each flag is registered with the product in four copies, one per quarter of the
-  // accumulator, because one flop would drive every bit through a long buffer chain.
-  // The keep attribute stops synthesis from merging the copies.
-  logic [3:0]  subtract_re_copy;
-  logic [3:0]  subtract_im_copy;
-  logic [65:0] subtract_re_bits;
-  logic [65:0] subtract_im_bits;
-
-  for (genvar copy = 0; copy < 4; copy++) begin : g_subtract
-    (* keep *) always_ff @(posedge clk) subtract_re_copy[copy] <= subtract_re;
-    (* keep *) always_ff @(posedge clk) subtract_im_copy[copy] <= subtract_im;
-  end
-
-  for (genvar bit_index = 0; bit_index < 66; bit_index++) begin : g_subtract_bits
-    assign subtract_re_bits[bit_index] = subtract_re_copy[bit_index * 4 / 66];
-    assign subtract_im_bits[bit_index] = subtract_im_copy[bit_index * 4 / 66];
   end
 
   // PREFIX ADDER
@@ -99,23 +86,16 @@ module cfe_solver_mac (
 
   // ACCUMULATION
   // The product's two words and the base go through one row of full adders and one adder,
-  // so the accumulators hold resolved sums. A subtracted product enters as the complement
-  // of both words plus two: one in bit 0 of the carry word, which is always clear, and one
-  // as the adder's carry in.
+  // so the accumulators hold resolved sums.
   function automatic logic [65:0] accumulate(input logic [65:0] base, input logic [65:0] add_sum,
-                                             input logic [65:0] add_carry, input logic [65:0] subtract);
-    logic [65:0] x;
-    logic [65:0] y;
+                                             input logic [65:0] add_carry);
     logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    x = add_sum ^ subtract;
-    y = add_carry ^ subtract;
-    differ = x ^ y;
+    differ = add_sum ^ add_carry;
     total = differ ^ base;
-    spill = ((differ & base) | (~differ & y)) << 1;
-    spill[0] = subtract[0];
-    return prefix_sum(total, spill, subtract[0]);
+    spill = ((differ & base) | (~differ & add_carry)) << 1;
+    return prefix_sum(total, spill, 1'b0);
   endfunction
 
   // The rounding constants are decoded here from registered codes, so that the mapping
@@ -146,11 +126,11 @@ module cfe_solver_mac (
   assign base_im = first_im ? preset_value : acc_im;
 
   always_ff @(posedge clk_acc_re) begin
-    acc_re <= accumulate(base_re, product_sum, product_carry, subtract_re_bits);
+    acc_re <= accumulate(base_re, product_sum, product_carry);
   end
 
   always_ff @(posedge clk_acc_im) begin
-    acc_im <= accumulate(base_im, product_sum, product_carry, subtract_im_bits);
+    acc_im <= accumulate(base_im, product_sum, product_carry);
   end
 
   // RESULT SHIFTERS

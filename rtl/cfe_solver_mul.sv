@@ -1,7 +1,8 @@
-// Radix-8 Booth product of two signed 35-bit words modulo 2^66, left as a sum and a carry word.
+// Radix-8 Booth product of two signed 35-bit words, or its negation, modulo 2^66 as a sum and a carry word.
 module cfe_solver_mul (
   input  logic signed [34:0] a,
   input  logic signed [34:0] b,
+  input  logic [11:0]        negate,   // one copy per row
   output logic [65:0]        sum,
   output logic [65:0]        carry
 );
@@ -24,7 +25,8 @@ module cfe_solver_mul (
 
   // MULTIPLES
   // Digits run from -4 to 4, so the rows pick one of a, 2a, 3a and 4a, each at most
-  // 37 bits signed, and complement it for a negative digit.
+  // 37 bits signed, and complement it for a negative digit. A negated product negates
+  // every digit.
   logic [36:0] a_one;
   logic [36:0] a_two;
   logic [36:0] a_three;
@@ -55,8 +57,8 @@ module cfe_solver_mul (
       logic [36:0] term;
       group = {b_wide[3 * digit + 2], b_wide[3 * digit + 1], b_wide[3 * digit],
                (digit == 0) ? 1'b0 : b_wide[3 * digit - 1]};
-      negative = group[3];
-      level = group[2:0] ^ {3{negative}};
+      negative = group[3] ^ negate[digit];
+      level = group[2:0] ^ {3{group[3]}};
       magnitude = ({37{!level[2] && (level[1] ^ level[0])}} & a_one)
                   | ({37{level == 3'b011 || level == 3'b100}} & a_two)
                   | ({37{level[2] && (level[1] ^ level[0])}} & a_three)

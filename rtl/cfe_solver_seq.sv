@@ -411,19 +411,19 @@ module cfe_solver_seq (
         start_im = (part == 2'd0);
         case (part)
           2'd0: begin
-            a_form = F_SUM;
+            a_form = (kind == K_CCMUL) ? F_DIFF : F_SUM;
             b_form = F_RE;
-            plus_re = 2'b10;
+            plus_re = (kind == K_CCMUL) ? 2'b11 : 2'b10;
             plus_im = (kind == K_CCMUL) ? 2'b11 : 2'b10;
           end
           2'd1: begin
             a_form = F_RE;
-            b_form = (kind == K_CMUL) ? F_DIFF : F_SUM;
+            b_form = (kind == K_CMULC) ? F_SUM : F_DIFF;
             plus_im = (kind == K_CMULC) ? 2'b11 : 2'b10;
           end
           default: begin
             a_form = F_IM;
-            b_form = (kind == K_CMUL) ? F_SUM : F_DIFF;
+            b_form = (kind == K_CMULC) ? F_DIFF : F_SUM;
             plus_re = (kind == K_CMUL) ? 2'b11 : 2'b10;
           end
         endcase
