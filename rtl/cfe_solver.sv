@@ -204,7 +204,6 @@ module cfe_solver (
   logic [4:0][38:0]  diagonal;         // raw diagonal, then normalised and loaded
   logic [40:0]       trace;            // five diagonals below 2^38
   logic [29:0]       trace_scaled;
-  logic signed [5:0] shift;
   logic [29:0]       loading;
   logic [31:0]       threshold;
   logic [48:0]       widest;           // KN times a slot stays below 2^49
@@ -561,10 +560,9 @@ module cfe_solver (
   logic signed [65:0] acc_im;
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
-  logic [6:0]         chan_exponent;    // 31 + shift, loaded with shift
   logic               scale;
   logic [40:0]        scale_input;
-  logic [4:0]         scale_step;       // (28 + shift) / 2, loaded with shift
+  logic [4:0]         scale_step;       // (28 + shift) / 2
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
@@ -575,12 +573,12 @@ module cfe_solver (
 
   always_comb begin
     case (stage2.wb_kind)
-      W_NORM: limit = 7'(7'sd33 + 7'(shift));
+      W_NORM: limit = {1'b0, scale_step, 1'b0} + 7'd5;
       W_RAW: limit = 7'd33;
       W_INVACC: limit = 7'd49;
       W_INV: limit = 7'd48;
       W_MIDDLE: limit = 7'd43;
-      W_CHAN: limit = 7'(7'sd49 + 7'(shift));
+      W_CHAN: limit = {1'b0, scale_step, 1'b0} + 7'd21;
       default: limit = 7'd65;
     endcase
   end
@@ -597,14 +595,14 @@ module cfe_solver (
 
   always_ff @(posedge clk_dp) begin
     case (stage2.wb_kind)
-      W_NORM: amount <= 7'(7'sd28 + 7'(shift));
+      W_NORM: amount <= {1'b0, scale_step, 1'b0};
       W_RAW: amount <= 7'd28;
       W_LOWER: amount <= 7'd59;
       W_INVACC: amount <= 7'd44;
       W_INV: amount <= 7'd43;
       W_LOADING: amount <= 7'd44;
       W_MIDDLE: amount <= 7'd40;
-      W_CHAN: amount <= 7'(7'sd60 + 7'(shift));
+      W_CHAN: amount <= {1'b0, scale_step, 1'b0} + 7'd32;
       default: amount <= 7'd28 + {1'b0, drop};
     endcase
   end
@@ -642,7 +640,6 @@ module cfe_solver (
     .first         (stage2.first),
     .first_im      (stage2.first_im),
     .preset        (stage2.preset),
-    .chan_exponent (chan_exponent),
     .negate        (read_negate),
     .amount        (amount),
     .scale         (scale),
@@ -973,15 +970,16 @@ module cfe_solver (
     .gated_clk (drop_clk)
   );
 
+  // The normalisation shift is even and lies from -28 to 12, so only (28 + shift) / 2 is
+  // kept. The extraction amounts, the limits and the rounding constant of the channel
+  // (bit 31 + shift) are formed from it.
   always_ff @(posedge shift_clk) begin
-    shift <= trace_shift;
-    chan_exponent <= 7'(7'sd31 + 7'(trace_shift));
     scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
   end
 
   always_ff @(posedge drop_clk) begin
     drop <= widest_drop;
-    white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
+    white_shift <= 7'(8'd25 + {3'b000, scale_step} - {2'b00, widest_drop});
   end
 
   always_ff @(posedge clk_dp or negedge rst_n) begin

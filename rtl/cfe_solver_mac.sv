@@ -8,12 +8,11 @@ module cfe_solver_mac (
   input  logic               first,
   input  logic               first_im,      // first part that adds to the imaginary sum
   input  logic [2:0]         preset,        // rounding constant of the first part
-  input  logic [6:0]         chan_exponent,
   input  logic               negate,        // of the part entering the multiplier stage
   input  logic [6:0]         amount,
   input  logic               scale,         // the real shifter scales scale_value instead
   input  logic [40:0]        scale_value,
-  input  logic [4:0]         scale_step,    // half the amount of the scaling
+  input  logic [4:0]         scale_step,    // half the amount of the scaling, (28 + shift) / 2
   output logic signed [65:0] acc_re,
   output logic signed [65:0] acc_im,
   output logic signed [33:0] shifted_re,
@@ -114,7 +113,7 @@ module cfe_solver_mac (
       P_ROUND15: preset_value = 66'd1 << 15;
       P_FLOOR14: preset_value = (66'd1 << 14) - 66'd1;
       P_ROUND11: preset_value = 66'd1 << 11;
-      P_CHAN: preset_value = 66'd1 << chan_exponent;
+      P_CHAN: preset_value = 66'd8 << {scale_step, 1'b0};
       default: preset_value = '0;
     endcase
   end
