@@ -626,10 +626,13 @@ module cfe_solver (
   );
 
   // A part that updates both sums adds the same signed product to each, so the
-  // multiplier takes the sign.
+  // multiplier takes the sign. The width pass of the mantissas needs magnitudes only,
+  // so there the product of a negative A word (real or imaginary, never both) is negated.
   logic read_negate;
+  logic read_magnitude;
 
-  assign read_negate = read.sign_re[1] ? read.sign_re[0] : read.sign_im[0];
+  assign read_magnitude = (read.wb_kind == W_WIDEST) && (read_a_re[33] || read_a_im[33]);
+  assign read_negate = (read.sign_re[1] ? read.sign_re[0] : read.sign_im[0]) ^ read_magnitude;
 
   cfe_solver_mac u_mac (
     .clk           (clk_dp),
@@ -767,7 +770,6 @@ module cfe_solver (
   logic signed [31:0] middle_im;
   logic signed [17:0] chan_re;
   logic signed [17:0] chan_im;
-  logic [65:0]        widest_term;
   logic [3:0]         mant_entry;
 
   // Saturation is detected on the unshifted sums, in parallel with the shifters: a
@@ -801,10 +803,6 @@ module cfe_solver (
     end
   end
 
-  logic [49:0] widest_negated;
-
-  assign widest_negated = prefix_sum(~acc_re[49:0], 50'd0, 1'b1);
-  assign widest_term = acc_negative ? 66'(widest_negated) : 66'(acc_re);
   assign mant_entry = stage3.wb_index[3:0];
 
   // STORE GATES
@@ -931,7 +929,7 @@ module cfe_solver (
   end
 
   always_ff @(posedge widest_clk) begin
-    widest <= factor_begin ? 49'd0 : widest | widest_term[48:0];
+    widest <= factor_begin ? 49'd0 : widest | acc_re[48:0];
   end
 
   always_ff @(posedge loading_clk) begin

@@ -14,7 +14,7 @@ module cfe_solver_seq (
   output logic       gram_factor,
   output logic       factor_begin,
   output logic       step_normalise,
-  output logic       step_base,
+  output logic       step_base,       // registered copy of the base phase, which steers the shifters
   output logic [2:0] base_index,
   output logic       step_drop,
   output logic       finish,
@@ -485,8 +485,10 @@ module cfe_solver_seq (
       component <= 1'b0;
       mode <= 1'b0;
       gram_factor <= 1'b0;
+      step_base <= 1'b0;
     end else if (abort) begin
       phase <= IDLE;
+      step_base <= 1'b0;
     end else begin
       if (issue) begin
         if (part == last_part) begin
@@ -532,12 +534,14 @@ module cfe_solver_seq (
         LOAD_WAIT: begin
           if (pipe_idle) begin
             phase <= BASE;
+            step_base <= 1'b1;
             row <= '0;
           end
         end
         BASE: begin
           if (row == last_index) begin
             phase <= PIVOT;
+            step_base <= 1'b0;
             column <= '0;
             tail <= 1'b0;
           end else begin
@@ -712,7 +716,6 @@ module cfe_solver_seq (
   assign busy = (phase != IDLE);
   assign factor_begin = (phase == IDLE && solve_start) || (phase == SOLVE_WAIT && pipe_idle);
   assign step_normalise = (phase == NORMALISE);
-  assign step_base = (phase == BASE);
   assign base_index = row;
   assign step_drop = (phase == MANT_WAIT) && pipe_idle && !pass;
   assign finish = (phase == FINISH) && pipe_idle && !abort;
