@@ -205,7 +205,6 @@ module cfe_solver (
   logic [40:0]       trace;            // five diagonals below 2^38
   logic [29:0]       trace_scaled;
   logic [29:0]       loading;
-  logic [31:0]       threshold;
   logic [48:0]       widest;           // KN times a slot stays below 2^49
   logic [5:0]        drop;
   logic [2:0]        pivot_column;
@@ -670,7 +669,11 @@ module cfe_solver (
   assign result = stage3.valid && stage3.last;
   assign acc_negative = acc_re[65];
   assign acc_large = |acc_re[64:32];
-  assign pivot_below_floor = acc_negative || (!acc_large && less_than(acc_re[31:0], threshold));
+
+  // The floor is the larger of the scaled trace and twice the loading, so the pivot is
+  // compared with each of them. Both hold from the base step to the end of the factor.
+  assign pivot_below_floor = acc_negative || (!acc_large && (less_than(acc_re[31:0], {14'd0, trace_scaled[29:12]})
+                                                             || less_than({1'b0, acc_re[31:1]}, {2'b00, loading})));
   assign pivot_below_load = acc_negative || (!acc_large && less_than(acc_re[31:0], {2'b00, loading}));
 
   always_ff @(posedge clk_dp) begin
@@ -823,7 +826,6 @@ module cfe_solver (
   logic       widest_clk;
   logic       loading_write;
   logic       loading_clk;
-  logic       threshold_clk;
   logic       trace_scaled_clk;
 
   assign slot_kind = stage3.wb_kind == W_RAW || stage3.wb_kind == W_NORM || stage3.wb_kind == W_LOWER
@@ -910,13 +912,6 @@ module cfe_solver (
     .gated_clk (loading_clk)
   );
 
-  cfe_clock_gate u_threshold_gate (
-    .clk       (clk),
-    .enable    (step_base),
-    .test_mode (test_mode),
-    .gated_clk (threshold_clk)
-  );
-
   cfe_clock_gate u_trace_scaled_gate (
     .clk       (clk),
     .enable    (trace_step),
@@ -934,11 +929,6 @@ module cfe_solver (
 
   always_ff @(posedge loading_clk) begin
     loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
-  end
-
-  always_ff @(posedge threshold_clk) begin
-    threshold <= less_than({14'd0, trace_scaled[29:12]}, {1'b0, loading, 1'b0}) ? {1'b0, loading, 1'b0}
-                                                                        : {14'd0, trace_scaled[29:12]};
   end
 
   always_ff @(posedge trace_scaled_clk) begin
