@@ -586,8 +586,10 @@ module cfe_solver (
     limit_bit <= limit;
   end
 
+  // Every limit is at least 5, so the lowest bits are never tested.
   always_comb begin
-    for (int bit_index = 0; bit_index < 65; bit_index++) begin
+    limit_mask = '0;
+    for (int bit_index = 5; bit_index < 65; bit_index++) begin
       limit_mask[bit_index] = (7'(bit_index) >= limit_bit);
     end
   end
@@ -654,16 +656,16 @@ module cfe_solver (
   );
 
   // ROOT AND RECIPROCAL
-  // The pivot is compared and clamped in the writeback cycle and the root starts one
-  // cycle later from the registered value.
+  // The pivot is compared and clamped in the writeback cycle, where the root loads it,
+  // and the root starts one cycle later.
   logic        result;
   logic        pivot_below_floor;
   logic        pivot_below_load;
   logic        acc_negative;
   logic        acc_large;
+  logic        pivot_load;
   logic        pivot_start;
   logic        pivot_floor;
-  logic [30:0] pivot_value;
   logic [27:0] root_recip;
 
   assign result = stage3.valid && stage3.last;
@@ -676,8 +678,9 @@ module cfe_solver (
                                                              || less_than({1'b0, acc_re[31:1]}, {2'b00, loading})));
   assign pivot_below_load = acc_negative || (!acc_large && less_than(acc_re[31:0], {2'b00, loading}));
 
+  assign pivot_load = result && stage3.wb_kind == W_PIVOT && !abort;
+
   always_ff @(posedge clk_dp) begin
-    pivot_value <= pivot_below_load ? {1'b0, loading} : acc_re[30:0];
     pivot_floor <= pivot_below_floor;
   end
 
@@ -685,7 +688,7 @@ module cfe_solver (
     if (!rst_n) begin
       pivot_start <= 1'b0;
     end else begin
-      pivot_start <= result && stage3.wb_kind == W_PIVOT && !abort;
+      pivot_start <= pivot_load;
     end
   end
 
@@ -693,7 +696,7 @@ module cfe_solver (
 
   cfe_clock_gate u_root_gate (
     .clk       (clk),
-    .enable    (pivot_start || root_busy),
+    .enable    (pivot_load || root_busy),
     .test_mode (test_mode),
     .gated_clk (clk_root)
   );
@@ -704,7 +707,7 @@ module cfe_solver (
     .rst_n    (rst_n),
     .clear    (abort),
     .start    (pivot_start),
-    .pivot    (pivot_value),
+    .pivot    (pivot_below_load ? {1'b0, loading} : acc_re[30:0]),
     .busy     (root_busy),
     .done     (root_done),
     .recip    (root_recip)

@@ -1,7 +1,7 @@
 // Integer square root of a pivot followed by the reciprocal of that root.
 module cfe_solver_root (
   input  logic        clk,
-  input  logic        clk_data,        // gated by start and busy
+  input  logic        clk_data,        // gated by the cycle before start and by busy
   input  logic        rst_n,
   input  logic        clear,
   input  logic        start,
@@ -150,7 +150,8 @@ module cfe_solver_root (
   // The quotient starts from the dividend bits above 27 (2^31 >> 28 = 8), which are
   // below every divisor because a clamped pivot is at least 256. The operand is only
   // read while the root runs and the quotient only once it is done, so both shift freely
-  // in the other phases.
+  // in the other phases. The pivot is loaded in the cycle before start, and its clock
+  // stops in the start cycle, so the operand holds it until the root runs.
   always_ff @(posedge clk_data) begin
     operand <= (state == IDLE) ? {1'b0, pivot} : {operand[27:0], 4'b0000};
     recip <= (state == SETUP) ? 28'd0 : {recip[25:0], digit};
