@@ -204,9 +204,7 @@ module cfe_solver (
   logic [4:0][38:0]  diagonal;         // raw diagonal, then normalised and loaded
   logic [40:0]       trace;            // five diagonals below 2^38
   logic [29:0]       trace_scaled;
-  logic signed [5:0] shift;
   logic [29:0]       loading;
-  logic [31:0]       threshold;
   logic [48:0]       widest;           // KN times a slot stays below 2^49
   logic [5:0]        drop;
   logic [2:0]        pivot_column;
@@ -283,6 +281,7 @@ module cfe_solver (
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
   logic signed [33:0] read_a_im;
+  logic               read_a_negate;
   logic signed [33:0] read_b_re;
   logic signed [33:0] read_b_im;
   logic               read_b_negate;
@@ -329,11 +328,12 @@ module cfe_solver (
       a_re |= {6'd0, recip_read};
   end
 
-  always_comb begin
-    logic [49:0] a_total;
-    a_total = prefix_sum(50'(read_a_re), 50'(read_a_im), 1'b0);
-    a_value = a_total[34:0];
-  end
+  logic        fetch_a_negate;
+  logic [49:0] a_total;
+
+  assign fetch_a_negate = (fetch.a_form == F_DIFF);
+  assign a_total = prefix_sum(50'(read_a_im), 50'(read_a_re), read_a_negate);
+  assign a_value = a_total[34:0];
 
   // B OPERAND
   logic signed [33:0] b_re;
@@ -377,12 +377,13 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  // All four forms go through one adder: the unused word is read as zero, and the
-  // difference registers the complement of the real word and adds a carry.
-  logic        fetch_negate;
+  // All four forms of either operand go through one adder: the unused word is read as
+  // zero, and the difference (imaginary less real) registers the complement of the real
+  // word and adds a carry.
+  logic        fetch_b_negate;
   logic [49:0] b_total;
 
-  assign fetch_negate = (fetch.b_form == F_DIFF);
+  assign fetch_b_negate = (fetch.b_form == F_DIFF);
   assign b_total = prefix_sum(50'(read_b_im), 50'(read_b_re), read_b_negate);
   assign b_value = b_total[34:0];
 
@@ -544,11 +545,12 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
-    read_a_re <= a_re;
+    read_a_re <= a_re ^ {34{fetch_a_negate}};
     read_a_im <= a_im;
-    read_b_re <= b_re ^ {34{fetch_negate}};
+    read_a_negate <= fetch_a_negate;
+    read_b_re <= b_re ^ {34{fetch_b_negate}};
     read_b_im <= b_im;
-    read_b_negate <= fetch_negate;
+    read_b_negate <= fetch_b_negate;
   end
 
   // MULTIPLY AND ACCUMULATE
@@ -557,10 +559,9 @@ module cfe_solver (
   logic signed [65:0] acc_im;
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
-  logic [6:0]         chan_exponent;    // 31 + shift, loaded with shift
   logic               scale;
   logic [40:0]        scale_input;
-  logic [4:0]         scale_step;       // (28 + shift) / 2, loaded with shift
+  logic [4:0]         scale_step;       // (28 + shift) / 2
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
@@ -571,12 +572,12 @@ module cfe_solver (
 
   always_comb begin
     case (stage2.wb_kind)
-      W_NORM: limit = 7'(7'sd33 + 7'(shift));
+      W_NORM: limit = {1'b0, scale_step, 1'b0} + 7'd5;
       W_RAW: limit = 7'd33;
       W_INVACC: limit = 7'd49;
       W_INV: limit = 7'd48;
       W_MIDDLE: limit = 7'd43;
-      W_CHAN: limit = 7'(7'sd49 + 7'(shift));
+      W_CHAN: limit = {1'b0, scale_step, 1'b0} + 7'd21;
       default: limit = 7'd65;
     endcase
   end
@@ -585,22 +586,24 @@ module cfe_solver (
     limit_bit <= limit;
   end
 
+  // Every limit is at least 5, so the lowest bits are never tested.
   always_comb begin
-    for (int bit_index = 0; bit_index < 65; bit_index++) begin
+    limit_mask = '0;
+    for (int bit_index = 5; bit_index < 65; bit_index++) begin
       limit_mask[bit_index] = (7'(bit_index) >= limit_bit);
     end
   end
 
   always_ff @(posedge clk_dp) begin
     case (stage2.wb_kind)
-      W_NORM: amount <= 7'(7'sd28 + 7'(shift));
+      W_NORM: amount <= {1'b0, scale_step, 1'b0};
       W_RAW: amount <= 7'd28;
       W_LOWER: amount <= 7'd59;
       W_INVACC: amount <= 7'd44;
       W_INV: amount <= 7'd43;
       W_LOADING: amount <= 7'd44;
       W_MIDDLE: amount <= 7'd40;
-      W_CHAN: amount <= 7'(7'sd60 + 7'(shift));
+      W_CHAN: amount <= {1'b0, scale_step, 1'b0} + 7'd32;
       default: amount <= 7'd28 + {1'b0, drop};
     endcase
   end
@@ -623,6 +626,15 @@ module cfe_solver (
     .gated_clk (clk_acc_im)
   );
 
+  // A part that updates both sums adds the same signed product to each, so the
+  // multiplier takes the sign. The width pass of the mantissas needs magnitudes only,
+  // so there the product of a negative A word (real or imaginary, never both) is negated.
+  logic read_negate;
+  logic read_magnitude;
+
+  assign read_magnitude = (read.wb_kind == W_WIDEST) && (read_a_re[33] || read_a_im[33]);
+  assign read_negate = (read.sign_re[1] ? read.sign_re[0] : read.sign_im[0]) ^ read_magnitude;
+
   cfe_solver_mac u_mac (
     .clk           (clk_dp),
     .clk_acc_re    (clk_acc_re),
@@ -632,9 +644,7 @@ module cfe_solver (
     .first         (stage2.first),
     .first_im      (stage2.first_im),
     .preset        (stage2.preset),
-    .chan_exponent (chan_exponent),
-    .subtract_re   (stage2.sign_re[0]),
-    .subtract_im   (stage2.sign_im[0]),
+    .negate        (read_negate),
     .amount        (amount),
     .scale         (scale),
     .scale_value   (scale_input),
@@ -646,26 +656,31 @@ module cfe_solver (
   );
 
   // ROOT AND RECIPROCAL
-  // The pivot is compared and clamped in the writeback cycle and the root starts one
-  // cycle later from the registered value.
+  // The pivot is compared and clamped in the writeback cycle, where the root loads it,
+  // and the root starts one cycle later.
   logic        result;
   logic        pivot_below_floor;
   logic        pivot_below_load;
   logic        acc_negative;
   logic        acc_large;
+  logic        pivot_load;
   logic        pivot_start;
   logic        pivot_floor;
-  logic [30:0] pivot_value;
   logic [27:0] root_recip;
 
   assign result = stage3.valid && stage3.last;
   assign acc_negative = acc_re[65];
   assign acc_large = |acc_re[64:32];
-  assign pivot_below_floor = acc_negative || (!acc_large && less_than(acc_re[31:0], threshold));
+
+  // The floor is the larger of the scaled trace and twice the loading, so the pivot is
+  // compared with each of them. Both hold from the base step to the end of the factor.
+  assign pivot_below_floor = acc_negative || (!acc_large && (less_than(acc_re[31:0], {14'd0, trace_scaled[29:12]})
+                                                             || less_than({1'b0, acc_re[31:1]}, {2'b00, loading})));
   assign pivot_below_load = acc_negative || (!acc_large && less_than(acc_re[31:0], {2'b00, loading}));
 
+  assign pivot_load = result && stage3.wb_kind == W_PIVOT && !abort;
+
   always_ff @(posedge clk_dp) begin
-    pivot_value <= pivot_below_load ? {1'b0, loading} : acc_re[30:0];
     pivot_floor <= pivot_below_floor;
   end
 
@@ -673,7 +688,7 @@ module cfe_solver (
     if (!rst_n) begin
       pivot_start <= 1'b0;
     end else begin
-      pivot_start <= result && stage3.wb_kind == W_PIVOT && !abort;
+      pivot_start <= pivot_load;
     end
   end
 
@@ -681,7 +696,7 @@ module cfe_solver (
 
   cfe_clock_gate u_root_gate (
     .clk       (clk),
-    .enable    (pivot_start || root_busy),
+    .enable    (pivot_load || root_busy),
     .test_mode (test_mode),
     .gated_clk (clk_root)
   );
@@ -692,7 +707,7 @@ module cfe_solver (
     .rst_n    (rst_n),
     .clear    (abort),
     .start    (pivot_start),
-    .pivot    (pivot_value),
+    .pivot    (pivot_below_load ? {1'b0, loading} : acc_re[30:0]),
     .busy     (root_busy),
     .done     (root_done),
     .recip    (root_recip)
@@ -761,7 +776,6 @@ module cfe_solver (
   logic signed [31:0] middle_im;
   logic signed [17:0] chan_re;
   logic signed [17:0] chan_im;
-  logic [65:0]        widest_term;
   logic [3:0]         mant_entry;
 
   // Saturation is detected on the unshifted sums, in parallel with the shifters: a
@@ -795,10 +809,6 @@ module cfe_solver (
     end
   end
 
-  logic [49:0] widest_negated;
-
-  assign widest_negated = prefix_sum(~acc_re[49:0], 50'd0, 1'b1);
-  assign widest_term = acc_negative ? 66'(widest_negated) : 66'(acc_re);
   assign mant_entry = stage3.wb_index[3:0];
 
   // STORE GATES
@@ -819,7 +829,6 @@ module cfe_solver (
   logic       widest_clk;
   logic       loading_write;
   logic       loading_clk;
-  logic       threshold_clk;
   logic       trace_scaled_clk;
 
   assign slot_kind = stage3.wb_kind == W_RAW || stage3.wb_kind == W_NORM || stage3.wb_kind == W_LOWER
@@ -906,13 +915,6 @@ module cfe_solver (
     .gated_clk (loading_clk)
   );
 
-  cfe_clock_gate u_threshold_gate (
-    .clk       (clk),
-    .enable    (step_base),
-    .test_mode (test_mode),
-    .gated_clk (threshold_clk)
-  );
-
   cfe_clock_gate u_trace_scaled_gate (
     .clk       (clk),
     .enable    (trace_step),
@@ -925,16 +927,11 @@ module cfe_solver (
   end
 
   always_ff @(posedge widest_clk) begin
-    widest <= factor_begin ? 49'd0 : widest | widest_term[48:0];
+    widest <= factor_begin ? 49'd0 : widest | acc_re[48:0];
   end
 
   always_ff @(posedge loading_clk) begin
     loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
-  end
-
-  always_ff @(posedge threshold_clk) begin
-    threshold <= less_than({14'd0, trace_scaled[29:12]}, {1'b0, loading, 1'b0}) ? {1'b0, loading, 1'b0}
-                                                                        : {14'd0, trace_scaled[29:12]};
   end
 
   always_ff @(posedge trace_scaled_clk) begin
@@ -964,15 +961,16 @@ module cfe_solver (
     .gated_clk (drop_clk)
   );
 
+  // The normalisation shift is even and lies from -28 to 12, so only (28 + shift) / 2 is
+  // kept. The extraction amounts, the limits and the rounding constant of the channel
+  // (bit 31 + shift) are formed from it.
   always_ff @(posedge shift_clk) begin
-    shift <= trace_shift;
-    chan_exponent <= 7'(7'sd31 + 7'(trace_shift));
     scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
   end
 
   always_ff @(posedge drop_clk) begin
     drop <= widest_drop;
-    white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
+    white_shift <= 7'(8'd25 + {3'b000, scale_step} - {2'b00, widest_drop});
   end
 
   always_ff @(posedge clk_dp or negedge rst_n) begin

@@ -8,13 +8,11 @@ module cfe_solver_mac (
   input  logic               first,
   input  logic               first_im,      // first part that adds to the imaginary sum
   input  logic [2:0]         preset,        // rounding constant of the first part
-  input  logic [6:0]         chan_exponent,
-  input  logic               subtract_re,
-  input  logic               subtract_im,
+  input  logic               negate,        // of the part entering the multiplier stage
   input  logic [6:0]         amount,
   input  logic               scale,         // the real shifter scales scale_value instead
   input  logic [40:0]        scale_value,
-  input  logic [4:0]         scale_step,    // half the amount of the scaling
+  input  logic [4:0]         scale_step,    // half the amount of the scaling, (28 + shift) / 2
   output logic signed [65:0] acc_re,
   output logic signed [65:0] acc_im,
   output logic signed [33:0] shifted_re,
@@ -24,10 +22,17 @@ module cfe_solver_mac (
   // OPERANDS
   logic signed [34:0] a_q;
   logic signed [34:0] b_q;
+  logic [11:0]        negate_q;
 
   always_ff @(posedge clk) begin
     a_q <= a;
     b_q <= b;
+  end
+
+  // The sign is registered once per Booth row, because one flop would drive every row
+  // through a long buffer chain. The keep attribute stops synthesis from merging the copies.
+  for (genvar row = 0; row < 12; row++) begin : g_negate
+    (* keep *) always_ff @(posedge clk) negate_q[row] <= negate;
   end
 
   // PRODUCT
@@ -37,7 +42,7 @@ module cfe_solver_mac (
   logic [65:0] product_sum;
   logic [65:0] product_carry;
 
-  cfe_solver_mul u_mul (.a(a_q), .b(b_q), .sum(reduced_sum), .carry(reduced_carry));
+  cfe_solver_mul u_mul (.a(a_q), .b(b_q), .negate(negate_q), .sum(reduced_sum), .carry(reduced_carry));
 
   always_ff @(posedge clk) begin
     product_sum <= reduced_sum;
@@ -80,23 +85,16 @@ module cfe_solver_mac (
 
   // ACCUMULATION
   // The product's two words and the base go through one row of full adders and one adder,
-  // so the accumulators hold resolved sums. A subtracted product enters as the complement
-  // of both words plus two: one in bit 0 of the carry word, which is always clear, and one
-  // as the adder's carry in.
+  // so the accumulators hold resolved sums.
   function automatic logic [65:0] accumulate(input logic [65:0] base, input logic [65:0] add_sum,
-                                             input logic [65:0] add_carry, input logic subtract);
-    logic [65:0] x;
-    logic [65:0] y;
+                                             input logic [65:0] add_carry);
     logic [65:0] differ;
     logic [65:0] total;
     logic [65:0] spill;
-    x = add_sum ^ {66{subtract}};
-    y = add_carry ^ {66{subtract}};
-    differ = x ^ y;
+    differ = add_sum ^ add_carry;
     total = differ ^ base;
-    spill = ((differ & base) | (~differ & y)) << 1;
-    spill[0] = subtract;
-    return prefix_sum(total, spill, subtract);
+    spill = ((differ & base) | (~differ & add_carry)) << 1;
+    return prefix_sum(total, spill, 1'b0);
   endfunction
 
   // The rounding constants are decoded here from registered codes, so that the mapping
@@ -115,7 +113,7 @@ module cfe_solver_mac (
       P_ROUND15: preset_value = 66'd1 << 15;
       P_FLOOR14: preset_value = (66'd1 << 14) - 66'd1;
       P_ROUND11: preset_value = 66'd1 << 11;
-      P_CHAN: preset_value = 66'd1 << chan_exponent;
+      P_CHAN: preset_value = 66'd8 << {scale_step, 1'b0};
       default: preset_value = '0;
     endcase
   end
@@ -127,11 +125,11 @@ module cfe_solver_mac (
   assign base_im = first_im ? preset_value : acc_im;
 
   always_ff @(posedge clk_acc_re) begin
-    acc_re <= accumulate(base_re, product_sum, product_carry, subtract_re);
+    acc_re <= accumulate(base_re, product_sum, product_carry);
   end
 
   always_ff @(posedge clk_acc_im) begin
-    acc_im <= accumulate(base_im, product_sum, product_carry, subtract_im);
+    acc_im <= accumulate(base_im, product_sum, product_carry);
   end
 
   // RESULT SHIFTERS

@@ -14,7 +14,7 @@ module cfe_solver_seq (
   output logic       gram_factor,
   output logic       factor_begin,
   output logic       step_normalise,
-  output logic       step_base,
+  output logic       step_base,       // registered copy of the base phase, which steers the shifters
   output logic [2:0] base_index,
   output logic       step_drop,
   output logic       finish,
@@ -411,19 +411,19 @@ module cfe_solver_seq (
         start_im = (part == 2'd0);
         case (part)
           2'd0: begin
-            a_form = F_SUM;
+            a_form = (kind == K_CCMUL) ? F_DIFF : F_SUM;
             b_form = F_RE;
-            plus_re = 2'b10;
+            plus_re = (kind == K_CCMUL) ? 2'b11 : 2'b10;
             plus_im = (kind == K_CCMUL) ? 2'b11 : 2'b10;
           end
           2'd1: begin
             a_form = F_RE;
-            b_form = (kind == K_CMUL) ? F_DIFF : F_SUM;
+            b_form = (kind == K_CMULC) ? F_SUM : F_DIFF;
             plus_im = (kind == K_CMULC) ? 2'b11 : 2'b10;
           end
           default: begin
             a_form = F_IM;
-            b_form = (kind == K_CMUL) ? F_SUM : F_DIFF;
+            b_form = (kind == K_CMULC) ? F_DIFF : F_SUM;
             plus_re = (kind == K_CMUL) ? 2'b11 : 2'b10;
           end
         endcase
@@ -485,8 +485,10 @@ module cfe_solver_seq (
       component <= 1'b0;
       mode <= 1'b0;
       gram_factor <= 1'b0;
+      step_base <= 1'b0;
     end else if (abort) begin
       phase <= IDLE;
+      step_base <= 1'b0;
     end else begin
       if (issue) begin
         if (part == last_part) begin
@@ -532,12 +534,14 @@ module cfe_solver_seq (
         LOAD_WAIT: begin
           if (pipe_idle) begin
             phase <= BASE;
+            step_base <= 1'b1;
             row <= '0;
           end
         end
         BASE: begin
           if (row == last_index) begin
             phase <= PIVOT;
+            step_base <= 1'b0;
             column <= '0;
             tail <= 1'b0;
           end else begin
@@ -712,7 +716,6 @@ module cfe_solver_seq (
   assign busy = (phase != IDLE);
   assign factor_begin = (phase == IDLE && solve_start) || (phase == SOLVE_WAIT && pipe_idle);
   assign step_normalise = (phase == NORMALISE);
-  assign step_base = (phase == BASE);
   assign base_index = row;
   assign step_drop = (phase == MANT_WAIT) && pipe_idle && !pass;
   assign finish = (phase == FINISH) && pipe_idle && !abort;
