@@ -286,9 +286,20 @@ module cfe_reest (
 
   assign next_branch = capture ? 2'd0 : rotate_branch + 2'd1;
 
+  logic signed [12:0] sweep_re;
+  logic signed [12:0] sweep_im;
+  logic signed [13:0] branch_difference;
+  logic signed [13:0] branch_sum;
+
+  assign sweep_re = sweep_y_flat[26 * next_branch + 13 +: 13];
+  assign sweep_im = sweep_y_flat[26 * next_branch +: 13];
+
+  // the pi/4 rotation multiplies these, so they are formed here, off the rotation path
   always_ff @(posedge branch_clk) begin
-    branch_re <= sweep_y_flat[26 * next_branch + 13 +: 13];
-    branch_im <= sweep_y_flat[26 * next_branch +: 13];
+    branch_re <= sweep_re;
+    branch_im <= sweep_im;
+    branch_difference <= 14'(sweep_re) - 14'(sweep_im);
+    branch_sum <= 14'(sweep_re) + 14'(sweep_im);
   end
 
   for (genvar b = 1; b < BRANCHES; b++) begin : gen_branch_check
@@ -304,17 +315,22 @@ module cfe_reest (
     if (rst_n && rotate_active)
       assert (int'(branch_re) * int'(branch_re) + int'(branch_im) * int'(branch_im) < 8398404)
         else $error("sweep sample (%0d, %0d) not below 2898", branch_re, branch_im);
+    if (rst_n && rotate_active)
+      assert (branch_difference == 14'(branch_re) - 14'(branch_im) && branch_sum == 14'(branch_re) + 14'(branch_im))
+        else $error("sweep sample sum or difference out of step");
   end
 
   cfe_rotate #(
     .WIDTH (13),
     .COUNT (3)
   ) u_rotate (
-    .value_re   (branch_re),
-    .value_im   (branch_im),
-    .index      ({4'd3, 4'd2, 4'd1}),
-    .rotated_re (rotated_re),
-    .rotated_im (rotated_im)
+    .value_re         (branch_re),
+    .value_im         (branch_im),
+    .value_difference (branch_difference),
+    .value_sum        (branch_sum),
+    .index            ({4'd3, 4'd2, 4'd1}),
+    .rotated_re       (rotated_re),
+    .rotated_im       (rotated_im)
   );
 
   always_ff @(posedge rotate_clk) begin
@@ -374,8 +390,10 @@ module cfe_reest (
   end
 
   // READ PORT
-  // Each index is resolved to its word at elaboration, so the port is a
-  // plain multiplexer on the index.
+  // Correlation word i is C[i / 5][i mod 5], and a correlation index from 20 on
+  // reads zero. Gram word i is lag i, i - 5, i - 9 or i - 12, with the decision
+  // count at lag 0 and at every index from 14 on. The port is an AND-OR tree on a
+  // one-hot decode of the index, and the sign extension follows the selection.
   function automatic logic [2:0] gram_lag(input logic [4:0] index);
     if (index < 5'd5)
       return 3'(index);
@@ -389,52 +407,43 @@ module cfe_reest (
       return 3'd0;
   endfunction
 
-  function automatic logic [4:0] corr_entry(input logic [4:0] index);
-    logic [1:0] branch;
-    logic [2:0] tap;
-    if (index < 5'd5) begin
-      branch = 2'd0;
-      tap = 3'(index);
-    end else if (index < 5'd10) begin
-      branch = 2'd1;
-      tap = 3'(index - 5'd5);
-    end else if (index < 5'd15) begin
-      branch = 2'd2;
-      tap = 3'(index - 5'd10);
+  logic [BRANCHES*TAPS-1:0]    corr_pick;
+  logic [TAPS-1:0]             gram_pick;
+  logic signed [CORR_BITS-1:0] corr_read_re;
+  logic signed [CORR_BITS-1:0] corr_read_im;
+  logic signed [GRAM_BITS-1:0] gram_read_re;
+  logic signed [GRAM_BITS-1:0] gram_read_im;
+
+  always_comb begin
+    corr_pick = '0;
+    gram_pick = '0;
+    if (reest_rd_sel) begin
+      for (int i = 0; i < BRANCHES * TAPS; i++)
+        corr_pick[i] = (reest_rd_index == 5'(i));
     end else begin
-      branch = 2'd3;
-      tap = 3'(index - 5'd15);
-    end
-    return {branch, tap};
-  endfunction
-
-  logic [31:0][31:0] corr_word_re;
-  logic [31:0][31:0] corr_word_im;
-  logic [31:0][31:0] gram_word_re;
-  logic [31:0][31:0] gram_word_im;
-
-  for (genvar i = 0; i < 32; i++) begin : gen_word
-    localparam logic [2:0] LAG = gram_lag(5'(i));
-    localparam logic [4:0] ENTRY = corr_entry(5'(i));  // {branch, tap}
-
-    if (ENTRY[2:0] < 3'(TAPS)) begin : gen_corr
-      assign corr_word_re[i] = 32'(corr_re[ENTRY[2:0]][ENTRY[4:3]]);
-      assign corr_word_im[i] = 32'(corr_im[ENTRY[2:0]][ENTRY[4:3]]);
-    end else begin : gen_none
-      assign corr_word_re[i] = '0;
-      assign corr_word_im[i] = '0;
+      for (int i = 0; i < 32; i++)
+        if (reest_rd_index == 5'(i))
+          gram_pick[gram_lag(5'(i))] = 1'b1;
     end
 
-    if (LAG == 3'd0) begin : gen_count
-      assign gram_word_re[i] = {10'd0, decision_count, 14'd0};
-      assign gram_word_im[i] = '0;
-    end else begin : gen_lag
-      assign gram_word_re[i] = 32'(gram_re[LAG]);
-      assign gram_word_im[i] = 32'(gram_im[LAG]);
+    corr_read_re = '0;
+    corr_read_im = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      for (int l = 0; l < TAPS; l++) begin
+        corr_read_re |= corr_re[l][b] & {CORR_BITS{corr_pick[TAPS * b + l]}};
+        corr_read_im |= corr_im[l][b] & {CORR_BITS{corr_pick[TAPS * b + l]}};
+      end
+    end
+
+    gram_read_re = GRAM_BITS'({decision_count, 14'd0}) & {GRAM_BITS{gram_pick[0]}};
+    gram_read_im = '0;
+    for (int k = 1; k < TAPS; k++) begin
+      gram_read_re |= gram_re[k] & {GRAM_BITS{gram_pick[k]}};
+      gram_read_im |= gram_im[k] & {GRAM_BITS{gram_pick[k]}};
     end
   end
 
-  assign reest_rd_re = reest_rd_sel ? corr_word_re[reest_rd_index] : gram_word_re[reest_rd_index];
-  assign reest_rd_im = reest_rd_sel ? corr_word_im[reest_rd_index] : gram_word_im[reest_rd_index];
+  assign reest_rd_re = 32'(corr_read_re) | 32'(gram_read_re);
+  assign reest_rd_im = 32'(corr_read_im) | 32'(gram_read_im);
 
 endmodule
