@@ -427,7 +427,7 @@ module cfe_lane (
   // the first square of the next.
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
-  logic        [30:0] energy;   // 88 squares of at most 2897^2
+  logic        [29:0] energy;   // 88 samples below 2898 in magnitude
   logic signed [39:0] total;
   logic signed [39:0] base_re;
   logic signed [35:0] base_im;
@@ -501,11 +501,14 @@ module cfe_lane (
   end
 
   // FINE ROTATIONS
-  // Rotations by 1, 2 and 3 times pi/8 take three cycles. The products of the real part
-  // are resolved first and held, then those of the imaginary part go through the same
+  // Rotations by pi/8 and 3 pi/8 take three cycles. The products of the real part are
+  // resolved first and held, then those of the imaginary part go through the same
   // adders. The real parts of the rotations are formed while the imaginary products are
   // still in carry-save form, and the imaginary parts one cycle later from the two
   // resolved sets. Every held real product carries the rounding half.
+  // The pi/4 rotation is (re - im, re + im) times cos pi/4. The pair register takes the
+  // difference in stage 3 and the sum in stage 4, and one product with its own rounding
+  // half gives the real part in stage 4 and the imaginary part in stage 5.
   // Constants at 2^14 in signed digits: cos pi/8 = 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1,
   // sin pi/8 = 6270 = 2^13 - 2^11 + 2^7 - 2, cos pi/4 = 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1.
   // A negative digit enters as the complemented copy, and the ones that complement misses
@@ -515,26 +518,31 @@ module cfe_lane (
   localparam logic [39:0] COS_MISSING = 40'(2 ** 10 + 2 ** 8);
   localparam logic [39:0] SIN_MISSING = 40'(2 ** 11 + 2 ** 1);
 
-  function automatic logic [2:0][1:0][39:0] constant_products(input logic signed [12:0] value);
+  function automatic logic [1:0][1:0][39:0] constant_products(input logic signed [12:0] value);
     logic [39:0]           x;
     logic [1:0][39:0]      cos_first;
     logic [1:0][39:0]      cos_second;
     logic [1:0][39:0]      sin_first;
-    logic [1:0][39:0]      half_first;
-    logic [1:0][39:0]      half_second;
-    logic [1:0][39:0]      half_third;
-    logic [2:0][1:0][39:0] products;
+    logic [1:0][1:0][39:0] products;
     x = 40'(value);
     cos_first = full_add((x << 14) | COS_MISSING, ~x << 10, ~x << 8);
     cos_second = full_add(cos_first[0], cos_first[1], x << 5);
     products[0] = full_add(cos_second[0], cos_second[1], x);
     sin_first = full_add((x << 13) | SIN_MISSING, ~x << 11, x << 7);
     products[1] = full_add(sin_first[0], sin_first[1], ~x << 1);
+    return products;
+  endfunction
+
+  function automatic logic [1:0][39:0] half_product(input logic signed [13:0] value);
+    logic [39:0]      x;
+    logic [1:0][39:0] half_first;
+    logic [1:0][39:0] half_second;
+    logic [1:0][39:0] half_third;
+    x = 40'(value);
     half_first = full_add(x << 13, x << 11, x << 10);
     half_second = full_add(x << 8, x << 6, x);
     half_third = full_add(half_first[0], half_first[1], half_second[0]);
-    products[2] = full_add(half_third[0], half_third[1], half_second[1]);
-    return products;
+    return full_add(half_third[0], half_third[1], half_second[1]);
   endfunction
 
   function automatic logic [26:0] resolve(input logic [1:0][39:0] product, input logic add_half);
@@ -559,42 +567,45 @@ module cfe_lane (
     return sum[26:14];
   endfunction
 
-  logic [2:0][1:0][39:0] products;   // {cos, sin, half} of half_value, each {carry, sum}
+  logic [1:0][1:0][39:0] products;   // {cos, sin} of half_value, each {carry, sum}
   logic        [26:0]    resolved_cos;
   logic        [26:0]    resolved_sin;
   logic        [26:0]    resolved_half;
   logic        [26:0]    re_cos;
   logic        [25:0]    re_sin;
-  logic        [26:0]    re_half;
   logic        [26:0]    im_cos;
   logic        [25:0]    im_sin;
-  logic        [26:0]    im_half;
+  logic signed [13:0]    pair;       // re - im in stage 4, re + im in stage 5
 
   assign products = constant_products(half_value);
   assign resolved_cos = resolve(products[0], stage_sample[3]);
   assign resolved_sin = resolve(products[1], stage_sample[3]);
-  assign resolved_half = resolve(products[2], stage_sample[3]);
+  assign resolved_half = resolve(half_product(pair), 1'b1);
 
   logic signed [12:0] unrotated_re;
   logic signed [12:0] unrotated_im;
   logic signed [12:0] fine_re [1:3];   // |y| stays below 2898 through every rotation
   logic signed [12:0] fine_im [1:3];
 
+  // window_im still holds the imaginary part in stage 4
+  always_ff @(posedge group_clk[ENERGY]) begin
+    pair <= 14'(stage_sample[3] ? half_value : unrotated_re) + (14'(window_im) ^ {14{stage_sample[3]}})
+        + 14'(stage_sample[3]);
+  end
+
   // The unrotated real part is only read in stage 5, so it is taken a cycle early.
   always_ff @(posedge group_clk[HOLD]) begin
     unrotated_re <= half_value;
     re_cos <= resolved_cos;
     re_sin <= 26'(resolved_sin);
-    re_half <= resolved_half;
   end
 
   always_ff @(posedge group_clk[FINE]) begin
     unrotated_im <= half_value;
     im_cos <= resolved_cos;
     im_sin <= 26'(resolved_sin);
-    im_half <= resolved_half;
     fine_re[1] <= rotated_part(re_cos, ~products[1]);
-    fine_re[2] <= rotated_part(re_half, ~products[2]);
+    fine_re[2] <= resolved_half[26:14];
     fine_re[3] <= rotated_part(27'(signed'(re_sin)), ~products[0]);
   end
 
@@ -602,23 +613,23 @@ module cfe_lane (
   // end of this cycle.
   always_ff @(posedge group_clk[LATE]) begin
     fine_im[1] <= late_part(27'(signed'(re_sin)), im_cos);
-    fine_im[2] <= late_part(re_half, im_half);
+    fine_im[2] <= resolved_half[26:14];
     fine_im[3] <= late_part(re_cos, 27'(signed'(im_sin)));
   end
 
   // ENERGY
   // A negative value is squared through its complement, (~x + 1)^2 = (~x)^2 + 2 ~x + 1,
-  // and each cross term of the array appears once, doubled. The window keeps |x| below 2^12.
-  // The rows of the square and the running total go through one carry-save tree, so the
-  // new total takes a single carry-propagate adder. The square is a 24-bit value: -2^12,
-  // whose square wraps to zero there, adds a row that takes 2^24 away again.
-  function automatic logic [1:0][30:0] reduce_energy(input logic [14:0][30:0] rows);
-    logic [30:0] x;
-    logic [30:0] y;
-    logic [30:0] z;
+  // and each cross term of the array appears once, doubled. The derotated parts stay
+  // within 2897, so the square fits 24 bits and -2^12 never occurs. The rows of the
+  // square and the running total go through one carry-save tree, so the new total takes
+  // a single carry-propagate adder.
+  function automatic logic [1:0][29:0] reduce_energy(input logic [13:0][29:0] rows);
+    logic [29:0] x;
+    logic [29:0] y;
+    logic [29:0] z;
     int count;
     int next;
-    count = 15;
+    count = 14;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
@@ -638,22 +649,21 @@ module cfe_lane (
     reduce_energy = {rows[1], rows[0]};
   endfunction
 
-  function automatic logic [30:0] add_square(input logic [30:0] start, input logic signed [12:0] value);
+  function automatic logic [29:0] add_square(input logic [29:0] start, input logic signed [12:0] value);
     logic [11:0]       folded;
-    logic [14:0][30:0] rows;
-    logic [1:0][30:0]  reduced;
+    logic [13:0][29:0] rows;
+    logic [1:0][29:0]  reduced;
     folded = value[11:0] ^ {12{value[12]}};
     for (int i = 0; i < 12; i++)
-      rows[i] = folded[i] ? 31'(((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 31'd0;
-    rows[12] = value[12] ? 31'({folded, 1'b1}) : 31'd0;
+      rows[i] = folded[i] ? 30'(((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 30'd0;
+    rows[12] = value[12] ? 30'({folded, 1'b1}) : 30'd0;
     rows[13] = start;
-    rows[14] = (value[12] && value[11:0] == 12'd0) ? {7'h7f, 24'd0} : 31'd0;
     reduced = reduce_energy(rows);
     add_square = reduced[0] + reduced[1];
   endfunction
 
   always_ff @(posedge group_clk[ENERGY]) begin
-    energy <= add_square((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy, half_value);
+    energy <= add_square((stage_sample[3] && stage_round_first[3]) ? 30'd0 : energy, half_value);
   end
 
   // CORRELATION
