@@ -248,8 +248,17 @@ module cfe_lane (
   logic signed [16:0] operand_a2;
   logic signed [17:0] operand_b2;
 
-  assign column_re = solve_re[op_column];
-  assign column_im = solve_im[op_column];
+  // The column and tap picks are AND-OR trees on decoded selects, which map to fewer
+  // cells than indexed reads.
+  always_comb begin
+    column_re = '0;
+    column_im = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      column_re |= solve_re[t] & {17{op_column == 3'(t)}};
+      column_im |= solve_im[t] & {17{op_column == 3'(t)}};
+    end
+  end
+
   assign upper = op_data[31:16];
   assign lower = op_data[15:0];
 
@@ -698,7 +707,13 @@ module cfe_lane (
 
     assign to_imag[t] = tap_index[t][2] ^ imag_phase;
     assign negate = imag_phase ? (tap_index[t][2] ^ tap_index[t][3]) : tap_index[t][3];
-    assign picked = part[tap_index[t][1:0]];
+
+    always_comb begin
+      picked = '0;
+      for (int f = 0; f < 4; f++)
+        picked |= part[f] & {13{tap_index[t][1:0] == 2'(f)}};
+    end
+
     assign previous = restart ? 17'sd0 : (to_imag[t] ? corr_im[t] : corr_re[t]);
     assign tap_sum = 17'(prefix_sum(40'(previous), 40'(17'(picked) ^ {17{negate}}), negate));
 

@@ -178,7 +178,15 @@ module cfe_reest (
   logic [TAPS-1:0] history_present;
 
   assign symbol_beat = sweep_symbol[7:2];
-  assign symbol_beat_data = (symbol_beat < 6'(BEATS)) ? beat_data[symbol_beat] : 16'd0;
+
+  // Selects here are AND-OR trees on decoded indices, which map to fewer cells than
+  // indexed reads. Beats from 37 on read zero.
+  always_comb begin
+    symbol_beat_data = '0;
+    for (int b = 0; b < BEATS; b++)
+      symbol_beat_data |= beat_data[b] & {16{symbol_beat == 6'(b)}};
+  end
+
   assign symbol_decision = symbol_beat_data[4 * sweep_symbol[1:0] +: 4];
   assign symbol_present = (sweep_symbol <= LAST_DECISION) && beat_present[symbol_beat];
 
@@ -291,8 +299,14 @@ module cfe_reest (
   logic signed [13:0] branch_difference;
   logic signed [13:0] branch_sum;
 
-  assign sweep_re = sweep_y_flat[26 * next_branch + 13 +: 13];
-  assign sweep_im = sweep_y_flat[26 * next_branch +: 13];
+  always_comb begin
+    sweep_re = '0;
+    sweep_im = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      sweep_re |= sweep_y_flat[26 * b + 13 +: 13] & {13{next_branch == 2'(b)}};
+      sweep_im |= sweep_y_flat[26 * b +: 13] & {13{next_branch == 2'(b)}};
+    end
+  end
 
   // the pi/4 rotation multiplies these, so they are formed here, off the rotation path
   always_ff @(posedge branch_clk) begin
@@ -363,8 +377,12 @@ module cfe_reest (
   // A quarter turn q maps (x, y) to (x, y), (-y, x), (-x, -y) or (y, -x)
   always_comb begin
     for (int l = 0; l < TAPS; l++) begin
-      chosen_re[l] = fine_re[tap_index[l][1:0]];
-      chosen_im[l] = fine_im[tap_index[l][1:0]];
+      chosen_re[l] = '0;
+      chosen_im[l] = '0;
+      for (int f = 0; f < 4; f++) begin
+        chosen_re[l] |= fine_re[f] & {13{tap_index[l][1:0] == 2'(f)}};
+        chosen_im[l] |= fine_im[f] & {13{tap_index[l][1:0] == 2'(f)}};
+      end
       term_re[l] = tap_index[l][2] ? chosen_im[l] : chosen_re[l];
       term_im[l] = tap_index[l][2] ? chosen_re[l] : chosen_im[l];
       negate_re[l] = tap_index[l][3] ^ tap_index[l][2];
