@@ -27,6 +27,36 @@ module cfe_reest (
   localparam int GRAM_BITS = 23;         // 148 unit phasors of 2^14
   localparam int CORR_BITS = 20;         // 152 rotated samples below 2^12
 
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. The sums here have time to spare, so
+  // they take this Brent-Kung adder, which has about half the prefix cells.
+  function automatic logic [GRAM_BITS-1:0] prefix_sum(input logic [GRAM_BITS-1:0] a, input logic [GRAM_BITS-1:0] b,
+                                                      input logic carry_in);
+    logic [GRAM_BITS-1:0] half;
+    logic [GRAM_BITS-1:0] generate_bit;
+    logic [GRAM_BITS-1:0] propagate_bit;
+    half = a ^ b;
+    generate_bit = a & b;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+
+    for (int d = 1; d < GRAM_BITS; d *= 2) begin
+      for (int i = 2 * d - 1; i < GRAM_BITS; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    for (int d = 16; d >= 1; d /= 2) begin
+      for (int i = 3 * d - 1; i < GRAM_BITS; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    return half ^ {generate_bit[GRAM_BITS-2:0], carry_in};
+  endfunction
+
   // CONTROL
   // Sums are not cleared at sweep_start. The first symbol of a sweep adds to
   // zero instead, which saves a clear on every accumulator bit.
@@ -249,8 +279,8 @@ module cfe_reest (
       gram_re[k] <= gram_re[k + 1];
       gram_im[k] <= gram_im[k + 1];
     end
-    gram_re[TAPS-1] <= (rotate_first ? '0 : gram_re[1]) + lag_re;
-    gram_im[TAPS-1] <= (rotate_first ? '0 : gram_im[1]) + lag_im;
+    gram_re[TAPS-1] <= prefix_sum(rotate_first ? '0 : gram_re[1], lag_re, 1'b0);
+    gram_im[TAPS-1] <= prefix_sum(rotate_first ? '0 : gram_im[1], lag_im, 1'b0);
   end
 
   // TAP SELECTION
@@ -391,8 +421,10 @@ module cfe_reest (
       head_im[l] = sum_first ? '0 : corr_im[l][0];
       addend_re[l] = tap_present[l] ? CORR_BITS'(term_re[l]) ^ {CORR_BITS{negate_re[l]}} : '0;
       addend_im[l] = tap_present[l] ? CORR_BITS'(term_im[l]) ^ {CORR_BITS{negate_im[l]}} : '0;
-      next_re[l] = head_re[l] + addend_re[l] + CORR_BITS'(tap_present[l] && negate_re[l]);
-      next_im[l] = head_im[l] + addend_im[l] + CORR_BITS'(tap_present[l] && negate_im[l]);
+      next_re[l] = CORR_BITS'(prefix_sum(GRAM_BITS'(head_re[l]), GRAM_BITS'(addend_re[l]),
+                                         tap_present[l] && negate_re[l]));
+      next_im[l] = CORR_BITS'(prefix_sum(GRAM_BITS'(head_im[l]), GRAM_BITS'(addend_im[l]),
+                                         tap_present[l] && negate_im[l]));
     end
   end
 
