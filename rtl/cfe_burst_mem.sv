@@ -74,7 +74,6 @@ module cfe_burst_mem (
   // slots. The write still takes the bank first so that a stray read cannot corrupt a burst.
   logic [7:0]  bank_write;
   logic [7:0]  bank_req;
-  logic [7:0]  bank_addr [8];
   logic [47:0] bank_rdata [8];
 
   always_comb begin
@@ -83,9 +82,41 @@ module cfe_burst_mem (
       bank_write[2 * slot + 1] = wr_en_a1 & (wr_slot_a1 == 2'(slot));
       bank_req[2 * slot] = bank_write[2 * slot] | (rd_any & (ctx_slot == 2'(slot)));
       bank_req[2 * slot + 1] = bank_write[2 * slot + 1] | (rd_any & (ctx_slot == 2'(slot)));
-      bank_addr[2 * slot] = bank_write[2 * slot] ? wr_addr_a0 : rd_addr;
-      bank_addr[2 * slot + 1] = bank_write[2 * slot + 1] ? wr_addr_a1 : rd_addr;
     end
+  end
+
+  // BANK INPUT REGISTERS
+  // The four banks of an antenna take the same write address and data, all eight the same read
+  // address and the same BIST address and data, so one register serves each group. A bank samples them only when its request clocks it, so
+  // the functional ones load every cycle and the BIST ones on every cycle of bist_en. Gating the BIST
+  // ones also keeps them, and their wide fanout from u_mbist, out of the mission-mode timing.
+  logic [7:0]  wr_addr_a0_q;
+  logic [7:0]  wr_addr_a1_q;
+  logic [7:0]  rd_addr_q;
+  logic [47:0] wdata_a0_q;
+  logic [47:0] wdata_a1_q;
+  logic [7:0]  bist_addr_q;
+  logic [47:0] bist_wdata_q;
+  logic        bist_clk;
+
+  always_ff @(posedge clk) begin
+    wr_addr_a0_q <= wr_addr_a0;
+    wr_addr_a1_q <= wr_addr_a1;
+    rd_addr_q <= rd_addr;
+    wdata_a0_q <= wr_data_a0;
+    wdata_a1_q <= wr_data_a1;
+  end
+
+  cfe_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (bist_en),
+    .test_mode (test_mode),
+    .gated_clk (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
   end
 
   // BANKS
@@ -95,14 +126,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (bank_write[0]),
-    .addr       (bank_addr[0]),
-    .wdata      (wr_data_a0),
+    .write_addr (wr_addr_a0_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[0]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[0]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a1_s0 (
@@ -111,14 +143,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (bank_write[1]),
-    .addr       (bank_addr[1]),
-    .wdata      (wr_data_a1),
+    .write_addr (wr_addr_a1_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[1]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[1]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a0_s1 (
@@ -127,14 +160,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (bank_write[2]),
-    .addr       (bank_addr[2]),
-    .wdata      (wr_data_a0),
+    .write_addr (wr_addr_a0_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[2]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[2]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a1_s1 (
@@ -143,14 +177,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (bank_write[3]),
-    .addr       (bank_addr[3]),
-    .wdata      (wr_data_a1),
+    .write_addr (wr_addr_a1_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[3]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[3]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a0_s2 (
@@ -159,14 +194,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[4]),
     .write      (bank_write[4]),
-    .addr       (bank_addr[4]),
-    .wdata      (wr_data_a0),
+    .write_addr (wr_addr_a0_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[4]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[4]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a1_s2 (
@@ -175,14 +211,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[5]),
     .write      (bank_write[5]),
-    .addr       (bank_addr[5]),
-    .wdata      (wr_data_a1),
+    .write_addr (wr_addr_a1_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[5]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[5]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a0_s3 (
@@ -191,14 +228,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[6]),
     .write      (bank_write[6]),
-    .addr       (bank_addr[6]),
-    .wdata      (wr_data_a0),
+    .write_addr (wr_addr_a0_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[6]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[6]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   cfe_sram_256x48 u_bank_a1_s3 (
@@ -207,14 +245,15 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[7]),
     .write      (bank_write[7]),
-    .addr       (bank_addr[7]),
-    .wdata      (wr_data_a1),
+    .write_addr (wr_addr_a1_q),
+    .read_addr  (rd_addr_q),
+    .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[7]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[7]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .bist_addr  (bist_addr_q),
+    .bist_wdata (bist_wdata_q)
   );
 
   always_comb begin
@@ -233,8 +272,16 @@ module cfe_burst_mem (
     .gated_clk (select_clk)
   );
 
+  logic [95:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int slot = 0; slot < 4; slot++)
+      selected |= {bank_rdata[2 * slot], bank_rdata[2 * slot + 1]} & {96{ctx_slot == 2'(slot)}};
+  end
+
   always_ff @(posedge select_clk) begin
-    rd_data <= {bank_rdata[{ctx_slot, 1'b0}], bank_rdata[{ctx_slot, 1'b1}]};
+    rd_data <= selected;
   end
 
 endmodule
