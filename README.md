@@ -7,77 +7,93 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-13](runs/route-13.png)
+![Final layout of run route-14](runs/route-14.png)
 
-The picture is the final layout of run route-13: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-14: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. `signoff` reads SIGNOFF FAIL on route-13, the latest run: `rtl` and `clocks`
-fail, size, slack and electrical are open, and every other check and every own check passes. Its runs:
+The design is not signed off. `signoff` reads SIGNOFF FAIL on route-14, the latest run: size, slack and
+clocks are open, `rtl` and `electrical` fail only because nothing fails under their pending rows any more
+(both closed, rows removed), and `check-insertion-delay` fails by 48 ps. Its runs:
 
-- Route-13 (`runs/route-13.rst`): a clean checkout of d74a925, built by `make signoff RECORD=1 THREADS=8`
-  from synthesis to the GDS in about 2 h and signed off in 32 min. The figures below are route-13's unless
-  a row names another run, and `runs/signoff.csv` is its record.
-- Route-12 (`runs/route-12.rst`): e62fbde's RTL with the flow of b8a0899. It was cut off in its first ECO
-  pass when its machine was shut down, and its build was lost.
-- Route-11 (`runs/route-11.rst`): SIGNOFF OPEN on the RTL of d9482fd, with size, slack and electrical open.
+- Route-14 (`runs/route-14.rst`): a clean checkout of 2ece49b to the routed database, then fd91ed1, which
+  changes only `flow/eco.tcl`, from the first ECO pass on. The figures below are route-14's unless a row
+  names another run or commit, and `runs/signoff.csv` is its record.
+- Route-13 (`runs/route-13.rst`): SIGNOFF FAIL on d74a925, with `rtl` and `clocks` failing.
 
-**RTL freeze** is declared at commit d9482fd. Two RTL changes have been made since, each with a report as
-its reason. e62fbde rewrites the lane's energy step (route-11's worst path) as one carry-save tree, and
-`make lane-energy-test` checks it against the 24-bit square for every input. d74a925 changes the
-architecture of the solver, whitening, covariance, re-estimation and lane units to cut the cell count that
-route-11's size check failed on (`runs/synth-area.rst`). The bench, coverage and mutants pass on both.
+The main branch has moved on since route-14 and has not been routed: the flow fixes of 4ffa915 and 55b82bb
+(the burst read register joins the early launch clock; registers on port paths keep their clock), the area
+work of c5e4f80 (87,225 logic cells at synthesis against route-14's 104,566) and two bench tests.
+
+**RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
+
+- e62fbde: the lane's energy step as one carry-save tree (route-11's worst path); `make lane-energy-test`
+  checks it against the 24-bit square for every input.
+- d74a925: the architecture of the solver, whitening, covariance, re-estimation and lane units, for
+  route-11's size check (`runs/synth-area.rst`).
+- 4ba47db: register names for route-13's `rtl` check (packed stage registers in the whitening lookup, no
+  lane product register that the sign rows fix at one).
+- c5e4f80: further cuts for route-13's size check in the solver (one pipeline stage fewer,
+  radix-8 Booth and a Dadda tree), whitening (three real products per complex product), lanes and
+  re-estimation, the memory wrappers (shared address and write data registers) and the equalizer port,
+  with the units that have over 4 ns of slack mapped for area in synthesis.
+
+The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
+a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-13 |
-| line and branch coverage | 90% | 98.3% lines, 97.3% branches | signoff `coverage` on d74a925 (`runs/synth-area.rst`); passes again in route-13 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | signoff `mutants` on d74a925; passes again in route-13 |
-| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | signoff `goals`, run route-13 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 104,589 at two lanes (route-11: 123,961) | signoff `size`, run route-13 |
-| die, core | outline 3:2 | die 3,067.68 x 2,044.98 um (6.27 mm2, 3:2), core 3,027.36 x 1,999.62 um (6.05 mm2) | signoff figures, run route-13 |
-| utilization outside the keep-out and halos | 53% planned | 48.1% | `check-utilization`, run route-13 |
-| setup slack, slow | not negative | -0.517 ns in `func` and in `mbist`, on the whitening derotation (`cos_digits[4]` to `a_v_im[11]`), 88 endpoints, -16.86 ns in all (route-11: -0.458 ns, 137 endpoints, -23.92 ns) | signoff `slack`, run route-13 |
-| hold and removal | not negative | pass in every mode, worst +0.020 ns; no removal miss | signoff `slack`, run route-13 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.75 to 0.99 ns, training memory 1.04 ns, whitened banks 1.29 to 1.37 ns | `check-insertion-delay`, run route-13 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.785 ns to the latest of 13,223 sinks | `check-insertion-delay`, run route-13 |
-| clock-pin slew | 150 ps | 180.13 ps at the typical corner on 3 phasor digit registers behind the early launch buffer | signoff `clocks`, run route-13 |
-| slew, capacitance, fanout | the library's limits | no pin over slew or capacitance; the early launch buffer `eco_early_2` drives 56 loads against a fanout limit of 8 (route-11: one macro pin at 64.67 fF against 64 fF) | signoff `electrical`, run route-13 |
-| netlist against RTL | every register alike | 3 registers proved different (the whitening phasor's `address_swap` and `magnitude_swap`), 181 undecided; `equiv` and `gatesim` pass | signoff `rtl`, run route-13 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-13 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.657 of the derated limit (a Metal1 rail); clock trunk 0.30 | `check-supply-em`, `check-clock-trunk-em`, run route-13 |
-| routing | clean | clean | signoff `routing`, run route-13 |
-| antenna | ratio 200 | clean | signoff `antenna`, run route-13 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-13 |
-| DRC | clean | clean in the kit's main deck; the extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-13 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,660 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-13 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database; not built from route-13 | `doc/integration.rst` |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-14; again on c5e4f80 |
+| line and branch coverage | 90% | passes; 98.3% lines, 97.3% branches on d74a925 (`runs/synth-area.rst`) | signoff `coverage`, run route-14 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac`) | signoff `mutants`, run route-14 |
+| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32); 2,995 on c5e4f80's bench | signoff `goals`, run route-14 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 104,566 at two lanes; 87,225 on c5e4f80, not yet routed | signoff `size`, run route-14; `make synth` on c5e4f80 |
+| die, core | outline 3:2 | die 3,067.68 x 2,044.98 um (6.27 mm2, 3:2), core 3,027.36 x 1,999.62 um (6.05 mm2) | signoff figures, run route-14 |
+| utilization outside the keep-out and halos | 53% planned | 48.1% | `check-utilization`, run route-14 |
+| setup slack, slow | not negative | -0.362 ns in `func` and in `mbist`, solver `widest` from its accumulator, 55 endpoints, -6.22 ns in all (route-13: -0.517 ns, 88 endpoints, -16.86 ns) | signoff `slack`, run route-14 |
+| hold and removal | not negative | pass in every mode, worst +0.020 ns; no removal miss | signoff `slack`, run route-14 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.93 to 1.15 ns, training memory 1.26 ns, whitened banks 1.16 to 1.52 ns | `check-insertion-delay`, run route-14 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.048 ns to `u_eq_port.fifo_data[202]`, 5 of 13,223 sinks over (route-13: 2.785 ns) | `check-insertion-delay`, run route-14 |
+| clock-pin slew | 150 ps | passes at every corner (route-13: 180.13 ps) | signoff `clocks`, run route-14 |
+| port register clock arrival | within 0.5 ns of the mean | 0.712 ns on `u_whiten.sin_digits[2]`, a scan chain end moved by the early launch clock | signoff `clocks`, run route-14 |
+| slew, capacitance, fanout | the library's limits | no pin over (route-13: the early launch buffer with 56 loads) | signoff `electrical`, run route-14 |
+| netlist against RTL | every register alike | every register proved or, for 87 points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-14 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-14 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.445 of the derated limit (Metal1); clock trunk 0.30 | `check-supply-em`, `check-clock-trunk-em`, run route-14 |
+| routing | clean | clean | signoff `routing`, run route-14 |
+| antenna | ratio 200 | clean | signoff `antenna`, run route-14 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-14 |
+| DRC | clean | clean in the kit's main deck; the extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-14 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,660 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-14 |
+| integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database; not built from route-13 or route-14 | `doc/integration.rst` |
 
 Each figure names the run or commit it comes from. `runs/` has the run table and the records.
 
 Open items, each listed in `signoff/pending` where a check judges it:
 
-- Size. d74a925 took the block from 124,734 to 104,589 logic cells, still 11,589 over the limit. The
-  solver, whitening and re-estimation units and the two lanes hold about 89,000 of them.
-- Setup. The derotation (-0.517 ns) runs through 45 cells of logic that end in a ripple carry, and the
-  early launch clock moved its phasor digits by 0.23 ns only, as they sit below the unit's clock gate. The
-  lane accumulator comes next (-0.445 ns on the first ECO pass): its launch register is on the ungated
-  tree at 2.62 ns and its capture register below a lane clock gate at 2.09 ns.
-- Electrical and clock slew. Both misses come from the early launch clock, whose one buffer drives all 56
-  phasor digit registers. It needs a buffer for every eight registers.
-- RTL. `rtl` proves three of the whitening phasor's octant registers different from the RTL since
-  d74a925 left them without reset. The cause is not found yet.
+- Size. Route-14 was routed at 104,566 logic cells. c5e4f80 is at 87,225 at synthesis; it needs a
+  route to show its timing and the sign-off count. Its shared memory registers each drive up to four
+  macros, and its BIST registers are clock-gated, so BIST-mode timing and the macro pins' slew are unchecked
+  until then. At synthesis every unit keeps +1.38 ns or better at the slow corner but the whitening unit, which
+  ABC's mapping of unchanged code moved from +1.58 to +1.29 ns.
+- Setup. The worst endpoints are the solver's `widest` (-0.362 ns), the re-estimation's `corr_im` and the
+  derotation from the burst read register (-0.21 ns), which 4ffa915 adds to the early launch clock. Lane 0's
+  sample flag cannot take an early clock far, since the same accumulator endpoints bound its hold.
+- Clocks. The port skew miss comes from the early launch clock; 55b82bb keeps registers on port paths out
+  of it. Not yet run.
+- Insertion delay. The early trees' feeders load the register tree's root delay chain, and the latest
+  sink moved from 2.785 to 3.048 ns. The taps need a limit there. Not yet changed.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: the insertion delay, the power grid's TV1.a and antenna, the BIST address path in `mbist`, the
-drivers over slew and capacitance behind split nets, the lane energy sum (route-11's worst path, not among
-route-13's worst sign-off paths) and route-11's macro pin over capacitance (the ECO's 2% margin).
-The integration views have been built and checked on route-11's final database (`make views` and `make
-check-views`); they are not part of `make signoff`.
+Closed: the netlist-to-RTL proof (packed registers, no constant product register), the electrical limits
+and clock-pin slew (early trees of at most eight loads per driver), the power grid's TV1.a and antenna,
+the BIST address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy
+sum and route-11's macro pin over capacitance. The integration views have been built and checked on
+route-11's final database (`make views` and `make check-views`); they are not part of `make signoff`.
 
 ## Using it
 
@@ -99,7 +115,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
 
 `make signoff` takes two and a half to six hours at 8 threads from a clean checkout (route-13, at 104,589
-logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after it; route-11's two ECO
+logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after it; route-14 about the same; route-11's two ECO
 passes alone took 2 h 55 min at 123,961). With the extra decks it needed about 30 GB of memory (route-5);
 run nothing large beside it, since route-4's was killed by the kernel with another build's ECO running.
 
