@@ -436,7 +436,7 @@ module cfe_lane (
   // the first square of the next.
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
-  logic        [29:0] energy;   // 88 samples below 2898 in magnitude
+  logic        [30:0] energy;   // 88 squares of at most 2897^2
   logic signed [39:0] total;
   logic signed [39:0] base_re;
   logic signed [35:0] base_im;
@@ -628,17 +628,17 @@ module cfe_lane (
 
   // ENERGY
   // A negative value is squared through its complement, (~x + 1)^2 = (~x)^2 + 2 ~x + 1,
-  // and each cross term of the array appears once, doubled. The derotated parts stay
-  // within 2897, so the square fits 24 bits and -2^12 never occurs. The rows of the
-  // square and the running total go through one carry-save tree, so the new total takes
-  // a single carry-propagate adder.
-  function automatic logic [1:0][29:0] reduce_energy(input logic [13:0][29:0] rows);
-    logic [29:0] x;
-    logic [29:0] y;
-    logic [29:0] z;
+  // and each cross term of the array appears once, doubled. The window keeps |x| below 2^12.
+  // The rows of the square and the running total go through one carry-save tree, so the
+  // new total takes a single carry-propagate adder. The square is a 24-bit value: -2^12,
+  // whose square wraps to zero there, adds a row that takes 2^24 away again.
+  function automatic logic [1:0][30:0] reduce_energy(input logic [14:0][30:0] rows);
+    logic [30:0] x;
+    logic [30:0] y;
+    logic [30:0] z;
     int count;
     int next;
-    count = 14;
+    count = 15;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
@@ -658,21 +658,22 @@ module cfe_lane (
     reduce_energy = {rows[1], rows[0]};
   endfunction
 
-  function automatic logic [29:0] add_square(input logic [29:0] start, input logic signed [12:0] value);
+  function automatic logic [30:0] add_square(input logic [30:0] start, input logic signed [12:0] value);
     logic [11:0]       folded;
-    logic [13:0][29:0] rows;
-    logic [1:0][29:0]  reduced;
+    logic [14:0][30:0] rows;
+    logic [1:0][30:0]  reduced;
     folded = value[11:0] ^ {12{value[12]}};
     for (int i = 0; i < 12; i++)
-      rows[i] = folded[i] ? 30'(((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 30'd0;
-    rows[12] = value[12] ? 30'({folded, 1'b1}) : 30'd0;
+      rows[i] = folded[i] ? 31'(((24'(folded) >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 31'd0;
+    rows[12] = value[12] ? 31'({folded, 1'b1}) : 31'd0;
     rows[13] = start;
+    rows[14] = (value[12] && value[11:0] == 12'd0) ? {7'h7f, 24'd0} : 31'd0;
     reduced = reduce_energy(rows);
     add_square = reduced[0] + reduced[1];
   endfunction
 
   always_ff @(posedge group_clk[ENERGY]) begin
-    energy <= add_square((stage_sample[3] && stage_round_first[3]) ? 30'd0 : energy, half_value);
+    energy <= add_square((stage_sample[3] && stage_round_first[3]) ? 31'd0 : energy, half_value);
   end
 
   // CORRELATION
