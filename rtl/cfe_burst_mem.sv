@@ -74,6 +74,7 @@ module cfe_burst_mem (
   // slots. The write still takes the bank first so that a stray read cannot corrupt a burst.
   logic [7:0]  bank_write;
   logic [7:0]  bank_req;
+  logic [7:0]  bank_addr [8];
   logic [47:0] bank_rdata [8];
 
   always_comb begin
@@ -82,17 +83,17 @@ module cfe_burst_mem (
       bank_write[2 * slot + 1] = wr_en_a1 & (wr_slot_a1 == 2'(slot));
       bank_req[2 * slot] = bank_write[2 * slot] | (rd_any & (ctx_slot == 2'(slot)));
       bank_req[2 * slot + 1] = bank_write[2 * slot + 1] | (rd_any & (ctx_slot == 2'(slot)));
+      bank_addr[2 * slot] = bank_write[2 * slot] ? wr_addr_a0 : rd_addr;
+      bank_addr[2 * slot + 1] = bank_write[2 * slot + 1] ? wr_addr_a1 : rd_addr;
     end
   end
 
   // BANK INPUT REGISTERS
-  // The four banks of an antenna take the same write address and data, all eight the same read
-  // address and the same BIST address and data, so one register serves each group. A bank samples them only when its request clocks it, so
+  // The four banks of an antenna take the same write data, and all eight the same BIST address and
+  // data, so one register serves each group. A bank samples them only when its request clocks it, so
   // the functional ones load every cycle and the BIST ones on every cycle of bist_en. Gating the BIST
   // ones also keeps them, and their wide fanout from u_mbist, out of the mission-mode timing.
-  logic [7:0]  wr_addr_a0_q;
-  logic [7:0]  wr_addr_a1_q;
-  logic [7:0]  rd_addr_q;
+  logic [7:0]  address_q [8];
   logic [47:0] wdata_a0_q;
   logic [47:0] wdata_a1_q;
   logic [7:0]  bist_addr_q;
@@ -100,9 +101,8 @@ module cfe_burst_mem (
   logic        bist_clk;
 
   always_ff @(posedge clk) begin
-    wr_addr_a0_q <= wr_addr_a0;
-    wr_addr_a1_q <= wr_addr_a1;
-    rd_addr_q <= rd_addr;
+    for (int bank = 0; bank < 8; bank++)
+      address_q[bank] <= bank_addr[bank];
     wdata_a0_q <= wr_data_a0;
     wdata_a1_q <= wr_data_a1;
   end
@@ -126,8 +126,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (bank_write[0]),
-    .write_addr (wr_addr_a0_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[0]),
     .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[0]),
     .bist_en    (bist_en),
@@ -143,8 +142,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (bank_write[1]),
-    .write_addr (wr_addr_a1_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[1]),
     .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[1]),
     .bist_en    (bist_en),
@@ -160,8 +158,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (bank_write[2]),
-    .write_addr (wr_addr_a0_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[2]),
     .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[2]),
     .bist_en    (bist_en),
@@ -177,8 +174,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (bank_write[3]),
-    .write_addr (wr_addr_a1_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[3]),
     .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[3]),
     .bist_en    (bist_en),
@@ -194,8 +190,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[4]),
     .write      (bank_write[4]),
-    .write_addr (wr_addr_a0_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[4]),
     .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[4]),
     .bist_en    (bist_en),
@@ -211,8 +206,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[5]),
     .write      (bank_write[5]),
-    .write_addr (wr_addr_a1_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[5]),
     .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[5]),
     .bist_en    (bist_en),
@@ -228,8 +222,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[6]),
     .write      (bank_write[6]),
-    .write_addr (wr_addr_a0_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[6]),
     .wdata      (wdata_a0_q),
     .rdata      (bank_rdata[6]),
     .bist_en    (bist_en),
@@ -245,8 +238,7 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[7]),
     .write      (bank_write[7]),
-    .write_addr (wr_addr_a1_q),
-    .read_addr  (rd_addr_q),
+    .addr       (address_q[7]),
     .wdata      (wdata_a1_q),
     .rdata      (bank_rdata[7]),
     .bist_en    (bist_en),
@@ -272,16 +264,8 @@ module cfe_burst_mem (
     .gated_clk (select_clk)
   );
 
-  logic [95:0] selected;
-
-  always_comb begin
-    selected = '0;
-    for (int slot = 0; slot < 4; slot++)
-      selected |= {bank_rdata[2 * slot], bank_rdata[2 * slot + 1]} & {96{ctx_slot == 2'(slot)}};
-  end
-
   always_ff @(posedge select_clk) begin
-    rd_data <= selected;
+    rd_data <= {bank_rdata[{ctx_slot, 1'b0}], bank_rdata[{ctx_slot, 1'b1}]};
   end
 
 endmodule

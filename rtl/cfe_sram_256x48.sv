@@ -5,8 +5,7 @@ module cfe_sram_256x48 (
   input  logic        test_mode,
   input  logic        req,
   input  logic        write,
-  input  logic [7:0]  write_addr,  // registered
-  input  logic [7:0]  read_addr,   // registered
+  input  logic [7:0]  addr,        // registered
   input  logic [47:0] wdata,       // registered
   output logic [47:0] rdata,
   input  logic        bist_en,
@@ -18,9 +17,8 @@ module cfe_sram_256x48 (
 
   // INPUT REGISTERS
   // The functional and BIST requests share one pair of control registers, selected by the static
-  // bist_en. Addresses and data come registered from the parent, which shares them between banks, and
-  // feed their own pin groups of the macro. A_BIST_EN picks the group inside. The registered write
-  // flag picks the functional address.
+  // bist_en. Address and data come registered from the parent, which shares them between banks, and
+  // feed their own pin groups of the macro. A_BIST_EN picks the group inside.
   logic        req_q;
   logic        write_q;
   logic        read_q;  // read issued at the last edge
@@ -53,7 +51,7 @@ module cfe_sram_256x48 (
     .A_MEN       (req_q),
     .A_WEN       (write_q),
     .A_REN       (~write_q),
-    .A_ADDR      (write_q ? write_addr : read_addr),
+    .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),

@@ -167,16 +167,8 @@ module cfe_white_mem (
     .gated_clk (select_clk)
   );
 
-  logic [63:0] selected;
-
-  always_comb begin
-    selected = '0;
-    for (int slot = 0; slot < 4; slot++)
-      selected |= bank_rdata[slot] & {64{ctx_slot == 2'(slot)}};
-  end
-
   always_ff @(posedge select_clk) begin
-    rd_data <= selected;
+    rd_data <= bank_rdata[ctx_slot];
   end
 
 endmodule
