@@ -88,37 +88,6 @@ module cfe_burst_mem (
     end
   end
 
-  // BANK INPUT REGISTERS
-  // The four banks of an antenna take the same write data, and all eight the same BIST address and
-  // data, so one register serves each group. A bank samples them only when its request clocks it, so
-  // the functional ones load every cycle and the BIST ones on every cycle of bist_en. Gating the BIST
-  // ones also keeps them, and their wide fanout from u_mbist, out of the mission-mode timing.
-  logic [7:0]  address_q [8];
-  logic [47:0] wdata_a0_q;
-  logic [47:0] wdata_a1_q;
-  logic [7:0]  bist_addr_q;
-  logic [47:0] bist_wdata_q;
-  logic        bist_clk;
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++)
-      address_q[bank] <= bank_addr[bank];
-    wdata_a0_q <= wr_data_a0;
-    wdata_a1_q <= wr_data_a1;
-  end
-
-  cfe_clock_gate u_bist_gate (
-    .clk       (clk),
-    .enable    (bist_en),
-    .test_mode (test_mode),
-    .gated_clk (bist_clk)
-  );
-
-  always_ff @(posedge bist_clk) begin
-    bist_addr_q <= bist_addr;
-    bist_wdata_q <= bist_wdata;
-  end
-
   // BANKS
   cfe_sram_256x48 u_bank_a0_s0 (
     .clk        (clk),
@@ -126,14 +95,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (bank_write[0]),
-    .addr       (address_q[0]),
-    .wdata      (wdata_a0_q),
+    .addr       (bank_addr[0]),
+    .wdata      (wr_data_a0),
     .rdata      (bank_rdata[0]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[0]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a1_s0 (
@@ -142,14 +111,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (bank_write[1]),
-    .addr       (address_q[1]),
-    .wdata      (wdata_a1_q),
+    .addr       (bank_addr[1]),
+    .wdata      (wr_data_a1),
     .rdata      (bank_rdata[1]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[1]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a0_s1 (
@@ -158,14 +127,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (bank_write[2]),
-    .addr       (address_q[2]),
-    .wdata      (wdata_a0_q),
+    .addr       (bank_addr[2]),
+    .wdata      (wr_data_a0),
     .rdata      (bank_rdata[2]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[2]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a1_s1 (
@@ -174,14 +143,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (bank_write[3]),
-    .addr       (address_q[3]),
-    .wdata      (wdata_a1_q),
+    .addr       (bank_addr[3]),
+    .wdata      (wr_data_a1),
     .rdata      (bank_rdata[3]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[3]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a0_s2 (
@@ -190,14 +159,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[4]),
     .write      (bank_write[4]),
-    .addr       (address_q[4]),
-    .wdata      (wdata_a0_q),
+    .addr       (bank_addr[4]),
+    .wdata      (wr_data_a0),
     .rdata      (bank_rdata[4]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[4]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a1_s2 (
@@ -206,14 +175,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[5]),
     .write      (bank_write[5]),
-    .addr       (address_q[5]),
-    .wdata      (wdata_a1_q),
+    .addr       (bank_addr[5]),
+    .wdata      (wr_data_a1),
     .rdata      (bank_rdata[5]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[5]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a0_s3 (
@@ -222,14 +191,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[6]),
     .write      (bank_write[6]),
-    .addr       (address_q[6]),
-    .wdata      (wdata_a0_q),
+    .addr       (bank_addr[6]),
+    .wdata      (wr_data_a0),
     .rdata      (bank_rdata[6]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[6]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   cfe_sram_256x48 u_bank_a1_s3 (
@@ -238,14 +207,14 @@ module cfe_burst_mem (
     .test_mode  (test_mode),
     .req        (bank_req[7]),
     .write      (bank_write[7]),
-    .addr       (address_q[7]),
-    .wdata      (wdata_a1_q),
+    .addr       (bank_addr[7]),
+    .wdata      (wr_data_a1),
     .rdata      (bank_rdata[7]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[7]),
     .bist_write (bist_write),
-    .bist_addr  (bist_addr_q),
-    .bist_wdata (bist_wdata_q)
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
   );
 
   always_comb begin

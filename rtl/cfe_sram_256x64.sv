@@ -1,27 +1,28 @@
-// Single-port 64-bit SRAM bank with registered controls and a captured read port.
+// Single-port 64-bit SRAM bank with registered inputs and a captured read port.
 module cfe_sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        req,
   input  logic        write,
-  input  logic [7:0]  addr,        // registered
-  input  logic [63:0] wdata,       // registered
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
   output logic [63:0] rdata,
   input  logic        bist_en,
   input  logic        bist_req,
   input  logic        bist_write,
-  input  logic [7:0]  bist_addr,   // registered
-  input  logic [63:0] bist_wdata   // registered
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata
 );
 
   // INPUT REGISTERS
-  // The functional and BIST requests share one pair of control registers, selected by the static
-  // bist_en. Address and data come registered from the parent, which shares them between banks, and
-  // feed their own pin groups of the macro. A_BIST_EN picks the group inside.
+  // The functional and BIST requests share one set of registers, selected by the static bist_en,
+  // and the registers feed both pin groups of the macro. A_BIST_EN picks the group inside.
   logic        req_q;
   logic        write_q;
   logic        read_q;  // read issued at the last edge
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -33,6 +34,12 @@ module cfe_sram_256x64 (
       write_q <= bist_en ? bist_write : write;
       read_q <= req_q & ~write_q;
     end
+  end
+
+  // Address and data load every cycle because the macro only samples them when req_q clocks it.
+  always_ff @(posedge clk) begin
+    addr_q <= bist_en ? bist_addr : addr;
+    wdata_q <= bist_en ? bist_wdata : wdata;
   end
 
   // MACRO
@@ -51,8 +58,8 @@ module cfe_sram_256x64 (
     .A_MEN       (req_q),
     .A_WEN       (write_q),
     .A_REN       (~write_q),
-    .A_ADDR      (addr),
-    .A_DIN       (wdata),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),
@@ -61,8 +68,8 @@ module cfe_sram_256x64 (
     .A_BIST_MEN  (req_q),
     .A_BIST_WEN  (write_q),
     .A_BIST_REN  (~write_q),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_ADDR (addr_q),
+    .A_BIST_DIN  (wdata_q),
     .A_BIST_BM   ({64{1'b1}})
   );
 

@@ -49,34 +49,6 @@ module cfe_white_mem (
     end
   end
 
-  // BANK INPUT REGISTERS
-  // The functional address and data are the same for every bank, so one register serves all four,
-  // while the BIST ones are kept per bank. A bank samples them only when its request clocks it, so
-  // the functional ones load every cycle and the BIST ones on every cycle of bist_en. Gating the BIST
-  // ones also keeps them, and their wide fanout from u_mbist, out of the mission-mode timing.
-  logic [7:0]   access_addr_q;
-  logic [63:0]  wm_data_q;
-  logic [31:0]  bist_addr_q;
-  logic [255:0] bist_wdata_q;
-  logic         bist_clk;
-
-  always_ff @(posedge clk) begin
-    access_addr_q <= access_addr;
-    wm_data_q <= wm_data;
-  end
-
-  cfe_clock_gate u_bist_gate (
-    .clk       (clk),
-    .enable    (bist_en),
-    .test_mode (test_mode),
-    .gated_clk (bist_clk)
-  );
-
-  always_ff @(posedge bist_clk) begin
-    bist_addr_q <= bist_addr;
-    bist_wdata_q <= bist_wdata;
-  end
-
   // BANKS
   logic [3:0]  bank_req;
   logic [63:0] bank_rdata [4];
@@ -92,14 +64,14 @@ module cfe_white_mem (
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (wm_we),
-    .addr       (access_addr_q),
-    .wdata      (wm_data_q),
+    .addr       (access_addr),
+    .wdata      (wm_data),
     .rdata      (bank_rdata[0]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[0]),
     .bist_write (bist_write[0]),
-    .bist_addr  (bist_addr_q[7:0]),
-    .bist_wdata (bist_wdata_q[63:0])
+    .bist_addr  (bist_addr[7:0]),
+    .bist_wdata (bist_wdata[63:0])
   );
 
   cfe_sram_256x64 u_bank_s1 (
@@ -108,14 +80,14 @@ module cfe_white_mem (
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (wm_we),
-    .addr       (access_addr_q),
-    .wdata      (wm_data_q),
+    .addr       (access_addr),
+    .wdata      (wm_data),
     .rdata      (bank_rdata[1]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[1]),
     .bist_write (bist_write[1]),
-    .bist_addr  (bist_addr_q[15:8]),
-    .bist_wdata (bist_wdata_q[127:64])
+    .bist_addr  (bist_addr[15:8]),
+    .bist_wdata (bist_wdata[127:64])
   );
 
   cfe_sram_256x64 u_bank_s2 (
@@ -124,14 +96,14 @@ module cfe_white_mem (
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (wm_we),
-    .addr       (access_addr_q),
-    .wdata      (wm_data_q),
+    .addr       (access_addr),
+    .wdata      (wm_data),
     .rdata      (bank_rdata[2]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[2]),
     .bist_write (bist_write[2]),
-    .bist_addr  (bist_addr_q[23:16]),
-    .bist_wdata (bist_wdata_q[191:128])
+    .bist_addr  (bist_addr[23:16]),
+    .bist_wdata (bist_wdata[191:128])
   );
 
   cfe_sram_256x64 u_bank_s3 (
@@ -140,14 +112,14 @@ module cfe_white_mem (
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (wm_we),
-    .addr       (access_addr_q),
-    .wdata      (wm_data_q),
+    .addr       (access_addr),
+    .wdata      (wm_data),
     .rdata      (bank_rdata[3]),
     .bist_en    (bist_en),
     .bist_req   (bist_req[3]),
     .bist_write (bist_write[3]),
-    .bist_addr  (bist_addr_q[31:24]),
-    .bist_wdata (bist_wdata_q[255:192])
+    .bist_addr  (bist_addr[31:24]),
+    .bist_wdata (bist_wdata[255:192])
   );
 
   always_comb begin
