@@ -575,7 +575,7 @@ in control logic. Three survived, and each was worked through against the bench:
   ``host_clk`` edges, which load the reset value of the first stage into the second, so the ports cannot
   tell. It differs only in test mode, where the reset synchronizer is bypassed.
 - ``u_solver.u_seq.task_done`` held at 1 in one mantissa step. The first slot that step reads was written at
-  least nine cycles earlier, against five pipeline stages, so the interlock never acts in any run. This rests on
+  least nine cycles earlier, against four pipeline stages, so the interlock never acts in any run. This rests on
   simulation and reasoning, not on a proof.
 - ``u_search.solve_mac`` held at 1, which makes every solve step of the lanes wait for a training-memory grant.
   Results are unchanged and a burst takes 8 to 13 cycles longer. The specification fixes no exact burst

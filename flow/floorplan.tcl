@@ -193,9 +193,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # ROWS
 # Rows stop at every halo and at the keep-out, so no followpin runs under a macro or into the corner.
+# A followpin is 0.44 um wide and centred on the row's edge, so one on the keep-out's lower edge lies
+# half inside its Metal1 obstruction, and pdngen leaves it out there: the row below then has no rail
+# under the corner. The keep-out counts rail_clearance lower for the rows. On 2a8ef88 the keep-out's
+# edge fell on a VDD rail at 1485.54 um and 42 cells in that row had no supply (PSM-0069).
+set rail_clearance 1.0
+set keepout_row_bottom [expr {$keepout_bottom - round($rail_clearance * $dbu)}]
 set blockages {}
 foreach blockage [$block getBlockages] {
-  lappend blockages [$blockage getBBox]
+  set box [$blockage getBBox]
+  set low [$box yMin]
+  if {[$box xMin] == $keepout_left && $low == $keepout_bottom} {
+    set low $keepout_row_bottom
+  }
+  lappend blockages [list [$box xMin] $low [$box xMax] [$box yMax]]
 }
 set row_index 0
 foreach row [$block getRows] {
@@ -205,15 +216,16 @@ foreach row [$block getRows] {
   set step [$row getSpacing]
   set free [list [list [$row_box xMin] [$row_box xMax]]]
   foreach box $blockages {
-    if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_y1 <= [$row_box yMin] || $box_y0 >= [$row_box yMax]} continue
     set next {}
     foreach span $free {
       lassign $span low high
-      if {[$box xMin] > $low} {
-        lappend next [list $low [expr {min($high, [$box xMin])}]]
+      if {$box_x0 > $low} {
+        lappend next [list $low [expr {min($high, $box_x0)}]]
       }
-      if {[$box xMax] < $high} {
-        lappend next [list [expr {max($low, [$box xMax])}] $high]
+      if {$box_x1 < $high} {
+        lappend next [list [expr {max($low, $box_x1)}] $high]
       }
     }
     set free $next

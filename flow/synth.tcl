@@ -56,6 +56,12 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 10.0"
 close $handle
+# Units with over 4 ns of slack at synthesis are mapped for area (&nf recovers area off the critical
+# paths), the rest for delay. A second pass maps only what the first left unmapped.
+set area_units {cfe_search* cfe_regs* cfe_seq* cfe_mbist* cfe_cov* cfe_rx_write* cfe_host_if* cfe_sync*
+  cfe_reset_sync* cfe_phasor* cfe_sine_table*}
+abc -script $::env(FLOW_DIR)/abc_area.script -liberty $stdcell_lib {*}$dont_use_args \
+  -constr $constraint_file -D $period_ps {*}$area_units
 abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $stdcell_lib {*}$dont_use_args \
   -constr $constraint_file -D $period_ps
 

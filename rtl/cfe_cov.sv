@@ -194,40 +194,18 @@ module cfe_cov (
   end
 
   // READ PORT
-  always_comb begin
-    cov_rd_re = '0;
-    cov_rd_im = '0;
-    case (cov_rd_pair)
-      4'd0: cov_rd_re = d_sum[0];
-      4'd1: begin
-        cov_rd_re = p_re_sum[0];
-        cov_rd_im = p_im_sum[0];
-      end
-      4'd2: begin
-        cov_rd_re = p_re_sum[1];
-        cov_rd_im = p_im_sum[1];
-      end
-      4'd3: begin
-        cov_rd_re = p_re_sum[2];
-        cov_rd_im = p_im_sum[2];
-      end
-      4'd4: cov_rd_re = d_sum[1];
-      4'd5: begin
-        cov_rd_re = p_re_last;
-        cov_rd_im = p_im_last;
-      end
-      4'd6: begin
-        cov_rd_re = q_sum[0];
-        cov_rd_im = q_sum[1];
-      end
-      4'd7: cov_rd_re = d_sum[2];
-      4'd8: begin
-        cov_rd_re = q_sum[2];
-        cov_rd_im = q_last;
-      end
-      4'd9: cov_rd_re = d_last;
-      default: ;
-    endcase
-  end
+  // The pair is decoded once and each output bit is an AND-OR of the decoded
+  // flags. Pairs above 9 and the imaginary part of a diagonal read zero.
+  logic [15:0] pick;
+
+  assign pick = 16'd1 << cov_rd_pair;
+  assign cov_rd_re = ({SUM_BITS{pick[0]}} & d_sum[0]) | ({SUM_BITS{pick[1]}} & p_re_sum[0])
+                   | ({SUM_BITS{pick[2]}} & p_re_sum[1]) | ({SUM_BITS{pick[3]}} & p_re_sum[2])
+                   | ({SUM_BITS{pick[4]}} & d_sum[1]) | ({SUM_BITS{pick[5]}} & p_re_last)
+                   | ({SUM_BITS{pick[6]}} & q_sum[0]) | ({SUM_BITS{pick[7]}} & d_sum[2])
+                   | ({SUM_BITS{pick[8]}} & q_sum[2]) | ({SUM_BITS{pick[9]}} & d_last);
+  assign cov_rd_im = ({SUM_BITS{pick[1]}} & p_im_sum[0]) | ({SUM_BITS{pick[2]}} & p_im_sum[1])
+                   | ({SUM_BITS{pick[3]}} & p_im_sum[2]) | ({SUM_BITS{pick[5]}} & p_im_last)
+                   | ({SUM_BITS{pick[6]}} & q_sum[1]) | ({SUM_BITS{pick[8]}} & q_last);
 
 endmodule

@@ -167,21 +167,21 @@ module cfe_eq_port (
 
   // READ FIFO
   logic [FIFO_DEPTH-1:0][63:0] fifo_data;
-  logic [2:0]  fifo_write;
-  logic [2:0]  fifo_read;
+  logic [FIFO_DEPTH-1:0] fifo_write;   // one-hot
+  logic [FIFO_DEPTH-1:0] fifo_read;    // one-hot
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write <= 3'd0;
-      fifo_read <= 3'd0;
+      fifo_write <= FIFO_DEPTH'(1);
+      fifo_read <= FIFO_DEPTH'(1);
     end else if (abort) begin
-      fifo_write <= 3'd0;
-      fifo_read <= 3'd0;
+      fifo_write <= FIFO_DEPTH'(1);
+      fifo_read <= FIFO_DEPTH'(1);
     end else begin
       if (push_fifo)
-        fifo_write <= (fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_write + 3'd1;
+        fifo_write <= {fifo_write[FIFO_DEPTH-2:0], fifo_write[FIFO_DEPTH-1]};
       if (take_fifo)
-        fifo_read <= (fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_read + 3'd1;
+        fifo_read <= {fifo_read[FIFO_DEPTH-2:0], fifo_read[FIFO_DEPTH-1]};
     end
   end
 
@@ -193,7 +193,7 @@ module cfe_eq_port (
 
     cfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push_fifo && fifo_write == 3'(k)),
+      .enable    (push_fifo && fifo_write[k]),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -215,9 +215,19 @@ module cfe_eq_port (
   );
 
   // The gate already holds the handshake, so the source is picked by the FIFO
-  // count alone, which keeps eq_vec_ready off the data multiplexer.
+  // count and read pointer alone, which keeps eq_vec_ready off the data
+  // select. The select is an AND-OR of decoded terms, which maps smaller than
+  // an indexed multiplexer.
+  logic [63:0] beat_source;
+
+  always_comb begin
+    beat_source = rd_data & {64{fifo_count == 3'd0}};
+    for (int k = 0; k < FIFO_DEPTH; k++)
+      beat_source |= fifo_data[k] & {64{fifo_count != 3'd0 && fifo_read[k]}};
+  end
+
   always_ff @(posedge beat_clk) begin
-    eq_vec_data <= (fifo_count != 3'd0) ? fifo_data[fifo_read] : rd_data;
+    eq_vec_data <= beat_source;
   end
 
   // The FIFO never overflows while the credit rule holds

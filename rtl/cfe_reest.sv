@@ -27,6 +27,36 @@ module cfe_reest (
   localparam int GRAM_BITS = 23;         // 148 unit phasors of 2^14
   localparam int CORR_BITS = 20;         // 152 rotated samples below 2^12
 
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. The sums here have time to spare, so
+  // they take this Brent-Kung adder, which has about half the prefix cells.
+  function automatic logic [GRAM_BITS-1:0] prefix_sum(input logic [GRAM_BITS-1:0] a, input logic [GRAM_BITS-1:0] b,
+                                                      input logic carry_in);
+    logic [GRAM_BITS-1:0] half;
+    logic [GRAM_BITS-1:0] generate_bit;
+    logic [GRAM_BITS-1:0] propagate_bit;
+    half = a ^ b;
+    generate_bit = a & b;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+
+    for (int d = 1; d < GRAM_BITS; d *= 2) begin
+      for (int i = 2 * d - 1; i < GRAM_BITS; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    for (int d = 16; d >= 1; d /= 2) begin
+      for (int i = 3 * d - 1; i < GRAM_BITS; i += 2 * d) begin
+        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+    end
+
+    return half ^ {generate_bit[GRAM_BITS-2:0], carry_in};
+  endfunction
+
   // CONTROL
   // Sums are not cleared at sweep_start. The first symbol of a sweep adds to
   // zero instead, which saves a clear on every accumulator bit.
@@ -178,7 +208,15 @@ module cfe_reest (
   logic [TAPS-1:0] history_present;
 
   assign symbol_beat = sweep_symbol[7:2];
-  assign symbol_beat_data = (symbol_beat < 6'(BEATS)) ? beat_data[symbol_beat] : 16'd0;
+
+  // Selects here are AND-OR trees on decoded indices, which map to fewer cells than
+  // indexed reads. Beats from 37 on read zero.
+  always_comb begin
+    symbol_beat_data = '0;
+    for (int b = 0; b < BEATS; b++)
+      symbol_beat_data |= beat_data[b] & {16{symbol_beat == 6'(b)}};
+  end
+
   assign symbol_decision = symbol_beat_data[4 * sweep_symbol[1:0] +: 4];
   assign symbol_present = (sweep_symbol <= LAST_DECISION) && beat_present[symbol_beat];
 
@@ -189,18 +227,6 @@ module cfe_reest (
     for (int l = 1; l < TAPS; l++) begin
       history[l] <= history[l - 1];
       history_present[l] <= history_present[l - 1] && !fresh;
-    end
-  end
-
-  // SAMPLE CAPTURE
-  // Branch 0 goes straight to the rotation register below.
-  logic signed [12:0] sample_re [1:BRANCHES-1];
-  logic signed [12:0] sample_im [1:BRANCHES-1];
-
-  always_ff @(posedge capture_clk) begin
-    for (int b = 1; b < BRANCHES; b++) begin
-      sample_re[b] <= sweep_y_flat[26 * b + 13 +: 13];
-      sample_im[b] <= sweep_y_flat[26 * b +: 13];
     end
   end
 
@@ -253,8 +279,8 @@ module cfe_reest (
       gram_re[k] <= gram_re[k + 1];
       gram_im[k] <= gram_im[k + 1];
     end
-    gram_re[TAPS-1] <= (rotate_first ? '0 : gram_re[1]) + lag_re;
-    gram_im[TAPS-1] <= (rotate_first ? '0 : gram_im[1]) + lag_im;
+    gram_re[TAPS-1] <= prefix_sum(rotate_first ? '0 : gram_re[1], lag_re, 1'b0);
+    gram_im[TAPS-1] <= prefix_sum(rotate_first ? '0 : gram_im[1], lag_im, 1'b0);
   end
 
   // TAP SELECTION
@@ -274,13 +300,16 @@ module cfe_reest (
   // The rotations by 0, pi/8, pi/4 and 3pi/8 of the current branch serve all
   // five taps. Each tap then picks one and adds its quarter turn.
   // The branch being rotated sits in its own register, loaded one cycle
-  // ahead, which keeps the branch select out of the rotation path.
+  // ahead, which keeps the branch select out of the rotation path. Branch b
+  // is taken from the port b cycles after the capture. The whitening unit
+  // rewrites it on the same edge at the earliest, when it derotates branch b
+  // of the next symbol four cycles after this one, so no copy is held here.
   logic signed [12:0] branch_re;
   logic signed [12:0] branch_im;
   logic [2:0][13:0]   rotated_re;
   logic [2:0][13:0]   rotated_im;
-  logic signed [13:0] fine_re [4];
-  logic signed [13:0] fine_im [4];
+  logic signed [12:0] fine_re [4];   // |y| stays below 2898 through every rotation
+  logic signed [12:0] fine_im [4];
 
   logic branch_clk;
 
@@ -291,33 +320,69 @@ module cfe_reest (
     .gated_clk (branch_clk)
   );
 
-  always_ff @(posedge branch_clk) begin
-    if (capture) begin
-      branch_re <= sweep_y_flat[13 +: 13];
-      branch_im <= sweep_y_flat[0 +: 13];
-    end else begin
-      branch_re <= sample_re[rotate_branch + 2'd1];
-      branch_im <= sample_im[rotate_branch + 2'd1];
+  logic [1:0] next_branch;
+
+  assign next_branch = capture ? 2'd0 : rotate_branch + 2'd1;
+
+  logic signed [12:0] sweep_re;
+  logic signed [12:0] sweep_im;
+  logic signed [13:0] branch_difference;
+  logic signed [13:0] branch_sum;
+
+  always_comb begin
+    sweep_re = '0;
+    sweep_im = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      sweep_re |= sweep_y_flat[26 * b + 13 +: 13] & {13{next_branch == 2'(b)}};
+      sweep_im |= sweep_y_flat[26 * b +: 13] & {13{next_branch == 2'(b)}};
     end
+  end
+
+  // the pi/4 rotation multiplies these, so they are formed here, off the rotation path
+  always_ff @(posedge branch_clk) begin
+    branch_re <= sweep_re;
+    branch_im <= sweep_im;
+    branch_difference <= 14'(sweep_re) - 14'(sweep_im);
+    branch_sum <= 14'(sweep_re) + 14'(sweep_im);
+  end
+
+  for (genvar b = 1; b < BRANCHES; b++) begin : gen_branch_check
+    always_ff @(posedge clk) begin
+      if (rst_n && !abort && rotate_active && rotate_branch == 2'(b - 1))
+        assert (sweep_y_flat[26 * b +: 26] == $past(sweep_y_flat[26 * b +: 26], b))
+          else $error("sweep branch %0d changed before it was rotated", b);
+    end
+  end
+
+  // A 12-bit sample derotates to a magnitude of at most 2897.1
+  always_ff @(posedge clk) begin
+    if (rst_n && rotate_active)
+      assert (int'(branch_re) * int'(branch_re) + int'(branch_im) * int'(branch_im) < 8398404)
+        else $error("sweep sample (%0d, %0d) not below 2898", branch_re, branch_im);
+    if (rst_n && rotate_active)
+      assert (branch_difference == 14'(branch_re) - 14'(branch_im) && branch_sum == 14'(branch_re) + 14'(branch_im))
+        else $error("sweep sample sum or difference out of step");
   end
 
   cfe_rotate #(
     .WIDTH (13),
     .COUNT (3)
   ) u_rotate (
-    .value_re   (branch_re),
-    .value_im   (branch_im),
-    .index      ({4'd3, 4'd2, 4'd1}),
-    .rotated_re (rotated_re),
-    .rotated_im (rotated_im)
+    .value_re         (branch_re),
+    .value_im         (branch_im),
+    .value_difference (branch_difference),
+    .value_sum        (branch_sum),
+    .index            ({4'd3, 4'd2, 4'd1}),
+    .rotated_re       (rotated_re),
+    .rotated_im       (rotated_im)
   );
 
   always_ff @(posedge rotate_clk) begin
-    fine_re[0] <= 14'(branch_re);
-    fine_im[0] <= 14'(branch_im);
+    fine_re[0] <= branch_re;
+    fine_im[0] <= branch_im;
     for (int f = 1; f < 4; f++) begin
-      fine_re[f] <= $signed(rotated_re[f - 1]);
-      fine_im[f] <= $signed(rotated_im[f - 1]);
+      fine_re[f] <= 13'(rotated_re[f - 1]);
+      fine_im[f] <= 13'(rotated_im[f - 1]);
     end
   end
 
@@ -330,10 +395,10 @@ module cfe_reest (
   logic signed [CORR_BITS-1:0] head_im [TAPS];
   logic signed [CORR_BITS-1:0] next_re [TAPS];
   logic signed [CORR_BITS-1:0] next_im [TAPS];
-  logic signed [13:0] chosen_re [TAPS];
-  logic signed [13:0] chosen_im [TAPS];
-  logic signed [13:0] term_re [TAPS];
-  logic signed [13:0] term_im [TAPS];
+  logic signed [12:0] chosen_re [TAPS];
+  logic signed [12:0] chosen_im [TAPS];
+  logic signed [12:0] term_re [TAPS];
+  logic signed [12:0] term_im [TAPS];
   logic signed [CORR_BITS-1:0] addend_re [TAPS];
   logic signed [CORR_BITS-1:0] addend_im [TAPS];
   logic negate_re [TAPS];
@@ -342,8 +407,12 @@ module cfe_reest (
   // A quarter turn q maps (x, y) to (x, y), (-y, x), (-x, -y) or (y, -x)
   always_comb begin
     for (int l = 0; l < TAPS; l++) begin
-      chosen_re[l] = fine_re[tap_index[l][1:0]];
-      chosen_im[l] = fine_im[tap_index[l][1:0]];
+      chosen_re[l] = '0;
+      chosen_im[l] = '0;
+      for (int f = 0; f < 4; f++) begin
+        chosen_re[l] |= fine_re[f] & {13{tap_index[l][1:0] == 2'(f)}};
+        chosen_im[l] |= fine_im[f] & {13{tap_index[l][1:0] == 2'(f)}};
+      end
       term_re[l] = tap_index[l][2] ? chosen_im[l] : chosen_re[l];
       term_im[l] = tap_index[l][2] ? chosen_re[l] : chosen_im[l];
       negate_re[l] = tap_index[l][3] ^ tap_index[l][2];
@@ -352,8 +421,10 @@ module cfe_reest (
       head_im[l] = sum_first ? '0 : corr_im[l][0];
       addend_re[l] = tap_present[l] ? CORR_BITS'(term_re[l]) ^ {CORR_BITS{negate_re[l]}} : '0;
       addend_im[l] = tap_present[l] ? CORR_BITS'(term_im[l]) ^ {CORR_BITS{negate_im[l]}} : '0;
-      next_re[l] = head_re[l] + addend_re[l] + CORR_BITS'(tap_present[l] && negate_re[l]);
-      next_im[l] = head_im[l] + addend_im[l] + CORR_BITS'(tap_present[l] && negate_im[l]);
+      next_re[l] = CORR_BITS'(prefix_sum(GRAM_BITS'(head_re[l]), GRAM_BITS'(addend_re[l]),
+                                         tap_present[l] && negate_re[l]));
+      next_im[l] = CORR_BITS'(prefix_sum(GRAM_BITS'(head_im[l]), GRAM_BITS'(addend_im[l]),
+                                         tap_present[l] && negate_im[l]));
     end
   end
 
@@ -369,8 +440,10 @@ module cfe_reest (
   end
 
   // READ PORT
-  // Each index is resolved to its word at elaboration, so the port is a
-  // plain multiplexer on the index.
+  // Correlation word i is C[i / 5][i mod 5], and a correlation index from 20 on
+  // reads zero. Gram word i is lag i, i - 5, i - 9 or i - 12, with the decision
+  // count at lag 0 and at every index from 14 on. The port is an AND-OR tree on a
+  // one-hot decode of the index, and the sign extension follows the selection.
   function automatic logic [2:0] gram_lag(input logic [4:0] index);
     if (index < 5'd5)
       return 3'(index);
@@ -384,52 +457,43 @@ module cfe_reest (
       return 3'd0;
   endfunction
 
-  function automatic logic [4:0] corr_entry(input logic [4:0] index);
-    logic [1:0] branch;
-    logic [2:0] tap;
-    if (index < 5'd5) begin
-      branch = 2'd0;
-      tap = 3'(index);
-    end else if (index < 5'd10) begin
-      branch = 2'd1;
-      tap = 3'(index - 5'd5);
-    end else if (index < 5'd15) begin
-      branch = 2'd2;
-      tap = 3'(index - 5'd10);
+  logic [BRANCHES*TAPS-1:0]    corr_pick;
+  logic [TAPS-1:0]             gram_pick;
+  logic signed [CORR_BITS-1:0] corr_read_re;
+  logic signed [CORR_BITS-1:0] corr_read_im;
+  logic signed [GRAM_BITS-1:0] gram_read_re;
+  logic signed [GRAM_BITS-1:0] gram_read_im;
+
+  always_comb begin
+    corr_pick = '0;
+    gram_pick = '0;
+    if (reest_rd_sel) begin
+      for (int i = 0; i < BRANCHES * TAPS; i++)
+        corr_pick[i] = (reest_rd_index == 5'(i));
     end else begin
-      branch = 2'd3;
-      tap = 3'(index - 5'd15);
-    end
-    return {branch, tap};
-  endfunction
-
-  logic [31:0][31:0] corr_word_re;
-  logic [31:0][31:0] corr_word_im;
-  logic [31:0][31:0] gram_word_re;
-  logic [31:0][31:0] gram_word_im;
-
-  for (genvar i = 0; i < 32; i++) begin : gen_word
-    localparam logic [2:0] LAG = gram_lag(5'(i));
-    localparam logic [4:0] ENTRY = corr_entry(5'(i));  // {branch, tap}
-
-    if (ENTRY[2:0] < 3'(TAPS)) begin : gen_corr
-      assign corr_word_re[i] = 32'(corr_re[ENTRY[2:0]][ENTRY[4:3]]);
-      assign corr_word_im[i] = 32'(corr_im[ENTRY[2:0]][ENTRY[4:3]]);
-    end else begin : gen_none
-      assign corr_word_re[i] = '0;
-      assign corr_word_im[i] = '0;
+      for (int i = 0; i < 32; i++)
+        if (reest_rd_index == 5'(i))
+          gram_pick[gram_lag(5'(i))] = 1'b1;
     end
 
-    if (LAG == 3'd0) begin : gen_count
-      assign gram_word_re[i] = {10'd0, decision_count, 14'd0};
-      assign gram_word_im[i] = '0;
-    end else begin : gen_lag
-      assign gram_word_re[i] = 32'(gram_re[LAG]);
-      assign gram_word_im[i] = 32'(gram_im[LAG]);
+    corr_read_re = '0;
+    corr_read_im = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      for (int l = 0; l < TAPS; l++) begin
+        corr_read_re |= corr_re[l][b] & {CORR_BITS{corr_pick[TAPS * b + l]}};
+        corr_read_im |= corr_im[l][b] & {CORR_BITS{corr_pick[TAPS * b + l]}};
+      end
+    end
+
+    gram_read_re = GRAM_BITS'({decision_count, 14'd0}) & {GRAM_BITS{gram_pick[0]}};
+    gram_read_im = '0;
+    for (int k = 1; k < TAPS; k++) begin
+      gram_read_re |= gram_re[k] & {GRAM_BITS{gram_pick[k]}};
+      gram_read_im |= gram_im[k] & {GRAM_BITS{gram_pick[k]}};
     end
   end
 
-  assign reest_rd_re = reest_rd_sel ? corr_word_re[reest_rd_index] : gram_word_re[reest_rd_index];
-  assign reest_rd_im = reest_rd_sel ? corr_word_im[reest_rd_index] : gram_word_im[reest_rd_index];
+  assign reest_rd_re = 32'(corr_read_re) | 32'(gram_read_re);
+  assign reest_rd_im = 32'(corr_read_im) | 32'(gram_read_im);
 
 endmodule

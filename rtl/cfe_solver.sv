@@ -57,12 +57,6 @@ module cfe_solver (
   localparam logic [1:0] F_SUM = 2'd2;
   localparam logic [1:0] F_DIFF = 2'd3;
 
-  localparam logic [2:0] P_ROUND30 = 3'd1;
-  localparam logic [2:0] P_ROUND15 = 3'd2;
-  localparam logic [2:0] P_FLOOR14 = 3'd3;
-  localparam logic [2:0] P_ROUND11 = 3'd4;
-  localparam logic [2:0] P_CHAN = 3'd5;
-
   localparam logic [3:0] W_DIAG = 4'd0;
   localparam logic [3:0] W_LOADING = 4'd1;
   localparam logic [3:0] W_RAW = 4'd2;
@@ -82,6 +76,7 @@ module cfe_solver (
   typedef struct packed {
     logic       valid;
     logic       first;
+    logic       first_im;
     logic [2:0] preset;
     logic [1:0] sign_re;
     logic [1:0] sign_im;
@@ -120,6 +115,7 @@ module cfe_solver (
   logic [1:0] sign_re;
   logic [1:0] sign_im;
   logic       first;
+  logic       first_im;
   logic [2:0] preset;
   logic       last;
   logic [3:0] wb_kind;
@@ -159,6 +155,7 @@ module cfe_solver (
     .sign_re        (sign_re),
     .sign_im        (sign_im),
     .first          (first),
+    .first_im       (first_im),
     .preset         (preset),
     .last           (last),
     .wb_kind        (wb_kind),
@@ -175,10 +172,8 @@ module cfe_solver (
   control_t stage1;
   control_t stage2;
   control_t stage3;
-  control_t stage4;
 
-  assign pipe_idle = !(fetch.control.valid || read.valid || stage1.valid || stage2.valid || stage3.valid
-                       || stage4.valid);
+  assign pipe_idle = !(fetch.control.valid || read.valid || stage1.valid || stage2.valid || stage3.valid);
   assign gate_enable = seq_busy || solve_start || !pipe_idle || root_busy || root_done || win_valid;
 
   cfe_clock_gate u_gate (
@@ -186,6 +181,17 @@ module cfe_solver (
     .enable    (gate_enable),
     .test_mode (test_mode),
     .gated_clk (clk_dp)
+  );
+
+  // The fetch register and its one-hot picks hold while an operation waits, so they load
+  // on their own gate, which an abort opens as well to clear them.
+  logic fetch_clk;
+
+  cfe_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (gate_enable && (op_ready || abort)),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
   );
 
   // STORES
@@ -198,12 +204,53 @@ module cfe_solver (
   logic [4:0][38:0]  diagonal;         // raw diagonal, then normalised and loaded
   logic [40:0]       trace;            // five diagonals below 2^38
   logic [29:0]       trace_scaled;
-  logic signed [5:0] shift;
   logic [29:0]       loading;
-  logic [31:0]       threshold;
   logic [48:0]       widest;           // KN times a slot stays below 2^49
   logic [5:0]        drop;
   logic [2:0]        pivot_column;
+
+  // PREFIX ADDER
+  // Synthesis maps every + to a Kogge-Stone adder. This Han-Carlson adder runs Kogge-Stone
+  // on the odd bits only and takes each even bit from its odd neighbour's carry in one more
+  // level, for about two thirds of the cells. Narrower sums pass zero-extended words and keep
+  // the bits they need. The loaded diagonal keeps a plain +, because through this function
+  // it was mapped as a carry chain too slow for its path.
+  function automatic logic [49:0] prefix_sum(input logic [49:0] x, input logic [49:0] y, input logic carry_in);
+    logic [49:0] half;
+    logic [49:0] generate_bit;
+    logic [49:0] propagate_bit;
+    logic [49:0] next_generate;
+    logic [49:0] next_propagate;
+    half = x ^ y;
+    generate_bit = x & y;
+    generate_bit[0] = generate_bit[0] | (half[0] & carry_in);
+    propagate_bit = half;
+    for (int i = 1; i < 50; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+      propagate_bit[i] = propagate_bit[i] & propagate_bit[i - 1];
+    end
+    for (int d = 2; d < 50; d *= 2) begin
+      next_generate = generate_bit;
+      next_propagate = propagate_bit;
+      for (int i = d + 1; i < 50; i += 2) begin
+        next_generate[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
+        next_propagate[i] = propagate_bit[i] & propagate_bit[i - d];
+      end
+      generate_bit = next_generate;
+      propagate_bit = next_propagate;
+    end
+    for (int i = 2; i < 50; i += 2) begin
+      generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - 1]);
+    end
+    return half ^ {generate_bit[48:0], carry_in};
+  endfunction
+
+  // Unsigned x < y, from the sign of x - y one bit wider.
+  function automatic logic less_than(input logic [31:0] x, input logic [31:0] y);
+    logic [49:0] difference;
+    difference = prefix_sum(50'({1'b0, x}), 50'(~{1'b0, y}), 1'b1);
+    return difference[32];
+  endfunction
 
   // SHARED READS
   // An operation reads at most one reciprocal, so both operands share one multiplexer.
@@ -234,42 +281,45 @@ module cfe_solver (
   // A OPERAND
   logic signed [33:0] read_a_re;        // operand words of the read stage
   logic signed [33:0] read_a_im;
-  logic [1:0]         read_a_form;
+  logic               read_a_negate;
   logic signed [33:0] read_b_re;
   logic signed [33:0] read_b_im;
-  logic [1:0]         read_b_form;
+  logic               read_b_negate;
   logic signed [33:0] a_re;
   logic signed [33:0] a_im;
   logic signed [34:0] a_value;
-  logic [7:0]         a_pick;           // one-hot a_source of the fetch register
-  logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD
+  logic [7:0]         a_pick;           // one-hot a_source of the fetch register, real word
+  logic [4:0]         a_pick_im;        // the same for the imaginary word
+  logic [8:0]         b_pick;           // one-hot b_source up to B_LOAD, real word
+  logic [3:0]         b_pick_im;
 
   // The sources and the store entries are picked by one-hot flags loaded with the fetch
   // register, so the operand multiplexer is a flat AND-OR. Slots are below entry 10 and
-  // the middle vectors below entry 5.
+  // the middle vectors below entry 5. A word that the form leaves out has its flags
+  // cleared, so it is read as zero and the forms need no masks behind the read registers.
   always_comb begin
     a_re = '0;
     a_im = '0;
     for (int entry = 0; entry < 10; entry++) begin
-      if (a_pick[A_SLOT] && a_entry[entry]) begin
+      if (a_pick[A_SLOT] && a_entry[entry])
         a_re |= slot_re[entry];
+      if (a_pick_im[A_SLOT] && a_entry[entry])
         a_im |= slot_im[entry];
-      end
     end
     for (int entry = 0; entry < 20; entry++) begin
-      if (a_pick[A_CSTORE] && a_entry[entry]) begin
+      if (a_pick[A_CSTORE] && a_entry[entry])
         a_re |= 34'(signed'(c_store[entry][33:17]));
+      if (a_pick_im[A_CSTORE] && a_entry[entry])
         a_im |= 34'(signed'(c_store[entry][16:0]));
-      end
     end
-    if (a_pick[A_COV]) begin
+    if (a_pick[A_COV])
       a_re |= 34'(signed'(cov_rd_re));
+    if (a_pick_im[A_COV])
       a_im |= 34'(signed'(cov_rd_im));
-    end
-    if (a_pick[A_GRAM] || a_pick[A_CORR]) begin
+    if (a_pick[A_GRAM] || a_pick[A_CORR])
       a_re |= 34'(signed'(reest_rd_re));
+    if (a_pick_im[A_GRAM] || a_pick_im[A_CORR])
       a_im |= 34'(signed'(reest_rd_im));
-    end
     if (a_pick[A_BASE])
       a_re |= 34'(diagonal_read);
     if (a_pick[A_TRACE])
@@ -278,13 +328,12 @@ module cfe_solver (
       a_re |= {6'd0, recip_read};
   end
 
-  always_comb begin
-    case (read_a_form)
-      F_RE: a_value = 35'(read_a_re);
-      F_IM: a_value = 35'(read_a_im);
-      default: a_value = 35'(read_a_re) + 35'(read_a_im);
-    endcase
-  end
+  logic        fetch_a_negate;
+  logic [49:0] a_total;
+
+  assign fetch_a_negate = (fetch.a_form == F_DIFF);
+  assign a_total = prefix_sum(50'(read_a_im), 50'(read_a_re), read_a_negate);
+  assign a_value = a_total[34:0];
 
   // B OPERAND
   logic signed [33:0] b_re;
@@ -295,27 +344,27 @@ module cfe_solver (
     b_re = '0;
     b_im = '0;
     for (int entry = 0; entry < 10; entry++) begin
-      if (b_pick[B_SLOT] && b_entry[entry]) begin
+      if (b_pick[B_SLOT] && b_entry[entry])
         b_re |= slot_re[entry];
+      if (b_pick_im[B_SLOT] && b_entry[entry])
         b_im |= slot_im[entry];
-      end
     end
     for (int entry = 0; entry < 20; entry++) begin
-      if (b_pick[B_CHAN] && b_entry[entry]) begin
+      if (b_pick[B_CHAN] && b_entry[entry])
         b_re |= 34'(signed'(chan_store[entry][35:18]));
+      if (b_pick_im[B_CHAN] && b_entry[entry])
         b_im |= 34'(signed'(chan_store[entry][17:0]));
-      end
     end
     for (int entry = 0; entry < 5; entry++) begin
-      if (b_pick[B_MIDDLE] && b_entry[entry]) begin
+      if (b_pick[B_MIDDLE] && b_entry[entry])
         b_re |= 34'(signed'(filter_store[2 * entry]));
+      if (b_pick_im[B_MIDDLE] && b_entry[entry])
         b_im |= 34'(signed'(filter_store[2 * entry + 1]));
-      end
     end
-    if (b_pick[B_CORR]) begin
+    if (b_pick[B_CORR])
       b_re |= 34'(signed'(reest_rd_re));
+    if (b_pick_im[B_CORR])
       b_im |= 34'(signed'(reest_rd_im));
-    end
     if (b_pick[B_RECIP])
       b_re |= {6'd0, recip_read};
     if (b_pick[B_ONE])
@@ -328,16 +377,15 @@ module cfe_solver (
       b_re |= {18'd0, gram_factor ? load_g : load_r};
   end
 
-  // All four forms go through one adder: the unused word is cleared, and the difference
-  // adds the complement of the real word and a carry.
-  logic [34:0] b_real;
-  logic [34:0] b_imaginary;
-  logic        b_negate;
+  // All four forms of either operand go through one adder: the unused word is read as
+  // zero, and the difference (imaginary less real) registers the complement of the real
+  // word and adds a carry.
+  logic        fetch_b_negate;
+  logic [49:0] b_total;
 
-  assign b_negate = (read_b_form == F_DIFF);
-  assign b_real = (read_b_form == F_IM) ? 35'd0 : 35'(read_b_re) ^ {35{b_negate}};
-  assign b_imaginary = (read_b_form == F_RE) ? 35'd0 : 35'(read_b_im);
-  assign b_value = b_imaginary + b_real + 35'(b_negate);
+  assign fetch_b_negate = (fetch.b_form == F_DIFF);
+  assign b_total = prefix_sum(50'(read_b_im), 50'(read_b_re), read_b_negate);
+  assign b_value = b_total[34:0];
 
   // PORT ADDRESSES
   assign cov_rd_window = mode;
@@ -348,6 +396,15 @@ module cfe_solver (
   // sits in another unit and its output returns to the operand multiplexer.
   logic [7:0] a_pick_next;
   logic [8:0] b_pick_next;
+  logic       a_real_next;
+  logic       a_imaginary_next;
+  logic       b_real_next;
+  logic       b_imaginary_next;
+
+  assign a_real_next = (a_form != F_IM);
+  assign a_imaginary_next = (a_form != F_RE);
+  assign b_real_next = (b_form != F_IM);
+  assign b_imaginary_next = (b_form != F_RE);
 
   always_comb begin
     a_pick_next = '0;
@@ -359,10 +416,12 @@ module cfe_solver (
       b_pick_next[b_source] = 1'b1;
   end
 
-  always_ff @(posedge clk_dp or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_pick <= 8'(1) << A_SLOT;
+      a_pick_im <= 5'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      b_pick_im <= 4'(1) << B_SLOT;
       a_entry <= 20'd1;
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
@@ -370,15 +429,19 @@ module cfe_solver (
       recip_pick <= 5'd1;
     end else if (abort) begin
       a_pick <= 8'(1) << A_SLOT;
+      a_pick_im <= 5'(1) << A_SLOT;
       b_pick <= 9'(1) << B_SLOT;
+      b_pick_im <= 4'(1) << B_SLOT;
       a_entry <= 20'd1;
       b_entry <= 20'd1;
       reest_rd_sel <= 1'b0;
       reest_rd_index <= 5'd0;
       recip_pick <= 5'd1;
-    end else if (op_ready) begin
-      a_pick <= a_pick_next;
-      b_pick <= b_pick_next;
+    end else begin
+      a_pick <= a_pick_next & {8{a_real_next}};
+      a_pick_im <= a_pick_next[4:0] & {5{a_imaginary_next}};
+      b_pick <= b_pick_next & {9{b_real_next}};
+      b_pick_im <= b_pick_next[3:0] & {4{b_imaginary_next}};
       a_entry <= 20'(1) << a_index;
       b_entry <= 20'(1) << b_index;
       reest_rd_sel <= (a_source == A_CORR) || (b_source == B_CORR);
@@ -395,14 +458,13 @@ module cfe_solver (
   always_comb begin
     pending_slot = '0;
     pending_middle = '0;
-    for (int stage = 0; stage < 5; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       control_t control;
       case (stage)
         0: control = read;
         1: control = stage1;
         2: control = stage2;
-        3: control = stage3;
-        default: control = stage4;
+        default: control = stage3;
       endcase
       if (control.valid && control.last) begin
         if (control.wb_kind == W_NORM || control.wb_kind == W_RAW || control.wb_kind == W_LOWER
@@ -420,13 +482,13 @@ module cfe_solver (
 
   always_comb begin
     stall = 1'b0;
-    if (a_pick[A_SLOT] && |(pending_slot & a_entry[9:0])) begin
+    if ((a_pick[A_SLOT] || a_pick_im[A_SLOT]) && |(pending_slot & a_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (b_pick[B_SLOT] && |(pending_slot & b_entry[9:0])) begin
+    if ((b_pick[B_SLOT] || b_pick_im[B_SLOT]) && |(pending_slot & b_entry[9:0])) begin
       stall = 1'b1;
     end
-    if (b_pick[B_MIDDLE] && |(pending_middle & b_entry[4:0])) begin
+    if ((b_pick[B_MIDDLE] || b_pick_im[B_MIDDLE]) && |(pending_middle & b_entry[4:0])) begin
       stall = 1'b1;
     end
   end
@@ -440,75 +502,66 @@ module cfe_solver (
   assign issue = fetch.control.valid && !stall;
   assign op_ready = !fetch.control.valid || !stall;
 
-  always_ff @(posedge clk_dp or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch <= '0;
-      read <= '0;
-      stage1 <= '0;
-      stage2 <= '0;
-      stage3 <= '0;
-      stage4 <= '0;
     end else if (abort) begin
       fetch <= '0;
+    end else begin
+      fetch.a_index <= a_index;
+      fetch.a_form <= a_form;
+      fetch.b_index <= b_index;
+      fetch.b_form <= b_form;
+      fetch.control.valid <= op_valid;
+      fetch.control.first <= first;
+      fetch.control.first_im <= first_im;
+      fetch.control.preset <= preset;
+      fetch.control.sign_re <= sign_re;
+      fetch.control.sign_im <= sign_im;
+      fetch.control.last <= last;
+      fetch.control.wb_kind <= wb_kind;
+      fetch.control.wb_index <= wb_index;
+    end
+  end
+
+  always_ff @(posedge clk_dp or negedge rst_n) begin
+    if (!rst_n) begin
       read <= '0;
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
-      stage4 <= '0;
+    end else if (abort) begin
+      read <= '0;
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
     end else begin
-      if (op_ready) begin
-        fetch.a_index <= a_index;
-        fetch.a_form <= a_form;
-        fetch.b_index <= b_index;
-        fetch.b_form <= b_form;
-        fetch.control.valid <= op_valid;
-        fetch.control.first <= first;
-        fetch.control.preset <= preset;
-        fetch.control.sign_re <= sign_re;
-        fetch.control.sign_im <= sign_im;
-        fetch.control.last <= last;
-        fetch.control.wb_kind <= wb_kind;
-        fetch.control.wb_index <= wb_index;
-      end
       read <= fetch.control;
       read.valid <= issue;
       stage1 <= read;
       stage2 <= stage1;
       stage3 <= stage2;
-      stage4 <= stage3;
     end
   end
 
   always_ff @(posedge clk_dp) begin
-    read_a_re <= a_re;
+    read_a_re <= a_re ^ {34{fetch_a_negate}};
     read_a_im <= a_im;
-    read_a_form <= fetch.a_form;
-    read_b_re <= b_re;
+    read_a_negate <= fetch_a_negate;
+    read_b_re <= b_re ^ {34{fetch_b_negate}};
     read_b_im <= b_im;
-    read_b_form <= fetch.b_form;
+    read_b_negate <= fetch_b_negate;
   end
 
   // MULTIPLY AND ACCUMULATE
-  logic signed [65:0] preset_value;
   logic [6:0]         amount;
   logic signed [65:0] acc_re;
   logic signed [65:0] acc_im;
   logic signed [33:0] shifted_re;
   logic signed [33:0] shifted_im;
-  logic [6:0]         chan_exponent;
-
-  assign chan_exponent = 7'(7'sd31 + 7'(shift));
-
-  always_comb begin
-    case (stage2.preset)
-      P_ROUND30: preset_value = 66'sd1 <<< 30;
-      P_ROUND15: preset_value = 66'sd1 <<< 15;
-      P_FLOOR14: preset_value = (66'sd1 <<< 14) - 66'sd1;
-      P_ROUND11: preset_value = 66'sd1 <<< 11;
-      P_CHAN: preset_value = 66'sd1 <<< chan_exponent;
-      default: preset_value = '0;
-    endcase
-  end
+  logic               scale;
+  logic [40:0]        scale_input;
+  logic [4:0]         scale_step;       // (28 + shift) / 2
 
   // The extraction shift and the saturation limit are chosen one stage early and
   // registered, because they steer every bit of the shifters and the overflow test.
@@ -518,13 +571,13 @@ module cfe_solver (
   logic [64:0] limit_mask;
 
   always_comb begin
-    case (stage3.wb_kind)
-      W_NORM: limit = 7'(7'sd33 + 7'(shift));
+    case (stage2.wb_kind)
+      W_NORM: limit = {1'b0, scale_step, 1'b0} + 7'd5;
       W_RAW: limit = 7'd33;
       W_INVACC: limit = 7'd49;
       W_INV: limit = 7'd48;
       W_MIDDLE: limit = 7'd43;
-      W_CHAN: limit = 7'(7'sd49 + 7'(shift));
+      W_CHAN: limit = {1'b0, scale_step, 1'b0} + 7'd21;
       default: limit = 7'd65;
     endcase
   end
@@ -533,72 +586,101 @@ module cfe_solver (
     limit_bit <= limit;
   end
 
+  // Every limit is at least 5, so the lowest bits are never tested.
   always_comb begin
-    for (int bit_index = 0; bit_index < 65; bit_index++) begin
+    limit_mask = '0;
+    for (int bit_index = 5; bit_index < 65; bit_index++) begin
       limit_mask[bit_index] = (7'(bit_index) >= limit_bit);
     end
   end
 
   always_ff @(posedge clk_dp) begin
-    case (stage3.wb_kind)
-      W_NORM: amount <= 7'(7'sd28 + 7'(shift));
+    case (stage2.wb_kind)
+      W_NORM: amount <= {1'b0, scale_step, 1'b0};
       W_RAW: amount <= 7'd28;
       W_LOWER: amount <= 7'd59;
       W_INVACC: amount <= 7'd44;
       W_INV: amount <= 7'd43;
       W_LOADING: amount <= 7'd44;
       W_MIDDLE: amount <= 7'd40;
-      W_CHAN: amount <= 7'(7'sd60 + 7'(shift));
+      W_CHAN: amount <= {1'b0, scale_step, 1'b0} + 7'd32;
       default: amount <= 7'd28 + {1'b0, drop};
     endcase
   end
 
-  logic clk_acc;
+  // Each sum is clocked only by the parts that add to it, so no part adds zero.
+  logic clk_acc_re;
+  logic clk_acc_im;
 
-  cfe_clock_gate u_acc_gate (
+  cfe_clock_gate u_acc_re_gate (
     .clk       (clk),
-    .enable    (stage2.valid),
+    .enable    (stage2.valid && stage2.sign_re[1]),
     .test_mode (test_mode),
-    .gated_clk (clk_acc)
+    .gated_clk (clk_acc_re)
   );
 
+  cfe_clock_gate u_acc_im_gate (
+    .clk       (clk),
+    .enable    (stage2.valid && stage2.sign_im[1]),
+    .test_mode (test_mode),
+    .gated_clk (clk_acc_im)
+  );
+
+  // A part that updates both sums adds the same signed product to each, so the
+  // multiplier takes the sign. The width pass of the mantissas needs magnitudes only,
+  // so there the product of a negative A word (real or imaginary, never both) is negated.
+  logic read_negate;
+  logic read_magnitude;
+
+  assign read_magnitude = (read.wb_kind == W_WIDEST) && (read_a_re[33] || read_a_im[33]);
+  assign read_negate = (read.sign_re[1] ? read.sign_re[0] : read.sign_im[0]) ^ read_magnitude;
+
   cfe_solver_mac u_mac (
-    .clk        (clk_dp),
-    .clk_acc    (clk_acc),
-    .a          (a_value),
-    .b          (b_value),
-    .first      (stage2.first),
-    .preset     (preset_value),
-    .sign_re    (stage2.sign_re),
-    .sign_im    (stage2.sign_im),
-    .amount     (amount),
-    .acc_re     (acc_re),
-    .acc_im     (acc_im),
-    .shifted_re (shifted_re),
-    .shifted_im (shifted_im)
+    .clk           (clk_dp),
+    .clk_acc_re    (clk_acc_re),
+    .clk_acc_im    (clk_acc_im),
+    .a             (a_value),
+    .b             (b_value),
+    .first         (stage2.first),
+    .first_im      (stage2.first_im),
+    .preset        (stage2.preset),
+    .negate        (read_negate),
+    .amount        (amount),
+    .scale         (scale),
+    .scale_value   (scale_input),
+    .scale_step    (scale_step),
+    .acc_re        (acc_re),
+    .acc_im        (acc_im),
+    .shifted_re    (shifted_re),
+    .shifted_im    (shifted_im)
   );
 
   // ROOT AND RECIPROCAL
-  // The pivot is compared and clamped in the writeback cycle and the root starts one
-  // cycle later from the registered value.
+  // The pivot is compared and clamped in the writeback cycle, where the root loads it,
+  // and the root starts one cycle later.
   logic        result;
   logic        pivot_below_floor;
   logic        pivot_below_load;
   logic        acc_negative;
   logic        acc_large;
+  logic        pivot_load;
   logic        pivot_start;
   logic        pivot_floor;
-  logic [30:0] pivot_value;
   logic [27:0] root_recip;
 
-  assign result = stage4.valid && stage4.last;
+  assign result = stage3.valid && stage3.last;
   assign acc_negative = acc_re[65];
   assign acc_large = |acc_re[64:32];
-  assign pivot_below_floor = acc_negative || (!acc_large && acc_re[31:0] < threshold);
-  assign pivot_below_load = acc_negative || (!acc_large && acc_re[31:0] < {2'b00, loading});
+
+  // The floor is the larger of the scaled trace and twice the loading, so the pivot is
+  // compared with each of them. Both hold from the base step to the end of the factor.
+  assign pivot_below_floor = acc_negative || (!acc_large && (less_than(acc_re[31:0], {14'd0, trace_scaled[29:12]})
+                                                             || less_than({1'b0, acc_re[31:1]}, {2'b00, loading})));
+  assign pivot_below_load = acc_negative || (!acc_large && less_than(acc_re[31:0], {2'b00, loading}));
+
+  assign pivot_load = result && stage3.wb_kind == W_PIVOT && !abort;
 
   always_ff @(posedge clk_dp) begin
-    pivot_value <= pivot_below_load ? {1'b0, loading} : acc_re[30:0];
     pivot_floor <= pivot_below_floor;
   end
 
@@ -606,19 +688,29 @@ module cfe_solver (
     if (!rst_n) begin
       pivot_start <= 1'b0;
     end else begin
-      pivot_start <= result && stage4.wb_kind == W_PIVOT && !abort;
+      pivot_start <= pivot_load;
     end
   end
 
+  logic clk_root;
+
+  cfe_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (pivot_load || root_busy),
+    .test_mode (test_mode),
+    .gated_clk (clk_root)
+  );
+
   cfe_solver_root u_root (
-    .clk    (clk_dp),
-    .rst_n  (rst_n),
-    .clear  (abort),
-    .start  (pivot_start),
-    .pivot  (pivot_value),
-    .busy   (root_busy),
-    .done   (root_done),
-    .recip  (root_recip)
+    .clk      (clk_dp),
+    .clk_data (clk_root),
+    .rst_n    (rst_n),
+    .clear    (abort),
+    .start    (pivot_start),
+    .pivot    (pivot_below_load ? {1'b0, loading} : acc_re[30:0]),
+    .busy     (root_busy),
+    .done     (root_done),
+    .recip    (root_recip)
   );
 
   // NORMALISATION
@@ -627,8 +719,6 @@ module cfe_solver (
   logic signed [5:0] trace_shift;
   logic [5:0]        widest_length;
   logic [5:0]        widest_drop;
-  logic [40:0]       scale_input;
-  logic [4:0]        scale_step;       // (28 + shift) / 2, loaded with shift
   logic [30:0]       scale_output;
   logic signed [38:0] base_diagonal;
 
@@ -652,22 +742,8 @@ module cfe_solver (
   assign trace_shift = (trace == '0) ? 6'sd0 : 6'(trace_excess + 7'(trace_excess[0]));
 
   // The trace and each diagonal are scaled one cycle after their step, by the registered
-  // shift, and the diagonal takes the loading one cycle later still. The shift is always
-  // even, so the scaling steps by two bits, largest step first.
-  function automatic logic [30:0] scale_down(input logic [40:0] value, input logic [4:0] step);
-    logic [68:0] start;
-    logic [60:0] step32;
-    logic [44:0] step16;
-    logic [36:0] step8;
-    logic [32:0] step4;
-    start = {value, 28'd0};
-    step32 = step[4] ? 61'(start[68:32]) : start[60:0];
-    step16 = step[3] ? step32[60:16] : step32[44:0];
-    step8 = step[2] ? step16[44:8] : step16[36:0];
-    step4 = step[1] ? step8[36:4] : step8[32:0];
-    return step[0] ? step4[32:2] : step4[30:0];
-  endfunction
-
+  // shift, and the diagonal takes the loading one cycle later still. The pipeline is empty
+  // in those steps, so the scaling borrows the real result shifter of the MAC.
   logic       trace_step;
   logic       base_step;
   logic [2:0] base_row;
@@ -675,7 +751,8 @@ module cfe_solver (
 
   assign base_diagonal = diagonal_read;
   assign scale_input = trace_step ? trace : (base_diagonal[38] ? 41'd0 : 41'(base_diagonal));
-  assign scale_output = scale_down(scale_input, scale_step);
+  assign scale = trace_step || step_base;
+  assign scale_output = shifted_re[30:0];
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,7 +776,6 @@ module cfe_solver (
   logic signed [31:0] middle_im;
   logic signed [17:0] chan_re;
   logic signed [17:0] chan_im;
-  logic [65:0]        widest_term;
   logic [3:0]         mant_entry;
 
   // Saturation is detected on the unshifted sums, in parallel with the shifters: a
@@ -733,8 +809,7 @@ module cfe_solver (
     end
   end
 
-  assign widest_term = acc_negative ? 66'(-acc_re) : 66'(acc_re);
-  assign mant_entry = stage4.wb_index[3:0];
+  assign mant_entry = stage3.wb_index[3:0];
 
   // STORE GATES
   // Every group of registers written together has its own gate in place of an enable
@@ -754,18 +829,17 @@ module cfe_solver (
   logic       widest_clk;
   logic       loading_write;
   logic       loading_clk;
-  logic       threshold_clk;
   logic       trace_scaled_clk;
 
-  assign slot_kind = stage4.wb_kind == W_RAW || stage4.wb_kind == W_NORM || stage4.wb_kind == W_LOWER
-                     || stage4.wb_kind == W_INVACC || stage4.wb_kind == W_INV;
-  assign diagonal_result = result && stage4.wb_kind == W_DIAG;
+  assign slot_kind = stage3.wb_kind == W_RAW || stage3.wb_kind == W_NORM || stage3.wb_kind == W_LOWER
+                     || stage3.wb_kind == W_INVACC || stage3.wb_kind == W_INV;
+  assign diagonal_result = result && stage3.wb_kind == W_DIAG;
   assign trace_write = factor_begin || (diagonal_result && !acc_negative);
-  assign widest_write = factor_begin || (result && stage4.wb_kind == W_WIDEST);
-  assign loading_write = result && stage4.wb_kind == W_LOADING;
+  assign widest_write = factor_begin || (result && stage3.wb_kind == W_WIDEST);
+  assign loading_write = result && stage3.wb_kind == W_LOADING;
 
   for (genvar entry = 0; entry < 10; entry++) begin : g_slot
-    assign slot_write[entry] = result && slot_kind && stage4.wb_index[3:0] == 4'(entry);
+    assign slot_write[entry] = result && slot_kind && stage3.wb_index[3:0] == 4'(entry);
 
     cfe_clock_gate u_gate (
       .clk       (clk),
@@ -789,7 +863,7 @@ module cfe_solver (
   for (genvar entry = 0; entry < 5; entry++) begin : g_pivot
     assign recip_write[entry] = root_done && pivot_column == 3'(entry);
     assign diagonal_write[entry] = (base_step && base_row == 3'(entry))
-                                   || (diagonal_result && stage4.wb_index[2:0] == 3'(entry));
+                                   || (diagonal_result && stage3.wb_index[2:0] == 3'(entry));
 
     cfe_clock_gate u_recip_gate (
       .clk       (clk),
@@ -841,13 +915,6 @@ module cfe_solver (
     .gated_clk (loading_clk)
   );
 
-  cfe_clock_gate u_threshold_gate (
-    .clk       (clk),
-    .enable    (step_base),
-    .test_mode (test_mode),
-    .gated_clk (threshold_clk)
-  );
-
   cfe_clock_gate u_trace_scaled_gate (
     .clk       (clk),
     .enable    (trace_step),
@@ -856,20 +923,15 @@ module cfe_solver (
   );
 
   always_ff @(posedge trace_clk) begin
-    trace <= factor_begin ? 41'd0 : trace + acc_re[40:0];
+    trace <= factor_begin ? 41'd0 : 41'(prefix_sum(50'(trace), 50'(acc_re[40:0]), 1'b0));
   end
 
   always_ff @(posedge widest_clk) begin
-    widest <= factor_begin ? 49'd0 : widest | widest_term[48:0];
+    widest <= factor_begin ? 49'd0 : widest | acc_re[48:0];
   end
 
   always_ff @(posedge loading_clk) begin
     loading <= (shifted_re[29:0] < 30'd256) ? 30'd256 : shifted_re[29:0];
-  end
-
-  always_ff @(posedge threshold_clk) begin
-    threshold <= ({1'b0, loading, 1'b0} > {14'd0, trace_scaled[29:12]}) ? {1'b0, loading, 1'b0}
-                                                                        : {14'd0, trace_scaled[29:12]};
   end
 
   always_ff @(posedge trace_scaled_clk) begin
@@ -877,17 +939,38 @@ module cfe_solver (
   end
 
   always_ff @(posedge clk_dp) begin
-    if (result && stage4.wb_kind == W_PIVOT) begin
-      pivot_column <= stage4.wb_index[2:0];
+    if (result && stage3.wb_kind == W_PIVOT) begin
+      pivot_column <= stage3.wb_index[2:0];
     end
-    if (step_normalise) begin
-      shift <= trace_shift;
-      scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
-    end
-    if (step_drop) begin
-      drop <= widest_drop;
-      white_shift <= 7'(8'sd39 + 8'(shift >>> 1) - 8'({2'b00, widest_drop}));
-    end
+  end
+
+  logic shift_clk;
+  logic drop_clk;
+
+  cfe_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (step_normalise),
+    .test_mode (test_mode),
+    .gated_clk (shift_clk)
+  );
+
+  cfe_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (step_drop),
+    .test_mode (test_mode),
+    .gated_clk (drop_clk)
+  );
+
+  // The normalisation shift is even and lies from -28 to 12, so only (28 + shift) / 2 is
+  // kept. The extraction amounts, the limits and the rounding constant of the channel
+  // (bit 31 + shift) are formed from it.
+  always_ff @(posedge shift_clk) begin
+    scale_step <= 5'(6'sd14 + 6'(trace_shift >>> 1));
+  end
+
+  always_ff @(posedge drop_clk) begin
+    drop <= widest_drop;
+    white_shift <= 7'(8'd25 + {3'b000, scale_step} - {2'b00, widest_drop});
   end
 
   always_ff @(posedge clk_dp or negedge rst_n) begin
@@ -920,12 +1003,12 @@ module cfe_solver (
   logic [19:0] win_clk;
   logic [19:0] chan_clk;
 
-  assign chan_result = result && stage4.wb_kind == W_CHAN;
+  assign chan_result = result && stage3.wb_kind == W_CHAN;
   assign chan_word = win_valid ? {win_h_re, win_h_im} : {chan_re, chan_im};
 
   for (genvar entry = 0; entry < 20; entry++) begin : g_chan
     assign win_write[entry] = win_valid && win_entry == 5'(entry);
-    assign chan_write[entry] = win_write[entry] || (chan_result && stage4.wb_index == 5'(entry));
+    assign chan_write[entry] = win_write[entry] || (chan_result && stage3.wb_index == 5'(entry));
 
     cfe_clock_gate u_win_gate (
       .clk       (clk),
@@ -971,22 +1054,22 @@ module cfe_solver (
   logic [9:0]  upper_clk;
   logic [9:0]  lower_clk;
 
-  assign middle_result = result && stage4.wb_kind == W_MIDDLE;
-  assign mant_result = result && stage4.wb_kind == W_MANT;
+  assign middle_result = result && stage3.wb_kind == W_MIDDLE;
+  assign mant_result = result && stage3.wb_kind == W_MANT;
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       filter_word[part] = (part == 0) ? middle_re : middle_im;
-      if (stage4.wb_kind != W_MIDDLE) begin
-        filter_word[part] = stage4.wb_index[4] ? {shifted_re[15:0], shifted_re[15:0]} : {shifted_re[15:0], 16'd0};
+      if (stage3.wb_kind != W_MIDDLE) begin
+        filter_word[part] = stage3.wb_index[4] ? {shifted_re[15:0], shifted_re[15:0]} : {shifted_re[15:0], 16'd0};
       end
     end
   end
 
   for (genvar entry = 0; entry < 10; entry++) begin : g_filter
-    assign lower_write[entry] = (middle_result && stage4.wb_index[2:0] == 3'(entry / 2))
+    assign lower_write[entry] = (middle_result && stage3.wb_index[2:0] == 3'(entry / 2))
                                 || (mant_result && mant_entry == 4'(entry));
-    assign upper_write[entry] = lower_write[entry] && !(mant_result && stage4.wb_index[4]);
+    assign upper_write[entry] = lower_write[entry] && !(mant_result && stage3.wb_index[4]);
 
     cfe_clock_gate u_upper_gate (
       .clk       (clk),

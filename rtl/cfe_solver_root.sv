@@ -1,6 +1,7 @@
 // Integer square root of a pivot followed by the reciprocal of that root.
 module cfe_solver_root (
   input  logic        clk,
+  input  logic        clk_data,        // gated by the cycle before start and by busy
   input  logic        rst_n,
   input  logic        clear,
   input  logic        start,
@@ -147,28 +148,27 @@ module cfe_solver_root (
 
   // DATAPATH
   // The quotient starts from the dividend bits above 27 (2^31 >> 28 = 8), which are
-  // below every divisor because a clamped pivot is at least 256.
-  always_ff @(posedge clk) begin
+  // below every divisor because a clamped pivot is at least 256. The operand is only
+  // read while the root runs and the quotient only once it is done, so both shift freely
+  // in the other phases. The pivot is loaded in the cycle before start, and its clock
+  // stops in the start cycle, so the operand holds it until the root runs.
+  always_ff @(posedge clk_data) begin
+    operand <= (state == IDLE) ? {1'b0, pivot} : {operand[27:0], 4'b0000};
+    recip <= (state == SETUP) ? 28'd0 : {recip[25:0], digit};
     case (state)
       IDLE: begin
-        if (start) begin
-          operand <= {1'b0, pivot};
-          rest <= '0;
-          root <= '0;
-        end
+        rest <= '0;
+        root <= '0;
       end
       ROOT: begin
-        operand <= {operand[27:0], 4'b0000};
         rest <= left[17:0];
         root <= {root[13:0], digit};
       end
       SETUP: begin
         rest <= 18'd8;
-        recip <= '0;
       end
       DIVIDE: begin
         rest <= left[17:0];
-        recip <= {recip[25:0], digit};
       end
     endcase
   end

@@ -14,7 +14,7 @@ module cfe_solver_seq (
   output logic       gram_factor,
   output logic       factor_begin,
   output logic       step_normalise,
-  output logic       step_base,
+  output logic       step_base,       // registered copy of the base phase, which steers the shifters
   output logic [2:0] base_index,
   output logic       step_drop,
   output logic       finish,
@@ -29,6 +29,7 @@ module cfe_solver_seq (
   output logic [1:0] sign_re,
   output logic [1:0] sign_im,
   output logic       first,
+  output logic       first_im,
   output logic [2:0] preset,
   output logic       last,
   output logic [3:0] wb_kind,
@@ -395,6 +396,7 @@ module cfe_solver_seq (
   logic [1:0] last_part;
   logic [1:0] plus_re;
   logic [1:0] plus_im;
+  logic       start_im;                // first part of a term that adds to the imaginary sum
 
   always_comb begin
     last_part = 2'd0;
@@ -402,24 +404,26 @@ module cfe_solver_seq (
     b_form = F_RE;
     plus_re = 2'b00;
     plus_im = 2'b00;
+    start_im = 1'b0;
     case (kind)
       K_CMUL, K_CMULC, K_CCMUL: begin
         last_part = 2'd2;
+        start_im = (part == 2'd0);
         case (part)
           2'd0: begin
-            a_form = F_SUM;
+            a_form = (kind == K_CCMUL) ? F_DIFF : F_SUM;
             b_form = F_RE;
-            plus_re = 2'b10;
+            plus_re = (kind == K_CCMUL) ? 2'b11 : 2'b10;
             plus_im = (kind == K_CCMUL) ? 2'b11 : 2'b10;
           end
           2'd1: begin
             a_form = F_RE;
-            b_form = (kind == K_CMUL) ? F_DIFF : F_SUM;
+            b_form = (kind == K_CMULC) ? F_SUM : F_DIFF;
             plus_im = (kind == K_CMULC) ? 2'b11 : 2'b10;
           end
           default: begin
             a_form = F_IM;
-            b_form = (kind == K_CMUL) ? F_SUM : F_DIFF;
+            b_form = (kind == K_CMULC) ? F_DIFF : F_SUM;
             plus_re = (kind == K_CMUL) ? 2'b11 : 2'b10;
           end
         endcase
@@ -429,12 +433,14 @@ module cfe_solver_seq (
         a_form = part[0] ? F_IM : F_RE;
         plus_re = part[0] ? 2'b00 : 2'b10;
         plus_im = part[0] ? {1'b1, kind == K_RMULAC} : 2'b00;
+        start_im = part[0];
       end
       K_RMULB: begin
         last_part = 2'd1;
         b_form = part[0] ? F_IM : F_RE;
         plus_re = part[0] ? 2'b00 : 2'b10;
         plus_im = part[0] ? 2'b10 : 2'b00;
+        start_im = part[0];
       end
       K_REDOT: begin
         last_part = 2'd1;
@@ -455,6 +461,7 @@ module cfe_solver_seq (
   assign sign_re = {plus_re[1], plus_re[0] ^ (negate & plus_re[1])};
   assign sign_im = {plus_im[1], plus_im[0] ^ (negate & plus_im[1])};
   assign first = (term == 4'd0) && (part == 2'd0);
+  assign first_im = (term == 4'd0) && start_im;
   assign last = (term == last_term) && (part == last_part);
 
   // SEQUENCE
@@ -478,8 +485,10 @@ module cfe_solver_seq (
       component <= 1'b0;
       mode <= 1'b0;
       gram_factor <= 1'b0;
+      step_base <= 1'b0;
     end else if (abort) begin
       phase <= IDLE;
+      step_base <= 1'b0;
     end else begin
       if (issue) begin
         if (part == last_part) begin
@@ -525,12 +534,14 @@ module cfe_solver_seq (
         LOAD_WAIT: begin
           if (pipe_idle) begin
             phase <= BASE;
+            step_base <= 1'b1;
             row <= '0;
           end
         end
         BASE: begin
           if (row == last_index) begin
             phase <= PIVOT;
+            step_base <= 1'b0;
             column <= '0;
             tail <= 1'b0;
           end else begin
@@ -705,7 +716,6 @@ module cfe_solver_seq (
   assign busy = (phase != IDLE);
   assign factor_begin = (phase == IDLE && solve_start) || (phase == SOLVE_WAIT && pipe_idle);
   assign step_normalise = (phase == NORMALISE);
-  assign step_base = (phase == BASE);
   assign base_index = row;
   assign step_drop = (phase == MANT_WAIT) && pipe_idle && !pass;
   assign finish = (phase == FINISH) && pipe_idle && !abort;

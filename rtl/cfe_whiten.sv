@@ -195,7 +195,7 @@ module cfe_whiten (
   logic [5:0] out_shift;
   logic       use_symbol_shift;
   logic signed [ACC_BITS-1:0] round_bias;   // half of the output step
-  logic [15:0] phase_step;
+  logic signed [7:0] phase_step;      // units of 4
 
   function automatic logic [5:0] padded_shift(input logic signed [7:0] total);
     if (total < -8'sd8)
@@ -221,15 +221,18 @@ module cfe_whiten (
 
   assign config_enable = pass_start || sweep_start || use_symbol_shift;
 
-  logic [15:0] phase_step_next;
+  logic signed [7:0] phase_step_next;
 
-  assign phase_step_next = config_enable ? 16'($signed(7'(ctx_hyp) - 7'sd32) * 16'sd12) : phase_step;
+  // The step of (ctx_hyp - 32) * 12 is a multiple of 4, so it is held in units
+  // of 4 and the symbol phase, which moves by twice the step, in units of 8.
+  assign phase_step_next = config_enable ? 8'($signed(7'(ctx_hyp) - 7'sd32) * 8'sd3) : phase_step;
 
   always_ff @(posedge config_clk) begin
     out_shift <= pass_start ? tap_shift : symbol_shift;
-    round_bias <= half_of(pass_start ? tap_shift : symbol_shift);
     phase_step <= phase_step_next;
   end
+
+  assign round_bias = half_of(out_shift);
 
   // PHASOR
   // A read granted in cycle t returns in t+4, and phases p0, p1, p0, p1 of the
@@ -237,8 +240,9 @@ module cfe_whiten (
   // registers five cycles after it is loaded, so every phase is loaded one
   // cycle ahead, from the next values of since_grant and symbol_phase. This is
   // exact because the whitening read is never refused.
-  logic [15:0] symbol_phase;
-  logic [15:0] symbol_phase_next;
+  logic [12:0] symbol_phase;     // units of 8
+  logic [12:0] symbol_phase_next;
+  logic [13:0] load_quarters;
   logic [1:0]  since_grant_next;
   logic [15:0] load_phase;
 
@@ -254,8 +258,10 @@ module cfe_whiten (
 
   assign phase_enable = pass_start || sweep_start || (since_grant == 2'd3);
   assign symbol_phase_next = !phase_enable ? symbol_phase
-                           : (pass_start || sweep_start) ? 16'd0 : symbol_phase + {phase_step[14:0], 1'b0};
-  assign load_phase = since_grant_next[0] ? symbol_phase_next + phase_step_next : symbol_phase_next;
+                           : (pass_start || sweep_start) ? 13'd0 : symbol_phase + 13'(phase_step);
+  assign load_quarters = since_grant_next[0] ? {symbol_phase_next, 1'b0} + 14'(phase_step_next)
+                                             : {symbol_phase_next, 1'b0};
+  assign load_phase = {load_quarters, 2'b00};
 
   always_ff @(posedge phase_clk) begin
     symbol_phase <= symbol_phase_next;
@@ -355,16 +361,13 @@ module cfe_whiten (
   end
 
   // CARRY-SAVE TREES
-  // Full-adder levels take the rows of a sum down to two, so every product has
-  // a single carry-propagate adder. Carries out of the top bit are dropped, as
-  // in the two's complement sum.
-  function automatic logic [1:0][28:0] reduce_filter(input logic [7:0][28:0] rows);
-    logic [28:0] x;
-    logic [28:0] y;
-    logic [28:0] z;
-    int count;
+  // Full-adder levels take the rows of a product down to two. Carries out of
+  // the top bit are dropped, as in the two's complement sum.
+  function automatic logic [1:0][29:0] reduce_rows(input logic [8:0][29:0] rows, input int count);
+    logic [29:0] x;
+    logic [29:0] y;
+    logic [29:0] z;
     int next;
-    count = 8;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
@@ -381,34 +384,89 @@ module cfe_whiten (
       end
       count = next;
     end
-    reduce_filter = {rows[1], rows[0]};
+    reduce_rows = {rows[1], rows[0]};
   endfunction
 
-  // A row is the 17-bit signed multiple of a. Its top bit is inverted in
-  // place of the sign extension, which adds 2^16 to the row, and the sum of
-  // those offsets is taken back by FILTER_SIGNS in the last row.
-  localparam logic [28:0] FILTER_SIGNS = 29'h0AAB0000;     // -(2^16 + 2^18 + ... + 2^28)
+  // A row is a signed multiple of a with its top bit inverted in place of
+  // the sign extension, which adds a power of two to the row. The sum of
+  // those offsets is taken back by a constant in the last row, which also
+  // holds the +1 of every negated row.
+  localparam logic [29:0] FILTER_SIGNS = 30'h0AAB0000;     // -(2^16 + 2^18 + ... + 2^28), 29 bits
+  localparam logic [29:0] WIDE_SIGNS = 30'h15560000;       // -(2^17 + 2^19 + ... + 2^29)
+  localparam logic [29:0] COMMON_BIAS = 30'h0AAAC000;      // 2^29 - (2^14 + 2^16 + ... + 2^28)
 
+  // Unit C, 16 x 13 bits
   function automatic logic signed [28:0] filter_product(input logic signed [15:0] a, input logic signed [12:0] b,
                                                        input logic negate);
     logic [14:0]      window;
     logic [2:0]       digit;
     logic [16:0]      part;
-    logic [28:0]      low;
-    logic [7:0][28:0] rows;
-    logic [1:0][28:0] reduced;
+    logic [8:0][29:0] rows;
+    logic [1:0][29:0] reduced;
     window = {b[12], b, 1'b0};
-    low = FILTER_SIGNS;
+    rows = '0;
+    rows[7] = FILTER_SIGNS;
     for (int i = 0; i < 7; i++) begin
       digit = booth_digit(window[2 * i +: 3], negate);
       part = digit[0] ? 17'(a) : (digit[1] ? 17'(a) << 1 : 17'd0);
       part = part ^ {17{digit[2]}};
-      rows[i] = 29'({!part[16], part[15:0]}) << (2 * i);
-      low[2 * i] = digit[2];
+      rows[i] = 30'({!part[16], part[15:0]}) << (2 * i);
+      rows[7][2 * i] = digit[2];
     end
-    rows[7] = low;
-    reduced = reduce_filter(rows);
-    filter_product = reduced[0] + reduced[1];
+    reduced = reduce_rows(rows, 8);
+    filter_product = 29'(reduced[0] + reduced[1]);
+  endfunction
+
+  // COMPLEX PRODUCTS
+  // Units A and B form m v from three real products: common = m_re (v_re +
+  // v_im), re = common - v_im (m_re + m_im) and im = common + v_re (m_im -
+  // m_re). The filter sums are formed ahead of the operand registers. The
+  // sample sum is formed in the product cycle, so the common product recodes
+  // m_re instead, and it is registered in carry-save form to keep the two
+  // adders off one path.
+  function automatic logic signed [29:0] wide_product(input logic signed [16:0] a, input logic signed [12:0] b,
+                                                     input logic negate);
+    logic [14:0]      window;
+    logic [2:0]       digit;
+    logic [17:0]      part;
+    logic [8:0][29:0] rows;
+    logic [1:0][29:0] reduced;
+    window = {b[12], b, 1'b0};
+    rows = '0;
+    rows[7] = WIDE_SIGNS;
+    for (int i = 0; i < 7; i++) begin
+      digit = booth_digit(window[2 * i +: 3], negate);
+      part = digit[0] ? 18'(a) : (digit[1] ? 18'(a) << 1 : 18'd0);
+      part = part ^ {18{digit[2]}};
+      rows[i] = 30'({!part[17], part[16:0]}) << (2 * i);
+      rows[7][2 * i] = digit[2];
+    end
+    reduced = reduce_rows(rows, 8);
+    wide_product = reduced[0] + reduced[1];
+  endfunction
+
+  // Every row of the common product is positive, and COMMON_BIAS makes the
+  // two outputs add up to the product plus 2^29 with no carry out of bit 29.
+  // The +1 of the last digit has the weight of the lowest bias bit, so the
+  // two are added in place.
+  function automatic logic [1:0][29:0] common_product(input logic signed [15:0] m, input logic signed [13:0] x);
+    logic [16:0]      window;
+    logic [2:0]       digit;
+    logic [14:0]      part;
+    logic [8:0][29:0] rows;
+    window = {m, 1'b0};
+    rows[8] = COMMON_BIAS;
+    for (int i = 0; i < 8; i++) begin
+      digit = booth_digit(window[2 * i +: 3], 1'b0);
+      part = digit[0] ? 15'(x) : (digit[1] ? 15'(x) << 1 : 15'd0);
+      part = part ^ {15{digit[2]}};
+      rows[i] = 30'({!part[14], part[13:0]}) << (2 * i);
+      if (i < 7)
+        rows[8][2 * i] = digit[2];
+      else
+        rows[8][16:14] = {digit[2], !digit[2], !digit[2]};
+    end
+    common_product = reduce_rows(rows, 9);
   endfunction
 
   // DEROTATION
@@ -540,10 +598,8 @@ module cfe_whiten (
       column_re[b] = '0;
       column_im[b] = '0;
       for (int l = 0; l < 5; l++) begin
-        if (tap_number == 3'(l)) begin
-          column_re[b] = chan_flat[36 * (5 * b + l) + 18 +: 18];
-          column_im[b] = chan_flat[36 * (5 * b + l) +: 18];
-        end
+        column_re[b] |= chan_flat[36 * (5 * b + l) + 18 +: 18] & {18{tap_number == 3'(l)}};
+        column_im[b] |= chan_flat[36 * (5 * b + l) +: 18] & {18{tap_number == 3'(l)}};
       end
       high_re[b] = 13'($signed(column_re[b][17:12]));
       high_im[b] = 13'($signed(column_im[b][17:12]));
@@ -778,8 +834,8 @@ module cfe_whiten (
       c_next_base = derot_branch[0] ? BASE_ACC : BASE_HALF;
       c_next_final = derot_branch[0];
     end
-    c_next_m_first = m_re[1][c_column];
-    c_next_m_second = m_im[1][c_column];
+    c_next_m_first = (m_re[1][0] & {16{!c_column[0]}}) | (m_re[1][1] & {16{c_column[0]}});
+    c_next_m_second = (m_im[1][0] & {16{!c_column[0]}}) | (m_im[1][1] & {16{c_column[0]}});
     c_next_negate = !c_next_imag;
     if (c_next_imag) begin
       c_early_v_first = c_source_im;
@@ -799,11 +855,13 @@ module cfe_whiten (
 
   // OPERAND REGISTERS
   logic signed [15:0] a_m_re;
-  logic signed [15:0] a_m_im;
+  logic signed [16:0] a_m_sum;
+  logic signed [16:0] a_m_difference;
   logic signed [12:0] a_v_re;
   logic signed [12:0] a_v_im;
   logic signed [15:0] b_m_re;
-  logic signed [15:0] b_m_im;
+  logic signed [16:0] b_m_sum;
+  logic signed [16:0] b_m_difference;
   logic signed [12:0] b_v_re;
   logic signed [12:0] b_v_im;
   logic signed [15:0] c_m_first;
@@ -823,11 +881,13 @@ module cfe_whiten (
 
   always_ff @(posedge operand_clk) begin
     a_m_re <= a_next_m_re;
-    a_m_im <= a_next_m_im;
+    a_m_sum <= 17'(a_next_m_re) + 17'(a_next_m_im);
+    a_m_difference <= 17'(a_next_m_im) - 17'(a_next_m_re);
     a_v_re <= a_next_v_re;
     a_v_im <= a_next_v_im;
     b_m_re <= b_next_m_re;
-    b_m_im <= b_next_m_im;
+    b_m_sum <= 17'(b_next_m_re) + 17'(b_next_m_im);
+    b_m_difference <= 17'(b_next_m_im) - 17'(b_next_m_re);
     b_v_re <= b_next_v_re;
     b_v_im <= b_next_v_im;
     c_m_first <= c_next_m_first;
@@ -839,11 +899,11 @@ module cfe_whiten (
 
   // MAC CONTROL
   // A load is followed by a product cycle and then a sum cycle. Every sum
-  // cycle adds two operands only, because the rounding half is folded into
-  // the start of each sum. A symbol sum starts from the half. A tap sum
-  // starts from the half shifted down 12 bits, and its low 12 bits fill the
-  // zero bits left by the shift of the high-part sum. A finished sum stays
-  // in its register for one cycle, in which it is rounded.
+  // cycle adds the products to a single start, because the rounding half is
+  // folded into the start of each sum. A symbol sum starts from the half. A
+  // tap sum starts from the half shifted down 12 bits, and its low 12 bits
+  // fill the zero bits left by the shift of the high-part sum. A finished sum
+  // stays in its register for one cycle, in which it is rounded.
   logic       product_valid;
   logic       sum_valid;
   logic [1:0] a_product_base;
@@ -923,16 +983,13 @@ module cfe_whiten (
   end
 
   // PRODUCTS
-  // Each real product has its own register, and the two of a complex part
-  // are added in the sum cycle.
-  logic signed [28:0] a_re_first;
-  logic signed [28:0] a_re_second;
-  logic signed [28:0] a_im_first;
-  logic signed [28:0] a_im_second;
-  logic signed [28:0] b_re_first;
-  logic signed [28:0] b_re_second;
-  logic signed [28:0] b_im_first;
-  logic signed [28:0] b_im_second;
+  // The products of a part are added in the sum cycle.
+  logic [1:0][29:0]   a_common;     // carry-save, plus 2^29
+  logic signed [29:0] a_re_other;
+  logic signed [29:0] a_im_other;
+  logic [1:0][29:0]   b_common;
+  logic signed [29:0] b_re_other;
+  logic signed [29:0] b_im_other;
   logic signed [28:0] c_first;
   logic signed [28:0] c_second;
   logic product_clk;
@@ -945,14 +1002,12 @@ module cfe_whiten (
   );
 
   always_ff @(posedge product_clk) begin
-    a_re_first <= filter_product(a_m_re, a_v_re, 1'b0);
-    a_re_second <= filter_product(a_m_im, a_v_im, 1'b1);
-    a_im_first <= filter_product(a_m_re, a_v_im, 1'b0);
-    a_im_second <= filter_product(a_m_im, a_v_re, 1'b0);
-    b_re_first <= filter_product(b_m_re, b_v_re, 1'b0);
-    b_re_second <= filter_product(b_m_im, b_v_im, 1'b1);
-    b_im_first <= filter_product(b_m_re, b_v_im, 1'b0);
-    b_im_second <= filter_product(b_m_im, b_v_re, 1'b0);
+    a_common <= common_product(a_m_re, 14'(a_v_re) + 14'(a_v_im));
+    a_re_other <= wide_product(a_m_sum, a_v_im, 1'b1);
+    a_im_other <= wide_product(a_m_difference, a_v_re, 1'b0);
+    b_common <= common_product(b_m_re, 14'(b_v_re) + 14'(b_v_im));
+    b_re_other <= wide_product(b_m_sum, b_v_im, 1'b1);
+    b_im_other <= wide_product(b_m_difference, b_v_re, 1'b0);
     c_first <= filter_product(c_m_first, c_v_first, 1'b0);
     c_second <= filter_product(c_m_second, c_v_second, c_negate);
   end
@@ -1008,10 +1063,21 @@ module cfe_whiten (
   assign c_start = (ACC_BITS'($signed(cov_bases[63:32])) & {ACC_BITS{take_base}}) | (c_acc & {ACC_BITS{take_acc}});
   assign cov_sums = {a_acc_im[31:0], a_acc_re[31:0], c_acc[31:0], b_acc_im[31:0]};
 
-  assign a_sum_re = base_of(a_start_re, a_sum_base, round_bias) + ACC_BITS'(a_re_first) + ACC_BITS'(a_re_second);
-  assign a_sum_im = base_of(a_start_im, a_sum_base, round_bias) + ACC_BITS'(a_im_first) + ACC_BITS'(a_im_second);
-  assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_re_first) + ACC_BITS'(b_re_second);
-  assign b_sum_im = base_of(b_start_im, b_sum_base, round_bias) + ACC_BITS'(b_im_first) + ACC_BITS'(b_im_second);
+  // The other product enters with its sign bit inverted and the bits above it
+  // set, which is its value less 2^29 and takes back the bias of the common
+  // product.
+  function automatic logic [ACC_BITS-1:0] less_bias(input logic [29:0] product);
+    less_bias = {{(ACC_BITS - 30){1'b1}}, !product[29], product[28:0]};
+  endfunction
+
+  assign a_sum_re = base_of(a_start_re, a_sum_base, round_bias) + ACC_BITS'(a_common[0]) + ACC_BITS'(a_common[1])
+                  + less_bias(a_re_other);
+  assign a_sum_im = base_of(a_start_im, a_sum_base, round_bias) + ACC_BITS'(a_common[0]) + ACC_BITS'(a_common[1])
+                  + less_bias(a_im_other);
+  assign b_sum_re = base_of(b_acc_re, b_sum_base, round_bias) + ACC_BITS'(b_common[0]) + ACC_BITS'(b_common[1])
+                  + less_bias(b_re_other);
+  assign b_sum_im = base_of(b_start_im, b_sum_base, round_bias) + ACC_BITS'(b_common[0]) + ACC_BITS'(b_common[1])
+                  + less_bias(b_im_other);
   assign c_sum = base_of(c_start, c_sum_base, round_bias) + ACC_BITS'(c_first) + ACC_BITS'(c_second);
 
   logic acc_clk;

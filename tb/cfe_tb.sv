@@ -192,6 +192,7 @@ module cfe_tb;
       7: return "decision_errors";
       8: return "coloured";
       9: return "gram_kept";
+      10: return "psk8_tie";
       default: return "";
     endcase
   endfunction
@@ -292,6 +293,8 @@ module cfe_tb;
 
   // decision faults, by pass
   bit b_silent [MAX_BURSTS][2];
+  int b_hold [MAX_BURSTS][2];        // cycles from the end of the pass to its first decision beat
+  int b_returned [MAX_BURSTS][2];    // decision beats taken with the burst's tag
   int b_last_at [MAX_BURSTS][2];
   int b_extra [MAX_BURSTS][2];
   int b_wrong_pass_at [MAX_BURSTS][2];
@@ -327,6 +330,8 @@ module cfe_tb;
     b_free_at[id] = 0;
     for (int p = 0; p < 2; p++) begin
       b_silent[id][p] = 0;
+      b_hold[id][p] = 0;
+      b_returned[id][p] = 0;
       b_last_at[id][p] = DECISION_BEATS - 1;
       b_extra[id][p] = 0;
       b_wrong_pass_at[id][p] = -1;
@@ -469,8 +474,8 @@ module cfe_tb;
   logic decision_valid_next = 1'b0;
   logic [20:0] decision_next = '0;
 
-  function automatic void push_decision(logic [15:0] data, logic last, int pass, int tag);
-    longint due = cycle + longint'($urandom_range(decision_delay_max, decision_delay_min));
+  function automatic void push_decision(logic [15:0] data, logic last, int pass, int tag, int hold = 0);
+    longint due = cycle + longint'(hold) + longint'($urandom_range(decision_delay_max, decision_delay_min));
     if (due <= decision_last_due) due = decision_last_due + 1;
     decision_last_due = due;
     decision_queue.push_back({2'(tag), 2'(pass), last, data});
@@ -490,16 +495,31 @@ module cfe_tb;
     decision_due = kept_due;
   endfunction
 
+  // Beats of a held pass wait until its stream has ended
+  logic [20:0] held_decisions[$];
+
+  function automatic void queue_decision(int id, logic [15:0] data, logic last, int pass, int tag);
+    if (b_hold[id][pass] > 0) held_decisions.push_back({2'(tag), 2'(pass), last, data});
+    else push_decision(data, last, pass, tag);
+  endfunction
+
+  function automatic void release_held(int hold);
+    foreach (held_decisions[i])
+      push_decision(held_decisions[i][15:0], held_decisions[i][16], int'(held_decisions[i][18:17]),
+                    int'(held_decisions[i][20:19]), hold);
+    held_decisions.delete();
+  endfunction
+
   function automatic void answer(int id, int pass, int beat);
     int tag = b_tag[id];
     if (b_silent[id][pass]) return;
-    if (beat == b_wrong_pass_at[id][pass]) push_decision(16'($urandom()), 1'b1, pass == 0 ? 1 : 2, tag);
+    if (beat == b_wrong_pass_at[id][pass]) queue_decision(id, 16'($urandom()), 1'b1, pass == 0 ? 1 : 2, tag);
     if (beat == b_wrong_tag_at[id][pass])
       for (int k = 0; k < b_wrong_tag_count[id][pass]; k++)
-        push_decision(16'($urandom()), 1'b1, pass, tag + b_wrong_tag_delta[id][pass]);
-    push_decision(case_decisions(b_case[id], pass, beat), beat == b_last_at[id][pass], pass, tag);
+        queue_decision(id, 16'($urandom()), 1'b1, pass, tag + b_wrong_tag_delta[id][pass]);
+    queue_decision(id, case_decisions(b_case[id], pass, beat), beat == b_last_at[id][pass], pass, tag);
     if (beat == DECISION_BEATS - 1)
-      for (int k = 0; k < b_extra[id][pass]; k++) push_decision(16'($urandom()), 1'($urandom()), pass, tag);
+      for (int k = 0; k < b_extra[id][pass]; k++) queue_decision(id, 16'($urandom()), 1'($urandom()), pass, tag);
   endfunction
 
   function automatic bit start_burst();
@@ -553,6 +573,11 @@ module cfe_tb;
     if (b_exact[id][pass] && eq_vec_data !== want)
       fail($sformatf("%s pass %0d beat %0d: eq_vec_data %016h, case file %016h", burst_label(id), pass, index,
                      eq_vec_data, want));
+    // No pass may start while the window of the pass before is still open
+    if (index == 0 && pass > 0 && (b_silent[id][pass-1] || b_hold[id][pass-1] > 0) &&
+        b_returned[id][pass-1] < DECISION_BEATS)
+      fail($sformatf("%s: pass %0d started after %0d of the %0d decision beats of pass %0d", burst_label(id), pass,
+                     b_returned[id][pass-1], DECISION_BEATS, pass - 1));
     if (b_quiet[id]) begin
       b_after_quiet[id]++;
       if (b_after_quiet[id] > 1)
@@ -560,6 +585,7 @@ module cfe_tb;
     end
     if (pass < 2 && index >= TAPS && (index - TAPS) % 4 == 3 && (index - TAPS) / 4 < DECISION_BEATS)
       answer(id, pass, (index - TAPS) / 4);
+    if (pass < 2 && index == PASS_BEATS - 1 && b_hold[id][pass] > 0) release_held(b_hold[id][pass]);
     b_progress[id]++;
     if (b_progress[id] == b_stall_at[id]) ready_hold = 1;
     if (b_progress[id] == 3 * PASS_BEATS) begin
@@ -586,7 +612,11 @@ module cfe_tb;
       vector_held = eq_vec_valid === 1'b1 && !eq_vec_ready;
       vector_offer = {eq_vec_data, eq_vec_tap, eq_vec_last, eq_vec_pass, eq_vec_tag};
 
-      if (eq_dec_valid && eq_dec_ready) decisions_sent++;
+      if (eq_dec_valid && eq_dec_ready) begin
+        decisions_sent++;
+        if (current >= 0 && eq_dec_pass < 2 && eq_dec_tag == 2'(b_tag[current]))
+          b_returned[current][int'(eq_dec_pass)]++;
+      end
       if (!eq_dec_valid || eq_dec_ready) begin
         if (decision_queue.size() > 0 && decision_due[0] <= cycle) begin
           decision_next = decision_queue.pop_front();
@@ -625,6 +655,7 @@ module cfe_tb;
       next_tag = 0;
       decision_queue.delete();
       decision_due.delete();
+      held_decisions.delete();
       decision_valid_next = 1'b0;
       eq_dec_valid = 1'b0;
       #0.5;
@@ -1036,6 +1067,7 @@ module cfe_tb;
   task automatic test_decisions();
     int mixed;
     int short_burst;
+    int late;
     int free_tag;
     logic [31:0] value;
     limit_cycles = 70000;
@@ -1043,6 +1075,7 @@ module cfe_tb;
     decision_delay_max = 9;
     mixed = new_burst(case_index("psk8_nominal"), 0);
     short_burst = new_burst(case_index("gmsk_nominal"), 1);
+    late = new_burst(case_index("psk8_edge_high"), 2);
 
     // beats with no window open
     inject_decision(16'h1234, 1'b1, 0, 0);
@@ -1095,20 +1128,42 @@ module cfe_tb;
     expect_reg(ADDR_STATUS, DEC_DISCARD | DEC_SHORT | BURST_DONE | WDOG_ABORT, DEC_DISCARD | DEC_SHORT | BURST_DONE,
                $sformatf("STATUS after %s", burst_label(short_burst)));
     expect_reg(ADDR_BURST_COUNT, '1, 32'd2, "decision faults");
+
+    // decisions held back until long after each pass has been streamed
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_DISCARD_COUNT, 32'h0);
+    b_hold[late][0] = 2000;
+    b_hold[late][1] = 2000;
+    start_config(b_case[late]);
+    send_and_wait(late);
+    wait_progress(late, 2 * PASS_BEATS);
+    expect_reg(ADDR_STATE, BUSY, BUSY, $sformatf("STATE while %s waits for decisions", burst_label(late)));
+    expect_reg(ADDR_STATUS, BURST_DONE, 32'h0, $sformatf("STATUS while %s waits for decisions", burst_label(late)));
+    expect_reg(ADDR_BURST_COUNT, '1, 32'd2, $sformatf("BURST_COUNT while %s waits for decisions", burst_label(late)));
+    if (b_returned[late][1] >= DECISION_BEATS)
+      fail($sformatf("%s: the held decisions came back before the registers were read", burst_label(late)));
+    wait_finished(late);
+    check_result(late, 1'b1);
+    expect_reg(ADDR_DISCARD_COUNT, '1, 32'd0, $sformatf("DISCARD_COUNT after %s", burst_label(late)));
+    expect_reg(ADDR_STATUS, '1, BURST_DONE, $sformatf("STATUS after %s", burst_label(late)));
+    expect_reg(ADDR_BURST_COUNT, '1, 32'd3, "held decisions");
   endtask
 
   task automatic test_watchdog();
     int first;
     int stuck;
+    int mute;
     int after;
     longint latency;
+    longint duration;
     longint limit;
     longint taken;
     bit offered;
     logic [31:0] value;
-    limit_cycles = 70000;
+    limit_cycles = 90000;
     first = new_burst(case_index("gmsk_edge_low"), 0);
     stuck = new_burst(case_index("gmsk_nominal"), 1);
+    mute = new_burst(case_index("gmsk_nominal"), 3);
     after = new_burst(case_index("psk8_nominal"), 2);
 
     start_config(b_case[first]);
@@ -1116,6 +1171,7 @@ module cfe_tb;
     wait_finished(first);
     check_result(first, 1'b1);
     latency = b_first_beat_at[first] - b_complete_at[first];
+    duration = b_done_at[first] - b_complete_at[first];
 
     // stall the vector link in pass 0 and never return a decision
     limit = latency + 600;
@@ -1145,6 +1201,37 @@ module cfe_tb;
     if (eq_vec_valid !== 1'b0) fail("eq_vec_valid high after the aborted burst's held beat was taken");
     close_aborted(stuck);
     expect_reg(ADDR_STATE, '1, 32'h0, "STATE after the abort");
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+
+    // a free vector link and no decision at all
+    // The limit is well above a whole burst, so a pass 0 that did not wait for its window would finish.
+    limit = duration + 1500;
+    write_reg(ADDR_WATCHDOG, 32'(limit));
+    b_silent[mute][0] = 1;
+    b_silent[mute][1] = 1;
+    b_cut_ok[mute] = 1;
+    send_and_wait(mute);
+    taken = b_complete_at[mute];
+    wait_progress(mute, PASS_BEATS);
+    wait_until(taken + limit - 200);
+    if (b_progress[mute] != PASS_BEATS || eq_vec_valid !== 1'b0)
+      fail($sformatf("%s: expected the vector link idle after pass 0, saw %0d beats and eq_vec_valid %b",
+                     burst_label(mute), b_progress[mute], eq_vec_valid));
+    expect_reg(ADDR_STATUS, '1, 32'h0, $sformatf("STATUS while %s waits for decisions", burst_label(mute)));
+    expect_reg(ADDR_STATE, BUSY, BUSY, $sformatf("STATE while %s waits for decisions", burst_label(mute)));
+    wait_until(taken + limit + 100);
+    expect_reg(ADDR_STATUS, '1, WDOG_ABORT, $sformatf("STATUS after %s", burst_label(mute)));
+    expect_reg(ADDR_STATE, '1, 32'h0, $sformatf("STATE after %s", burst_label(mute)));
+    expect_reg(ADDR_BURST_COUNT, '1, 32'd1, $sformatf("BURST_COUNT after %s", burst_label(mute)));
+    check_result(first, 1'b1);
+    if (b_progress[mute] != PASS_BEATS) fail($sformatf("%s: %0d beats, expected pass 0 alone", burst_label(mute),
+                                                       b_progress[mute]));
+    close_aborted(mute);
+
+    // the aborted burst's window is closed
+    inject_decision(16'h3C3C, 1'b1, 0, b_tag[mute]);
+    wait_cycles(20);
+    expect_reg(ADDR_DISCARD_COUNT, '1, 32'h1, "decision beat after the abort");
     write_reg(ADDR_WATCHDOG, WATCHDOG_RESET);
     write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
     write_reg(ADDR_DISCARD_COUNT, 32'h0);
@@ -1156,7 +1243,7 @@ module cfe_tb;
     b_wrong_tag_delta[after][0] = 3;
     send_and_wait(after);
     wait_finished(after);
-    if (b_tag[after] != (b_tag[stuck] + 1) % 4) fail("tag after the aborted burst");
+    if (b_tag[after] != (b_tag[mute] + 1) % 4) fail("tag after the aborted burst");
     check_result(after, 1'b1);
     expect_reg(ADDR_DISCARD_COUNT, '1, 32'd2, "stale decision beats");
     read_reg(ADDR_STATUS, value);

@@ -24,11 +24,13 @@ clocks are open, `rtl` and `electrical` fail only because nothing fails under th
   names another run or commit, and `runs/signoff.csv` is its record.
 - Route-13 (`runs/route-13.rst`): SIGNOFF FAIL on d74a925, with `rtl` and `clocks` failing.
 
-The main branch has moved on since route-14 by the flow fixes of 4ffa915 and 55b82bb (the burst read
-register joins the early launch clock; registers on port paths keep their clock), which have not been run.
-The area work after route-14 is on branch `area-next`, not on the main branch: it reaches 90,090 logic cells
-at synthesis with the bench, coverage and mutants passing, but `make ci`'s placement checks fail on it
-(cells without a supply connection in one row, PSM-0069), so it waits for that fix.
+The main branch has moved on since route-14 and has not been routed: the flow fixes of 4ffa915 and 55b82bb
+(the burst read register joins the early launch clock; registers on port paths keep their clock), the area
+work of 2a8ef88 (90,090 logic cells at synthesis against route-14's 104,566), two bench tests, and the
+floorplan fix of 5b74558: rows now stop 1 um short of the keep-out. On 2a8ef88 the keep-out's lower edge
+fell on a VDD followpin, which pdngen leaves out under the keep-out's Metal1 obstruction, and `make ci`
+failed at placement with 42 cells that had no supply (PSM-0069). Placement and its checks pass in every
+mode with the fix.
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -38,16 +40,21 @@ at synthesis with the bench, coverage and mutants passing, but `make ci`'s place
   route-11's size check (`runs/synth-area.rst`).
 - 4ba47db: register names for route-13's `rtl` check (packed stage registers in the whitening lookup, no
   lane product register that the sign rows fix at one).
+- c5e4f80, 13fef09 and 2a8ef88: further cuts for route-13's size check in the solver (one pipeline stage fewer,
+  radix-8 Booth and a Dadda tree), whitening (three real products per complex product), lanes and
+  re-estimation, and the equalizer port,
+  with the units that have over 4 ns of slack mapped for area in synthesis.
 
-The bench, coverage and mutants pass on each, with the tests added for surviving mutants on `integ5`.
+The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
+a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-14 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-14; again on 2a8ef88 |
 | line and branch coverage | 90% | passes; 98.3% lines, 97.3% branches on d74a925 (`runs/synth-area.rst`) | signoff `coverage`, run route-14 |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac`) | signoff `mutants`, run route-14 |
-| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32) | signoff `goals`, run route-14 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 104,566 at two lanes; 90,090 on branch `area-next`, not yet routed | signoff `size`, run route-14; `make synth` on 2a8ef88 |
+| burst cycles minus 300 per search round | at most 3,300 | 3,035 (12,635 - 300 x 32); 2,995 on 2a8ef88's bench | signoff `goals`, run route-14 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 104,566 at two lanes; 90,090 on 2a8ef88, not yet routed | signoff `size`, run route-14; `make synth` on 2a8ef88 |
 | die, core | outline 3:2 | die 3,067.68 x 2,044.98 um (6.27 mm2, 3:2), core 3,027.36 x 1,999.62 um (6.05 mm2) | signoff figures, run route-14 |
 | utilization outside the keep-out and halos | 53% planned | 48.1% | `check-utilization`, run route-14 |
 | setup slack, slow | not negative | -0.362 ns in `func` and in `mbist`, solver `widest` from its accumulator, 55 endpoints, -6.22 ns in all (route-13: -0.517 ns, 88 endpoints, -16.86 ns) | signoff `slack`, run route-14 |
@@ -71,18 +78,20 @@ Each figure names the run or commit it comes from. `runs/` has the run table and
 
 Open items, each listed in `signoff/pending` where a check judges it:
 
-- Size. Route-14 was routed at 104,566 logic cells. Branch `area-next` (2a8ef88) is at 90,090 at synthesis,
-  with the whitening unit at +1.29 ns and every other unit at +1.38 ns or better at the slow corner; it
-  fails `make ci` at placement (PSM-0069) and needs a route. Its shared memory address and write data
-  registers were taken out again (2a8ef88): their BIST copies sat behind a clock gate that `func` holds
-  off, which left 1,080 endpoints unconstrained.
+- Size. Route-14 was routed at 104,566 logic cells. 2a8ef88 is at 90,090 at synthesis; it needs a
+  route to show its timing and the sign-off count. The shared memory address and write data registers were
+  taken out again (2a8ef88): their BIST copies sat behind a clock gate that `func` holds off, which left
+  1,080 endpoints unconstrained. At synthesis every unit keeps +1.38 ns or better at the slow corner but the whitening unit, which
+  ABC's mapping of unchanged code moved from +1.58 to +1.29 ns.
 - Setup. The worst endpoints are the solver's `widest` (-0.362 ns), the re-estimation's `corr_im` and the
   derotation from the burst read register (-0.21 ns), which 4ffa915 adds to the early launch clock. Lane 0's
   sample flag cannot take an early clock far, since the same accumulator endpoints bound its hold.
 - Clocks. The port skew miss comes from the early launch clock; 55b82bb keeps registers on port paths out
   of it. Not yet run.
-- Insertion delay. The early trees' feeders load the register tree's root delay chain, and the latest
-  sink moved from 2.785 to 3.048 ns. The taps need a limit there. Not yet changed.
+- Insertion delay. The five late sinks are equalizer port FIFO registers on one leaf net of 215 fF, whose
+  driver's output arrives at 2.712 ns; the second ECO pass gave each a buffer for clock-pin slew, and that
+  buffer takes them to 3.048 ns. The register tree itself also grew: two delay buffers that the tree
+  builder added near the root put 0.26 ns on this branch against route-13. Not yet changed.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
