@@ -79,10 +79,78 @@ global_route -start_incremental -allow_congestion
 # of it, placed beside it: its edge is then the buffer's, and the pin's latency grows by that buffer.
 set clock_pin_slew 0.15
 set clock_buffers 0
+
+# A leaf driver that stands away from every one of its registers first moves to their centre, so that
+# its long wire is on its input and its registers hang on a short net. In route-14 a gated leaf of the
+# equalizer port FIFO stood north of a whitened bank pair and its registers south of it: the 215 fF net
+# went round the pair, every register on it read 0.22 ns of clock slew, and the buffers that each then got
+# took five of them to 3.048 ns against the 3.0 ns insertion limit (its driver's output: 2.712 ns). The
+# driver must be a buffer of the tree that drives registers only, every one of them over clock_pin_slew
+# and more than leaf_move_distance from it. The second ECO pass times the moved nets routed, and gives a
+# register still over the slew its buffer as below.
+set leaf_move_distance 100.0
+set leaf_moves 0
+set leaf_nets {}
+set moved_leaf_pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+  if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+  set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
+  if {$net eq "NULL" || $net eq ""} continue
+  dict set leaf_nets [$net getName] $net
+}
+set dbu [$block getDefUnits]
+dict for {name net} $leaf_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} continue
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  set movable 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set sink_pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$inst findITerm D] eq "NULL" || $sink_pin eq "" || [get_property $sink_pin slew_max] <= $clock_pin_slew} {
+      set movable 0
+      break
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {hypot($x - $driver_x, $y - $driver_y) / $dbu <= $leaf_move_distance} {
+      set movable 0
+      break
+    }
+    lappend sinks $sink_pin
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$movable || ![llength $sinks]} continue
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  $driver_inst setLocation $centre_x $centre_y
+  $driver_inst setPlacementStatus PLACED
+  incr leaf_moves
+  foreach sink_pin $sinks {
+    dict set moved_leaf_pins [get_full_name $sink_pin] 1
+  }
+  puts [format "eco: clock leaf %s moves %.0f um to the centre of its %d registers" [$driver_inst getName] \
+    [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y) / $dbu}] [llength $sinks]]
+}
+puts "eco: $leaf_moves clock leaf drivers moved to their registers"
+
 # The macros' clock pins are left alone: their trunk sets their offset (DR-12).
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
   if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+  # The moved leaves' nets still carry their old extraction here; the second pass judges them routed.
+  if {[dict exists $moved_leaf_pins [get_full_name $pin]]} continue
   incr clock_buffers
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
     -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
@@ -930,7 +998,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
