@@ -394,6 +394,9 @@ of 3 um run north-south every 37.5 um and TopMetal2 straps of 10 um east-west ev
 keep-out, and TopMetal1 and TopMetal2 cross it. Where a TopMetal1 strap ends on a followpin, the followpin's via
 stack and the Metal5 strap's TopVia1 array would overlap by 15 nm and merge into cuts of 0.42 x 0.435 um (TV1.a,
 route-6); the grid script removes the strap's array there, since the strap already touches the stack.
+Rows stop at the macro halos and 1 um short of the keep-out: a followpin on the keep-out's lower edge lies
+half inside its Metal1 obstruction and pdngen leaves it out, so on 2a8ef88, whose smaller core put that edge
+on a VDD rail, 42 cells in the row below had no supply (PSM-0069 at placement).
 
 Each rail enters through six TopMetal2 pins: on the west edge at a third and two thirds of the height, on the
 south edge at 0.45 and 0.8 of the width, and on the north edge at 0.2 and 0.6 of the width. The strap sizes were
@@ -449,13 +452,26 @@ Timing after routing
 --------------------
 
 Repair on the global-routing estimate does not finish at this size. Setup and hold are repaired after the
-tree, on placement parasitics, and the routed design gets an ECO in two sessions:
+tree, on placement parasitics, and the routed design gets an ECO in two sessions. One narrow repair runs at
+global routing: placement times its nets as straight trees and does not see a net that must go round a
+macro. On the paths that miss setup on the global routes, a driver weaker than ``sg13g2_buf_8`` whose net
+holds over 100 fF gets an ``sg13g2_buf_8`` beside it that takes the whole net, in up to four rounds (each
+finds the next long wire behind the last one's fix), then the new buffers are legalised and routed
+incrementally. In route-15 lane 1's multiplier lay in the channels either side of a burst bank pair, and the
+global route read -4.81 ns on its ``held2`` register against -1.51 ns after the tree; 31 buffers took the
+worst endpoint to -1.55 ns (run route-16).
+
+
 
 - ``flow/eco.tcl`` reads the extraction of the routed database, made in a session of its own (extraction
   rewrites the wires it reads, which the router then refuses). Sign-off extracts once with nominal rules and
   scales the capacitance by corner (the unit in its SPEF header is 1.12 pF at the slow corner and 0.88 pF at
   the fast one); the flow reads a copy of its SPEF at each corner with the same unit, and stops if it cannot
-  rewrite the header. Each register clock pin with over 0.15 ns of slew at the slow corner gets a
+  rewrite the header. A leaf buffer of the tree that drives registers only, all of them over 0.15 ns of
+  clock slew at the slow corner and over 100 um away, first moves to their centre, so that the long wire
+  is on its input: in route-14 such a leaf stood north of a whitened bank pair with its equalizer port
+  registers south of it, and the per-pin buffers below took five of them to 3.048 ns against the 3.0 ns
+  insertion limit. Each other register clock pin with over 0.15 ns of slew at the slow corner gets a
   ``sg13g2_buf_4`` of its own beside it (registers far from their clock driver; macros' clock pins keep
   their trunk). The whitening pipeline then takes useful skew. The derotation has no register of its own, since
   the read-to-write loop holds 10 cycles, and misses setup, while the product and sum stages behind it have
