@@ -42,10 +42,10 @@ $(BUILD)/stamps/cts: FORCE $(BUILD)/3_5_place_dp.odb
 	@$(STAMP) $@ $(BUILD)/3_5_place_dp.odb flow/setup.tcl flow/cts.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/cts_repair: FORCE $(BUILD)/4_2_cts_trunk.odb
-	@$(STAMP) $@ $(BUILD)/4_2_cts_trunk.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(BUILD)/4_2_cts_trunk.odb flow/setup.tcl flow/cts_repair.tcl flow/weak_drivers.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/global_route: FORCE $(BUILD)/4_cts.odb
-	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl flow/weak_drivers.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/detail_route: FORCE $(BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl $(FLOW_SDC)

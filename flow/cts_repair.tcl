@@ -16,6 +16,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 8
 remove_rebuffer_chains
+# Removing a chain leaves its first driver on the whole wire, and sizing alone cannot mend a gate that
+# has one drive strength: in route-15 an sg13g2_o21ai_1 drove 125 fF (1.53 ns) on the solver's worst
+# path after the tree (-1.51 ns), into an sg13g2_buf_4 of 0.77 ns.
+source [file join [file dirname [info script]] weak_drivers.tcl]
+buffer_weak_drivers cts 4 {estimate_parasitics -placement} 0
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffering
 

@@ -28,62 +28,9 @@ global_route -congestion_report_file $run_dir/congestion.rpt -verbose -allow_con
 # macro. In route-15's global route, lane 1's multiplier lay in the two channels either side of a burst
 # bank pair: an sg13g2_xnor2_1 drove 168 fF (1.63 ns) and an sg13g2_nand3_1 175 fF (2.97 ns) round the
 # bank, and the lane's held2 register missed setup by 4.81 ns, against 1.51 ns at the clock-tree stage.
-# On the paths that miss setup on the global routes, a driver weaker than sg13g2_buf_8 whose net holds
-# over wire_cap_limit gets an sg13g2_buf_8 beside it that takes the whole net, as the ECO stage does on
-# the extraction. The new buffers are legalised and their nets routed again.
-set wire_cap_limit 100e-15
-set wire_rounds 4
-set slow_corner [sta::find_scene slow]
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set seen_nets {}
-set wire_buffers 0
-# insert_buffer legalises each new buffer through the detailed placer, whose grid only a first
-# detailed_placement builds: without it the program stopped on a division by zero.
-detailed_placement
-# A path is read only up to its worst stage's fix, so a round finds the next long wire behind it. The
-# rounds stop when one finds no new driver.
-for {set round 1} {$round <= $wire_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  set weak_drivers {}
-  # The paths are read in full before the first buffer changes the netlist under them.
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 3000 -endpoint_path_count 4 \
-      -slack_max 0.0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {$master in $macro_masters || $master in {sg13g2_buf_8 sg13g2_buf_16}} continue
-      set sta_net [get_nets -quiet -of_objects $pin]
-      if {$sta_net eq "" || [$sta_net capacitance $slow_corner max] <= $wire_cap_limit} continue
-      set net [sta::sta_to_db_net $sta_net]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen_nets [$net getName]]} continue
-      dict set seen_nets [$net getName] 1
-      lappend weak_drivers $net
-    }
-  }
-  if {![llength $weak_drivers]} break
-  global_route -start_incremental -allow_congestion
-  foreach net $weak_drivers {
-    set loads {}
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {![llength $loads] || $driver eq "NULL"} continue
-    set box [$driver getBBox]
-    incr wire_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -buffer_name grt_wire_$wire_buffers -net_name grt_wire_${wire_buffers}_net
-  }
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  puts "global route: round $round, [llength $weak_drivers] weak drivers on long wires of failing paths, a buffer beside each"
-}
-puts "global route: $wire_buffers buffers on long wires"
+# flow/weak_drivers.tcl buffers such drivers on the global routes, as the ECO stage does on the extraction.
+source [file join [file dirname [info script]] weak_drivers.tcl]
+buffer_weak_drivers grt 4 {estimate_parasitics -global_routing} 1
 
 # ANTENNAS
 # Diode repair here reroutes its nets through the overflow iterations of the whole design: in route-1 one
