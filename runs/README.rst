@@ -267,6 +267,36 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - none; sign-off drc, antenna and routing clean
      - 2,159,499 final (sign-off)
      - ``route-14.rst``
+   * - route-15
+     - c55d6fa, the area work
+     - first ECO pass, stopped
+     - -2.01 placed, -1.51 after the tree, -4.81 at global routing, -2.53 after the first sizing
+     - -814.5, -266.3, -1,066.8, -206.0
+     - -0.68, +0.05, -0.13
+     - none
+     - clean after detailed routing
+     - 90,090 logic cells
+     - ``route-15.rst``
+   * - route-16
+     - 950ebea (074e144), from route-15's tree
+     - sign-off
+     - -1.55 at global routing, -1.76 after the first sizing, -0.79 final; sign-off -0.789
+     - -1,016.8, -196.5, -20.02
+     - +0.020 (sign-off)
+     - none
+     - clean in routing; 32 Metal5 off-grid markers
+     - 2,024,803 final (sign-off)
+     - ``route-16.rst``
+   * - route-17
+     - 6de170f, from route-15's tree
+     - sign-off
+     - -0.63 after the tree, -1.52 at global routing, -0.73 after the first sizing, -0.77 final; sign-off -0.768
+     - -65.6, -844.7, -17.3, -24.21
+     - +0.05, -0.05, +0.038 (sign-off)
+     - none
+     - clean in routing; 32 Metal5 off-grid markers
+     - 2,024,642 final (sign-off)
+     - ``route-17.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views
