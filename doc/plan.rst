@@ -459,7 +459,11 @@ holds over 100 fF gets an ``sg13g2_buf_8`` beside it that takes the whole net, i
 finds the next long wire behind the last one's fix), then the new buffers are legalised and routed
 incrementally. In route-15 lane 1's multiplier lay in the channels either side of a burst bank pair, and the
 global route read -4.81 ns on its ``held2`` register against -1.51 ns after the tree; 31 buffers took the
-worst endpoint to -1.55 ns (run route-16).
+worst endpoint to -1.55 ns (run route-16). The same procedure (``flow/weak_drivers.tcl``) runs after the
+tree's repair has removed its rebuffer chains, on placement parasitics: removing a chain leaves its first
+driver on the whole wire, and a gate that the library has in one drive strength cannot be sized up. In
+route-15 an ``sg13g2_o21ai_1`` so left on 125 fF held the solver's worst path after the tree at -1.51 ns;
+with 63 buffers there, route-17 read -0.63 ns after the tree.
 
 
 
