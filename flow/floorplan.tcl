@@ -183,8 +183,11 @@ foreach inst $placed_macros {
 # KEEP-OUT
 # The north-east corner is left to the chip's monitor: no cells, and no Metal1 to Metal5 up to the
 # die edge. TopMetal1 and TopMetal2 may cross it.
-set keepout_left [expr {round(($core_x + (1.0 - $keepout_width_fraction) * $core_width) * $dbu)}]
-set keepout_bottom [expr {round(($core_y + (1.0 - $keepout_height_fraction) * $core_height) * $dbu)}]
+# Its edges go down to the next whole micron, so the strap ends that pdngen draws beside them stay on
+# the 5 nm grid; on route-17 the west edge at 2382.912 um left 32 Metal5 ends off it. Rounding down
+# only widens the keep-out.
+set keepout_left [expr {int(floor($core_x + (1.0 - $keepout_width_fraction) * $core_width)) * $dbu}]
+set keepout_bottom [expr {int(floor($core_y + (1.0 - $keepout_height_fraction) * $core_height)) * $dbu}]
 set die [$block getDieArea]
 odb::dbBlockage_create $block $keepout_left $keepout_bottom [$die xMax] [$die yMax]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

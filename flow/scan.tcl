@@ -144,6 +144,19 @@ while {[llength $remaining]} {
   set remaining [lreplace $remaining $best $best]
 }
 
+# The last host flop drives the lockup latch's D pin, which the func mode sees as a second load on
+# that flop's Q. A synchronizer's first stage therefore never stands last in the host part; on
+# route-17 the stitch put u_host_reset.meta there and crossings failed.
+set last [expr {[llength $host_order] - 1}]
+while {$last >= 0 && [first_stage [lindex $host_order $last]]} {
+  incr last -1
+}
+if {$last < 0} {
+  error "the host clock part of chain 0 holds only synchronizer first stages"
+}
+set ender [lindex $host_order $last]
+set host_order [concat [lreplace $host_order $last $last] [list $ender]]
+
 # clk strips, west to east
 set keyed {}
 foreach inst $core_flops {
