@@ -476,10 +476,13 @@ puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
 # fanout limit of 8 and 180 ps of clock slew against 150 ps. Where the tap lies above the registers'
 # clock gate, each leaf driver is a copy of that gate, with the same enable and test pins, so that the
 # registers keep their gating; an sg13g2_slgcp_1 reads about 105 ps of slew at 23 fF at the typical
-# corner, which sets the leaf size. The second pass finds the trees in place and leaves them.
+# corner, which sets the leaf size. In route-17 such a copy drove six of the burst read word's registers
+# over 65 um, four of them got a clock-pin buffer each in the second pass, and the two left on the net
+# read 161 ps at the typical corner against 150 ps: leaves now take four registers. The second pass finds
+# the trees in place and leaves them.
 set early_feed_cell sg13g2_buf_8
 set early_leaf_cell sg13g2_buf_4
-set early_leaf_size 6
+set early_leaf_size 4
 set early_feed_size 7
 set early_fanout_limit 8
 set early_tree_delay 0.3
@@ -721,6 +724,48 @@ proc early_undo {cells nets moved} {
   }
   foreach net $nets {
     odb::dbNet_destroy $net
+  }
+}
+
+# Startpoints of failing paths join the groups above, worst path first, up to early_auto_limit of them:
+# a register and its bits form one group. In route-17 sign-off's 166 failing endpoints started at 15
+# registers, the worst of them the re-estimation's branch counter (-0.768 ns into the Gram accumulators,
+# with 4.07 ns of setup slack at its own input, clocked 0.56 ns after the accumulators behind their
+# clock gate) and the solver's step_base (93 endpoints, -0.348 ns). The figures and the hold checks that
+# the listed groups pass decide whether a clock moves.
+set early_auto_limit 16
+proc early_pattern {name} {
+  if {[regexp {^(.*)\[[0-9]+\](\[[0-9]+\])*\$} $name -> base]} {
+    return "[string map {[ ? ] ?} $base]?\[0-9\]*"
+  }
+  if {[regexp {^(.*?)\$} $name -> base]} {
+    return "[string map {[ ? ] ?} $base]\$*"
+  }
+  return [string map {[ ? ] ?} $name]
+}
+if {$pass == 1} {
+  set auto_patterns {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    set start [get_property $path startpoint]
+    if {[catch {sta::sta_to_db_inst [$start instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set listed 0
+    foreach patterns [concat $early_groups [lmap pattern $auto_patterns {list $pattern}]] {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set listed 1
+        }
+      }
+    }
+    if {$listed} continue
+    lappend auto_patterns [early_pattern $name]
+    puts "eco: early: failing paths start at $name ([format %.3f [get_property $path slack]] ns)"
+    if {[llength $auto_patterns] >= $early_auto_limit} break
+  }
+  foreach pattern $auto_patterns {
+    lappend early_groups [list $pattern]
   }
 }
 
