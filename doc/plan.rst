@@ -376,7 +376,8 @@ and 990,010 um2 of macros, which sets a core of 3,072 x 2,030 um.
 - Halos: 10 um on a macro's pin side and 20 um elsewhere, as hard placement blockages, so the gap between
   back-to-back banks stays empty. Only R0 and MX are used, on the manufacturing grid.
 - Keep-out: the north-east fifth of the width by quarter of the height, a placement blockage and Metal1 to
-  Metal5 obstructions up to the die edge.
+  Metal5 obstructions up to the die edge. Its west and south edges go down to a whole micron, so that the
+  Metal5 strap ends beside them stay on the 5 nm drawing grid (route-17 had 32 off it at 2,382.912 um).
 
 A channel carries, besides its own registers, every horizontal wire between its two banks' pins and the rest
 of the block, and the read-data select over the four slots links the channels to each other. With 90 um
@@ -488,8 +489,13 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   endpoint after sizing from -0.65 to -0.48 ns (route-11). Launch registers
   with setup to spare at their inputs take their clock earlier instead: the derotation's sample select and
   the phasor's recoded digits (4.3 to 6.3 ns of input slack), the burst read register's sample word
-  (1.5 to 2.4 ns in route-14), and each lane's stage flags into its accumulators (about 3 ns). Each group gets a small tree of its own, hung on a net higher up its clock
-  tree: registers are split by place into clusters of at most six, each behind a leaf driver beside it, and
+  (1.5 to 2.4 ns in route-14), and each lane's stage flags into its accumulators (about 3 ns). Besides
+  these listed groups, each pass takes the startpoints of its failing paths, worst first, up to 16
+  registers (a register with all its bits is one group), and the same figures decide whether their
+  clock moves: route-17's misses started at 15 registers with 0.4 to 4 ns of input slack, the worst the
+  re-estimation's branch counter, clocked 0.56 ns after the gated accumulators it feeds. On route-17's
+  routed database the first pass then ended its sizing at -0.24 ns against -0.73 ns. Each group gets a small tree of its own, hung on a net higher up its clock
+  tree: registers are split by place into clusters of at most four, each behind a leaf driver beside it, and
   the leaves into groups of at most seven behind an ``sg13g2_buf_8``, so that no driver passes the
   library's fanout limit of 8. That buffer stands beside the tap net's driver and drives the long wire, so
   the tap net, which clocks the rest of its tree, gains only a short branch. The tap is the lowest net that gives the wanted advance (half the
@@ -547,7 +553,7 @@ Test
 Full scan in eight chains balanced to within one flop, shifted at 25 MHz. The flow swaps every flop for its scan
 twin before placement and stitches the chains by location after global placement. The ``host_clk`` flops form
 the head of chain 0, followed by a lockup latch before the ``clk`` flops. No chain ends on the first stage of a
-synchronizer. The flow writes the scan definition next to the netlist.
+synchronizer, and none stands last among the ``host_clk`` flops, where it would drive the latch (route-17). The flow writes the scan definition next to the netlist.
 
 Memory BIST runs from a register write at the functional clock. It tests the 13 macros one after another with
 March C- (all-zero and all-one backgrounds), 2,560 operations for a 256-word macro and 640 for the training

@@ -479,7 +479,7 @@ puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
 # corner, which sets the leaf size. In route-17 such a copy drove six of the burst read word's registers
 # over 65 um, four of them got a clock-pin buffer each in the second pass, and the two left on the net
 # read 161 ps at the typical corner against 150 ps: leaves now take four registers. The second pass finds
-# the trees in place and leaves them.
+# the trees in place and leaves them; it builds new ones only for the failing paths' startpoints below.
 set early_feed_cell sg13g2_buf_8
 set early_leaf_cell sg13g2_buf_4
 set early_leaf_size 4
@@ -555,7 +555,9 @@ proc early_registers {patterns} {
     foreach pattern $patterns {
       if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
         incr ::early_matched
-        if {[port_register $inst]} {
+        if {[string match *_early_*_leaf_*_net [[[$inst findITerm CLK] getNet] getName]]} {
+          puts "eco: early: [$inst getName] already has an early clock"
+        } elseif {[port_register $inst]} {
           puts "eco: early: [$inst getName] is on a port path and keeps its clock"
         } else {
           lappend regs $inst
@@ -743,130 +745,132 @@ proc early_pattern {name} {
   }
   return [string map {[ ? ] ?} $name]
 }
-if {$pass == 1} {
-  set auto_patterns {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max 0.0] {
-    set start [get_property $path startpoint]
-    if {[catch {sta::sta_to_db_inst [$start instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
-    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
-    set name [string map {\\ {}} [$inst getName]]
-    set listed 0
-    foreach patterns [concat $early_groups [lmap pattern $auto_patterns {list $pattern}]] {
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-          set listed 1
-        }
+# The second pass takes the startpoints that routing the first pass's changes left failing; a register
+# that already hangs on an early tree keeps it.
+set auto_patterns {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  set start [get_property $path startpoint]
+  if {[catch {sta::sta_to_db_inst [$start instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+  if {[string match *_early_*_leaf_*_net [[[$inst findITerm CLK] getNet] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set listed 0
+  foreach patterns [concat $early_groups [lmap pattern $auto_patterns {list $pattern}]] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set listed 1
       }
     }
-    if {$listed} continue
-    lappend auto_patterns [early_pattern $name]
-    puts "eco: early: failing paths start at $name ([format %.3f [get_property $path slack]] ns)"
-    if {[llength $auto_patterns] >= $early_auto_limit} break
   }
-  foreach pattern $auto_patterns {
-    lappend early_groups [list $pattern]
-  }
+  if {$listed} continue
+  lappend auto_patterns [early_pattern $name]
+  puts "eco: early: failing paths start at $name ([format %.3f [get_property $path slack]] ns)"
+  if {[llength $auto_patterns] >= $early_auto_limit} break
+}
+foreach pattern $auto_patterns {
+  lappend early_groups [list $pattern]
+}
+if {$pass == 2} {
+  set early_groups [lmap pattern $auto_patterns {list $pattern}]
 }
 
 set early_trees 0
 set early_cells 0
 set early_tries 12
 set early_skip_setup 0.5
-if {$pass == 1} {
-  foreach patterns $early_groups {
-    set regs [early_registers $patterns]
-    if {!$early_matched} {
-      error "eco: no register matches $patterns"
-    }
-    if {![llength $regs]} continue
-    lassign [early_figures $regs] input_setup output_setup output_hold latest
-    set wanted [expr {min(($input_setup - $output_setup) / 2.0, $early_advance_limit)}]
-
-    # Clusters and the nets above every register of the group, in the order of the first one's chain.
-    set pins {}
-    foreach inst $regs {
-      set clock_iterm [$inst findITerm CLK]
-      lappend pins [list $clock_iterm {*}[pin_centre $clock_iterm]]
-    }
-    set leaves [split_by_place $pins $early_leaf_size]
-    set leaf_places {}
-    foreach leaf $leaves {
-      lappend leaf_places [list $leaf {*}[centre_of $leaf]]
-    }
-    set feeds [split_by_place $leaf_places $early_feed_size]
-    set chains [lmap inst $regs {clock_ancestors $inst}]
-    set own {}
-    foreach inst $regs {
-      dict set own [[$inst findITerm CLK] getNet] 1
-    }
-    set taps {}
-    foreach entry [lindex $chains 0] {
-      if {[dict exists $own [lindex $entry 0]]} continue
-      set shared 1
-      foreach chain [lrange $chains 1 end] {
-        set match [lsearch -exact -index 0 $chain [lindex $entry 0]]
-        if {$match < 0 || [lindex $chain $match 3] ne [lindex $entry 3]} {
-          set shared 0
-          break
-        }
-      }
-      if {$shared && [lindex $entry 2] + [llength $feeds] <= $early_fanout_limit} {
-        lappend taps $entry
-      }
-    }
-    puts [format "eco: early %s: %d registers in %d clusters, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns;\
-      wanted %.3f ns, %d nets above" [join $patterns] [llength $regs] [llength $leaves] $input_setup $output_setup \
-      $output_hold $latest $wanted [llength $taps]]
-    if {$wanted < 0.05 || $output_setup >= $early_skip_setup || ![llength $taps]} continue
-
-    # The first tap that reaches the wanted advance; where the move leaves too little hold or a gate
-    # copy without setup, the next tap down, early_tries in all. In route-14 three tries from a
-    # 0.9 ns advance left both lanes' sample flags where they were. A group whose outputs already
-    # have early_skip_setup ns of setup keeps its clock.
-    set choice [expr {[llength $taps] - 1}]
-    for {set index 0} {$index < [llength $taps]} {incr index} {
-      if {[lindex $taps $index 1] + $early_tree_delay <= $latest - $wanted} {
-        set choice $index
-        break
-      }
-    }
-    incr early_trees
-    set kept 0
-    for {set index $choice} {$index >= 0 && $index > $choice - $early_tries} {incr index -1} {
-      lassign [lindex $taps $index] tap_net tap_arrival tap_loads gate
-      lassign [early_build $feeds $tap_net $gate $early_trees] created_cells created_nets moved
-      lassign [early_figures $regs] input_setup_now output_setup_now output_hold_now latest_now
-      set gating_setup 1e9
-      if {$gate ne ""} {
-        foreach driver $created_cells {
-          if {[[$driver getMaster] getName] eq [[$gate getMaster] getName]} {
-            set gating_setup [expr {min($gating_setup, [get_property [sta_pin [$driver findITerm GATE]] slack_max])}]
-          }
-        }
-      }
-      if {$output_hold_now >= $skew_hold_margin && $gating_setup >= 0} {
-        set kept 1
-        break
-      }
-      early_undo $created_cells $created_nets $moved
-      puts [format "eco: early %s: from %s undone, output hold would be %.3f ns, gate setup %.3f ns" \
-        [join $patterns] [$tap_net getName] $output_hold_now $gating_setup]
-    }
-    if {!$kept} {
-      incr early_trees -1
-      continue
-    }
-    incr early_cells [llength $created_cells]
-    set clock_slew 0.0
-    foreach inst $regs {
-      set clock_slew [expr {max($clock_slew, [get_property [sta_pin [$inst findITerm CLK]] slew_max])}]
-    }
-    puts [format "eco: early %s: from %s (%.3f ns, %d loads)%s, %d cells; latest %.3f -> %.3f ns;\
-      setup in %.3f out %.3f, hold out %.3f, clock slew %.3f ns" [join $patterns] [$tap_net getName] $tap_arrival \
-      $tap_loads [expr {$gate ne "" ? " above [$gate getName]" : ""}] [llength $created_cells] $latest $latest_now \
-      $input_setup_now $output_setup_now $output_hold_now $clock_slew]
+foreach patterns $early_groups {
+  set regs [early_registers $patterns]
+  if {!$early_matched} {
+    error "eco: no register matches $patterns"
   }
+  if {![llength $regs]} continue
+  lassign [early_figures $regs] input_setup output_setup output_hold latest
+  set wanted [expr {min(($input_setup - $output_setup) / 2.0, $early_advance_limit)}]
+
+  # Clusters and the nets above every register of the group, in the order of the first one's chain.
+  set pins {}
+  foreach inst $regs {
+    set clock_iterm [$inst findITerm CLK]
+    lappend pins [list $clock_iterm {*}[pin_centre $clock_iterm]]
+  }
+  set leaves [split_by_place $pins $early_leaf_size]
+  set leaf_places {}
+  foreach leaf $leaves {
+    lappend leaf_places [list $leaf {*}[centre_of $leaf]]
+  }
+  set feeds [split_by_place $leaf_places $early_feed_size]
+  set chains [lmap inst $regs {clock_ancestors $inst}]
+  set own {}
+  foreach inst $regs {
+    dict set own [[$inst findITerm CLK] getNet] 1
+  }
+  set taps {}
+  foreach entry [lindex $chains 0] {
+    if {[dict exists $own [lindex $entry 0]]} continue
+    set shared 1
+    foreach chain [lrange $chains 1 end] {
+      set match [lsearch -exact -index 0 $chain [lindex $entry 0]]
+      if {$match < 0 || [lindex $chain $match 3] ne [lindex $entry 3]} {
+        set shared 0
+        break
+      }
+    }
+    if {$shared && [lindex $entry 2] + [llength $feeds] <= $early_fanout_limit} {
+      lappend taps $entry
+    }
+  }
+  puts [format "eco: early %s: %d registers in %d clusters, setup in %.3f out %.3f, hold out %.3f, latest %.3f ns;\
+    wanted %.3f ns, %d nets above" [join $patterns] [llength $regs] [llength $leaves] $input_setup $output_setup \
+    $output_hold $latest $wanted [llength $taps]]
+  if {$wanted < 0.05 || $output_setup >= $early_skip_setup || ![llength $taps]} continue
+
+  # The first tap that reaches the wanted advance; where the move leaves too little hold or a gate
+  # copy without setup, the next tap down, early_tries in all. In route-14 three tries from a
+  # 0.9 ns advance left both lanes' sample flags where they were. A group whose outputs already
+  # have early_skip_setup ns of setup keeps its clock.
+  set choice [expr {[llength $taps] - 1}]
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    if {[lindex $taps $index 1] + $early_tree_delay <= $latest - $wanted} {
+      set choice $index
+      break
+    }
+  }
+  incr early_trees
+  set kept 0
+  for {set index $choice} {$index >= 0 && $index > $choice - $early_tries} {incr index -1} {
+    lassign [lindex $taps $index] tap_net tap_arrival tap_loads gate
+    lassign [early_build $feeds $tap_net $gate $early_trees] created_cells created_nets moved
+    lassign [early_figures $regs] input_setup_now output_setup_now output_hold_now latest_now
+    set gating_setup 1e9
+    if {$gate ne ""} {
+      foreach driver $created_cells {
+        if {[[$driver getMaster] getName] eq [[$gate getMaster] getName]} {
+          set gating_setup [expr {min($gating_setup, [get_property [sta_pin [$driver findITerm GATE]] slack_max])}]
+        }
+      }
+    }
+    if {$output_hold_now >= $skew_hold_margin && $gating_setup >= 0} {
+      set kept 1
+      break
+    }
+    early_undo $created_cells $created_nets $moved
+    puts [format "eco: early %s: from %s undone, output hold would be %.3f ns, gate setup %.3f ns" \
+      [join $patterns] [$tap_net getName] $output_hold_now $gating_setup]
+  }
+  if {!$kept} {
+    incr early_trees -1
+    continue
+  }
+  incr early_cells [llength $created_cells]
+  set clock_slew 0.0
+  foreach inst $regs {
+    set clock_slew [expr {max($clock_slew, [get_property [sta_pin [$inst findITerm CLK]] slew_max])}]
+  }
+  puts [format "eco: early %s: from %s (%.3f ns, %d loads)%s, %d cells; latest %.3f -> %.3f ns;\
+    setup in %.3f out %.3f, hold out %.3f, clock slew %.3f ns" [join $patterns] [$tap_net getName] $tap_arrival \
+    $tap_loads [expr {$gate ne "" ? " above [$gate getName]" : ""}] [llength $created_cells] $latest $latest_now \
+    $input_setup_now $output_setup_now $output_hold_now $clock_slew]
 }
 puts "eco: $early_trees clock trees for early launch, $early_cells cells"
 
@@ -996,8 +1000,9 @@ if {$pass == 1} {
 
 # HOLD
 # An endpoint that misses hold by less than the margin, and has at least setup_reserve ns of setup slack,
-# gets one delay cell on its pin; five rounds, timed again between them (three left 17 endpoints
-# under the margin in run route-2). Fill is lifted first so that
+# gets one delay cell on its pin; eight rounds, timed again between them (three left 17 endpoints
+# under the margin in run route-2; with the early clocks of the failing paths' startpoints, five left 11
+# in the first pass and 4 in the second on route-17's databases). Fill is lifted first so that
 # the cells find room, and every cell that was placed before is locked through legalization.
 set hold_margin 0.05
 set setup_reserve 0.6
@@ -1015,7 +1020,7 @@ foreach master $macro_masters {
   }
 }
 set inserted 0
-set rounds 5
+set rounds 8
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   set misses {}
   set short_of_setup 0
