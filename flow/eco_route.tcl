@@ -35,7 +35,10 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_report_file $run_dir/${prefix}_congestion.rpt -allow_congestion
+# In route-18's first pass the global route ended with 28 gcells one track over, and the router took the
+# double-width rule off clk_trunk_burst to relieve them (GRT-0273): more congestion rounds, so that it
+# settles the overflow first.
+global_route -congestion_report_file $run_dir/${prefix}_congestion.rpt -allow_congestion -congestion_iterations 100
 
 # ROUTING
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -45,12 +48,14 @@ detailed_route -output_drc $run_dir/${prefix}_drc.rpt -droute_end_iter 30 -or_se
 # ANTENNAS
 # The delay cells' inputs are new nets, and in run route-2 16 of them broke the antenna rule (ratios up to
 # 681 against 200). Up to two rounds of diodes: in route-7 the second pass's one round left
-# u_train_mem.rdata[49]'s input net at 215 (sign-off's antenna check failed on it).
+# u_train_mem.rdata[49]'s input net at 215 (sign-off's antenna check failed on it). The diodes' global
+# routing allows congestion too: in route-18 it marked the guides congested, and the detailed router
+# stopped on them (DRT-0352).
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 2} {
   incr antenna_rounds
   remove_fillers
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
