@@ -297,6 +297,26 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean in routing; 32 Metal5 off-grid markers
      - 2,024,642 final (sign-off)
      - ``route-17.rst``
+   * - route-17 ECO trials
+     - f56e0b5 (first pass) and 8420b08 with five hold rounds (second pass), on route-17's databases
+     - ECO edits, not routed
+     - -0.24 after the first pass's sizing, -0.28 after the second's
+     - -6.9, -1.8
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``route-18.rst``
+   * - route-18
+     - 85150a2 (stages to detailed routing at f56e0b5, same inputs)
+     - sign-off
+     - -0.89 after the tree, -1.82 at global routing, -0.36 after the first sizing, -0.27 final; sign-off -0.267
+     - -97.9, -1,007.6, -2.0, -7.59
+     - +0.05, -0.35, -0.230 (sign-off, typical corner)
+     - 17 gcells one track over in the first ECO pass's global routing
+     - clean
+     - 2,052,010 final (sign-off)
+     - ``route-18.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

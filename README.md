@@ -7,18 +7,19 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-17](runs/route-17.png)
+![Final layout of run route-18](runs/route-18.png)
 
-The picture is the final layout of run route-17: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-18: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. `signoff` reads SIGNOFF FAIL on route-17, the latest run, on commit 6de170f:
-24 checks pass, slack and clocks are open, crossings and drc fail (both now listed in `signoff/pending`),
-and size fails only because nothing fails under its pending row any more: it is closed and the row removed.
-Every own check passes. The figures below are route-17's unless a row names another run, and
+The design is not signed off. `signoff` reads SIGNOFF FAIL on route-18, the latest run, on commit 85150a2:
+24 checks pass, slack and clocks are open, electrical fails for the first time (now listed in
+`signoff/pending`), and crossings and drc fail only because nothing fails under their pending rows any
+more: both are closed and their rows removed. Of the own checks, insertion delay fails (4.617 ns, listed in
+`signoff/pending`) and the rest pass. The figures below are route-18's unless a row names another run, and
 `runs/signoff.csv` is its record. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
@@ -28,9 +29,14 @@ Every own check passes. The figures below are route-17's unless a row names anot
   leaf buffers moved to their registers in the ECO; sign-off setup -0.789 ns, insertion delay 2.988 ns.
 - Route-17 (`runs/route-17.rst`, 6de170f): the same buffering after the tree's repair as well; sign-off
   setup -0.768 ns, insertion delay 2.959 ns.
+- Route-18 (`runs/route-18.rst`, 85150a2): the keep-out on whole microns, no synchronizer first stage
+  before chain 0's lockup latch, and in both ECO passes an early launch clock for the registers at which
+  failing paths start; sign-off setup -0.267 ns (71 endpoints), crossings and drc closed, but one gated
+  clock branch of the antenna write register at 4.62 ns.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
-each ran `make signoff` from there; neither is a single run from a clean checkout.
+each ran `make signoff` from there. Route-18 ran `make signoff` from a clean build folder; its checkout moved
+twice before the ECO, on files that the earlier stages do not read (`runs/route-18.rst`).
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -50,53 +56,54 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-17 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-17 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-17 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-17 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,090 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-17 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-17 |
-| utilization outside the keep-out and halos | 53% planned | 48.2% | `check-utilization`, run route-17 |
-| setup slack, slow | not negative | -0.768 ns in `func` and in `mbist`, re-estimation `gram_re[19]` from `rotate_branch[1]`, 165 endpoints, -24.21 ns in all (route-14: -0.362 ns, 55, -6.22) | signoff `slack`, run route-17 |
-| hold and removal | not negative | pass in every mode, worst +0.038 ns | signoff `slack`, run route-17 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.78 to 1.05 ns, training memory 1.12 ns, whitened banks 1.28 to 1.51 ns | `check-insertion-delay`, run route-17 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.959 ns (route-14: 3.048 ns) | `check-insertion-delay`, run route-17 |
-| clock-pin slew | 150 ps | 160.97 ps at the typical corner on two registers of the burst read word's early tree | signoff `clocks`, run route-17 |
-| port register clock arrival | within 0.5 ns of the mean | passes (route-14: 0.712 ns) | signoff `clocks`, run route-17 |
-| slew, capacitance, fanout | the library's limits | no pin over | signoff `electrical`, run route-17 |
-| netlist against RTL | every register alike | every register proved or, for 143 compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-17 |
-| clock domain and reset crossings | as listed | fails: the scan stitch puts the host reset synchronizer's first stage before chain 0's lockup latch | signoff `crossings`, run route-17 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-17 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.541 of the derated limit (Metal1); clock trunk 0.32 | `check-supply-em`, `check-clock-trunk-em`, run route-17 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-17 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-17 |
-| DRC | clean | 32 Metal5 off-grid markers at the keep-out's west edge; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-17 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-17 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-18 |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-18 |
+| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-18 |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-18 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,090 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-18 |
+| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-18 |
+| utilization outside the keep-out and halos | 53% planned | 48.8% | `check-utilization`, run route-18 |
+| setup slack, slow | not negative | -0.267 ns in `func` and in `mbist`, the BIST's `bist_first_addr[6]` from burst bank a0_s0's `rdata[27]`, 71 endpoints, -7.59 ns in all (route-17: -0.768 ns, 165, -24.21) | signoff `slack`, run route-18 |
+| hold and removal | not negative | -0.230 ns at the typical corner on the scan hop into `u_rx_write.wr_data_a1[47]`, 2 endpoints, behind the late `clk_a1` branch (route-17: +0.038 ns) | signoff `slack`, run route-18 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.79 to 1.16 ns, training memory 0.98 ns, whitened banks 1.33 to 1.45 ns | `check-insertion-delay`, run route-18 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 4.617 ns on the `u_rx_write.clk_a1` branch (route-17: 2.959 ns) | `check-insertion-delay`, run route-18 |
+| clock-pin slew | 150 ps | passes (route-17: 160.97 ps) | signoff `clocks`, run route-18 |
+| port register clock arrival | within 0.5 ns of the mean | 1.366 ns at the slow corner, 24 registers of `u_rx_write.wr_data_a1` (route-17: passes) | signoff `clocks`, run route-18 |
+| slew, capacitance, fanout | the library's limits | 12 pins over slew (worst 4.06 ns against 2.507) and 2 drivers over capacitance (612.7 fF against 300) on two `wr_data_a1` nets rerouted after hold cells (route-17: none) | signoff `electrical`, run route-18 |
+| netlist against RTL | every register alike | every register proved or, for 143 compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-18 |
+| clock domain and reset crossings | as listed | passes (route-17: the host reset synchronizer's first stage before chain 0's lockup latch) | signoff `crossings`, run route-18 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-18 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.665 of the derated limit (Metal1); clock trunk 0.30 | `check-supply-em`, `check-clock-trunk-em`, run route-18 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-18 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-18 |
+| DRC | clean | clean (route-17: 32 Metal5 off-grid markers); the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-18 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-18 |
 | integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database; not built from a later run | `doc/integration.rst` |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
-Open items, each listed in `signoff/pending`:
+Open items; the first three stand in `signoff/pending`:
 
-- Setup. The re-estimation's Gram accumulators miss by up to 0.768 ns on a path of logic depth (the
-  rotation select and the Brent-Kung adder of 13fef09's area work), already -0.63 ns after the tree. Next:
-  an early launch clock for `rotate_branch` if its input has setup to spare, or the faster adder back.
-- Clocks. Two registers of the burst read word's early launch tree read 161 ps of clock slew at the
-  typical corner.
-- Crossings. The scan stitch keeps a synchronizer's first stage off a chain's end, but not off the flop
-  before chain 0's lockup latch. Next: the same rule there, which reruns the flow from placement.
-- DRC. The keep-out's west edge lies off the 5 nm grid in the smaller core, and so do the ends of the
-  Metal5 straps that it cuts. Next: the floorplan puts the keep-out's edges on the grid.
+- Clocks, insertion delay, hold. One gated branch, `u_rx_write.clk_a1`, arrives at up to 4.62 ns: its clock
+  gate stands under a burst bank pair and its root buffer above it, and the gate's sg13g2_slgcp_1 drives the
+  0.22 pF net round the pair (1.24 ns); the first ECO pass's leaf move then loaded the root buffer's net with
+  0.46 pF more. The branch's 24 port registers miss port skew (1.366 ns), and a scan hop into it misses hold
+  (-0.230 ns). Next: after the tree, each clock gate beside its root buffer (or a buffer on its output), and
+  a leaf move only where the net above keeps its slew; this reruns the flow from the tree.
+- Electrical. Two `wr_data_a1` nets took a hold cell in the second ECO pass after its net repair and came
+  out at 0.61 and 0.41 pF when routed again. Next: net repair after the hold rounds.
+- Setup. -0.267 ns, 71 endpoints: the BIST's first-address registers behind burst bank a0_s0's read
+  register, the re-estimation's fine rotation and a few control registers. The early launch clocks took
+  route-17's -0.768 ns on the Gram accumulators away.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: size (route-17), insertion delay (route-16 and route-17, after the clock leaf move), port skew
-(route-16 and route-17, registers on port paths keep their clock), the netlist-to-RTL proof, the electrical
-limits, the power grid's TV1.a and antenna, the BIST address path in `mbist`, the drivers over slew and
-capacitance behind split nets, the lane energy sum and route-11's macro pin over capacitance. The
-integration views have been built and checked on route-11's final database (`make views` and
-`make check-views`); they are not part of `make signoff`, and each timing view is written in a session
-with only its own corner loaded.
+Closed: crossings, drc and clock-pin slew (route-18), size (route-17), the netlist-to-RTL proof, the power
+grid's TV1.a and antenna, the BIST address path in `mbist`, the drivers over slew and capacitance behind
+split nets, the lane energy sum and route-11's macro pin over capacitance. Insertion delay, port skew and
+the electrical limits passed in route-17 and are open again in route-18. The integration views have been
+built and checked on route-11's final database (`make views` and `make check-views`); they are not part of
+`make signoff`, and each timing view is written in a session with only its own corner loaded.
 
 ## Using it
 
@@ -119,7 +126,9 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 `make signoff` takes two and a half to six hours at 8 threads from a clean checkout (route-13, at 104,589
 logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after it; route-14 about the same;
-route-17, at 90,090, 2 h 50 min from the tree's repair at 7 threads beside another run; route-11's two ECO
+route-17, at 90,090, 2 h 50 min from the tree's repair at 7 threads beside another run; route-18, at
+90,090 and 8 threads, 3 h 50 min in all, about 1 h 10 min of it to detailed routing and 45 min in a first
+ECO pass whose routing stopped and was run again; route-11's two ECO
 passes alone took 2 h 55 min at 123,961). With the extra decks it needed about 30 GB of memory (route-5);
 run nothing large beside it, since route-4's was killed by the kernel with another build's ECO running.
 
