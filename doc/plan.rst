@@ -433,7 +433,11 @@ The flow (``flow/cts.tcl``) builds it in three steps:
   2.92 ns); route-7's sign-off extraction read 0.30 ns more than that estimate at its latest sink (3.39 ns).
   Where a gated net's sinks lie close together, the builder drives up to 32 leaf buffers from one root
   buffer; such loads are halved along their wider spread into parts of at most eight, each behind a buffer
-  of the same kind at its centre, so the whole branch gains one stage.
+  of the same kind at its centre, so the whole branch gains one stage. A clock gate more than 50 um from
+  the one root buffer that it drives then moves beside it, so that the tree drives the long wire: in
+  route-18 a gate 288 um from its root buffer, across a burst bank pair, drove a 0.22 pF routed net and put
+  its branch at 4.62 ns. On route-18's placement the move put that branch at 2.25 ns instead of 2.64 ns after
+  the tree's repair, by the placement estimate, with the rest unchanged (``runs/route-18.rst``).
 - A hand-placed trunk then runs, for each SRAM group, from an ``sg13g2_buf_16`` of its own at the ``clk`` pin
   to one ``sg13g2_buf_16`` on the group's logic side, and from there to an ``sg13g2_buf_4`` beside each macro
   gate. Up to route-7 one root buffer drove all three trunks: 0.71 pF, and 0.71 ns to the burst group's

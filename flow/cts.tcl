@@ -97,6 +97,41 @@ foreach net [$block getNets] {
 }
 puts "clock fanout: $split_count nets split"
 
+# GATES BESIDE THEIR ROOT BUFFERS
+# The tree builder puts a gated branch's root buffer at the centre of its registers, wherever the placer
+# left the clock gate. In route-18 u_rx_write.u_gate_a1 stood 288 um from its root buffer, with a burst
+# bank pair between them: the clock layers took that net round the pair (0.22 pF routed), its
+# sg13g2_slgcp_1 needed 1.24 ns to drive it, and the branch arrived at 4.62 ns against the 3.0 ns limit.
+# A register clock gate more than gate_root_distance from the one buffer that it drives moves beside
+# that buffer, so that the long wire is on its input, driven by the tree, and on its enable, which the
+# repair after the tree times. In route-18's tree this moved only that gate; the next one stood 32 um away.
+set gate_root_distance 50.0
+set gate_moves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+  if {$inst in [dict values $macro_gates]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {(abs($root_x - $gate_x) + abs($root_y - $gate_y)) / double($dbu)}]
+  if {$distance <= $gate_root_distance} continue
+  $inst setLocation $root_x [expr {$root_y + [[$root getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+  incr gate_moves
+  puts [format "clock gate: %s moves %.0f um to its root buffer %s" [$inst getName] $distance [$root getName]]
+}
+puts "clock gate: $gate_moves gates moved beside their root buffers"
+
 # MACRO TRUNK
 # For each SRAM group a root buffer at the clk pin drives the group buffer, and the group buffer a
 # local buffer beside every gate of its group. Root and group nets are non-leaf clock nets, so they are

@@ -317,6 +317,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,052,010 final (sign-off)
      - ``route-18.rst``
+   * - route-18 trial, clock gate beside its root buffer
+     - the commit that adds it to ``flow/cts.tcl``, on route-18's placement
+     - after the tree's repair
+     - -0.89
+     - -97.93
+     - +0.05
+     - not routed
+     - not routed
+     - not read
+     - ``route-18.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -152,4 +152,35 @@ Macro clock leads from ``check-insertion-delay``: burst banks 0.79 to 1.16 ns, t
 whitened banks 1.33 to 1.45 ns. Die 2,993.76 x 1,995.84 um (5.98 mm2), core 5.76 mm2, cell area
 2,052,010 um2, workload power 74.3 mW.
 
+Trial after this run: the clock gate beside its root buffer
+------------------------------------------------------------
+
+``flow/cts.tcl`` now moves a register clock gate that stands more than 50 um from the one buffer it drives
+beside that buffer, after the tree. Run on this run's placement (``3_5_place_dp``) in a build folder of its
+own, the tree and its repair moved only ``u_rx_write.u_gate_a1.u_cell`` (the next gate stood 32 um from
+its root buffer), and by the placement estimate after the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-18's ``4_cts``
+     - Trial
+   * - ``wr_data_a1[0]`` clock arrival, slow corner
+     - 2.643 ns
+     - 2.245 ns
+   * - latest register clock arrival
+     - 2.701 ns (``wr_data_a1[38]``)
+     - 2.636 ns (``u_solver.chan_flat[322]``)
+   * - the gate's enable setup slack
+     - 1.890 ns
+     - 1.980 ns
+   * - setup WNS, TNS; hold
+     - -0.89, -97.93; +0.05
+     - -0.89, -97.93; +0.05
+
+The trial was not routed; the routed detour that made the 4.62 ns is not in the placement estimate, so
+the gain after routing is not known yet. The first ECO pass's leaf move, which loaded the branch's root net
+with 0.46 pF more, is unchanged.
+
 Not run: the integration views (``make views``) were not rebuilt from this run.

@@ -88,8 +88,10 @@ Open items; the first three stand in `signoff/pending`:
   gate stands under a burst bank pair and its root buffer above it, and the gate's sg13g2_slgcp_1 drives the
   0.22 pF net round the pair (1.24 ns); the first ECO pass's leaf move then loaded the root buffer's net with
   0.46 pF more. The branch's 24 port registers miss port skew (1.366 ns), and a scan hop into it misses hold
-  (-0.230 ns). Next: after the tree, each clock gate beside its root buffer (or a buffer on its output), and
-  a leaf move only where the net above keeps its slew; this reruns the flow from the tree.
+  (-0.230 ns). Since route-18, `flow/cts.tcl` moves a clock gate that stands over 50 um from its root
+  buffer beside it; tried on route-18's placement through the tree's repair only, it took that branch from
+  2.64 to 2.25 ns by the placement estimate (`runs/route-18.rst`), and no routed run has it yet. Still to do:
+  a leaf move only where the net above keeps its slew.
 - Electrical. Two `wr_data_a1` nets took a hold cell in the second ECO pass after its net repair and came
   out at 0.61 and 0.41 pF when routed again. Next: net repair after the hold rounds.
 - Setup. -0.267 ns, 71 endpoints: the BIST's first-address registers behind burst bank a0_s0's read
