@@ -13,11 +13,13 @@ write_db $run_dir/5_2_1_route.odb
 # ANTENNAS
 # Fill takes every free site, so a round of diode repair lifts the fill first and puts it back after.
 # A diode needs its own route, so each round ends with the router, and at this size one round is allowed.
+# The diodes' global routing allows congestion: in route-18's first ECO pass, the same repair without it
+# marked guides congested and the detailed router stopped on them (DRT-0352).
 set rounds 0
 while {[check_antennas] && $rounds < 1} {
   incr rounds
   remove_fillers
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
