@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 finish gds signoff \
+.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -56,8 +56,11 @@ $(BUILD)/stamps/eco: FORCE $(BUILD)/5_2_route.odb
 $(BUILD)/stamps/eco2: FORCE $(BUILD)/5_3_eco.odb
 	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC)
 
-$(BUILD)/stamps/finish: FORCE $(BUILD)/5_4_eco.odb
-	@$(STAMP) $@ $(BUILD)/5_4_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
+$(BUILD)/stamps/eco3: FORCE $(BUILD)/5_4_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_4_eco.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC)
+
+$(BUILD)/stamps/finish: FORCE $(BUILD)/5_5_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_5_eco.odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
 
 $(BUILD)/stamps/gds: FORCE $(BUILD)/6_final.def
 	@$(STAMP) $@ $(BUILD)/6_final.def scripts/flow_gds.py
@@ -121,6 +124,16 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco2
 	ECO_PASS=2 $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; exit 1)
 	@grep '^eco:' $(BUILD)/logs/5_4_eco.log
 	ECO_PASS=2 $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco_route.log; exit 1)
+
+# A third pass on the second one's routed extraction: limit repairs and hold rounds only, for nets that
+# routing the second pass's changes left over a capacitance or slew limit.
+eco3: $(BUILD)/5_5_eco.odb
+$(BUILD)/5_5_eco.odb: $(BUILD)/stamps/eco3
+	EXTRACT_DB=$(BUILD)/5_4_eco.odb EXTRACT_SPEF=$(BUILD)/5_4_eco.spef $(OPENROAD) flow/extract.tcl \
+	  > $(BUILD)/logs/5_5_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_extract.log; exit 1)
+	ECO_PASS=3 $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_5_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_eco.log; exit 1)
+	@grep '^eco:' $(BUILD)/logs/5_5_eco.log
+	ECO_PASS=3 $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_5_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_eco_route.log; exit 1)
 
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/stamps/finish

@@ -550,6 +550,11 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   ``sg13g2_dlygate4sd3_1`` as its smallest buffer: 38 of them in route-9, two on its worst ``mbist``
   path): with smaller ones, sized on estimates, two of route-4's three worst paths ran through a
   ``sg13g2_buf_1`` driving 0.25 to 0.29 pF of routed wire.
+- A third pass (``make eco3``) on the second pass's routed result makes only the limit repairs and the hold
+  rounds. In route-18 the second pass's hold cells sent two of antenna 1's write-data nets to be routed again,
+  and their new routes ran 2,719 and 1,835 um (928 and 1,035 um before, HPWL about 615 um) round the burst
+  banks: sign-off read 612.7 and 405.1 fF on their ``sg13g2_sdfrbpq_1`` drivers and up to 4.06 ns of slew on
+  their loads, which no later pass saw.
 
 Test
 ----

@@ -1,9 +1,9 @@
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {$pass ni {1 2}} {
-  error "eco_route: ECO_PASS must be 1 or 2, not $pass"
+if {$pass ni {1 2 3}} {
+  error "eco_route: ECO_PASS must be 1, 2 or 3, not $pass"
 }
-set prefix [dict get {1 eco 2 eco2} $pass]
-set database $::env(RUN_DIR)/[dict get {1 5_3_1_eco_edit 2 5_4_1_eco_edit} $pass].odb
+set prefix [dict get {1 eco 2 eco2 3 eco3} $pass]
+set database $::env(RUN_DIR)/[dict get {1 5_3_1_eco_edit 2 5_4_1_eco_edit 3 5_5_1_eco_edit} $pass].odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/cfe_flow.sdc
@@ -63,6 +63,6 @@ while {[check_antennas] && $antenna_rounds < 2} {
 }
 check_antennas -report_file $run_dir/${prefix}_antennas.txt
 check_name_clashes
-write_db $run_dir/[dict get {1 5_3_eco 2 5_4_eco} $pass].odb
+write_db $run_dir/[dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $pass].odb
 
 # The timing after the ECO is reported by the final stage, from its own extraction.

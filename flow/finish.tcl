@@ -1,4 +1,4 @@
-set database $::env(RUN_DIR)/5_4_eco.odb
+set database $::env(RUN_DIR)/5_5_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/cfe_flow.sdc
