@@ -183,33 +183,41 @@ module cfe_mbist (
   assign expected = (element == 3'd2) | (element == 3'd4);
 
   // READ PIPELINE
-  // Wrapper read data is valid three cycles after the request.
-  logic [2:0] pipe_valid;
-  logic [2:0] pipe_expected;
-  logic [3:0] pipe_macro [3];
-  logic [7:0] pipe_address [3];
+  // Wrapper read data is valid three cycles after the request, and its compare with the background a
+  // cycle later (stage 3). The last read's result is then taken four cycles after the march ends, in
+  // the last cycle of the drain phase, before any macro leaves its BIST port group.
+  logic [3:0] pipe_valid;
+  logic [3:0] pipe_expected;
+  logic [3:0] pipe_macro [4];
+  logic [7:0] pipe_address [4];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], read_op};
+      pipe_valid <= {pipe_valid[2:0], read_op};
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    pipe_expected <= {pipe_expected[1:0], expected};
+    pipe_expected <= {pipe_expected[2:0], expected};
     pipe_macro[0] <= macro;
-    pipe_macro[1] <= pipe_macro[0];
-    pipe_macro[2] <= pipe_macro[1];
     pipe_address[0] <= address;
-    pipe_address[1] <= pipe_address[0];
-    pipe_address[2] <= pipe_address[1];
+    for (int k = 1; k < 4; k++) begin
+      pipe_macro[k] <= pipe_macro[k-1];
+      pipe_address[k] <= pipe_address[k-1];
+    end
   end
 
   // COMPARE
+  // Each macro's read word is reduced to all-ones and all-zeros flags, registered before the macro
+  // select and the result registers: in route-18 the reduction of burst bank a0_s0's word, the select
+  // and the first-failure capture in one cycle were the worst setup path (-0.267 ns at the slow corner,
+  // 25 endpoints).
   logic [MACROS-1:0] all_ones;
   logic [MACROS-1:0] all_zeros;
+  logic [MACROS-1:0] ones_q;
+  logic [MACROS-1:0] zeros_q;
   logic              error;
 
   always_comb begin
@@ -225,7 +233,12 @@ module cfe_mbist (
     all_zeros[12] = ~|bist_rdata_train;
   end
 
-  assign error = pipe_valid[2] & ~(pipe_expected[2] ? all_ones[pipe_macro[2]] : all_zeros[pipe_macro[2]]);
+  always_ff @(posedge datapath_clk) begin
+    ones_q <= all_ones;
+    zeros_q <= all_zeros;
+  end
+
+  assign error = pipe_valid[3] & ~(pipe_expected[3] ? ones_q[pipe_macro[3]] : zeros_q[pipe_macro[3]]);
 
   // RESULTS
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -240,11 +253,11 @@ module cfe_mbist (
       bist_first_macro <= '0;
       bist_first_addr <= '0;
     end else if (error) begin
-      bist_fail[pipe_macro[2]] <= 1'b1;
+      bist_fail[pipe_macro[3]] <= 1'b1;
       if (!bist_first_valid) begin
         bist_first_valid <= 1'b1;
-        bist_first_macro <= pipe_macro[2];
-        bist_first_addr <= pipe_address[2];
+        bist_first_macro <= pipe_macro[3];
+        bist_first_addr <= pipe_address[3];
       end
     end
   end

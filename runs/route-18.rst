@@ -183,4 +183,31 @@ The trial was not routed; the routed detour that made the 4.62 ns is not in the 
 the gain after routing is not known yet. The first ECO pass's leaf move, which loaded the branch's root net
 with 0.46 pF more, is unchanged.
 
-Not run: the integration views (``make views``) were not rebuilt from this run.
+Trial after this run: a third ECO pass
+--------------------------------------
+
+``flow/eco.tcl`` at 68dd819 has a third pass (``ECO_PASS=3``) that makes only the limit repairs and the hold
+rounds. Run on this run's ``5_4_eco`` database in a build folder of its own (extraction, edits and routing
+as ``make eco3`` runs them, 6 threads), then extracted and timed by the flow's timer:
+
+- edits: 12 pins or nets over a slew or capacitance limit (within the 2% margin), 10 of them split in two;
+  67 hold cells in four rounds, none left under the margin; 99 new cells, 162 nets routed again; the
+  antenna check after routing found no violation;
+- on the extraction of the result, no pin over its slew or capacitance limit (the closest:
+  ``u_burst_mem.u_bank_a0_s1.u_macro/A_MEN`` at 0.569 of 0.595 ns,
+  ``u_burst_mem.u_bank_a0_s2.wdata_q[26]`` at 295 of 300 fF);
+- setup -0.30 ns (TNS -8.40) against -0.27 (-7.59) on ``5_4_eco``'s final extraction, the same
+  startpoints leading: burst bank a0_s0's ``rdata`` (26 endpoints), ``u_reest.fine_re`` (11),
+  ``u_solver.u_seq.step_base`` (9), ``u_solver.stage2`` (8) and lane 0's ``stage_sample[2]`` (5);
+- hold at the fast corner: two macro data inputs under zero, ``u_burst_mem.u_bank_a1_s1.u_macro/A_DIN[15]``
+  at -0.112 ns and ``u_bank_a0_s1``'s ``A_DIN[38]`` at -0.052 ns, behind nets that the pass touched and timed
+  on their global routes.
+
+The trial was not run through sign-off.
+
+Integration views
+-----------------
+
+``make views check-views`` ran on this run's final database (85150a2's checkout, 4 threads) after the run:
+``PASS check-views: 249 ports alike in cfe.v, cfe.lef, cfe_slow.lib and cfe_fast.lib; clocked arcs to
+every output; outline 2993.760 x 1995.840 um; SPEF units slow 1.12 PF, fast 0.88 PF``.

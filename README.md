@@ -50,6 +50,9 @@ twice before the ECO, on files that the earlier stages do not read (`runs/route-
   fewer, radix-8 Booth and a Dadda tree), whitening (three real products per complex product), lanes and
   re-estimation (Brent-Kung accumulator adders), and the equalizer port, with the units that have over
   4 ns of slack mapped for area in synthesis. Route-17 closes size with them.
+- the BIST's compare flags registered a stage before the macro select and the first-failure capture, for
+  route-18's worst setup path (burst bank a0_s0's read word to `bist_first_addr`, -0.267 ns); no routed
+  run has it yet.
 
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
 a lane 1 rounding bit, held and missing decisions for the decision window).
@@ -78,7 +81,7 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 | LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-18 |
 | DRC | clean | clean (route-17: 32 Metal5 off-grid markers); the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-18 |
 | scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-18 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-11's final database; not built from a later run | `doc/integration.rst` |
+| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database | `make check-views`, run route-18 (`runs/route-18.rst`) |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
@@ -104,7 +107,7 @@ Closed: crossings, drc and clock-pin slew (route-18), size (route-17), the netli
 grid's TV1.a and antenna, the BIST address path in `mbist`, the drivers over slew and capacitance behind
 split nets, the lane energy sum and route-11's macro pin over capacitance. Insertion delay, port skew and
 the electrical limits passed in route-17 and are open again in route-18. The integration views have been
-built and checked on route-11's final database (`make views` and `make check-views`); they are not part of
+built and checked on route-18's final database (`make views` and `make check-views`); they are not part of
 `make signoff`, and each timing view is written in a session with only its own corner loaded.
 
 ## Using it
