@@ -90,7 +90,9 @@ that covers it.
        banks' delay cells are set on placement parasitics (``runs/route-4.rst``). Run route-9, with a root
        buffer for each SRAM trunk and the register tree 0.35 ns earlier: burst banks 0.88 to 1.11 ns, the
        training memory 1.22 ns and the whitened banks 1.29 to 1.37 ns ahead, with the latest register at
-       2.954 ns (``runs/route-9.rst``)
+       2.954 ns (``runs/route-9.rst``). Run route-19: burst banks only 0.31 to 0.68 ns ahead, since the
+       ECO passes route the burst trunk again and its second routing came out 0.45 ns slower; 62 burst
+       bank inputs miss hold by up to 0.029 ns at the fast corner (``runs/route-19.rst``); open
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

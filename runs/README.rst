@@ -327,6 +327,27 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - not routed
      - not read
      - ``route-18.rst``
+   * - route-18 trial, third ECO pass
+     - 68dd819's ``flow/eco.tcl`` and ``flow/eco_route.tcl`` on route-18's ``5_4_eco``
+     - third ECO pass, routed and extracted
+     - -0.30
+     - -8.40
+     - -0.11
+     - none
+     - antenna clean after routing
+     - not read
+     - ``route-18.rst``
+   * - route-19
+     - 68dd819 (stages to the tree at f15c73e, detailed routing at 4b53587, same inputs)
+     - sign-off
+     - -0.89 after the tree, -1.40 at global routing, -0.41 and -0.36 after the two sizings, -0.38 final;
+       sign-off -0.375
+     - -97.9, -935.7, -8.1, -2.1, -5.01
+     - +0.05, -0.10, -0.34 before the third pass, -0.029 (sign-off)
+     - 473 gcells over by one or two tracks in the first ECO pass's global routing, 40 in the second (congestion allowed)
+     - clean
+     - 2,078,357 final (sign-off)
+     - ``route-19.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

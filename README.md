@@ -7,20 +7,19 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-18](runs/route-18.png)
+![Final layout of run route-19](runs/route-19.png)
 
-The picture is the final layout of run route-18: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-19: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. `signoff` reads SIGNOFF FAIL on route-18, the latest run, on commit 85150a2:
-24 checks pass, slack and clocks are open, electrical fails for the first time (now listed in
-`signoff/pending`), and crossings and drc fail only because nothing fails under their pending rows any
-more: both are closed and their rows removed. Of the own checks, insertion delay fails (4.617 ns, listed in
-`signoff/pending`) and the rest pass. The figures below are route-18's unless a row names another run, and
-`runs/signoff.csv` is its record. The runs of this round:
+The design is not signed off. `signoff` reads SIGNOFF OPEN on route-19, the latest run, on commit 68dd819:
+26 checks pass, and slack, clocks and electrical are open, each under its row in `signoff/pending`; nothing
+fails outside a pending row. Every own check passes, insertion delay again (2.922 ns). The figures below
+are route-19's unless a row names another run, and `runs/signoff.csv` is its record. RTL commit 15d39c4
+came after route-19 and no routed run has it yet. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -33,10 +32,15 @@ more: both are closed and their rows removed. Of the own checks, insertion delay
   before chain 0's lockup latch, and in both ECO passes an early launch clock for the registers at which
   failing paths start; sign-off setup -0.267 ns (71 endpoints), crossings and drc closed, but one gated
   clock branch of the antenna write register at 4.62 ns.
+- Route-19 (`runs/route-19.rst`, 68dd819): that branch's clock gate beside its root buffer, and a third
+  ECO pass for the limits and hold; insertion delay, port skew and route-18's electrical misses closed;
+  sign-off setup -0.375 ns (48 endpoints), hold -0.029 ns at 62 burst bank inputs behind a burst trunk
+  that the second ECO pass's routing made 0.45 ns slower.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
-each ran `make signoff` from there. Route-18 ran `make signoff` from a clean build folder; its checkout moved
-twice before the ECO, on files that the earlier stages do not read (`runs/route-18.rst`).
+each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
+checkouts moved during the run, each time before the stages that read the changed files
+(`runs/route-18.rst`, `runs/route-19.rst`).
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -50,7 +54,7 @@ twice before the ECO, on files that the earlier stages do not read (`runs/route-
   fewer, radix-8 Booth and a Dadda tree), whitening (three real products per complex product), lanes and
   re-estimation (Brent-Kung accumulator adders), and the equalizer port, with the units that have over
   4 ns of slack mapped for area in synthesis. Route-17 closes size with them.
-- the BIST's compare flags registered a stage before the macro select and the first-failure capture, for
+- 15d39c4: the BIST's compare flags registered a stage before the macro select and the first-failure capture, for
   route-18's worst setup path (burst bank a0_s0's read word to `bist_first_addr`, -0.267 ns); no routed
   run has it yet.
 
@@ -59,56 +63,57 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-18 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-18 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-18 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-18 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,090 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-18 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-18 |
-| utilization outside the keep-out and halos | 53% planned | 48.8% | `check-utilization`, run route-18 |
-| setup slack, slow | not negative | -0.267 ns in `func` and in `mbist`, the BIST's `bist_first_addr[6]` from burst bank a0_s0's `rdata[27]`, 71 endpoints, -7.59 ns in all (route-17: -0.768 ns, 165, -24.21) | signoff `slack`, run route-18 |
-| hold and removal | not negative | -0.230 ns at the typical corner on the scan hop into `u_rx_write.wr_data_a1[47]`, 2 endpoints, behind the late `clk_a1` branch (route-17: +0.038 ns) | signoff `slack`, run route-18 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.79 to 1.16 ns, training memory 0.98 ns, whitened banks 1.33 to 1.45 ns | `check-insertion-delay`, run route-18 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 4.617 ns on the `u_rx_write.clk_a1` branch (route-17: 2.959 ns) | `check-insertion-delay`, run route-18 |
-| clock-pin slew | 150 ps | passes (route-17: 160.97 ps) | signoff `clocks`, run route-18 |
-| port register clock arrival | within 0.5 ns of the mean | 1.366 ns at the slow corner, 24 registers of `u_rx_write.wr_data_a1` (route-17: passes) | signoff `clocks`, run route-18 |
-| slew, capacitance, fanout | the library's limits | 12 pins over slew (worst 4.06 ns against 2.507) and 2 drivers over capacitance (612.7 fF against 300) on two `wr_data_a1` nets rerouted after hold cells (route-17: none) | signoff `electrical`, run route-18 |
-| netlist against RTL | every register alike | every register proved or, for 143 compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-18 |
-| clock domain and reset crossings | as listed | passes (route-17: the host reset synchronizer's first stage before chain 0's lockup latch) | signoff `crossings`, run route-18 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-18 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.665 of the derated limit (Metal1); clock trunk 0.30 | `check-supply-em`, `check-clock-trunk-em`, run route-18 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-18 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-18 |
-| DRC | clean | clean (route-17: 32 Metal5 off-grid markers); the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-18 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-18 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database | `make check-views`, run route-18 (`runs/route-18.rst`) |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-19 |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-19 |
+| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-19 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,090 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-19 |
+| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-19 |
+| utilization outside the keep-out and halos | 53% planned | 49.4% | `check-utilization`, run route-19 |
+| setup slack, slow | not negative | -0.375 ns in `func` and in `mbist`, lane 0's `stage_sample[2]` to its `metric` register, 48 endpoints, -5.01 ns in all (route-18: -0.267 ns, 71, -7.59) | signoff `slack`, run route-19 |
+| hold and removal | not negative | -0.029 ns at the fast corner, 62 burst bank inputs, -0.81 ns in all (route-18: -0.230 ns at the typical corner on a scan hop) | signoff `slack`, run route-19 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.31 to 0.68 ns, training memory 1.07 ns, whitened banks 1.40 to 1.50 ns (route-18: burst banks 0.79 to 1.16 ns) | `check-insertion-delay`, run route-19 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.922 ns (route-18: 4.617 ns) | `check-insertion-delay`, run route-19 |
+| clock-pin slew | 150 ps | 215.6 ps at the typical corner on three `u_solver.limit_bit` registers behind an early-tree leaf (route-18: passes) | signoff `clocks`, run route-19 |
+| port register clock arrival | within 0.5 ns of the mean | passes (route-18: 1.366 ns) | signoff `clocks`, run route-19 |
+| slew, capacitance, fanout | the library's limits | one driver over capacitance, `hold49133` 314.9 fF against 300, over 1,902 um of routed wire to loads 40 um away (route-18: 12 pins over slew, 2 over capacitance) | signoff `electrical`, run route-19 |
+| netlist against RTL | every register alike | every register proved or, for 138 compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-19 |
+| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-19 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-19 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.646 of the derated limit (Metal1); clock trunk 0.37 | `check-supply-em`, `check-clock-trunk-em`, run route-19 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-19 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-19 |
+| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-19 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-19 |
+| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database; not built from route-19 | `make check-views`, run route-18 (`runs/route-18.rst`) |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
 Open items; the first three stand in `signoff/pending`:
 
-- Clocks, insertion delay, hold. One gated branch, `u_rx_write.clk_a1`, arrives at up to 4.62 ns: its clock
-  gate stands under a burst bank pair and its root buffer above it, and the gate's sg13g2_slgcp_1 drives the
-  0.22 pF net round the pair (1.24 ns); the first ECO pass's leaf move then loaded the root buffer's net with
-  0.46 pF more. The branch's 24 port registers miss port skew (1.366 ns), and a scan hop into it misses hold
-  (-0.230 ns). Since route-18, `flow/cts.tcl` moves a clock gate that stands over 50 um from its root
-  buffer beside it; tried on route-18's placement through the tree's repair only, it took that branch from
-  2.64 to 2.25 ns by the placement estimate (`runs/route-18.rst`), and no routed run has it yet. Still to do:
-  a leaf move only where the net above keeps its slew.
-- Electrical. Two `wr_data_a1` nets took a hold cell in the second ECO pass after its net repair and came
-  out at 0.61 and 0.41 pF when routed again. Next: net repair after the hold rounds.
-- Setup. -0.267 ns, 71 endpoints: the BIST's first-address registers behind burst bank a0_s0's read
-  register, the re-estimation's fine rotation and a few control registers. The early launch clocks took
-  route-17's -0.768 ns on the Gram accumulators away.
+- Hold and the burst trunk. Every ECO routing destroys the trunk nets' wires and routes them again from a
+  new global route. In route-19 the second pass's routing gave `clk_trunk_burst` the same length in another
+  tree: up to 2.7 kOhm from its driver to a bank's gate buffer (1.5 before), 1.16 ns of slew there, and
+  the burst banks' clock 0.45 ns later, so that their leads over their input registers fell to 0.31 to
+  0.68 ns. 1,588 bank inputs fell under the hold margin, the third pass put in 2,827 hold cells, and 62
+  still miss by up to 0.029 ns. Next: keep the trunks' wires through the ECO passes.
+- Electrical. `hold49133` drives two of the third pass's hold cells 40 um away over 1,902 um of wire,
+  routed round the hold cells crowded at burst bank a1_s1's pin row (314.9 fF against 300).
+- Clock-pin slew. An early-tree leaf of the second pass, a clock gate copy, drives three
+  `u_solver.limit_bit` registers 180 um apart (215.6 ps); the third pass makes no clock-pin buffers.
+- Setup. -0.375 ns, 48 endpoints: lane 0's sample select to its metric, the re-estimation's fine rotation,
+  the solver's `loading` and `base_index`. Route-18's worst, the BIST's first-failure registers, is gone from
+  the list, and 15d39c4 registers that compare in the RTL; no routed run has it yet.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: crossings, drc and clock-pin slew (route-18), size (route-17), the netlist-to-RTL proof, the power
-grid's TV1.a and antenna, the BIST address path in `mbist`, the drivers over slew and capacitance behind
-split nets, the lane energy sum and route-11's macro pin over capacitance. Insertion delay, port skew and
-the electrical limits passed in route-17 and are open again in route-18. The integration views have been
-built and checked on route-18's final database (`make views` and `make check-views`); they are not part of
-`make signoff`, and each timing view is written in a session with only its own corner loaded.
+Closed: insertion delay, port skew and route-18's slew and capacitance misses (route-19), crossings and drc
+(route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST address
+path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and route-11's
+macro pin over capacitance. Clock-pin slew passed in route-18 and is open again in route-19. The integration
+views have been built and checked on route-18's final database (`make views` and `make check-views`); they
+are not part of `make signoff`, and each timing view is written in a session with only its own corner
+loaded.
 
 ## Using it
 
@@ -133,7 +138,8 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after it; route-14 about the same;
 route-17, at 90,090, 2 h 50 min from the tree's repair at 7 threads beside another run; route-18, at
 90,090 and 8 threads, 3 h 50 min in all, about 1 h 10 min of it to detailed routing and 45 min in a first
-ECO pass whose routing stopped and was run again; route-11's two ECO
+ECO pass whose routing stopped and was run again; route-19, with three ECO passes, 3 h 5 min in all
+with trials of 2 to 6 threads beside it; route-11's two ECO
 passes alone took 2 h 55 min at 123,961). With the extra decks it needed about 30 GB of memory (route-5);
 run nothing large beside it, since route-4's was killed by the kernel with another build's ECO running.
 
