@@ -444,7 +444,12 @@ The flow (``flow/cts.tcl``) builds it in three steps:
   buffer at the placement estimate. With a root buffer for each, the burst banks lead their registers by
   0.89 to 1.01 ns at this stage, with the register tree 0.35 ns earlier than before. The
   trunk's root and group nets carry the non-default rule ``clock_trunk`` (twice the width and spacing on
-  Metal4 and Metal5), and every clock net is routed on Metal4 and Metal5.
+  Metal4 and Metal5), and every clock net is routed on Metal4 and Metal5. The burst group's trunk has two
+  group buffers, each for the four gates of one half of the column (by height) and level with their middle,
+  on one root net: in route-19 the single 3.4 mm burst net came out of one ECO routing in a tree that reached
+  some of its loads over 2.7 kOhm (1.5 kOhm before) with 1.16 ns of slew, and the burst banks' clock moved
+  0.45 ns later (``runs/route-19.rst``). On route-19's placement the split moves the burst leads from 0.78 to
+  0.91 ns to 0.79 to 0.94 ns at this stage; what it does to the routed trunk is not yet measured.
 - The offset of each macro is measured against the mean arrival at its own wrapper's registers. While it is
   over 1.15 ns at the slow corner and over 0.5 ns at the fast one, a delay cell goes in front of the gate.
   The trunk is mostly wire and the register tree mostly cells, so the offset at the fast corner is about a
@@ -550,7 +555,8 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   ``sg13g2_dlygate4sd3_1`` as its smallest buffer: 38 of them in route-9, two on its worst ``mbist``
   path): with smaller ones, sized on estimates, two of route-4's three worst paths ran through a
   ``sg13g2_buf_1`` driving 0.25 to 0.29 pF of routed wire.
-- A third pass (``make eco3``) on the second pass's routed result makes only the limit repairs and the hold
+- A third pass (``make eco3``) on the second pass's routed result makes only the clock-pin buffers (for pins
+  over 0.22 ns at the slow corner, near sign-off's 150 ps at the typical one), the limit repairs and the hold
   rounds. In route-18 the second pass's hold cells sent two of antenna 1's write-data nets to be routed again,
   and their new routes ran 2,719 and 1,835 um (928 and 1,035 um before, HPWL about 615 um) round the burst
   banks: sign-off read 612.7 and 405.1 fF on their ``sg13g2_sdfrbpq_1`` drivers and up to 4.06 ns of slew on

@@ -157,54 +157,68 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[$core yMin] / double($dbu) + 2.0}]
 
-# The group buffer sits on the logic side of its group, level with the middle of its gates.
+# The group buffer sits on the logic side of its group, level with the middle of its gates. The burst
+# group's eight banks span its whole column, and its trunk is split in two: a buffer for each half of its
+# gates (by height), level with the middle of that half, both on one root net. In route-19 the single burst
+# trunk net (3.4 mm, 0.50 pF) was routed again by each ECO pass, and one of those routes reached some of
+# its eight loads over 2.7 kOhm (1.5 kOhm before) with 1.16 ns of slew, which put the burst banks' clock
+# 0.45 ns later and their lead over their input registers down to 0.31 to 0.68 ns. A half net's loads lie
+# within half the span, whichever tree the router gives it.
 set root_offset 0.0
 set groups {
-  burst {u_burst_mem. east}
-  white {u_white_mem. west}
-  train {u_train_mem. south}
+  burst {u_burst_mem. east 2}
+  white {u_white_mem. west 1}
+  train {u_train_mem. south 1}
 }
 set trunk_nets {}
 dict for {group settings} $groups {
-  lassign $settings prefix side
-  set gates {}
-  set boxes {}
+  lassign $settings prefix side parts
+  set members {}
   dict for {macro gate} $macro_gates {
     if {[string match $prefix* $macro]} {
-      lappend gates $gate
-      lappend boxes [[$block findInst $macro] getBBox]
+      set box [[$block findInst $macro] getBBox]
+      lappend members [list [expr {([$box yMin] + [$box yMax]) / 2}] $gate $box]
     }
   }
-  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set x_middle [expr {($x_min + $x_max) / 2.0 / $dbu}]
-  set y_middle [expr {($y_min + $y_max) / 2.0 / $dbu}]
-  switch $side {
-    east {set location [list [expr {$x_max / double($dbu) + 30.0}] $y_middle]}
-    west {set location [list [expr {$x_min / double($dbu) - 30.0}] $y_middle]}
-    south {set location [list $x_middle [expr {$y_min / double($dbu) - 30.0}]]}
-  }
-  set group_buffer [place_cell sg13g2_buf_16 clk_trunk_buf_$group {*}$location]
+  set members [lsort -integer -index 0 $members]
   # Each group has its own root buffer beside the pin. One root buffer for all three drove 0.71 pF of
   # trunk and took 0.71 ns to the burst group's buffer (placement estimate on route-7's placement).
   set root [place_cell sg13g2_buf_16 clk_trunk_root_$group [expr {$root_x + $root_offset}] $root_y]
   set root_offset [expr {$root_offset + 12.0}]
   [$root findITerm A] connect $clock_net
-  lappend trunk_nets [connect_net clk_trunk_${group}_root [list $root X $group_buffer A]]
-
-  set group_pins [list $group_buffer X]
-  foreach gate $gates {
-    set gate_box [$gate getBBox]
-    # Instance and net names differ, since a Verilog netlist cannot give a cell and a net one name.
-    set local [place_cell sg13g2_buf_4 clk_macro_buf_[$gate getId] \
-      [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}]]
-    lappend group_pins $local A
-    connect_net clk_macro_[$gate getId] [list $local X $gate CLK]
-    dict set local_buffers [$gate getName] $local
+  set root_pins [list $root X]
+  set size [expr {([llength $members] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set half [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set suffix [expr {$parts > 1 ? "${group}_$part" : $group}]
+    set boxes [lmap member $half {lindex $member 2}]
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set x_middle [expr {($x_min + $x_max) / 2.0 / $dbu}]
+    set y_middle [expr {($y_min + $y_max) / 2.0 / $dbu}]
+    switch $side {
+      east {set location [list [expr {$x_max / double($dbu) + 30.0}] $y_middle]}
+      west {set location [list [expr {$x_min / double($dbu) - 30.0}] $y_middle]}
+      south {set location [list $x_middle [expr {$y_min / double($dbu) - 30.0}]]}
+    }
+    set group_buffer [place_cell sg13g2_buf_16 clk_trunk_buf_$suffix {*}$location]
+    lappend root_pins $group_buffer A
+    set group_pins [list $group_buffer X]
+    foreach member $half {
+      set gate [lindex $member 1]
+      set gate_box [$gate getBBox]
+      # Instance and net names differ, since a Verilog netlist cannot give a cell and a net one name.
+      set local [place_cell sg13g2_buf_4 clk_macro_buf_[$gate getId] \
+        [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}]]
+      lappend group_pins $local A
+      connect_net clk_macro_[$gate getId] [list $local X $gate CLK]
+      dict set local_buffers [$gate getName] $local
+    }
+    lappend trunk_nets [connect_net clk_trunk_$suffix $group_pins]
   }
-  lappend trunk_nets [connect_net clk_trunk_$group $group_pins]
+  lappend trunk_nets [connect_net clk_trunk_${group}_root $root_pins]
 }
 
 create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *2}

@@ -1,10 +1,12 @@
 # Three passes. The first works on the routed design (5_2_route); the second on the first's routed result
 # (5_3_eco), for what the first pass timed on global-route estimates and routing then changed. The third
-# (on 5_4_eco) makes only the limit repairs and the hold rounds: in route-18 the second pass's hold cells
-# sent two of antenna 1's write-data nets to be routed again, and the new routes ran 2,719 and 1,835 um
-# against 928 and 1,035 um before (HPWL about 615 um), round the burst banks. Sign-off read 612.7 and
-# 405.1 fF on their sg13g2_sdfrbpq_1 drivers (300 fF allowed) and up to 4.06 ns of slew on their loads, and
-# no pass was left to see them.
+# (on 5_4_eco) makes only the clock-pin buffers, the limit repairs and the hold rounds: in route-18 the
+# second pass's hold cells sent two of antenna 1's write-data nets to be routed again, and the new routes
+# ran 2,719 and 1,835 um against 928 and 1,035 um before (HPWL about 615 um), round the burst banks.
+# Sign-off read 612.7 and 405.1 fF on their sg13g2_sdfrbpq_1 drivers (300 fF allowed) and up to 4.06 ns of
+# slew on their loads, and no pass was left to see them. In route-19 an early-tree leaf that the second
+# pass built read 215.6 ps of clock slew at three registers at sign-off, which the third pass then had no
+# clock-pin buffer for.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$pass ni {1 2 3}} {
   error "eco: ECO_PASS must be 1, 2 or 3, not $pass"
@@ -76,29 +78,33 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental -allow_congestion
 
-# The third pass mends only what routing the second pass left over a limit (below).
-if {$pass < 3} {
-  # CLOCK PIN SLEW
-  # Some registers hang far from their clock driver: gated nets whose few registers spread with their data
-  # (the whitening unit's rounding bias over 650 um) and registers left on a net that also drives the tree's
-  # next buffers. In route-3 sign-off read 228.5 ps at seven such clock pins against 150 ps at the typical
-  # corner. Every register clock pin over clock_pin_slew at the slow corner gets a buffer of its own in front
-  # of it, placed beside it: its edge is then the buffer's, and the pin's latency grows by that buffer.
-  set clock_pin_slew 0.15
-  set clock_buffers 0
+# CLOCK PIN SLEW
+# Some registers hang far from their clock driver: gated nets whose few registers spread with their data
+# (the whitening unit's rounding bias over 650 um) and registers left on a net that also drives the tree's
+# next buffers. In route-3 sign-off read 228.5 ps at seven such clock pins against 150 ps at the typical
+# corner. Every register clock pin over clock_pin_slew at the slow corner gets a buffer of its own in front
+# of it, placed beside it: its edge is then the buffer's, and the pin's latency grows by that buffer.
+# The third pass takes only pins near sign-off's limit, since each buffer adds latency and insertion delay
+# had 78 ps to spare in route-19: there the pins over 150 ps at the typical corner read 0.363 ns at the slow
+# one (215.6 ps typical), the next 0.235 ns (under the limit), and 82 pins read over 0.15 ns at the slow
+# corner; 7 read over 0.22 ns.
+set clock_pin_slew [expr {$pass < 3 ? 0.15 : 0.22}]
+set clock_buffers 0
 
-  # A leaf driver that stands away from every one of its registers first moves to their centre, so that
-  # its long wire is on its input and its registers hang on a short net. In route-14 a gated leaf of the
-  # equalizer port FIFO stood north of a whitened bank pair and its registers south of it: the 215 fF net
-  # went round the pair, every register on it read 0.22 ns of clock slew, and the buffers that each then got
-  # took five of them to 3.048 ns against the 3.0 ns insertion limit (its driver's output: 2.712 ns). The
-  # driver must be a buffer of the tree that drives registers only, every one of them over clock_pin_slew
-  # and more than leaf_move_distance from it. The second ECO pass times the moved nets routed, and gives a
-  # register still over the slew its buffer as below.
+# A leaf driver that stands away from every one of its registers first moves to their centre, so that
+# its long wire is on its input and its registers hang on a short net. In route-14 a gated leaf of the
+# equalizer port FIFO stood north of a whitened bank pair and its registers south of it: the 215 fF net
+# went round the pair, every register on it read 0.22 ns of clock slew, and the buffers that each then got
+# took five of them to 3.048 ns against the 3.0 ns insertion limit (its driver's output: 2.712 ns). The
+# driver must be a buffer of the tree that drives registers only, every one of them over clock_pin_slew
+# and more than leaf_move_distance from it. The second ECO pass times the moved nets routed, and gives a
+# register still over the slew its buffer as below.
+set moved_leaf_pins {}
+# The third pass moves no leaf: the routing after it would be judged by no later pass.
+if {$pass < 3} {
   set leaf_move_distance 100.0
   set leaf_moves 0
   set leaf_nets {}
-  set moved_leaf_pins {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
     if {[get_property $pin slew_max] <= $clock_pin_slew} continue
@@ -151,19 +157,19 @@ if {$pass < 3} {
       [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y) / $dbu}] [llength $sinks]]
   }
   puts "eco: $leaf_moves clock leaf drivers moved to their registers"
-
-  # The macros' clock pins are left alone: their trunk sets their offset (DR-12).
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
-    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
-    # The moved leaves' nets still carry their old extraction here; the second pass judges them routed.
-    if {[dict exists $moved_leaf_pins [get_full_name $pin]]} continue
-    incr clock_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-      -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
-  }
-  puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each"
 }
+
+# The macros' clock pins are left alone: their trunk sets their offset (DR-12).
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+  if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+  # The moved leaves' nets still carry their old extraction here; the second pass judges them routed.
+  if {[dict exists $moved_leaf_pins [get_full_name $pin]]} continue
+  incr clock_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+    -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
+}
+puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each"
 
 # LIMITS ON THE EXTRACTION
 # Net repair below sizes nets on its own wire estimates, which run straight past the macros. In route-5

@@ -128,3 +128,15 @@ whitened banks 1.40 to 1.50 ns. Die 2,993.76 x 1,995.84 um (5.98 mm2), core 5.76
 um2, workload power 74.0 mW.
 
 Not run: the integration views (``make views``) were not built from this run.
+
+Trial after this run: trunk wires kept through the ECO routing
+--------------------------------------------------------------
+
+On this run's third-pass edits (``5_5_1_eco_edit``), in a build folder of its own at 6 threads, a copy of
+``flow/eco_route.tcl`` kept the six trunk nets' wires instead of destroying them, and after the global
+route replaced their guides with guides built from those wires (each wire and via on its layers, widened to
+whole 7.2 um gcells). Routing ended clean, with no antenna violation after two rounds, but the trunks were
+not kept: ``clk_trunk_burst`` came out at 3,856 um with ten antenna diodes on it (3,444 um and none before),
+``clk_trunk_white`` with four, and ``clk_trunk_train_root`` and ``clk_trunk_white_root`` 122 and 35 um
+shorter. The detailed router still reroutes parts of a net that has wires and guides, so this is not taken
+into the flow; the trunk's timing after each ECO routing stays open.

@@ -96,11 +96,15 @@ Open items; the first three stand in `signoff/pending`:
   tree: up to 2.7 kOhm from its driver to a bank's gate buffer (1.5 before), 1.16 ns of slew there, and
   the burst banks' clock 0.45 ns later, so that their leads over their input registers fell to 0.31 to
   0.68 ns. 1,588 bank inputs fell under the hold margin, the third pass put in 2,827 hold cells, and 62
-  still miss by up to 0.029 ns. Next: keep the trunks' wires through the ECO passes.
+  still miss by up to 0.029 ns. Keeping the trunks' wires through the ECO routing, with guides built from
+  them, did not keep them (tried on route-19's third pass, `runs/route-19.rst`). Since route-19 the burst
+  trunk is split in two nets of four gates each, so that no load hangs far down a chain; no routed run has
+  it yet.
 - Electrical. `hold49133` drives two of the third pass's hold cells 40 um away over 1,902 um of wire,
   routed round the hold cells crowded at burst bank a1_s1's pin row (314.9 fF against 300).
 - Clock-pin slew. An early-tree leaf of the second pass, a clock gate copy, drives three
-  `u_solver.limit_bit` registers 180 um apart (215.6 ps); the third pass makes no clock-pin buffers.
+  `u_solver.limit_bit` registers 180 um apart (215.6 ps); the third pass made no clock-pin buffers. Since
+  route-19 it buffers the pins over 0.22 ns at the slow corner; no routed run has it yet.
 - Setup. -0.375 ns, 48 endpoints: lane 0's sample select to its metric, the re-estimation's fine rotation,
   the solver's `loading` and `base_index`. Route-18's worst, the BIST's first-failure registers, is gone from
   the list, and 15d39c4 registers that compare in the RTL; no routed run has it yet.
