@@ -19,7 +19,9 @@ The design is not signed off. `signoff` reads SIGNOFF OPEN on route-19, the late
 26 checks pass, and slack, clocks and electrical are open, each under its row in `signoff/pending`; nothing
 fails outside a pending row. Every own check passes, insertion delay again (2.922 ns). The figures below
 are route-19's unless a row names another run, and `runs/signoff.csv` is its record. RTL commit 15d39c4
-came after route-19 and no routed run has it yet. The runs of this round:
+came after route-19 and no routed run has it yet; route-20 (a20fbb3, with that RTL, the split burst trunk
+and the third pass's clock-pin buffers) started from a clean build folder at 10:29 UTC on 2026-12-25 and
+had not ended when this commit was made, so none of its figures is here. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
