@@ -21,7 +21,8 @@ fails outside a pending row. Every own check passes, insertion delay again (2.92
 are route-19's unless a row names another run, and `runs/signoff.csv` is its record. RTL commit 15d39c4
 came after route-19 and no routed run has it yet; route-20 (a20fbb3, with that RTL, the split burst trunk
 and the third pass's clock-pin buffers) started from a clean build folder at 10:29 UTC on 2026-12-25 and
-had not ended when this commit was made, so none of its figures is here. The runs of this round:
+had not ended when this commit was made; `runs/route-20.rst` holds the stages it had reached, and none of
+its figures is in this README. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
