@@ -348,10 +348,11 @@ if {$pass < 3} {
   # clock gates, the last stage first, gets delay cells between the gate and its first tree buffer: its
   # registers' clock moves by half the difference between their output and input slack, no later than
   # skew_latency_limit at the slow corner (the 3.0 ns insertion limit less a margin), and by no more at the
-  # fast corner than their data inputs' hold slack less skew_hold_margin. The second pass finds the cells
-  # in place and leaves them.
+  # fast corner than their data inputs' hold slack less skew_hold_margin (as skew_figures below counts
+  # it). The second pass finds the cells in place and leaves them.
   set skew_latency_limit 2.9
   set skew_hold_margin 0.08
+  set skew_hold_setup 1.0
   set skew_cell sg13g2_dlygate4sd1_1
   set skew_gates {
     u_whiten.u_acc_gate.u_cell
@@ -365,7 +366,7 @@ if {$pass < 3} {
 
   # Register clock pins below a net, through the tree's buffers and delay cells. The tree's dummy loads
   # (cells with no output net) end there.
-  proc clock_sink_pins {net} {
+  proc clock_sink_pins {net {strict 1}} {
     set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -381,8 +382,10 @@ if {$pass < 3} {
         } elseif {[string match sg13g2_inv_* $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm D] ne "NULL"} {
           lappend sinks $iterm
-        } else {
+        } elseif {$strict} {
           error "eco: clock net [$net getName] reaches [$inst getName] ($master) in the whitening pipeline"
+        } else {
+          return {}
         }
       }
     }
@@ -390,6 +393,8 @@ if {$pass < 3} {
   }
 
   proc skew_figures {sinks} {
+    set data_pins {}
+    set group {}
     set input_setup 1e9
     set output_setup 1e9
     set input_hold 1e9
@@ -401,12 +406,44 @@ if {$pass < 3} {
       set latest_slow [expr {max($latest_slow, [get_property $clock_pin arrival_max_rise])}]
       set latest_fast [expr {max($latest_fast, [get_property $clock_pin arrival_min_rise])}]
       set data_pin [sta_pin [$inst findITerm D]]
-      set input_setup [expr {min($input_setup, [get_property $data_pin slack_max])}]
-      set input_hold [expr {min($input_hold, [get_property $data_pin slack_min])}]
+      set data_setup [get_property $data_pin slack_max]
+      if {$data_setup < $::skew_hold_setup} {
+        lappend data_pins $data_pin
+      }
+      dict set group [get_full_name [get_cells -of_objects $clock_pin]] 1
+      set input_setup [expr {min($input_setup, $data_setup)}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set output_setup [expr {min($output_setup, [get_property [sta_pin $output] slack_max])}]
         }
+      }
+    }
+    # Hold counts the data pins with under skew_hold_setup ns of setup slack, since the hold rounds below
+    # put a delay cell in front of the others, and only the paths that start outside the group: one
+    # between two of its registers keeps its slack when the whole group moves. In route-20 after the
+    # first pass, lane 0's total register read 0.19 ns of hold at its low bits, from the early-clocked
+    # fold flag, and these bits had the sum stage's whole carry chain of setup slack. Where an endpoint's
+    # hold_paths worst paths all start inside, the last of them bounds the ones outside.
+    set hold_paths 4
+    set endpoints {}
+    if {![llength $data_pins]} {
+      return [list $input_setup $output_setup $input_hold $latest_slow $latest_fast]
+    }
+    foreach path [find_timing_paths -path_delay min -corner fast -to $data_pins -endpoint_path_count $hold_paths \
+        -group_path_count [expr {$hold_paths * [llength $data_pins]}]] {
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {$start_cell eq "" || ![dict exists $group [get_full_name $start_cell]]} {
+        set input_hold [expr {min($input_hold, $slack)}]
+        dict set endpoints $endpoint outside
+      } elseif {![dict exists $endpoints $endpoint] || [lindex [dict get $endpoints $endpoint] 0] ne "outside"} {
+        dict lappend endpoints $endpoint $slack
+      }
+    }
+    dict for {endpoint slacks} $endpoints {
+      if {[lindex $slacks 0] ne "outside" && [llength $slacks] >= $hold_paths} {
+        set input_hold [expr {min($input_hold, [tcl::mathfunc::max {*}$slacks])}]
       }
     }
     return [list $input_setup $output_setup $input_hold $latest_slow $latest_fast]
@@ -414,59 +451,123 @@ if {$pass < 3} {
 
   set dbu [$block getDefUnits]
   set skew_cells 0
+
+  # Delay cells after one gate, as above, by half the difference between its registers' output and input
+  # setup slack, within the latency and hold bounds.
+  proc skew_gate {gate_name} {
+    global block dbu prefix skew_cell skew_cells skew_latency_limit skew_hold_margin
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "eco: no clock gate $gate_name"
+    }
+    set gate_output [[$gate findITerm GCLK] getNet]
+    set sinks [clock_sink_pins $gate_output]
+    lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
+    set wanted [expr {min(($output_setup - $input_setup) / 2.0, $skew_latency_limit - $latest_slow)}]
+    set hold_room [expr {$input_hold - $skew_hold_margin}]
+    puts [format "eco: skew %s: %d registers, setup in %.3f out %.3f, hold in %.3f, latest %.3f ns; wanted %.3f ns" \
+      $gate_name [llength $sinks] $input_setup $output_setup $input_hold $latest_slow $wanted]
+    set added_slow 0.0
+    set added_fast 0.0
+    set step_slow 0.0
+    set step_fast 0.0
+    while {$added_slow + max($step_slow, 0.05) <= $wanted
+           && $added_fast + $step_fast <= $hold_room} {
+      set loads {}
+      set load_iterm {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta_pin $iterm]
+          set load_iterm $iterm
+        }
+      }
+      incr skew_cells
+      insert_buffer -buffer_cell $skew_cell -load_pins $loads \
+        -location [lmap value [pin_centre [$gate findITerm GCLK]] {expr {double($value) / $dbu}}] \
+        -buffer_name ${prefix}_skew_$skew_cells -net_name ${prefix}_skew_${skew_cells}_net
+      lassign [skew_figures $sinks] input_setup_now output_setup_now input_hold_now latest_slow_now latest_fast_now
+      # A cell that went past either bound is taken out again: its delay depends on the wire it drives.
+      if {$latest_fast_now - $latest_fast > $hold_room || $latest_slow_now - $latest_slow > $wanted} {
+        set skew_inst [[[$load_iterm getNet] getFirstOutput] getInst]
+        if {[[$skew_inst getMaster] getName] ne $skew_cell} {
+          error "eco: the skew cell after $gate_name is not the driver of its loads"
+        }
+        remove_buffers [list [$skew_inst getName]]
+        incr skew_cells -1
+        break
+      }
+      set step_slow [expr {$latest_slow_now - $latest_slow - $added_slow}]
+      set step_fast [expr {$latest_fast_now - $latest_fast - $added_fast}]
+      set added_slow [expr {$latest_slow_now - $latest_slow}]
+      set added_fast [expr {$latest_fast_now - $latest_fast}]
+    }
+    lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
+    puts [format "eco: skew %s: +%.3f ns slow, +%.3f ns fast; setup in %.3f out %.3f, hold in %.3f" \
+      $gate_name $added_slow $added_fast $input_setup $output_setup $input_hold]
+  }
+
   if {$pass == 1} {
     foreach gate_name $skew_gates {
-      set gate [$block findInst $gate_name]
-      if {$gate eq "NULL"} {
-        error "eco: no clock gate $gate_name"
-      }
-      set gate_output [[$gate findITerm GCLK] getNet]
-      set sinks [clock_sink_pins $gate_output]
-      lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
-      set wanted [expr {min(($output_setup - $input_setup) / 2.0, $skew_latency_limit - $latest_slow)}]
-      set hold_room [expr {$input_hold - $skew_hold_margin}]
-      puts [format "eco: skew %s: %d registers, setup in %.3f out %.3f, hold in %.3f, latest %.3f ns; wanted %.3f ns" \
-        $gate_name [llength $sinks] $input_setup $output_setup $input_hold $latest_slow $wanted]
-      set added_slow 0.0
-      set added_fast 0.0
-      set step_slow 0.0
-      set step_fast 0.0
-      while {$added_slow + max($step_slow, 0.05) <= $wanted
-             && $added_fast + $step_fast <= $hold_room} {
-        set loads {}
-        set load_iterm {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads [sta_pin $iterm]
-            set load_iterm $iterm
-          }
-        }
-        incr skew_cells
-        insert_buffer -buffer_cell $skew_cell -load_pins $loads \
-          -location [lmap value [pin_centre [$gate findITerm GCLK]] {expr {double($value) / $dbu}}] \
-          -buffer_name ${prefix}_skew_$skew_cells -net_name ${prefix}_skew_${skew_cells}_net
-        lassign [skew_figures $sinks] input_setup_now output_setup_now input_hold_now latest_slow_now latest_fast_now
-        # A cell that went past either bound is taken out again: its delay depends on the wire it drives.
-        if {$latest_fast_now - $latest_fast > $hold_room || $latest_slow_now - $latest_slow > $wanted} {
-          set skew_inst [[[$load_iterm getNet] getFirstOutput] getInst]
-          if {[[$skew_inst getMaster] getName] ne $skew_cell} {
-            error "eco: the skew cell after $gate_name is not the driver of its loads"
-          }
-          remove_buffers [list [$skew_inst getName]]
-          incr skew_cells -1
-          break
-        }
-        set step_slow [expr {$latest_slow_now - $latest_slow - $added_slow}]
-        set step_fast [expr {$latest_fast_now - $latest_fast - $added_fast}]
-        set added_slow [expr {$latest_slow_now - $latest_slow}]
-        set added_fast [expr {$latest_fast_now - $latest_fast}]
-      }
-      lassign [skew_figures $sinks] input_setup output_setup input_hold latest_slow latest_fast
-      puts [format "eco: skew %s: +%.3f ns slow, +%.3f ns fast; setup in %.3f out %.3f, hold in %.3f" \
-        $gate_name $added_slow $added_fast $input_setup $output_setup $input_hold]
+      skew_gate $gate_name
     }
   }
   puts "eco: $skew_cells delay cells for skew in the whitening pipeline"
+
+  # USEFUL SKEW AT FAILING CAPTURE GATES
+  # Most register sinks of clk hang on one tree and the clock gates on another, which meet only at the
+  # clk pin: the flow's 5% early and late derates then act on both whole branches, and a path from a free
+  # register into a gated one has no common clock path to credit. In route-20 after the first ECO pass,
+  # lane 0's stage_sample[2] (clocked at 2.70 ns, late) reached its total register behind the lane's TOTAL
+  # gate (2.06 ns early, 2.27 late) at -0.46 ns, while that register's outputs had 0.54 ns of setup slack;
+  # the solver's and the re-estimation's worst captures stood the same way. Every register gate (not a
+  # macro's, and not an early-tree copy) behind which a failing path ends gets the skew above, worst
+  # first, capture_skew_gates at most and once in all passes: a gate that already drives a skew cell is
+  # left. A gate whose tree reaches anything but buffers and registers is left too.
+  set capture_skew_gates 40
+  proc clock_gate_above {net} {
+    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        return $inst
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
+  }
+  set capture_gates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    set iterm [odb_iterm [get_full_name [get_property $path endpoint]]]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+    set clock_iterm [[$iterm getInst] findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set gate [clock_gate_above [$clock_iterm getNet]]
+    if {$gate eq "" || [string match *_early_* [$gate getName]] || [$gate getName] in $skew_gates
+        || [dict exists $capture_gates [$gate getName]]} continue
+    set skewed 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq $skew_cell} {
+        set skewed 1
+      }
+    }
+    if {$skewed || ![llength [clock_sink_pins [[$gate findITerm GCLK] getNet] 0]]} continue
+    dict set capture_gates [$gate getName] [get_property $path slack]
+    if {[dict size $capture_gates] >= $capture_skew_gates} break
+  }
+  set skew_before $skew_cells
+  dict for {gate_name slack} $capture_gates {
+    puts [format "eco: capture skew %s: failing path at %.3f ns" $gate_name $slack]
+    skew_gate $gate_name
+  }
+  puts "eco: [expr {$skew_cells - $skew_before}] delay cells for skew at [dict size $capture_gates] failing capture gates"
 
   # EARLY CLOCK FOR LAUNCH REGISTERS WITH SETUP TO SPARE
   # In route-11 the derotation's setup misses (-0.40 to -0.44 ns at sign-off) started at the sample select
@@ -897,23 +998,44 @@ if {$pass < 3} {
   # buffer the wire. Route-7's worst path (-0.758 ns) lost about 4 ns in three such stages: a register
   # into 313 fF (0.92 ns), an sg13g2_nand3_1 into 217 fF (2.61 ns) and an sg13g2_nand2_2 into 230 fF
   # with one load (0.84 ns). Macro pins, clock nets and the nets above are left out.
+  # A shorter net counts too where its combinational driver takes over weak_stage_delay on it at the slow
+  # corner: in route-20 after the first pass, the re-estimation's worst path (-0.42 ns) ran through an
+  # sg13g2_nand3_1 into 90 fF (1.06 ns) and the solver's (-0.52 ns) through an sg13g2_o21ai_1 into 34 fF
+  # (0.55 ns), neither of which the 100 fF bound took. A buffer beside the driver costs about 0.2 ns.
   set wire_cap_limit 100e-15
+  set weak_stage_delay 0.45
+  set weak_stage_cap 25e-15
   set slow_corner [sta::find_scene slow]
   set weak_drivers {}
+  set weak_by_delay 0
   # The paths are read in full before the first buffer changes the netlist under them.
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
       -slack_max 0.0] {
+    set previous_arrival ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set stage_delay [expr {$previous_arrival eq "" ? 0.0 : $arrival - $previous_arrival}]
+      set previous_arrival $arrival
       if {[get_property $pin direction] ne "output"} continue
-      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
       if {$master in $macro_masters || $master in {sg13g2_buf_8 sg13g2_buf_16}} continue
       set sta_net [get_nets -quiet -of_objects $pin]
-      if {$sta_net eq "" || [$sta_net capacitance $slow_corner max] <= $wire_cap_limit} continue
+      if {$sta_net eq ""} continue
+      set net_cap [$sta_net capacitance $slow_corner max]
+      if {$net_cap <= $wire_cap_limit} {
+        # A register's clock-to-output delay stays whatever it drives, so only combinational cells count here.
+        if {[string match sg13g2_*df* $master] || [string match sg13g2_*dl\[hl\]* $master]
+            || $net_cap <= $weak_stage_cap || $stage_delay <= $weak_stage_delay} continue
+      }
       set net [sta::sta_to_db_net $sta_net]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen_nets [$net getName]]} continue
       dict set seen_nets [$net getName] 1
       lappend weak_drivers $net
+      if {$net_cap <= $wire_cap_limit} {
+        incr weak_by_delay
+      }
     }
   }
   set wire_buffers 0
@@ -932,7 +1054,8 @@ if {$pass < 3} {
       -location [lmap value [pin_centre $driver] {expr {double($value) / $dbu}}] \
       -buffer_name ${prefix}_wire_$wire_buffers -net_name ${prefix}_wire_${wire_buffers}_net
   }
-  puts "eco: $wire_buffers weak drivers on long wires of failing paths, a buffer beside each"
+  puts "eco: $wire_buffers weak drivers on long wires of failing paths, a buffer beside each\
+    ($weak_by_delay of them under [expr {round($wire_cap_limit * 1e15)}] fF, over $weak_stage_delay ns)"
 
   # ELECTRICAL
   # Routed wires are longer than placement estimated: route-3's sign-off read up to 518 fF on placement
