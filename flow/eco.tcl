@@ -87,9 +87,18 @@ global_route -start_incremental -allow_congestion
 # The third pass takes only pins near sign-off's limit, since each buffer adds latency and insertion delay
 # had 78 ps to spare in route-19: there the pins over 150 ps at the typical corner read 0.363 ns at the slow
 # one (215.6 ps typical), the next 0.235 ns (under the limit), and 82 pins read over 0.15 ns at the slow
-# corner; 7 read over 0.22 ns.
-set clock_pin_slew [expr {$pass < 3 ? 0.15 : 0.22}]
+# corner; 7 read over 0.22 ns. The first two passes take pins over 0.20 ns: in route-20 the first pass's
+# buffers at 0.15 ns took burst bank a1_s0's write-data registers, 0.235 ns at the slow corner, from 2.63
+# to 3.14 ns against the 3.0 ns insertion limit, each buffer beside its register at the end of the leaf's
+# long wire (0.45 ns on that stage).
+# A pin that such a buffer would take past clock_buffer_latency_limit (its arrival plus
+# clock_buffer_delay) gets an sg13g2_buf_8 beside the net's driver instead, which then drives that
+# register's branch alone: the branch's wire no longer carries the rest of the net.
+set clock_pin_slew [expr {$pass < 3 ? 0.20 : 0.22}]
+set clock_buffer_delay 0.45
+set clock_buffer_latency_limit 2.9
 set clock_buffers 0
+set clock_buffers_at_driver 0
 
 # A leaf driver that stands away from every one of its registers first moves to their centre, so that
 # its long wire is on its input and its registers hang on a short net. In route-14 a gated leaf of the
@@ -166,10 +175,22 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   # The moved leaves' nets still carry their old extraction here; the second pass judges them routed.
   if {[dict exists $moved_leaf_pins [get_full_name $pin]]} continue
   incr clock_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-    -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
+  set clock_driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+  if {[get_property $pin arrival_max_rise] + $clock_buffer_delay > $clock_buffer_latency_limit
+      && $clock_driver ne "NULL"} {
+    incr clock_buffers_at_driver
+    set dbu [$block getDefUnits]
+    set box [$clock_driver getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_${clock_buffers}_net
+  }
 }
-puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each"
+puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each,\
+  $clock_buffers_at_driver of them beside the net's driver"
 
 # LIMITS ON THE EXTRACTION
 # Net repair below sizes nets on its own wire estimates, which run straight past the macros. In route-5
@@ -991,6 +1012,48 @@ if {$pass < 3} {
       $input_setup_now $output_setup_now $output_hold_now $clock_slew]
   }
   puts "eco: $early_trees clock trees for early launch, $early_cells cells"
+
+  # SHARED TAPS
+  # Each early tree's feeder hangs on its tap, a net of the register tree, and several trees often take
+  # the same tap. In route-20 the trees of both passes put 6 to 8 loads on the four nets at the register
+  # tree's top (one or two before), and every register below them came about 0.1 ns later at the slow
+  # corner: at sign-off 198 clock pins read over 2.9 ns against the 3.0 ns insertion limit. Where a tap net
+  # carries two or more feeders, one sg13g2_buf_16 beside the tap's driver takes them all; a later pass
+  # hangs its new feeders on that buffer's net. The feeders' trees come about 0.1 ns later for it.
+  set shared_taps {}
+  foreach inst [$block getInsts] {
+    if {![string match *_early_*_feed_* [$inst getName]]} continue
+    set tap_net [[$inst findITerm A] getNet]
+    if {$tap_net eq "NULL" || [$tap_net getFirstOutput] eq "NULL"
+        || [string match *_early_tap_* [[[$tap_net getFirstOutput] getInst] getName]]} continue
+    dict lappend shared_taps [$tap_net getName] [$inst findITerm A]
+  }
+  set tap_buffers 0
+  dict for {tap_name feeder_pins} $shared_taps {
+    set tap_net [$block findNet $tap_name]
+    set tap_buffer ""
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isInputSignal] && [string match *_early_tap_* [[$iterm getInst] getName]]} {
+        set tap_buffer [$iterm getInst]
+      }
+    }
+    if {$tap_buffer eq "" && [llength $feeder_pins] < 2} continue
+    if {$tap_buffer eq ""} {
+      incr tap_buffers
+      set tap_buffer [early_cell sg13g2_buf_16 ${prefix}_early_tap_$tap_buffers \
+        [[[$tap_net getFirstOutput] getInst] getLocation]]
+      set shared_net [early_net ${prefix}_early_tap_${tap_buffers}_net]
+      [$tap_buffer findITerm A] connect $tap_net
+      [$tap_buffer findITerm X] connect $shared_net
+    }
+    set shared_net [[$tap_buffer findITerm X] getNet]
+    foreach iterm $feeder_pins {
+      $iterm disconnect
+      $iterm connect $shared_net
+    }
+    puts [format "eco: shared tap %s: %d feeders behind %s" $tap_name [llength $feeder_pins] [$tap_buffer getName]]
+  }
+  puts "eco: $tap_buffers shared tap buffers"
 
   # WEAK DRIVERS ON LONG WIRES
   # On a path that misses setup, a driver weaker than sg13g2_buf_8 whose extracted net holds over
