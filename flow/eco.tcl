@@ -1017,7 +1017,8 @@ if {$pass < 3} {
   # Each early tree's feeder hangs on its tap, a net of the register tree, and several trees often take
   # the same tap. In route-20 the trees of both passes put 6 to 8 loads on the four nets at the register
   # tree's top (one or two before), and every register below them came about 0.1 ns later at the slow
-  # corner: at sign-off 198 clock pins read over 2.9 ns against the 3.0 ns insertion limit. Where a tap net
+  # corner: the flow's timer read 198 clock pins over 2.9 ns on the final extraction, against the 3.0 ns
+  # insertion limit. Where a tap net
   # carries two or more feeders, one sg13g2_buf_16 beside the tap's driver takes them all; a later pass
   # hangs its new feeders on that buffer's net. The feeders' trees come about 0.1 ns later for it.
   set shared_taps {}
@@ -1168,7 +1169,18 @@ timing_report $report "after setup sizing"
 # check from the raw resets (func has none), so the hold rounds below never see these pins. The register
 # reset pins that a reset port reaches through buffers alone get one delay cell on each net; the
 # synchronizer's test-mode bypass, also on that net, keeps its direct drive.
-# The second pass finds the delay cells in place, so it leaves the reset pins alone.
+# The second pass finds the delay cells in place, so it leaves the reset pins alone; it gives a delay cell
+# of the first pass that is not yet removal_cell that cell instead. In route-20, with sg13g2_dlygate4sd1_1,
+# sign-off read -0.056 ns of removal at the fast corner in shift on the synchronizer's first stage. The
+# raw resets' other bound, 7.326 ns from the port in func and mbist, had 6.7 ns to spare.
+set removal_cell sg13g2_dlygate4sd3_1
+if {$pass == 2} {
+  foreach inst [$block getInsts] {
+    if {![string match eco_removal_* [$inst getName]] || [[$inst getMaster] getName] eq $removal_cell} continue
+    puts "eco: [$inst getName] becomes $removal_cell"
+    $inst swapMaster [[ord::get_db] findMaster $removal_cell]
+  }
+}
 if {$pass == 1} {
   set removal_cells 0
   foreach port {rst_n host_rst_n} {
@@ -1195,7 +1207,7 @@ if {$pass == 1} {
     }
     dict for {net pins} $groups {
       incr removal_cells
-      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins \
+      insert_buffer -buffer_cell $removal_cell -load_pins $pins \
         -buffer_name eco_removal_$removal_cells -net_name eco_removal_${removal_cells}_net
       puts "eco: $port: a delay cell before [llength $pins] reset pins on $net"
     }
