@@ -92,7 +92,11 @@ that covers it.
        training memory 1.22 ns and the whitened banks 1.29 to 1.37 ns ahead, with the latest register at
        2.954 ns (``runs/route-9.rst``). Run route-19: burst banks only 0.31 to 0.68 ns ahead, since the
        ECO passes route the burst trunk again and its second routing came out 0.45 ns slower; 62 burst
-       bank inputs miss hold by up to 0.029 ns at the fast corner (``runs/route-19.rst``); open
+       bank inputs miss hold by up to 0.029 ns at the fast corner (``runs/route-19.rst``). Run route-20,
+       with the burst trunk split in two nets: burst banks 0.99 to 1.54 ns ahead, the training memory
+       1.33 ns and the whitened banks 1.40 to 1.44 ns, and no macro input misses hold; the leads over 1.0 ns
+       come from the banks' own registers, which the ECO's clock-pin buffers made late (up to 3.145 ns,
+       ``runs/route-20.rst``); open
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

@@ -485,9 +485,13 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   clock slew at the slow corner and over 100 um away, first moves to their centre, so that the long wire
   is on its input: in route-14 such a leaf stood north of a whitened bank pair with its equalizer port
   registers south of it, and the per-pin buffers below took five of them to 3.048 ns against the 3.0 ns
-  insertion limit. Each other register clock pin with over 0.15 ns of slew at the slow corner gets a
-  ``sg13g2_buf_4`` of its own beside it (registers far from their clock driver; macros' clock pins keep
-  their trunk). The whitening pipeline then takes useful skew. The derotation has no register of its own, since
+  insertion limit. Each other register clock pin with over 0.20 ns of slew at the slow corner (0.22 ns in
+  the third pass) gets a ``sg13g2_buf_4`` of its own beside it (registers far from their clock driver;
+  macros' clock pins keep their trunk). In route-19 the pins over sign-off's 150 ps at the typical corner read
+  0.363 ns at the slow one and the next 0.235 ns, and up to route-20 the bound was 0.15 ns: there the buffers took burst bank
+  a1_s0's write-data registers from 2.63 to 3.14 ns, each buffer at the far end of its leaf's wire. A pin
+  that such a buffer would take past 2.9 ns gets an ``sg13g2_buf_8`` beside the net's driver instead, which
+  drives that register's branch alone. The whitening pipeline then takes useful skew. The derotation has no register of its own, since
   the read-to-write loop holds 10 cycles, and misses setup, while the product and sum stages behind it have
   slack at their outputs. Each of the pipeline's clock gates (accumulator, product, operand, then the four
   held-sample gates) gets ``sg13g2_dlygate4sd1_1`` cells between the gate and its first tree buffer. They
@@ -495,7 +499,15 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   later than 2.9 ns at the slow corner (the 3.0 ns insertion limit less a margin), and by less than their
   inputs' hold slack, less 0.08 ns, at the fast corner. A cell that passes either bound is taken out again.
   On route-10's routed database this moved the operand registers by 0.19 ns and the derotation's worst
-  endpoint after sizing from -0.65 to -0.48 ns (route-11). Launch registers
+  endpoint after sizing from -0.65 to -0.48 ns (route-11). The first two passes give the same cells to every
+  register clock gate behind which a failing path ends (up to 40, worst first, each once). The register
+  tree and the gates' tree meet only at the clk pin, so such a path has no common clock path to credit
+  against the 5% derates, and the two trees' arrivals differ: after route-20's first pass lane 0's stage
+  flag launched at 2.70 ns into its total register behind the lane's TOTAL gate (2.06 ns early), -0.46 ns,
+  with 0.54 ns of setup slack at that register's outputs. Hold here counts only paths from outside the
+  gate's group (a path inside it keeps its slack) and only data pins with under 1 ns of setup slack (the
+  hold repair pays for the others). On route-20's first-pass database a second pass with this and the
+  weak-driver rule below ended its sizing at -0.17 ns (TNS -1.44 ns) against -0.47 ns (TNS -5.88 ns). Launch registers
   with setup to spare at their inputs take their clock earlier instead: the derotation's sample select and
   the phasor's recoded digits (4.3 to 6.3 ns of input slack), the burst read register's sample word
   (1.5 to 2.4 ns in route-14), and each lane's stage flags into its accumulators (about 3 ns). Besides
@@ -507,7 +519,10 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   tree: registers are split by place into clusters of at most four, each behind a leaf driver beside it, and
   the leaves into groups of at most seven behind an ``sg13g2_buf_8``, so that no driver passes the
   library's fanout limit of 8. That buffer stands beside the tap net's driver and drives the long wire, so
-  the tap net, which clocks the rest of its tree, gains only a short branch. The tap is the lowest net that gives the wanted advance (half the
+  the tap net, which clocks the rest of its tree, gains only a short branch. Where two or more trees take
+  one tap, their feeders go behind one ``sg13g2_buf_16`` there: in route-20 the four nets at the top of the
+  register tree carried 6 to 8 loads each (one or two before), and every register below came about 0.1 ns
+  later. The tap is the lowest net that gives the wanted advance (half the
   group's input-output slack difference, at most 0.9 ns). Above a clock gate, each leaf driver is a copy of
   that gate with the same enable and test pins, so the registers keep their gating; elsewhere it is an
   ``sg13g2_buf_4``. A move that leaves less than 0.08 ns of hold at the fast corner on an output without
@@ -524,7 +539,9 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   still drove two long wires: sign-off read 379 fF on an ``sg13g2_buf_1`` and 2.94 ns of slew behind an
   ``sg13g2_nand3_1``. On every path that misses setup, a driver weaker than ``sg13g2_buf_8`` whose extracted
   net holds over 100 fF gets an ``sg13g2_buf_8`` beside it that takes the whole net: route-7's worst path lost
-  about 4 ns in three such stages. On route-7's first-pass database, the second pass with both changes
+  about 4 ns in three such stages. So does a combinational driver that takes over 0.45 ns on a net of over
+  25 fF: after route-20's first pass the re-estimation's worst path ran through an ``sg13g2_nand3_1`` into
+  90 fF (1.06 ns) and the solver's through an ``sg13g2_o21ai_1`` into 34 fF (0.55 ns). On route-7's first-pass database, the second pass with both changes
   took the burst address path (-0.68 ns on the flow's extraction) out of the ten worst endpoints, and the
   estimate after sizing read -0.65 ns, on the whitening derotation. In route-9 the buffer beside a split
   net's driver was not placed, since ``insert_buffer`` appends a number to the name it is given; each half

@@ -348,15 +348,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,078,357 final (sign-off)
      - ``route-19.rst``
-   * - route-20 (running)
-     - a20fbb3
-     - second ECO pass when recorded; no sign-off yet
-     - -0.88 after the tree, -1.64 at global routing, -0.39 and -0.47 after the two sizings
-     - -158.1, -951.4, -28.1, -5.9
-     - +0.05, -0.16
-     - 
-     - clean at detailed routing
-     - not read
+   * - route-20
+     - a20fbb3 (resumed at the second ECO pass after the session ended, same inputs)
+     - sign-off
+     - -0.88 after the tree, -1.64 at global routing, -0.39 and -0.47 after the two sizings, -0.56 final;
+       sign-off -0.561
+     - -158.1, -951.4, -28.1, -5.9, -9.95 (sign-off)
+     - +0.05, -0.16, +0.05 final; sign-off: hold passes, removal in shift -0.056
+     - 325 gcells in each ECO pass's congestion report (congestion allowed)
+     - clean
+     - 2,040,367 final (sign-off)
      - ``route-20.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart

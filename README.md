@@ -15,14 +15,14 @@ edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. `signoff` reads SIGNOFF OPEN on route-19, the latest run, on commit 68dd819:
-26 checks pass, and slack, clocks and electrical are open, each under its row in `signoff/pending`; nothing
-fails outside a pending row. Every own check passes, insertion delay again (2.922 ns). The figures below
-are route-19's unless a row names another run, and `runs/signoff.csv` is its record. RTL commit 15d39c4
-came after route-19 and no routed run has it yet; route-20 (a20fbb3, with that RTL, the split burst trunk
-and the third pass's clock-pin buffers) started from a clean build folder at 10:29 UTC on 2026-12-25 and
-had not ended when this commit was made; `runs/route-20.rst` holds the stages it had reached, and none of
-its figures is in this README. The runs of this round:
+The design is not signed off. `signoff` reads SIGNOFF FAIL on route-20, the latest completed run, on
+commit a20fbb3: 26 checks pass, slack and clocks are open under their rows in `signoff/pending`, and
+electrical fails only because its pending row from route-19 had become stale (every pin is within its
+limits; the row is removed). The own checks pass except insertion delay (3.145 ns against 3.0 ns), which
+stands in `signoff/pending` too. The figures below are route-20's unless a row names another run, and
+`runs/signoff.csv` is its record. Route-21 (9b35133, the ECO changes that route-20's results called for)
+started from route-20's detailed routing and had not ended when this commit was made; none of its
+figures is in this README. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -39,6 +39,10 @@ its figures is in this README. The runs of this round:
   ECO pass for the limits and hold; insertion delay, port skew and route-18's electrical misses closed;
   sign-off setup -0.375 ns (48 endpoints), hold -0.029 ns at 62 burst bank inputs behind a burst trunk
   that the second ECO pass's routing made 0.45 ns slower.
+- Route-20 (`runs/route-20.rst`, a20fbb3): the BIST compare stage in the RTL (15d39c4), the burst trunk
+  split in two nets, and clock-pin buffers in the third pass; burst hold, clock-pin slew and electrical
+  closed, sign-off setup -0.561 ns (77 endpoints), removal in shift -0.056 ns, port skew 0.580 ns, and
+  insertion delay 3.145 ns after the first pass's clock-pin buffers.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
@@ -58,69 +62,68 @@ checkouts moved during the run, each time before the stages that read the change
   re-estimation (Brent-Kung accumulator adders), and the equalizer port, with the units that have over
   4 ns of slack mapped for area in synthesis. Route-17 closes size with them.
 - 15d39c4: the BIST's compare flags registered a stage before the macro select and the first-failure capture, for
-  route-18's worst setup path (burst bank a0_s0's read word to `bist_first_addr`, -0.267 ns); no routed
-  run has it yet.
+  route-18's worst setup path (burst bank a0_s0's read word to `bist_first_addr`, -0.267 ns); route-20
+  is the first routed run with it.
 
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
 a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-19 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-19 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-19 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,090 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-19 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-19 |
-| utilization outside the keep-out and halos | 53% planned | 49.4% | `check-utilization`, run route-19 |
-| setup slack, slow | not negative | -0.375 ns in `func` and in `mbist`, lane 0's `stage_sample[2]` to its `metric` register, 48 endpoints, -5.01 ns in all (route-18: -0.267 ns, 71, -7.59) | signoff `slack`, run route-19 |
-| hold and removal | not negative | -0.029 ns at the fast corner, 62 burst bank inputs, -0.81 ns in all (route-18: -0.230 ns at the typical corner on a scan hop) | signoff `slack`, run route-19 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.31 to 0.68 ns, training memory 1.07 ns, whitened banks 1.40 to 1.50 ns (route-18: burst banks 0.79 to 1.16 ns) | `check-insertion-delay`, run route-19 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.922 ns (route-18: 4.617 ns) | `check-insertion-delay`, run route-19 |
-| clock-pin slew | 150 ps | 215.6 ps at the typical corner on three `u_solver.limit_bit` registers behind an early-tree leaf (route-18: passes) | signoff `clocks`, run route-19 |
-| port register clock arrival | within 0.5 ns of the mean | passes (route-18: 1.366 ns) | signoff `clocks`, run route-19 |
-| slew, capacitance, fanout | the library's limits | one driver over capacitance, `hold49133` 314.9 fF against 300, over 1,902 um of routed wire to loads 40 um away (route-18: 12 pins over slew, 2 over capacitance) | signoff `electrical`, run route-19 |
-| netlist against RTL | every register alike | every register proved or, for 138 compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-19 |
-| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-19 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-19 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.646 of the derated limit (Metal1); clock trunk 0.37 | `check-supply-em`, `check-clock-trunk-em`, run route-19 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-19 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-19 |
-| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-19 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,621 to 1,622 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-19 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database; not built from route-19 | `make check-views`, run route-18 (`runs/route-18.rst`) |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-20 |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-20 |
+| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 (route-20: passes) |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-20 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,141 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-20 |
+| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-20 |
+| utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-20 |
+| setup slack, slow | not negative | -0.561 ns in `func` and in `mbist`, lane 0's `stage_sample[2]` to its `metric` register, 77 endpoints, -9.95 ns in all (route-19: -0.375 ns, 48, -5.01) | signoff `slack`, run route-20 |
+| hold and removal | not negative | hold passes; removal -0.056 ns in `shift` at the fast corner, `rst_n` to the core reset synchronizer's first stage, 2 endpoints (route-19: hold -0.029 ns at 62 burst bank inputs) | signoff `slack`, run route-20 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.99 to 1.54 ns, training memory 1.33 ns, whitened banks 1.40 to 1.44 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-20 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.145 ns, 27 sinks over, burst banks a0_s0's and a1_s0's write-data and address registers (route-19: 2.922 ns) | `check-insertion-delay`, run route-20 |
+| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-20 |
+| port register clock arrival | within 0.5 ns of the mean | 0.580 ns, `u_eq_port.window_done` at 2.918 ns against a mean of 2.338 ns (route-19: passes) | signoff `clocks`, run route-20 |
+| slew, capacitance, fanout | the library's limits | passes (route-19: `hold49133` 314.9 fF against 300) | signoff `electrical`, run route-20 |
+| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-20 |
+| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-20 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-20 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.742 of the derated limit (Metal1); clock trunk 0.19 | `check-supply-em`, `check-clock-trunk-em`, run route-20 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-20 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-20 |
+| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-20 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,626 to 1,627 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-20 |
+| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database; not built from routes 19 and 20 | `make check-views`, run route-18 (`runs/route-18.rst`) |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
-Open items; the first three stand in `signoff/pending`:
+Open items; setup and removal stand under `cfe:slack` in `signoff/pending`, port skew under `cfe:clocks` and insertion delay under `insertion-delay`:
 
-- Hold and the burst trunk. Every ECO routing destroys the trunk nets' wires and routes them again from a
-  new global route. In route-19 the second pass's routing gave `clk_trunk_burst` the same length in another
-  tree: up to 2.7 kOhm from its driver to a bank's gate buffer (1.5 before), 1.16 ns of slew there, and
-  the burst banks' clock 0.45 ns later, so that their leads over their input registers fell to 0.31 to
-  0.68 ns. 1,588 bank inputs fell under the hold margin, the third pass put in 2,827 hold cells, and 62
-  still miss by up to 0.029 ns. Keeping the trunks' wires through the ECO routing, with guides built from
-  them, did not keep them (tried on route-19's third pass, `runs/route-19.rst`). Since route-19 the burst
-  trunk is split in two nets of four gates each, so that no load hangs far down a chain; no routed run has
-  it yet.
-- Electrical. `hold49133` drives two of the third pass's hold cells 40 um away over 1,902 um of wire,
-  routed round the hold cells crowded at burst bank a1_s1's pin row (314.9 fF against 300).
-- Clock-pin slew. An early-tree leaf of the second pass, a clock gate copy, drives three
-  `u_solver.limit_bit` registers 180 um apart (215.6 ps); the third pass made no clock-pin buffers. Since
-  route-19 it buffers the pins over 0.22 ns at the slow corner; no routed run has it yet.
-- Setup. -0.375 ns, 48 endpoints: lane 0's sample select to its metric, the re-estimation's fine rotation,
-  the solver's `loading` and `base_index`. Route-18's worst, the BIST's first-failure registers, is gone from
-  the list, and 15d39c4 registers that compare in the RTL; no routed run has it yet.
+- Setup. -0.561 ns, 77 endpoints (route-20): lane 0's stage flag into its total and accumulator
+  registers behind the lane's clock gates, the solver's `base_index` into `chan_flat`, the re-estimation's
+  `sweep_active` to `branch_difference` through a one-strength `sg13g2_nand3_1` on 90 fF. The register tree
+  and the clock gates' tree meet only at the clk pin, so these paths have no common clock path to credit
+  against the 5% derates. Since route-20 the ECO gives useful skew to the gates behind failing captures and
+  buffers slow one-strength drivers by their stage delay; route-21 has them.
+- Clocks. Port skew 0.580 ns: `u_eq_port.window_done` hangs behind a repair buffer on a register-tree net,
+  0.58 ns after the port registers' mean.
+- Insertion delay (own check). 3.145 ns: the first ECO pass buffered clock pins over 0.15 ns at the slow
+  corner beside their registers, at the far end of their leaf wires, and the early trees loaded the
+  register tree's top nets. Since route-20 the bound is 0.20 ns, a pin that a buffer would take past 2.9 ns
+  gets one beside its driver, and the early trees that share a tap share one buffer there; route-21 has
+  them.
+- Removal in shift. -0.056 ns on the core reset synchronizer; since route-20 its delay cell is
+  `sg13g2_dlygate4sd3_1`.
+- The clock tree's shape. A register-tree net of 0.45 pF puts 0.48 ns on the stage to its far loads, and the
+  gates' tree is balanced against the register tree only at the root. Neither ECO change above alters it.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: insertion delay, port skew and route-18's slew and capacitance misses (route-19), crossings and drc
-(route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST address
-path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and route-11's
-macro pin over capacitance. Clock-pin slew passed in route-18 and is open again in route-19. The integration
-views have been built and checked on route-18's final database (`make views` and `make check-views`); they
-are not part of `make signoff`, and each timing view is written in a session with only its own corner
-loaded.
+Closed: burst hold, clock-pin slew and electrical (route-20), port skew in route-19 (open again in
+route-20), crossings and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a
+and antenna, the BIST address path in `mbist`, the drivers over slew and capacitance behind split nets,
+the lane energy sum and route-11's macro pin over capacitance. The integration views have been built and
+checked on route-18's final database (`make views` and `make check-views`); they are not part of `make
+signoff`, and each timing view is written in a session with only its own corner loaded.
 
 ## Using it
 
