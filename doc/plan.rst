@@ -554,7 +554,9 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   that route, the net is held as it is and sizing goes on. In ``shift`` the tester drives the raw resets,
   which sign-off then times against ``clk``; the register reset pins that a reset port reaches through
   buffers alone (the synchronizers' two stages) get a delay cell for removal, since the flow's constraints
-  take no hold check from the raw resets. Last, each endpoint (register data pins and macro
+  take no hold check from the raw resets. That cell is ``sg13g2_dlygate4sd3_1``: route-20's
+  ``sg13g2_dlygate4sd1_1`` left -0.056 ns of removal at the fast corner, while the raw resets' 7.326 ns
+  bound in ``func`` had 6.7 ns to spare; the second pass resizes a first-pass cell of the smaller kind. Last, each endpoint (register data pins and macro
   inputs other than clocks) that misses hold by less than 0.05 ns at the fast corner, and has at least
   0.6 ns of setup slack, gets a ``sg13g2_dlygate4sd1_1`` on its pin, for five rounds. Previously placed cells
   are locked while the new ones are legalized, and the nets whose pins changed lose their wires.

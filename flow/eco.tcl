@@ -1038,6 +1038,20 @@ if {$pass < 3} {
         set tap_buffer [$iterm getInst]
       }
     }
+    # A tap buffer that the new feeders would take past the fanout limit keeps its loads; two or more
+    # new feeders then get a tap buffer of their own, and a single one stays on the tap net. In route-21
+    # the second pass hung two feeders on the first pass's buffer at clk_regs, which then drove 9 loads.
+    if {$tap_buffer ne ""} {
+      set shared_loads 0
+      foreach iterm [[[$tap_buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr shared_loads
+        }
+      }
+      if {$shared_loads + [llength $feeder_pins] > $early_fanout_limit} {
+        set tap_buffer ""
+      }
+    }
     if {$tap_buffer eq "" && [llength $feeder_pins] < 2} continue
     if {$tap_buffer eq ""} {
       incr tap_buffers
