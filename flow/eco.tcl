@@ -192,6 +192,58 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
 puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each,\
   $clock_buffers_at_driver of them beside the net's driver"
 
+# SKEW CELLS NEAR THE INSERTION LIMIT
+# The first two passes move gated groups by skew cells up to 2.9 ns at the slow corner, timed before the
+# routing that follows them. In route-21 the routing put 1,198 register clock pins over 2.9 ns and the
+# latest at 3.015 ns (the flow's timer on the final extraction), against the 3.0 ns insertion limit. In the
+# third pass, the nearest skew cell above each register clock pin over skew_final_limit becomes an
+# sg13g2_buf_2 (about 0.1 ns less at the slow corner), or goes if it is one already, in up to three
+# rounds timed again between them. Those groups' captures lose the same from their setup slack.
+set skew_final_limit 2.95
+set skew_small_cell sg13g2_buf_2
+if {$pass == 3} {
+  set skew_swaps 0
+  set skew_removals 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set cells {}
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival <= $skew_final_limit} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *_skew_* [$inst getName]]} {
+          dict set cells [$inst getName] $inst
+          break
+        }
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          set net [[$inst findITerm A] getNet]
+        } elseif {$master in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+          set net [[$inst findITerm CLK] getNet]
+        } else {
+          break
+        }
+      }
+    }
+    if {![dict size $cells]} break
+    dict for {name inst} $cells {
+      if {[[$inst getMaster] getName] eq $skew_small_cell} {
+        remove_buffers [list $name]
+        incr skew_removals
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $skew_small_cell]
+        incr skew_swaps
+      }
+    }
+    puts "eco: skew cells near the insertion limit, round $round: [dict size $cells] cells"
+  }
+  puts "eco: $skew_swaps skew cells made $skew_small_cell, $skew_removals removed, for clock pins over $skew_final_limit ns"
+}
+
 # LIMITS ON THE EXTRACTION
 # Net repair below sizes nets on its own wire estimates, which run straight past the macros. In route-5
 # sign-off still read 148 fF on burst bank a0_s3's A_DOUT pins (64 fF allowed), 1.03 ns of slew on its
