@@ -96,7 +96,10 @@ that covers it.
        with the burst trunk split in two nets: burst banks 0.99 to 1.54 ns ahead, the training memory
        1.33 ns and the whitened banks 1.40 to 1.44 ns, and no macro input misses hold; the leads over 1.0 ns
        come from the banks' own registers, which the ECO's clock-pin buffers made late (up to 3.145 ns,
-       ``runs/route-20.rst``); open
+       ``runs/route-20.rst``). Run route-22, with those buffers beside the net's driver where they would
+       pass 2.9 ns: burst banks 0.92 to 1.36 ns ahead, the training memory 1.25 ns and the whitened banks
+       1.32 to 1.42 ns, every macro input meeting hold and the latest register at 2.977 ns
+       (``runs/route-22.rst``); the leads stand over the planned 1.0 ns, and the row stays open for that
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

@@ -507,7 +507,11 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   with 0.54 ns of setup slack at that register's outputs. Hold here counts only paths from outside the
   gate's group (a path inside it keeps its slack) and only data pins with under 1 ns of setup slack (the
   hold repair pays for the others). On route-20's first-pass database a second pass with this and the
-  weak-driver rule below ended its sizing at -0.17 ns (TNS -1.44 ns) against -0.47 ns (TNS -5.88 ns). Launch registers
+  weak-driver rule below ended its sizing at -0.17 ns (TNS -1.44 ns) against -0.47 ns (TNS -5.88 ns).
+  The routing after these cells moves their groups further: in route-21 the latest clock pin reached
+  3.015 ns on the final extraction, against the 3.0 ns insertion limit. The third pass therefore makes
+  the nearest skew cell above each register clock pin over 2.95 ns an ``sg13g2_buf_2`` (about 0.1 ns
+  less), or removes it if it is one already. Launch registers
   with setup to spare at their inputs take their clock earlier instead: the derotation's sample select and
   the phasor's recoded digits (4.3 to 6.3 ns of input slack), the burst read register's sample word
   (1.5 to 2.4 ns in route-14), and each lane's stage flags into its accumulators (about 3 ns). Besides
@@ -522,7 +526,8 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   the tap net, which clocks the rest of its tree, gains only a short branch. Where two or more trees take
   one tap, their feeders go behind one ``sg13g2_buf_16`` there: in route-20 the four nets at the top of the
   register tree carried 6 to 8 loads each (one or two before), and every register below came about 0.1 ns
-  later. The tap is the lowest net that gives the wanted advance (half the
+  later. A later pass adds its feeders to that buffer only within the fanout limit of 8 (route-21's second
+  pass took one to 9 loads) and otherwise gives them a buffer of their own. The tap is the lowest net that gives the wanted advance (half the
   group's input-output slack difference, at most 0.9 ns). Above a clock gate, each leaf driver is a copy of
   that gate with the same enable and test pins, so the registers keep their gating; elsewhere it is an
   ``sg13g2_buf_4``. A move that leaves less than 0.08 ns of hold at the fast corner on an output without

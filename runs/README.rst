@@ -359,6 +359,26 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,040,367 final (sign-off)
      - ``route-20.rst``
+   * - route-21
+     - first ECO pass at ad2636a, second and third at 9b35133, on route-20's detailed routing
+     - sign-off
+     - -0.23, -0.30 after the first two sizings, -0.31 final; sign-off -0.309
+     - -4.29, -1.05, -1.38 (sign-off)
+     - -0.09 before each pass; sign-off +0.050, removal passes
+     - congestion allowed in the ECO global routes
+     - clean
+     - 2,040,774 final (sign-off)
+     - ``route-21.rst``
+   * - route-22
+     - route-21's first ECO pass; second at 7f56ba4, third at e153df7
+     - sign-off
+     - -0.30 after the second sizing, -0.32 final; sign-off -0.319
+     - -1.05, -1.57, -1.563 (sign-off)
+     - -0.07 before the third pass; sign-off +0.049, removal passes
+     - congestion allowed in the ECO global routes
+     - clean
+     - 2,040,830 final (sign-off)
+     - ``route-22.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -7,22 +7,22 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-19](runs/route-19.png)
+![Final layout of run route-22](runs/route-22.png)
 
-The picture is the final layout of run route-19: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-22: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. `signoff` reads SIGNOFF FAIL on route-20, the latest completed run, on
-commit a20fbb3: 26 checks pass, slack and clocks are open under their rows in `signoff/pending`, and
-electrical fails only because its pending row from route-19 had become stale (every pin is within its
-limits; the row is removed). The own checks pass except insertion delay (3.145 ns against 3.0 ns), which
-stands in `signoff/pending` too. The figures below are route-20's unless a row names another run, and
-`runs/signoff.csv` is its record. Route-21 (9b35133, the ECO changes that route-20's results called for)
-started from route-20's detailed routing and had not ended when this commit was made; none of its
-figures is in this README. The runs of this round:
+The design is not signed off. On route-22, the latest run, `signoff` passed 27 checks and left slack open:
+setup misses by 0.319 ns at 26 endpoints at the slow corner in `func` and `mbist`, which stands under
+its row in `signoff/pending`. Its verdict read SIGNOFF FAIL only because the clocks row of route-20 was
+still pending while clocks passed; this commit removes that row and leaves slack as the only pending
+item, and `signoff` has not been run again with that list. Every own check passes, insertion delay at 2.977 ns. The figures below are route-22's
+unless a row names another run, and `runs/signoff.csv` is its record; route-22 ran its ECO passes on
+route-20's routing with `flow/eco.tcl` at ad2636a, 7f56ba4 and e153df7 (`runs/route-22.rst`), and no
+later commit changes anything but the records, the pending list and the documentation. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -43,11 +43,22 @@ figures is in this README. The runs of this round:
   split in two nets, and clock-pin buffers in the third pass; burst hold, clock-pin slew and electrical
   closed, sign-off setup -0.561 ns (77 endpoints), removal in shift -0.056 ns, port skew 0.580 ns, and
   insertion delay 3.145 ns after the first pass's clock-pin buffers.
+- Route-21 (`runs/route-21.rst`, ECO passes at ad2636a and 9b35133 on route-20's routing): useful skew at
+  the clock gates behind failing captures, weak drivers by stage delay, clock-pin buffers from 0.20 ns and
+  beside the driver near the insertion limit, shared early taps, a larger removal cell; sign-off setup
+  -0.309 ns (19 endpoints), hold and removal closed, port skew closed, but one shared tap buffer at 9
+  loads and insertion delay 3.015 ns.
+- Route-22 (`runs/route-22.rst`, route-21's first pass, then 7f56ba4 and e153df7): the tap buffer within
+  the fanout limit and the third pass's guard on skew cells near the insertion limit; sign-off setup
+  -0.319 ns (26 endpoints), everything else passes.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
 checkouts moved during the run, each time before the stages that read the changed files
-(`runs/route-18.rst`, `runs/route-19.rst`).
+(`runs/route-18.rst`, `runs/route-19.rst`). Route-20 ran from a clean build folder and was resumed after
+the session that started it ended; routes 21 and 22 started from copies of earlier runs' build folders
+at the ECO stage, and their records say which commit made each pass. No run yet has made all three ECO
+passes from a clean build at one commit with the present `flow/eco.tcl`.
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -70,59 +81,56 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-20 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-20 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 (route-20: passes) |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-20 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,141 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-20 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-20 |
-| utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-20 |
-| setup slack, slow | not negative | -0.561 ns in `func` and in `mbist`, lane 0's `stage_sample[2]` to its `metric` register, 77 endpoints, -9.95 ns in all (route-19: -0.375 ns, 48, -5.01) | signoff `slack`, run route-20 |
-| hold and removal | not negative | hold passes; removal -0.056 ns in `shift` at the fast corner, `rst_n` to the core reset synchronizer's first stage, 2 endpoints (route-19: hold -0.029 ns at 62 burst bank inputs) | signoff `slack`, run route-20 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.99 to 1.54 ns, training memory 1.33 ns, whitened banks 1.40 to 1.44 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-20 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 3.145 ns, 27 sinks over, burst banks a0_s0's and a1_s0's write-data and address registers (route-19: 2.922 ns) | `check-insertion-delay`, run route-20 |
-| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-20 |
-| port register clock arrival | within 0.5 ns of the mean | 0.580 ns, `u_eq_port.window_done` at 2.918 ns against a mean of 2.338 ns (route-19: passes) | signoff `clocks`, run route-20 |
-| slew, capacitance, fanout | the library's limits | passes (route-19: `hold49133` 314.9 fF against 300) | signoff `electrical`, run route-20 |
-| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-20 |
-| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-20 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-20 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.742 of the derated limit (Metal1); clock trunk 0.19 | `check-supply-em`, `check-clock-trunk-em`, run route-20 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-20 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-20 |
-| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-20 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,626 to 1,627 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-20 |
-| integration views | readable, consistent with the layout | `make check-views` passes on route-18's final database; not built from routes 19 and 20 | `make check-views`, run route-18 (`runs/route-18.rst`) |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-22 |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-22 |
+| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 (routes 20 to 22: pass) |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-22 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,141 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-22 |
+| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-22 |
+| utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-22 |
+| setup slack, slow | not negative | -0.319 ns in `func` and in `mbist`, lane 1's `stage_sample[2]` to its `metric` register, 26 endpoints, -1.563 ns in all (route-20: -0.561 ns, 77, -9.95) | signoff `slack`, run route-22 |
+| hold and removal | not negative | pass, hold slack +0.049 ns (route-20: removal -0.056 ns in `shift`) | signoff `slack`, run route-22 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.92 to 1.36 ns, training memory 1.25 ns, whitened banks 1.32 to 1.42 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-22 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.977 ns (route-20: 3.145 ns, route-21: 3.015 ns) | `check-insertion-delay`, run route-22 |
+| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-22 |
+| port register clock arrival | within 0.5 ns of the mean | passes (route-20: 0.580 ns) | signoff `clocks`, run route-22 |
+| slew, capacitance, fanout | the library's limits | passes (route-21: a shared tap buffer at 9 loads) | signoff `electrical`, run route-22 |
+| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-22 |
+| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-22 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-22 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.966 of the derated limit (a Metal1 rail; route-20: 0.742); clock trunk 0.19 | `check-supply-em`, `check-clock-trunk-em`, run route-22 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-22 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-22 |
+| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-22 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,626 to 1,627 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-22 |
+| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-22 |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
-Open items; setup and removal stand under `cfe:slack` in `signoff/pending`, port skew under `cfe:clocks` and insertion delay under `insertion-delay`:
+Open items; setup stands under `cfe:slack` in `signoff/pending`:
 
-- Setup. -0.561 ns, 77 endpoints (route-20): lane 0's stage flag into its total and accumulator
-  registers behind the lane's clock gates, the solver's `base_index` into `chan_flat`, the re-estimation's
-  `sweep_active` to `branch_difference` through a one-strength `sg13g2_nand3_1` on 90 fF. The register tree
-  and the clock gates' tree meet only at the clk pin, so these paths have no common clock path to credit
-  against the 5% derates. Since route-20 the ECO gives useful skew to the gates behind failing captures and
-  buffers slow one-strength drivers by their stage delay; route-21 has them.
-- Clocks. Port skew 0.580 ns: `u_eq_port.window_done` hangs behind a repair buffer on a register-tree net,
-  0.58 ns after the port registers' mean.
-- Insertion delay (own check). 3.145 ns: the first ECO pass buffered clock pins over 0.15 ns at the slow
-  corner beside their registers, at the far end of their leaf wires, and the early trees loaded the
-  register tree's top nets. Since route-20 the bound is 0.20 ns, a pin that a buffer would take past 2.9 ns
-  gets one beside its driver, and the early trees that share a tap share one buffer there; route-21 has
+- Setup. -0.319 ns, 26 endpoints, -1.563 ns in all (route-22): lane 1's stage flag into its total
+  register, its `half_value[11]`, the solver's multiply-accumulate carry row and a few more under 0.11 ns.
+  The ECO gives the clock gates behind failing captures useful skew and the failing launches early clock
+  trees; at the worst path launch and capture together still miss by about 0.28 ns. The flag also drives
+  the lane's clock-gate enables, whose short paths bound how early its clock may come; a copy of the flag
+  for the sum stage's selects is an RTL change that has not been made.
+- The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
+  from one to the other has no common clock path to credit against the 5% derates, and a register-tree
+  net of 0.45 pF puts 0.48 ns on the stage to its far loads. The ECO works round both rather than mending
   them.
-- Removal in shift. -0.056 ns on the core reset synchronizer; since route-20 its delay cell is
-  `sg13g2_dlygate4sd3_1`.
-- The clock tree's shape. A register-tree net of 0.45 pF puts 0.48 ns on the stage to its far loads, and the
-  gates' tree is balanced against the register tree only at the root. Neither ECO change above alters it.
+- Supply current. The worst Metal1 rail segment reads 0.966 of the derated limit (route-20: 0.742), the
+  same segment with more of the ECO passes' cells on it; it passes with little margin.
+- The ECO passes of route-22 come from three commits on copies of earlier build folders; a clean `make
+  signoff` at this commit repeats them with the present `flow/eco.tcl` and has not been run.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: burst hold, clock-pin slew and electrical (route-20), port skew in route-19 (open again in
-route-20), crossings and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a
-and antenna, the BIST address path in `mbist`, the drivers over slew and capacitance behind split nets,
-the lane energy sum and route-11's macro pin over capacitance. The integration views have been built and
-checked on route-18's final database (`make views` and `make check-views`); they are not part of `make
+Closed: insertion delay, electrical, hold and removal, port skew and clock-pin slew (route-22), crossings
+and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
+address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and
+route-11's macro pin over capacitance. The integration views have been built and checked on route-22's
+final database (`make views` and `make check-views`, as on route-18's before); they are not part of `make
 signoff`, and each timing view is written in a session with only its own corner loaded.
 
 ## Using it
@@ -149,7 +157,8 @@ logic cells: about 2 h to the GDS, 32 min of `signoff` and the own checks after 
 route-17, at 90,090, 2 h 50 min from the tree's repair at 7 threads beside another run; route-18, at
 90,090 and 8 threads, 3 h 50 min in all, about 1 h 10 min of it to detailed routing and 45 min in a first
 ECO pass whose routing stopped and was run again; route-19, with three ECO passes, 3 h 5 min in all
-with trials of 2 to 6 threads beside it; route-11's two ECO
+with trials of 2 to 6 threads beside it; route-20, 3 h 6 min to the GDS with a break of about 11 min in it, about 1 h
+of it to detailed routing and 35 to 40 min in each of the first two ECO passes; route-11's two ECO
 passes alone took 2 h 55 min at 123,961). With the extra decks it needed about 30 GB of memory (route-5);
 run nothing large beside it, since route-4's was killed by the kernel with another build's ECO running.
 
