@@ -60,9 +60,13 @@ Sign-off
    FAIL  clocks  fail pending/*: nothing fails under the pending row cfe:clocks: remove the row
 
 Every other check passes: electrical (route-21's fanout miss is gone), hold and removal in every mode
-(hold slack +0.049 ns), port skew and clock-pin slew. Clocks fails only on its stale pending row, which
-this record's commit removes, leaving slack as the only pending item; ``signoff`` was not run again with
-that list.
+(hold slack +0.049 ns), port skew and clock-pin slew. Clocks fails only on its stale pending row. With that row removed (3e7a3cc), ``signoff run
+signoff/cfe.toml -j 6 --record`` on the same build folder read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cfe (not signed off): 28 passed; open: slack
+   OPEN  slack   setup -0.3191 ns in func and mbist, 26 of 28019 endpoints, -1.563 ns in all (as above)
 Die 5.98 mm2, core 5.76 mm2, cell area 2,040,830 um2, workload power 74.0 mW (``runs/signoff.csv``).
 
 Own checks, all pass:

@@ -18,8 +18,8 @@ edge and the empty keep-out in the north-east corner.
 The design is not signed off. On route-22, the latest run, `signoff` passed 27 checks and left slack open:
 setup misses by 0.319 ns at 26 endpoints at the slow corner in `func` and `mbist`, which stands under
 its row in `signoff/pending`. Its verdict read SIGNOFF FAIL only because the clocks row of route-20 was
-still pending while clocks passed; this commit removes that row and leaves slack as the only pending
-item, and `signoff` has not been run again with that list. Every own check passes, insertion delay at 2.977 ns. The figures below are route-22's
+still pending while clocks passed. With that row removed (commit 3e7a3cc), `signoff run` on the same
+results reads SIGNOFF OPEN: 28 checks pass and slack is open. Every own check passes, insertion delay at 2.977 ns. The figures below are route-22's
 unless a row names another run, and `runs/signoff.csv` is its record; route-22 ran its ECO passes on
 route-20's routing with `flow/eco.tcl` at ad2636a, 7f56ba4 and e153df7 (`runs/route-22.rst`), and no
 later commit changes anything but the records, the pending list and the documentation. The runs of this round:
