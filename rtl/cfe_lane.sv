@@ -447,20 +447,59 @@ module cfe_lane (
   logic signed [35:0] sum_im;
   logic               row_start;
 
-  assign row_start = stage_sample[2] || stage_first[2];
-  assign negate_product = stage_metric[2];
+  // The base operand's selects are decoded from the stage-1 flags into registers of their
+  // own, so that the stage-2 flags, which also load the clock-gate enables, stay off the
+  // adder's path. Each select register holds what its decode of the stage-2 flags gives:
+  //   row_start   stage_sample[2] || stage_first[2]
+  //   take_acc    stage_mac[2] && !row_start
+  //   take_total  !stage_mac[2] && (metric || fold) && !(metric && round first)
+  //   base_fixed  take_acc || take_total || (!stage_mac[2] && metric && round first)
+  // The base is acc_re, total, 2^13 or (base_fixed alone) zero.
+  logic next_sample;
+  logic next_mac;
+  logic next_metric;
+  logic next_fold;
+  logic take_acc;
+  logic take_total;
+  logic base_fixed;
 
-  always_comb begin
-    if (stage_mac[2]) begin
-      base_re = row_start ? 40'sd8192 : 40'(acc_re);
-    end else if (stage_metric[2] || stage_fold[2]) begin
-      base_re = (stage_metric[2] && stage_round_first[2]) ? 40'sd0 : total;
+  assign next_sample = stage_sample[1] && !abort;
+  assign next_mac = stage_mac[1] && !abort;
+  assign next_metric = stage_metric[1] && !abort;
+  assign next_fold = stage_fold[1] && !abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_start <= 1'b0;
+      take_acc <= 1'b0;
+      take_total <= 1'b0;
+      base_fixed <= 1'b0;
     end else begin
-      base_re = 40'sd8192;
+      row_start <= next_sample || stage_first[1];
+      take_acc <= next_mac && !(next_sample || stage_first[1]);
+      take_total <= !next_mac && (next_metric || next_fold) && !(next_metric && stage_round_first[1]);
+      base_fixed <= next_mac ? !(next_sample || stage_first[1]) : (next_metric || next_fold);
     end
   end
 
-  assign base_im = row_start ? 36'sd8192 : acc_im;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (row_start == (stage_sample[2] || stage_first[2]))
+        else $error("row_start register differs from its stage-2 decode");
+      assert (take_acc == (stage_mac[2] && !(stage_sample[2] || stage_first[2])))
+        else $error("take_acc register differs from its stage-2 decode");
+      assert (take_total == (!stage_mac[2] && (stage_metric[2] || stage_fold[2])
+                             && !(stage_metric[2] && stage_round_first[2])))
+        else $error("take_total register differs from its stage-2 decode");
+      assert (base_fixed == (stage_mac[2] ? !(stage_sample[2] || stage_first[2])
+                                          : (stage_metric[2] || stage_fold[2])))
+        else $error("base_fixed register differs from its stage-2 decode");
+    end
+  end
+
+  assign negate_product = stage_metric[2];
+  assign base_re = ({40{take_acc}} & 40'(acc_re)) | ({40{take_total}} & total) | (40'(!base_fixed) << 13);
+  assign base_im = ({36{!row_start}} & acc_im) | (36'(row_start) << 13);
   // A product arrives as sum and carry rows, and its negation is both rows inverted
   // plus two. Together with the negation of a metric term that gives 2 or 4 here.
   assign addend = stage_fold[2] ? 40'({energy, 4'd0}) : (product0[0] ^ {40{negate_product}});
