@@ -379,6 +379,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,040,830 final (sign-off)
      - ``route-22.rst``
+   * - route-23
+     - 2b54b02, clean build
+     - sign-off
+     - -1.96 at global route, -1.13 routed, -0.46 final; sign-off -0.464
+     - -949.8 at global route, -2.39 final, -2.386 (sign-off)
+     - +0.03 before the third pass; sign-off +0.049, removal passes
+     - none at global route
+     - clean
+     - 2,034,720 final (sign-off)
+     - ``route-23.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -7,22 +7,22 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-22](runs/route-22.png)
+![Final layout of run route-23](runs/route-23.png)
 
-The picture is the final layout of run route-22: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-23: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. On route-22, the latest run, `signoff` passed 27 checks and left slack open:
-setup misses by 0.319 ns at 26 endpoints at the slow corner in `func` and `mbist`, which stands under
-its row in `signoff/pending`. Its verdict read SIGNOFF FAIL only because the clocks row of route-20 was
-still pending while clocks passed. With that row removed (commit 3e7a3cc), `signoff run` on the same
-results reads SIGNOFF OPEN: 28 checks pass and slack is open. Every own check passes, insertion delay at 2.977 ns. The figures below are route-22's
-unless a row names another run, and `runs/signoff.csv` is its record; route-22 ran its ECO passes on
-route-20's routing with `flow/eco.tcl` at ad2636a, 7f56ba4 and e153df7 (`runs/route-22.rst`), and no
-later commit changes anything but the records, the pending list and the documentation. The runs of this round:
+The design is not signed off. On route-23, the latest run, `make signoff` ran from a clean build at commit
+2b54b02 and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.464 ns at
+28 endpoints at the slow corner in `func` and `mbist`, nearly all in the re-estimation unit's correlation
+and Gram sums and the whitening unit's operand registers; it stands under its row in `signoff/pending`.
+Every own check passes, insertion delay at 2.946 ns and supply current at 0.464 of the derated limit. The
+figures below are route-23's unless a row names another run, and `runs/signoff.csv` is its record; no
+later commit on this branch changes anything but the records, the pending list and the documentation.
+The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -51,14 +51,17 @@ later commit changes anything but the records, the pending list and the document
 - Route-22 (`runs/route-22.rst`, route-21's first pass, then 7f56ba4 and e153df7): the tap buffer within
   the fanout limit and the third pass's guard on skew cells near the insertion limit; sign-off setup
   -0.319 ns (26 endpoints), everything else passes.
+- Route-23 (`runs/route-23.rst`, 2b54b02, clean build): the lane's base selects in registers of their
+  own; the lanes' paths pass but for one phasor bit, sign-off setup -0.464 ns (28 endpoints, the
+  re-estimation sums' Brent-Kung adders and the whitening operands), everything else passes.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
 checkouts moved during the run, each time before the stages that read the changed files
 (`runs/route-18.rst`, `runs/route-19.rst`). Route-20 ran from a clean build folder and was resumed after
 the session that started it ended; routes 21 and 22 started from copies of earlier runs' build folders
-at the ECO stage, and their records say which commit made each pass. No run yet has made all three ECO
-passes from a clean build at one commit with the present `flow/eco.tcl`.
+at the ECO stage, and their records say which commit made each pass. Route-23 ran `make signoff` from an
+empty build folder on a fresh checkout at one commit, all three ECO passes included.
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -75,58 +78,63 @@ passes from a clean build at one commit with the present `flow/eco.tcl`.
 - 15d39c4: the BIST's compare flags registered a stage before the macro select and the first-failure capture, for
   route-18's worst setup path (burst bank a0_s0's read word to `bist_first_addr`, -0.267 ns); route-20
   is the first routed run with it.
+- 2b54b02: the lane's sum-stage base selects decoded a cycle early into four registers of their own, for
+  route-22's worst setup path (lane 1's `stage_sample[2]` through the select decode into its total
+  register, -0.319 ns, with 8 more of the 26 failing endpoints behind the same flag); assertions tie each
+  register to the decode of the stage-2 flags that it replaces. Route-23 is the first routed run with it.
 
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
 a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-22 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-22 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, solver `task_done`, search `solve_mac` | signoff `mutants`, run route-19 (routes 20 to 22: pass) |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-22 |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,141 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-22 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-22 |
-| utilization outside the keep-out and halos | 53% planned | 48.5% | `check-utilization`, run route-22 |
-| setup slack, slow | not negative | -0.319 ns in `func` and in `mbist`, lane 1's `stage_sample[2]` to its `metric` register, 26 endpoints, -1.563 ns in all (route-20: -0.561 ns, 77, -9.95) | signoff `slack`, run route-22 |
-| hold and removal | not negative | pass, hold slack +0.049 ns (route-20: removal -0.056 ns in `shift`) | signoff `slack`, run route-22 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.92 to 1.36 ns, training memory 1.25 ns, whitened banks 1.32 to 1.42 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-22 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.977 ns (route-20: 3.145 ns, route-21: 3.015 ns) | `check-insertion-delay`, run route-22 |
-| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-22 |
-| port register clock arrival | within 0.5 ns of the mean | passes (route-20: 0.580 ns) | signoff `clocks`, run route-22 |
-| slew, capacitance, fanout | the library's limits | passes (route-21: a shared tap buffer at 9 loads) | signoff `electrical`, run route-22 |
-| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-22 |
-| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-22 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-22 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.966 of the derated limit (a Metal1 rail; route-20: 0.742); clock trunk 0.19 | `check-supply-em`, `check-clock-trunk-em`, run route-22 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-22 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-22 |
-| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-22 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,626 to 1,627 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-22 |
+| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-23 |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-23 |
+| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, search `solve_mac` (route-19 also solver `task_done`) | signoff `mutants`, run route-23 |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-23 |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,178 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-23 |
+| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-23 |
+| utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-23 |
+| setup slack, slow | not negative | -0.464 ns in `func` and in `mbist`, the re-estimation unit's `fine_re` to its correlation ring, 28 endpoints, -2.386 ns in all (route-22: -0.319 ns, 26, -1.563) | signoff `slack`, run route-23 |
+| hold and removal | not negative | pass, hold slack +0.049 ns (route-20: removal -0.056 ns in `shift`) | signoff `slack`, run route-23 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.92 to 1.21 ns, training memory 1.12 ns, whitened banks 1.22 to 1.37 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-23 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.946 ns (route-20: 3.145 ns, route-21: 3.015 ns) | `check-insertion-delay`, run route-23 |
+| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-23 |
+| port register clock arrival | within 0.5 ns of the mean | passes (route-20: 0.580 ns) | signoff `clocks`, run route-23 |
+| slew, capacitance, fanout | the library's limits | passes (route-21: a shared tap buffer at 9 loads) | signoff `electrical`, run route-23 |
+| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-23 |
+| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-23 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-23 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.464 of the derated limit (a Metal1 rail; route-22: 0.966); clock trunk 0.20 | `check-supply-em`, `check-clock-trunk-em`, run route-23 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-23 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-23 |
+| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-23 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,627 to 1,628 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-23 |
 | integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-22 |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
 Open items; setup stands under `cfe:slack` in `signoff/pending`:
 
-- Setup. -0.319 ns, 26 endpoints, -1.563 ns in all (route-22): lane 1's stage flag into its total
-  register, its `half_value[11]`, the solver's multiply-accumulate carry row and a few more under 0.11 ns.
-  The ECO gives the clock gates behind failing captures useful skew and the failing launches early clock
-  trees; at the worst path launch and capture together still miss by about 0.28 ns. The flag also drives
-  the lane's clock-gate enables, whose short paths bound how early its clock may come; a copy of the flag
-  for the sum stage's selects is an RTL change that has not been made.
+- Setup. -0.464 ns, 28 endpoints, -2.386 ns in all (route-23): the re-estimation unit's correlation
+  ring (`fine_re`/`fine_im` through the tap select into the ring's sum) and Gram ring, the whitening
+  unit's operand and accumulator registers, and a few under 0.03 ns in the solver and one lane phasor
+  bit. The correlation and Gram sums take a Brent-Kung adder that came out 25 cell levels deep after
+  mapping (5.0 ns of the worst path); the ECO's useful skew there is bound by the rotation paths into
+  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums is the next change.
+  Route-22 missed by -0.319 ns in lane 1's sum stage, which route-23's select registers closed.
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
-  net of 0.45 pF puts 0.48 ns on the stage to its far loads. The ECO works round both rather than mending
-  them.
-- Supply current. The worst Metal1 rail segment reads 0.966 of the derated limit (route-20: 0.742), the
-  same segment with more of the ECO passes' cells on it; it passes with little margin.
-- The ECO passes of route-22 come from three commits on copies of earlier build folders; a clean `make
-  signoff` at this commit repeats them with the present `flow/eco.tcl` and has not been run.
+  net of 0.45 pF puts 0.48 ns on the stage to its far loads (route-22). The ECO works round both rather
+  than mending them.
+- Supply current. The worst Metal1 rail segment reads 0.464 of the derated limit on route-23; route-22
+  read 0.966 on a VSS rail at (1518.02, 960.12) that the ECO passes' cells had crowded. The margin
+  depends on where those cells land.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: insertion delay, electrical, hold and removal, port skew and clock-pin slew (route-22), crossings
+Closed: insertion delay, electrical, hold and removal, port skew and clock-pin slew (route-22 and
+route-23), a clean `make signoff` at one commit through all three ECO passes (route-23), crossings
 and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
 address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and
 route-11's macro pin over capacitance. The integration views have been built and checked on route-22's
