@@ -113,6 +113,13 @@ whitened banks 1.22 to 1.37 ns.
 
 .. image:: route-23.png
 
+``make views check-views THREADS=4`` on the final database, after the own checks:
+
+.. code-block:: text
+
+   PASS check-views: 249 ports alike in cfe.v, cfe.lef, cfe_slow.lib and cfe_fast.lib; clocked arcs to
+   every output; outline 2993.760 x 1995.840 um; SPEF units slow 1.12 PF, fast 0.88 PF
+
 What is left
 ------------
 
@@ -120,4 +127,4 @@ What is left
   and the whitening unit's operand registers. The lane change did what it was for: the lane's endpoints
   pass but for one phasor bit at -0.023 ns. The correlation sums' adder is the next change; see
   ``runs/route-24.rst`` where it exists.
-- Not run on this database: ``make views check-views``, and the kit's extra DRC decks (as in every run).
+- Not run: the kit's extra DRC decks (as in every run).

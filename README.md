@@ -110,7 +110,7 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 | LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-23 |
 | DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-23 |
 | scan chains | 8, balanced within one flop | 8 chains of 1,627 to 1,628 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-23 |
-| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-22 |
+| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-23 |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
@@ -137,8 +137,8 @@ Closed: insertion delay, electrical, hold and removal, port skew and clock-pin s
 route-23), a clean `make signoff` at one commit through all three ECO passes (route-23), crossings
 and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
 address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and
-route-11's macro pin over capacitance. The integration views have been built and checked on route-22's
-final database (`make views` and `make check-views`, as on route-18's before); they are not part of `make
+route-11's macro pin over capacitance. The integration views have been built and checked on route-23's
+final database (`make views` and `make check-views`, as on route-22's before); they are not part of `make
 signoff`, and each timing view is written in a session with only its own corner loaded.
 
 ## Using it
