@@ -121,7 +121,12 @@ Open items; setup stands under `cfe:slack` in `signoff/pending`:
   unit's operand and accumulator registers, and a few under 0.03 ns in the solver and one lane phasor
   bit. The correlation and Gram sums take a Brent-Kung adder that came out 25 cell levels deep after
   mapping (5.0 ns of the worst path); the ECO's useful skew there is bound by the rotation paths into
-  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums is the next change.
+  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums is the next change: it
+  stands on branch `reest-ks` (c59ae24, not on this branch), whose `make signoff` from a clean build
+  (route-24) was still running when this status was written and has no record here. Its mutant run
+  left one new survivor in that adder's prefix term (in the cone of `u_reest.gram_re`), not traced; a
+  stuck-at-1 of that term in every instance of the Gram sum fails 9 of 9 bench items, so the survivor is
+  a narrower one, and its test is open.
   Route-22 missed by -0.319 ns in lane 1's sum stage, which route-23's select registers closed.
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
