@@ -389,6 +389,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,034,720 final (sign-off)
      - ``route-23.rst``
+   * - route-24
+     - c59ae24 (branch ``reest-ks``), clean build
+     - sign-off
+     - -1.50 at global route, -0.91 routed, -0.09 final; sign-off -0.094
+     - -868.0 at global route, -0.52 final, -0.522 (sign-off)
+     - +0.05 final; sign-off +0.050, removal passes
+     - none at global route
+     - sign-off drc: 123 TopVia1 spacing errors
+     - 2,035,230 final (sign-off)
+     - ``route-24.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -54,6 +54,9 @@ The runs of this round:
 - Route-23 (`runs/route-23.rst`, 2b54b02, clean build): the lane's base selects in registers of their
   own; the lanes' paths pass but for one phasor bit, sign-off setup -0.464 ns (28 endpoints, the
   re-estimation sums' Brent-Kung adders and the whitening operands), everything else passes.
+- Route-24 (`runs/route-24.rst`, c59ae24 on branch `reest-ks`, clean build): the re-estimation sums on a
+  Kogge-Stone adder; sign-off setup -0.094 ns (10 endpoints), but drc fails (TopVia1 spacing at the grid's
+  north row of a larger die) and insertion delay reads 3.054 ns; not taken into this branch.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
@@ -121,12 +124,13 @@ Open items; setup stands under `cfe:slack` in `signoff/pending`:
   unit's operand and accumulator registers, and a few under 0.03 ns in the solver and one lane phasor
   bit. The correlation and Gram sums take a Brent-Kung adder that came out 25 cell levels deep after
   mapping (5.0 ns of the worst path); the ECO's useful skew there is bound by the rotation paths into
-  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums is the next change: it
-  stands on branch `reest-ks` (c59ae24, not on this branch), whose `make signoff` from a clean build
-  (route-24) was still running when this status was written and has no record here. Its mutant run
-  left one new survivor in that adder's prefix term (in the cone of `u_reest.gram_re`), not traced; a
-  stuck-at-1 of that term in every instance of the Gram sum fails 9 of 9 bench items, so the survivor is
-  a narrower one, and its test is open.
+  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums (c59ae24, branch
+  `reest-ks`, not on this branch) was run as route-24 from a clean build (`runs/route-24.rst`): setup
+  -0.094 ns at 10 endpoints (a burst read register and whitening operands), but SIGNOFF FAIL on drc (123
+  TopVia1 spacing errors in one row near the north edge of a die that grew by 5.76 x 3.78 um with the
+  cell area) and insertion delay at 3.054 ns. It is not taken until those two are mended. Its mutant run
+  left a new survivor in that adder's prefix term (cone of `u_reest.gram_re`), not traced, whose test is
+  open.
   Route-22 missed by -0.319 ns in lane 1's sum stage, which route-23's select registers closed.
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
