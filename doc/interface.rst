@@ -151,8 +151,8 @@ A sample is one symbol's phase 0 or phase 1 of one antenna. ``rx_start`` is asse
 sample of both antennas (``rx_a0_valid`` and ``rx_a1_valid`` high in the same cycle), and ``rx_slot`` names the
 slot. From then on the k-th sample of antenna a (k from 0 to 311) is symbol k/2, phase k mod 2. The two antennas
 may deliver their samples in different cycles. The burst is complete when both antennas have delivered 312
-samples, and samples after that are ignored until the next ``rx_start``. Samples before the first ``rx_start``
-after reset are ignored.
+samples. Each antenna's samples after its 312th are ignored until the next ``rx_start``, also while the other
+antenna has not finished. Samples before the first ``rx_start`` after reset are ignored.
 
 The modulation bit of the slot (register ``MODULATION``) and the training page (``CONTROL.PAGE``) are latched at
 ``rx_start`` and used for the whole burst.
@@ -175,7 +175,8 @@ Burst processing
 ----------------
 
 The sequencer takes the oldest complete burst when ``CONTROL.ENABLE`` and ``CONTROL.TRAIN_VALID`` are set and
-no BIST is requested. Each burst taken gets the next burst tag (0 for the first burst after ``rst_n``). It
+no BIST is requested. The two bits gate the take only, so a burst in process finishes when they are cleared.
+Each burst taken gets the next burst tag (0 for the first burst after ``rst_n``). It
 searches the 64 offset hypotheses, estimates the channel and covariance on the training window, and then runs
 three passes. Each pass offers five tap beats followed by the 156 whitened symbols on the vector link. After
 passes 0 and 1 it waits for that pass's 37 decision beats, re-estimates channel and covariance over the burst,
@@ -206,7 +207,7 @@ carries the decisions of symbols 4m to 4m+3, so a pass returns 37 beats (symbols
 high whenever the core is out of reset, so every beat is taken, and taken beats are either accepted or
 discarded.
 
-A decision window opens when pass 0 or pass 1 starts and closes after 37 accepted beats or after an accepted
+A decision window opens when pass 0 or pass 1 starts, before its first tap beat is offered, and closes after 37 accepted beats or after an accepted
 beat with ``eq_dec_last`` high. Beats are numbered in arrival order. A beat is accepted when the window is
 open, ``eq_dec_pass`` equals the current pass and ``eq_dec_tag`` equals the current burst tag.
 
@@ -218,7 +219,8 @@ open, ``eq_dec_pass`` equals the current pass and ``eq_dec_tag`` equals the curr
    * - beat outside a window, with another pass or another tag
      - discarded, ``DISCARD_COUNT`` incremented, ``STATUS.DEC_DISCARD`` set
    * - ``eq_dec_last`` on beat 0 to 35
-     - window closes, the decisions not received count as zero, ``STATUS.DEC_SHORT`` set
+     - window closes, the decisions not received count as absent and add nothing to G and C,
+       ``STATUS.DEC_SHORT`` set
    * - 37th beat without ``eq_dec_last``
      - accepted, window closes
    * - no beat at all
@@ -234,8 +236,9 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` s
 ``reg_ack``, with ``reg_rdata`` valid for a read. The host then drops ``reg_req`` and the block drops
 ``reg_ack``. The request must stay stable from its rise until ``reg_ack`` rises. The core takes the request
 about three ``clk`` cycles after it rises on ``host_clk``, performs it only if the request is still high four
-cycles later, and the acknowledge takes two ``host_clk`` cycles back. An access takes about four ``host_clk``
-cycles from request to acknowledge.
+cycles later, and the acknowledge takes two ``host_clk`` cycles back. On every register and ``TRAIN`` access
+the host samples ``reg_ack`` high six to seven ``host_clk`` edges after the edge at which it first samples
+``reg_req`` high. ``host_clk`` may stop while no access is in progress.
 
 All registers are 32 bits at word addresses. Unlisted addresses read zero and ignore writes. Reserved bits read
 zero.
@@ -283,7 +286,8 @@ zero.
      - ``STATE``
      - RO
      - 0
-     - [0] BUSY, [1] BIST_RUNNING, [5:2] COMPLETE (one bit per slot)
+     - [0] BUSY, a burst in process (0 during BIST), [1] BIST_RUNNING, [5:2] COMPLETE, one bit per slot, set
+       when its burst is complete and cleared when the slot is released or the burst is lost
    * - 0x007
      - ``RESULT``
      - RO
@@ -293,12 +297,13 @@ zero.
      - ``BURST_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of the last finished burst, [31:16] largest since reset
+     - [15:0] ``clk`` cycles from take to release of the last finished burst, [31:16] largest since reset,
+       both saturating at 0xFFFF
    * - 0x009
      - ``OVERRUN_COUNT``
      - RO, write clears
      - 0
-     - [15:0] bursts lost, saturating
+     - [15:0] bursts dropped or replaced in the burst reception cases, saturating
    * - 0x00A
      - ``DISCARD_COUNT``
      - RO, write clears
@@ -313,7 +318,8 @@ zero.
      - ``BIST_CONTROL``
      - RW
      - 0
-     - write [0] = 1 requests BIST; read [0] REQUESTED (until done), [1] DONE, [2] PASS
+     - write [0] = 1 requests BIST and clears DONE and PASS, ignored while BIST is requested or running;
+       read [0] REQUESTED (until done), [1] DONE, [2] PASS
    * - 0x011
      - ``BIST_FAIL``
      - RO
@@ -330,7 +336,12 @@ zero.
      - none
      - training memory, word w at 0x800 + 2w (bits [31:0]) and 0x801 + 2w (bits [63:32])
 
-A write to ``0x800 + 2w`` goes to a holding register. A write to ``0x801 + 2w`` writes the holding register and
+A burst is finished when its slot is released after pass 2. An aborted burst sets no ``STATUS.BURST_DONE``
+and changes none of ``RESULT``, ``BURST_CYCLES`` and ``BURST_COUNT``. A write of ``LOADING`` while a burst is
+in process may apply to any of that burst's later solves. The ``WATCHDOG`` limit is compared every cycle, so a
+new value applies at once to the burst in process.
+
+A write to ``0x800 + 2w`` goes to a holding register, which keeps its value through ``rst_n``. A write to ``0x801 + 2w`` writes the holding register and
 the new data to word w as one 64-bit word. A read of either half reads the word from the memory. The macro
 index of ``BIST_FAIL`` and ``BIST_FIRST`` is, in order: burst banks antenna 0 and 1 of slot 0, then of slots 1, 2
 and 3 (0 to 7), whitened banks of slots 0 to 3 (8 to 11), and the training memory (12).
@@ -367,7 +378,7 @@ A page is in use while a burst that latched it is being received, waits, or is p
      - Outcome
    * - register access and a lane read in the same cycle
      - the register access goes first and the lanes stall one cycle; results are unchanged
-   * - write to a word of a page in use
+   * - write to either half of a word of a page in use
      - refused, the word is unchanged, ``STATUS.PAGE_REFUSED`` set; the holding register keeps its value
    * - any access while BIST is requested or running
      - refused, reads return zero, ``STATUS.BIST_REFUSED`` set
@@ -376,9 +387,11 @@ Memory BIST
 -----------
 
 Writing 1 to ``BIST_CONTROL[0]`` requests BIST. The sequencer aborts the burst in process, if any
-(``STATUS.BIST_ABORT``), and the sample writer finishes the burst it is receiving. BIST then runs March C- on
+(``STATUS.BIST_ABORT``). BIST starts once the burst being received is complete or is ended by an ``rx_start``,
+which is dropped and counted like any burst during BIST. It runs March C- on
 all 13 macros, one after another, and reports a fail bit per macro and the first failing address. BIST leaves
-every macro's contents undefined, so it clears the complete flags of all slots and ``CONTROL.TRAIN_VALID``. No
+every macro's contents undefined, so it clears the complete flags of all slots, and these bursts are not counted
+in ``OVERRUN_COUNT``. It clears ``CONTROL.TRAIN_VALID`` when it ends, so a 1 written during BIST does not last. No
 burst is taken until the host has reloaded the training memory and set ``TRAIN_VALID`` again. While BIST is
 requested or running, new bursts are dropped and counted, decision beats are discarded and counted, and the
 registers other than ``TRAIN`` work as usual.
@@ -419,6 +432,23 @@ Resets
      - all bursts are lost
      - unaffected
 
-The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, so ``eq_dec_ready`` is high
-from the third edge on, and no port takes or offers anything at an earlier edge. An access in the first cycle
+The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. ``eq_dec_ready`` rises at the
+third edge, so the first decision beat is taken at the fourth, and no port takes or offers anything at an
+earlier edge. An access in the first cycle
 after either reset ends is handled normally.
+
+Contention
+----------
+
+The tables above give the outcome where two requests meet on one resource. The following events can also meet
+within a few cycles:
+
+* an ``rx_start`` and the take, release or abort of its slot
+* an ``rx_start`` and a write of ``CONTROL.PAGE`` or ``MODULATION``
+* an ``rx_start`` and a BIST request or the end of BIST
+* a decision beat and the opening or closing of its window
+* a ``TRAIN`` write and a change of its page's use
+* a W1C or counter clear and the event that it records
+
+Where two of these events meet within a few cycles, the order is free, and the outcome is that of one of the two
+orders.
