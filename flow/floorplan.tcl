@@ -75,6 +75,21 @@ if {$core_height < $column_height} {
   puts "WARNING: core height [format %.1f $core_height] um is below the burst column's $column_height um"
   set core_height [expr {$row_height * ceil($column_height / $row_height)}]
 }
+
+# METAL5 STRAPS
+# Metal5 straps are centred on followpins, VSS two rows and VDD five rows above the core edge, and
+# repeat every eight rows. The training memory below and the power grid use these numbers.
+set metal5_pitch_rows 8
+set metal5_vss_row 2
+set metal5_vdd_row 5
+
+# A strap that would be centred on the core's top edge is cut in half there, and its TopVia1 cuts come
+# closer than 0.42 um to those of the followpin's stack. Route-24's 517 rows put a VDD strap on that edge
+# and the kit's deck reported 123 TV1.b markers along it, so a row is added in that case.
+set rows [expr {round($core_height / $row_height)}]
+if {($rows - $metal5_vss_row) % $metal5_pitch_rows == 0 || ($rows - $metal5_vdd_row) % $metal5_pitch_rows == 0} {
+  set core_height [expr {$core_height + $row_height}]
+}
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {$site_width * round((1.5 * $die_height - 2 * $margin_x) / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -95,13 +110,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-
-# METAL5 STRAPS
-# Metal5 straps are centred on followpins, VSS two rows and VDD five rows above the core edge, and
-# repeat every eight rows. The training memory below and the power grid use these numbers.
-set metal5_pitch_rows 8
-set metal5_vss_row 2
-set metal5_vdd_row 5
 
 # MACROS
 # Burst banks stand in the west column as one face-to-face pair per slot: antenna 0 mirrored with its
