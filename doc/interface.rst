@@ -358,7 +358,9 @@ sets ``CONTROL.PAGE``, and sets ``CONTROL.TRAIN_VALID`` once both pages it uses 
    * - 30, 31
      - unused
 
-A page is in use while a burst that latched it is being received, waits, or is processed.
+A page is in use while a burst that latched it is processed, and while such a burst is being received or waits
+with ``CONTROL.TRAIN_VALID`` set. A burst taken after the host sets ``TRAIN_VALID`` therefore uses the page as
+the host loaded it.
 
 .. list-table:: Training memory cases
    :header-rows: 1
@@ -376,12 +378,12 @@ Memory BIST
 -----------
 
 Writing 1 to ``BIST_CONTROL[0]`` requests BIST. The sequencer aborts the burst in process, if any
-(``STATUS.BIST_ABORT``), and the sample writer finishes the burst it is receiving. BIST then runs March C- on
-all 13 macros, one after another, and reports a fail bit per macro and the first failing address. BIST leaves
-every macro's contents undefined, so it clears the complete flags of all slots and ``CONTROL.TRAIN_VALID``. No
-burst is taken until the host has reloaded the training memory and set ``TRAIN_VALID`` again. While BIST is
-requested or running, new bursts are dropped and counted, decision beats are discarded and counted, and the
-registers other than ``TRAIN`` work as usual.
+(``STATUS.BIST_ABORT``), and the sample writer finishes the burst it is receiving. BIST then runs March C- on all
+13 macros, one after another, and reports a fail bit per macro and the first failing address. BIST leaves every
+macro's contents undefined, so it clears the complete flags of all slots and ``CONTROL.TRAIN_VALID``. No burst is
+taken until the host has reloaded the training memory and set ``TRAIN_VALID`` again, and a burst that completes in
+the meantime is processed with the reloaded page. While BIST is requested or running, new bursts are dropped and
+counted, decision beats are discarded and counted, and the registers other than ``TRAIN`` work as usual.
 
 Watchdog and aborts
 -------------------

@@ -277,6 +277,7 @@ module cfe #(
     .rx_slot        (rx_slot),
     .modulation     (modulation),
     .page           (page),
+    .train_valid    (train_valid),
     .bist_hold      (bist_request | bist_running),
     .take           (take),
     .take_slot      (take_slot),

@@ -15,6 +15,7 @@ module cfe_rx_write (
   // CONFIGURATION
   input  logic [3:0]  modulation,
   input  logic        page,
+  input  logic        train_valid,
   input  logic        bist_hold,     // BIST requested or running
 
   // SEQUENCER
@@ -233,14 +234,19 @@ module cfe_rx_write (
   assign busy = receiving;
 
   // PAGES AND FLAGS
+  // A received or waiting burst holds its page only while TRAIN_VALID is set, so that the host can
+  // reload the page before a burst that cannot yet be taken uses it. A taken burst always holds it.
+  logic [3:0] queued;
   logic [3:0] held;
 
   always_comb begin
-    held = waiting | owned;
+    queued = waiting;
     if (receiving) begin
-      held[receive_slot] = 1'b1;
+      queued[receive_slot] = 1'b1;
     end
   end
+
+  assign held = owned | (queued & {4{train_valid}});
 
   assign page_in_use[0] = |(held & ~slot_page);
   assign page_in_use[1] = |(held & slot_page);

@@ -1293,9 +1293,12 @@ module cfe_tb;
     write_reg(ADDR_STATUS, PAGE_REFUSED);
     expect_reg(ADDR_STATUS, PAGE_REFUSED, 32'h0, "PAGE_REFUSED cleared");
 
-    // idle page written while the lanes run
+    // idle page written while the lanes run, with every word inverted
     set_page(1);
-    load_page(1, psk_case, 1'b1);
+    for (int w = 32; w < 64; w++) begin
+      page_shadow[w] = ~case_word(psk_case, w - 32);
+      write_train(w, page_shadow[w]);
+    end
     for (int w = 0; w < 64; w += 3) expect_train(w, page_shadow[w], "training read while the lanes run");
 
     // second burst on page 1, then PAGE back to 0 while both pages are in use
@@ -1305,6 +1308,19 @@ module cfe_tb;
     expect_train(32 + 5, page_shadow[32+5], "word of the waiting burst's page");
     expect_reg(ADDR_STATUS, PAGE_REFUSED, PAGE_REFUSED, "STATUS after writing the waiting burst's page");
     write_reg(ADDR_STATUS, PAGE_REFUSED);
+
+    // TRAIN_VALID clear: the running burst keeps page 0, the waiting one frees page 1 for its reload
+    set_control(control_shadow & ~TRAIN_VALID);
+    write_train(30, 64'h0F1E_2D3C_4B5A_6978);
+    expect_train(30, page_shadow[30], "word of the running burst's page without TRAIN_VALID");
+    expect_reg(ADDR_STATUS, PAGE_REFUSED, PAGE_REFUSED, "STATUS after writing the running burst's page");
+    write_reg(ADDR_STATUS, PAGE_REFUSED);
+    if (b_state[first] == DONE) fail("the first burst finished before TRAIN_VALID was cleared");
+    load_page(1, psk_case, 1'b1);
+    expect_reg(ADDR_STATUS, PAGE_REFUSED, 32'h0, "reloading the waiting burst's page without TRAIN_VALID");
+    if (b_state[second] != COMPLETE)
+      fail($sformatf("%s was taken before TRAIN_VALID was set again", burst_label(second)));
+    set_control(control_shadow | TRAIN_VALID);
 
     // first burst done: reload page 0 while the second runs on page 1
     wait_finished(first);
@@ -1395,17 +1411,18 @@ module cfe_tb;
     page_known[1] = 0;
 
     // no burst is taken before TRAIN_VALID; a new burst on the same slot replaces the parked one
-    set_page(1);
     send_and_wait(parked);
     wait_cycles(400);
     expect_reg(ADDR_STATE, '1, 32'h1 << (2 + b_slot[parked]), "parked burst without TRAIN_VALID");
-    load_page(0, b_case[fresh], 1'b0);
-    expect_train(9, page_shadow[9], "training memory after BIST");
-    set_page(0);
     send_and_wait(fresh);
     wait_cycles(400);
     expect_reg(ADDR_OVERRUN_COUNT, '1, 32'd2, "burst replacing the parked one");
     expect_reg(ADDR_STATE, '1, 32'h1 << (2 + b_slot[fresh]), "replacing burst without TRAIN_VALID");
+
+    // the waiting burst latched page 0, which the host reloads before setting TRAIN_VALID
+    load_page(0, b_case[fresh], 1'b0);
+    expect_reg(ADDR_STATUS, PAGE_REFUSED, 32'h0, "reloading the page of a burst waiting for TRAIN_VALID");
+    expect_train(9, page_shadow[9], "training memory after BIST");
     if (current >= 0 && b_state[current] == RUNNING) fail("a burst was taken before TRAIN_VALID was set");
     set_control(ENABLE | TRAIN_VALID);
     wait_finished(fresh);
