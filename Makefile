@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
+.PHONY: ci model-test sram-reset-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -256,7 +256,19 @@ lane-energy-bad:
 	grep -q '^FAIL lane energy' build/lane_energy/bad_run.log
 	@echo "PASS lane-energy-bad: the planted fault is refused"
 
-ci: model-test lane-energy-test lane-energy-bad function ci-flow check-physical-bad check-gate-bad
+# The bank wrappers against a core reset that falls between clk edges during an access, on the kit's
+# functional macro models.
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_RESET_RTL := rtl/cfe_clock_gate.sv rtl/cfe_sram_64x64.sv rtl/cfe_sram_256x48.sv rtl/cfe_sram_256x64.sv
+sram-reset-test:
+	@mkdir -p build/sram_reset
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+	  --top-module sram_reset_tb -Mdir build/sram_reset/obj tb/sram_reset_tb.sv $(SRAM_RESET_RTL) \
+	  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix $(SRAM_MODEL_DIR)/,$(addsuffix .v,$(MACRO_MASTERS))) \
+	  > build/sram_reset/build.log 2>&1 || (tail -20 build/sram_reset/build.log; exit 1)
+	build/sram_reset/obj/Vsram_reset_tb
+
+ci: model-test lane-energy-test lane-energy-bad sram-reset-test function ci-flow check-physical-bad check-gate-bad
 
 # LANES STUDY
 LANE_COUNTS := 2 3 4 5

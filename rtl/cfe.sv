@@ -232,7 +232,6 @@ module cfe #(
 
   cfe_sram_64x64 u_train_mem (
     .clk        (clk),
-    .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .req        (mem_req),
     .write      (mem_write),

@@ -91,7 +91,6 @@ module cfe_burst_mem (
   // BANKS
   cfe_sram_256x48 u_bank_a0_s0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (bank_write[0]),
@@ -107,7 +106,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a1_s0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (bank_write[1]),
@@ -123,7 +121,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a0_s1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (bank_write[2]),
@@ -139,7 +136,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a1_s1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (bank_write[3]),
@@ -155,7 +151,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a0_s2 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[4]),
     .write      (bank_write[4]),
@@ -171,7 +166,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a1_s2 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[5]),
     .write      (bank_write[5]),
@@ -187,7 +181,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a0_s3 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[6]),
     .write      (bank_write[6]),
@@ -203,7 +196,6 @@ module cfe_burst_mem (
 
   cfe_sram_256x48 u_bank_a1_s3 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[7]),
     .write      (bank_write[7]),

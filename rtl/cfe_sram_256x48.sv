@@ -1,7 +1,6 @@
 // Single-port 48-bit SRAM bank with registered inputs and a captured read port.
 module cfe_sram_256x48 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        req,
   input  logic        write,
@@ -24,16 +23,14 @@ module cfe_sram_256x48 (
   logic [7:0]  addr_q;
   logic [47:0] wdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_q <= 1'b0;
-      write_q <= 1'b0;
-      read_q <= 1'b0;
-    end else begin
-      req_q <= bist_en ? bist_req : req;
-      write_q <= bist_en ? bist_write : write;
-      read_q <= req_q & ~write_q;
-    end
+  // The request registers have no reset. The core reset asserts between clk edges, and clearing req_q
+  // there would move A_MEN and the gate enable inside the macro's setup window or cut A_CLK short, which
+  // leaves the word undefined. A registered access always completes, and the bank goes idle at the next
+  // edge once its requesters are in reset.
+  always_ff @(posedge clk) begin
+    req_q <= bist_en ? bist_req : req;
+    write_q <= bist_en ? bist_write : write;
+    read_q <= req_q & ~write_q;
   end
 
   // Address and data load every cycle because the macro only samples them when req_q clocks it.

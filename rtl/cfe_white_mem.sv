@@ -60,7 +60,6 @@ module cfe_white_mem (
 
   cfe_sram_256x64 u_bank_s0 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[0]),
     .write      (wm_we),
@@ -76,7 +75,6 @@ module cfe_white_mem (
 
   cfe_sram_256x64 u_bank_s1 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[1]),
     .write      (wm_we),
@@ -92,7 +90,6 @@ module cfe_white_mem (
 
   cfe_sram_256x64 u_bank_s2 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[2]),
     .write      (wm_we),
@@ -108,7 +105,6 @@ module cfe_white_mem (
 
   cfe_sram_256x64 u_bank_s3 (
     .clk        (clk),
-    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .req        (bank_req[3]),
     .write      (wm_we),
