@@ -233,9 +233,10 @@ Register port
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The host then drops ``reg_req`` and the block drops
 ``reg_ack``. The request must stay stable from its rise until ``reg_ack`` rises. The core takes the request
-about three ``clk`` cycles after it rises on ``host_clk``, performs it only if the request is still high four
-cycles later, and the acknowledge takes two ``host_clk`` cycles back. An access takes about four ``host_clk``
-cycles from request to acknowledge.
+about three ``clk`` cycles after it rises on ``host_clk`` and performs it only if the request is still high four
+cycles later. It raises its acknowledge three cycles after a register access and four after a training memory
+access, and the acknowledge takes two ``host_clk`` cycles back. An access takes about five ``host_clk`` cycles
+from request to acknowledge.
 
 All registers are 32 bits at word addresses. Unlisted addresses read zero and ignore writes. Reserved bits read
 zero.
@@ -410,8 +411,11 @@ Resets
      - ``eq_dec_ready`` low at once
      - unaffected
    * - register port
-     - a request is held and acknowledged after the core leaves reset; core registers return to their reset
-       values, the training memory keeps its contents but ``TRAIN_VALID`` is cleared
+     - the handshake is not reset, so ``reg_ack`` never falls while ``reg_req`` is high and every request is
+       acknowledged once; a request that the core has not acknowledged when ``rst_n`` falls, or that is raised
+       while it is low, is performed after the core leaves reset and then acknowledged; core registers return
+       to their reset values, the training memory keeps its contents and completes an access in progress, and
+       ``TRAIN_VALID`` is cleared
      - ``reg_ack`` low at once; a request in progress is dropped by the core if it has not been performed, and
        completes in the core if it has; after reset the block waits for its own acknowledge to fall before it
        takes the next request

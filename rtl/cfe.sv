@@ -181,6 +181,7 @@ module cfe #(
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .host_rst_n       (host_reset_n),
     .test_mode        (test_mode),
     .host_req         (host_req),
     .host_write       (host_write),

@@ -4,6 +4,7 @@ module cfe_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        host_rst_n,    // host_clk domain
   input  logic        test_mode,
 
   // REGISTER CROSSING
@@ -82,25 +83,54 @@ module cfe_regs #(
   localparam logic [11:0] ADDR_BIST_FAIL = 12'h011;
   localparam logic [11:0] ADDR_BIST_FIRST = 12'h012;
 
+  // PORT RESET
+  // The core half of the handshake is reset by the host reset, not by rst_n. The host reset comes in
+  // through a plain two-flop synchronizer, so it asserts at a clk edge and never cuts a register write
+  // or a training-memory access part way.
+  logic port_meta;
+  logic port_held;
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_meta <= host_rst_n;
+    port_held <= port_meta;
+  end
+
+  assign port_rst_n = test_mode ? host_rst_n : port_held;
+
   // REQUEST SYNCHRONIZER
   logic request_seen;
 
   cfe_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_rst_n),
     .d     (host_req),
     .q     (request_seen)
+  );
+
+  // CORE READY
+  logic core_ready;
+
+  cfe_sync u_core_sync (
+    .clk   (clk),
+    .rst_n (port_rst_n),
+    .d     (rst_n),
+    .q     (core_ready)
   );
 
   // ACCESS SEQUENCE
   // The command is copied when the synchronized request is first seen and executed only if the
   // request stays high for the next four cycles. A host reset close to the copy cycle drops the
   // request inside that window, so a command copied from a host side in reset is never executed.
+  // rst_n leaves the sequence running. Execution waits in HOLD until the core is out of reset, and the
+  // acknowledge waits in SETTLE until core_ready has covered the execute edge and the one after it. An
+  // access that rst_n met is executed again, so a request is acknowledged exactly once and after the
+  // core has performed it.
   typedef enum logic [2:0] {
     IDLE,
     HOLD,
     EXECUTE,
-    MEMORY,
+    SETTLE,
     RESPOND
   } access_state_t;
 
@@ -109,19 +139,24 @@ module cfe_regs #(
   logic take;
   logic executing;
   logic train_go;
-  logic mem_take;  // register access owns the macro
+  logic mem_take;       // register access owns the macro
+  logic memory_access;  // the access in SETTLE went to the training memory
+  logic core_lost;      // core reset seen since EXECUTE
 
   assign take = (state == IDLE) & request_seen;
   assign executing = state == EXECUTE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       state <= IDLE;
       count <= '0;
       core_ack <= 1'b0;
       mem_take <= 1'b0;
+      memory_access <= 1'b0;
+      core_lost <= 1'b0;
     end else begin
       mem_take <= executing & train_go;
+      core_lost <= (executing | (state == SETTLE)) & (core_lost | ~core_ready);
       case (state)
         IDLE: begin
           count <= '0;
@@ -130,27 +165,28 @@ module cfe_regs #(
           end
         end
         HOLD: begin
-          count <= count + 2'd1;
           if (!request_seen) begin
             state <= IDLE;
-          end else if (count == 2'd3) begin
+          end else if (count != 2'd3) begin
+            count <= count + 2'd1;
+          end else if (core_ready) begin
             state <= EXECUTE;
           end
         end
         EXECUTE: begin
-          count <= '0;
-          if (train_go) begin
-            state <= MEMORY;
-          end else begin
-            state <= RESPOND;
-            core_ack <= 1'b1;
-          end
+          state <= SETTLE;
+          count <= train_go ? 2'd0 : 2'd1;
+          memory_access <= train_go;
         end
-        MEMORY: begin
+        SETTLE: begin
           count <= count + 2'd1;
           if (count == 2'd3) begin
-            state <= RESPOND;
-            core_ack <= 1'b1;
+            if (core_lost | ~core_ready) begin
+              state <= HOLD;
+            end else begin
+              state <= RESPOND;
+              core_ack <= 1'b1;
+            end
           end
         end
         RESPOND: begin
@@ -448,8 +484,8 @@ module cfe_regs #(
     endcase
   end
 
-  assign read_value = (state == MEMORY) ? (upper ? mem_rdata[63:32] : mem_rdata[31:0]) : register_value;
-  assign read_capture = ~cmd_write & ((executing & ~train_go) | (state == MEMORY && count == 2'd3));
+  assign read_value = executing ? register_value : (upper ? mem_rdata[63:32] : mem_rdata[31:0]);
+  assign read_capture = ~cmd_write & ((executing & ~train_go) | (state == SETTLE && count == 2'd3 && memory_access));
 
   cfe_clock_gate u_gate_read (
     .clk       (clk),

@@ -57,6 +57,12 @@ from = ["u_host_if.host_req", "u_regs.core_ack"]
 reason = "the request and acknowledge levels of the register-port handshake, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_host_reset.held"]
+to = ["u_regs.port_meta"]
+reason = "the host reset level into clk through a plain two-flop synchronizer, which resets the core half of the register port at a clk edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
 to = ["u_host_reset.held", "u_host_reset.meta"]

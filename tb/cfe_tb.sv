@@ -674,22 +674,32 @@ module cfe_tb;
   longint ack_rise_cycle = 0;
   int host_timeout = 400;
 
+  int ack_rises = 0;
+
   always @(posedge reg_ack) begin
     ack_rise_cycle = cycle;
+    ack_rises++;
     if (host_live && !request_open) fail("reg_ack rose without a request");
+  end
+
+  always @(negedge reg_ack) begin
+    if (host_rst_n && reg_req === 1'b1) fail("reg_ack fell while reg_req was high");
   end
 
   // The test sequence has priority over the background training reader on the port.
   bit port_busy = 0;
   int port_waiting = 0;
+  int ack_hold = 0;  // host cycles that reg_req stays high after reg_ack is seen
 
   task automatic access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
     int waited = 0;
+    int acks_before;
     port_waiting++;
     while (port_busy) @(negedge host_clk);
     port_busy = 1;
     port_waiting--;
     @(negedge host_clk);
+    acks_before = ack_rises;
     request_open = 1;
     reg_req = 1'b1;
     reg_write = write;
@@ -702,6 +712,7 @@ module cfe_tb;
     rdata = reg_rdata;
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack within %0d host cycles for %s of 0x%03h", host_timeout, write ? "write" : "read", addr));
+    repeat (ack_hold) @(negedge host_clk);
     reg_req = 1'b0;
     reg_write = 1'($urandom());
     reg_addr = 12'($urandom());
@@ -712,6 +723,8 @@ module cfe_tb;
       waited++;
     end while (reg_ack !== 1'b0 && waited < host_timeout);
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the request to 0x%03h fell", addr));
+    if (ack_rises - acks_before != 1)
+      fail($sformatf("%0d acknowledges for the %s of 0x%03h", ack_rises - acks_before, write ? "write" : "read", addr));
     request_open = 0;
     port_busy = 0;
   endtask
@@ -1413,6 +1426,12 @@ module cfe_tb;
     check_result(fresh, 1'b1);
   endtask
 
+  // rst_n pulse across an access
+  real cut_ns = 0.0;
+  int cut_cycles = 0;
+  bit cut_done = 0;
+  longint cut_released = 0;
+
   task automatic test_resets();
     int done_before;
     int lost;
@@ -1421,6 +1440,8 @@ module cfe_tb;
     bit held_done;
     longint released;
     logic [31:0] value;
+    int word;
+    logic [63:0] train_value;
     limit_cycles = 110000;
     host_timeout = 600;
     done_before = new_burst(case_index("gmsk_edge_low"), 0);
@@ -1569,6 +1590,63 @@ module cfe_tb;
     if (b_tag[last] != 0) fail($sformatf("%s: expected tag 0 after rst_n", burst_label(last)));
     check_result(last, 1'b1);
     expect_reg(ADDR_BURST_COUNT, '1, 32'd1, "BURST_COUNT after the resets");
+
+    // rst_n at points across a register access
+    // The pulse starts a fixed time after reg_req rises, stepped through the whole handshake, and the host
+    // keeps reg_req up to three cycles after reg_ack. A write of LOADING is followed at once by a read of
+    // MODULATION, which holds 0 throughout, so an acknowledge left over from the write shows as a wrong
+    // read. Training words keep their values across rst_n.
+    write_reg(ADDR_MODULATION, 32'h0);
+    modulation_shadow = 4'h0;
+    for (int k = 0; k < 75; k++) begin
+      cut_ns = 3.0 + 16.3 * (k / 3);
+      cut_cycles = (k < 6 || k % 4 == 3) ? 20 : 2;
+      ack_hold = (k % 3 == 0) ? 2 : (k / 3) % 4;
+      cut_done = 0;
+      fork
+        begin
+          @(posedge reg_req);
+          #(cut_ns);
+          rst_n = 1'b0;
+          wait_cycles(cut_cycles);
+          #(0.45 * period_ns);
+          rst_n = 1'b1;
+          cut_released = cycle;
+          cut_done = 1;
+        end
+      join_none
+      word = (5 * k) % 32;
+      case (k % 3)
+        0: begin
+          write_reg(ADDR_LOADING, 32'h1357_0000 + 32'(k));
+          if (cut_ns < 19.0 && (!cut_done || ack_rise_cycle <= cut_released))
+            fail($sformatf("write held by rst_n %0.1f ns after reg_req acknowledged before the core left reset", cut_ns));
+          expect_reg(ADDR_MODULATION, '1, 32'h0, $sformatf("read after a write cut by rst_n at %0.1f ns", cut_ns));
+        end
+        1: begin
+          read_train(word, train_value);
+          if (train_value !== page_shadow[word])
+            fail($sformatf("training word %0d read across rst_n at %0.1f ns: %016h, expected %016h", word, cut_ns,
+                           train_value, page_shadow[word]));
+        end
+        default: begin
+          page_shadow[word] = {$urandom, $urandom};
+          write_train(word, page_shadow[word]);
+        end
+      endcase
+      while (!cut_done) @(posedge clk);
+      wait_cycles(4);
+      if (k % 3 == 0) begin
+        read_reg(ADDR_LOADING, value);
+        if (value !== 32'h1357_0000 + 32'(k) && value !== LOADING_RESET)
+          fail($sformatf("LOADING %08h after a write cut by rst_n at %0.1f ns", value, cut_ns));
+      end else begin
+        expect_train(word, page_shadow[word], $sformatf("training word after rst_n at %0.1f ns", cut_ns));
+      end
+    end
+    ack_hold = 0;
+    loading_shadow = LOADING_RESET;
+    control_shadow = '0;
   endtask
 
   task automatic test_overrun();
