@@ -425,4 +425,5 @@ Resets
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, so ``eq_dec_ready`` is high
 from the third edge on, and no port takes or offers anything at an earlier edge. An access in the first cycle
-after either reset ends is handled normally.
+after either reset ends is handled normally. The core half of the register port is reset by ``host_rst_n``
+through a synchronizer on ``clk``, so ``clk`` must run for at least three cycles while ``host_rst_n`` is low.
