@@ -1,7 +1,3 @@
-// Core reset against the SRAM bank wrappers: rst_n falls between clk edges around an access, and the macro
-// pins and clock gates must still move only at clk edges while every word keeps its value. Run by
-// `make sram-reset-test` with the kit's macro models; it ends with PASS, or FAIL and a non-zero status.
-
 // Latch-based clock gate. An enable that moves inside the latch's setup window before the rising edge
 // leaves the latch undecided, and the model then gives a runt pulse, as the cell may.
 module sg13g2_slgcp_1 (input logic CLK, input logic GATE, input logic SCE, output logic GCLK = 1'b0);
