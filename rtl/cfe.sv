@@ -181,6 +181,7 @@ module cfe #(
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .host_rst_n       (host_reset_n),
     .test_mode        (test_mode),
     .host_req         (host_req),
     .host_write       (host_write),
@@ -232,7 +233,6 @@ module cfe #(
 
   cfe_sram_64x64 u_train_mem (
     .clk        (clk),
-    .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .req        (mem_req),
     .write      (mem_write),
