@@ -1154,13 +1154,15 @@ module cfe_tb;
     int stuck;
     int mute;
     int after;
+    int cut;
+    int exact;
     longint latency;
     longint duration;
     longint limit;
     longint taken;
     bit offered;
     logic [31:0] value;
-    limit_cycles = 90000;
+    limit_cycles = 180000;
     first = new_burst(case_index("gmsk_edge_low"), 0);
     stuck = new_burst(case_index("gmsk_nominal"), 1);
     mute = new_burst(case_index("gmsk_nominal"), 3);
@@ -1249,6 +1251,68 @@ module cfe_tb;
     read_reg(ADDR_STATUS, value);
     if ((value & (DEC_DISCARD | WDOG_ABORT | BURST_DONE)) != (DEC_DISCARD | BURST_DONE))
       fail($sformatf("STATUS %08h after the burst behind the abort", value));
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_DISCARD_COUNT, 32'h0);
+
+    // watchdog aborts across a search round
+    // A round of the search takes 209 cycles, and a limit of 900 cycles falls in its fifth round at any
+    // lane count. The limits step through one round 13 cycles at a time, so the aborts meet the lanes at
+    // many points of their operation stream. A burst cut in the search offers no beat, but its take used
+    // a tag.
+    for (int k = 0; k < 16; k++) begin
+      cut = new_burst(case_index(k % 2 == 0 ? "gmsk_nominal" : "psk8_nominal"), k % 4);
+      b_cut_ok[cut] = 1;
+      limit = 900 + 13 * k;
+      write_reg(ADDR_WATCHDOG, 32'(limit));
+      send_and_wait(cut);
+      wait_until(b_complete_at[cut] + limit + 60);
+      expect_reg(ADDR_STATUS, WDOG_ABORT | BURST_DONE, WDOG_ABORT,
+                 $sformatf("STATUS after %s with a limit of %0d", burst_label(cut), limit));
+      expect_reg(ADDR_STATE, '1, 32'h0, $sformatf("STATE after %s with a limit of %0d", burst_label(cut), limit));
+      if (b_progress[cut] != 0) fail($sformatf("%s: %0d beats before an abort in the search", burst_label(cut),
+                                               b_progress[cut]));
+      forget(cut);
+      b_tag[cut] = next_tag;
+      next_tag = (next_tag + 1) % 4;
+      write_reg(ADDR_STATUS, WDOG_ABORT);
+    end
+    write_reg(ADDR_WATCHDOG, WATCHDOG_RESET);
+
+    exact = new_burst(case_index("psk8_edge_high"), 0);
+    start_config(b_case[exact]);
+    send_and_wait(exact);
+    wait_finished(exact);
+    check_result(exact, 1'b1);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+
+    // BIST request in the search
+    cut = new_burst(case_index("gmsk_nominal"), 1);
+    b_cut_ok[cut] = 1;
+    send_and_wait(cut);
+    wait_until(b_complete_at[cut] + 2914);
+    write_reg(ADDR_BIST_CONTROL, 32'h1);
+    wait_cycles(60);
+    expect_reg(ADDR_STATUS, BIST_ABORT | BURST_DONE, BIST_ABORT, $sformatf("STATUS after BIST cut %s",
+                                                                            burst_label(cut)));
+    if (b_progress[cut] != 0) fail($sformatf("%s: %0d beats before BIST was requested", burst_label(cut),
+                                             b_progress[cut]));
+    forget(cut);
+    b_tag[cut] = next_tag;
+    next_tag = (next_tag + 1) % 4;
+    do begin
+      wait_cycles(1500);
+      read_reg(ADDR_BIST_CONTROL, value);
+    end while (!value[1]);
+    if (value != (BIST_DONE | BIST_PASS)) fail($sformatf("BIST_CONTROL %08h after BIST, expected DONE and PASS", value));
+    control_shadow = ENABLE;
+    page_known[0] = 0;
+    page_known[1] = 0;
+
+    exact = new_burst(case_index("gmsk_edge_low"), 2);
+    start_config(b_case[exact]);
+    send_and_wait(exact);
+    wait_finished(exact);
+    check_result(exact, 1'b1);
   endtask
 
   task automatic test_pages();
