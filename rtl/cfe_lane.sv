@@ -447,15 +447,19 @@ module cfe_lane (
   logic signed [35:0] sum_im;
   logic               row_start;
 
-  // The base operand's selects are decoded from the stage-1 flags into registers of their
-  // own, so that the stage-2 flags, which also load the clock-gate enables, stay off the
-  // adder's path. Each select register holds what its decode of the stage-2 flags gives:
+  // The base operand's selects are decoded from the next stage-2 flags into registers of
+  // their own, so that the stage-2 flags, which also load the clock-gate enables, stay off
+  // the adder's path. An abort clears the sample, mac, metric and fold flags but holds
+  // stage_first and stage_round_first, so next_first repeats stage_first[2] in that cycle.
+  // A held stage_round_first[1] needs no such care, as it is read only with a metric
+  // flag. Each select register holds what its decode of the stage-2 flags gives:
   //   row_start   stage_sample[2] || stage_first[2]
   //   take_acc    stage_mac[2] && !row_start
   //   take_total  !stage_mac[2] && (metric || fold) && !(metric && round first)
   //   base_fixed  take_acc || take_total || (!stage_mac[2] && metric && round first)
   // The base is acc_re, total, 2^13 or (base_fixed alone) zero.
   logic next_sample;
+  logic next_first;
   logic next_mac;
   logic next_metric;
   logic next_fold;
@@ -464,6 +468,7 @@ module cfe_lane (
   logic base_fixed;
 
   assign next_sample = stage_sample[1] && !abort;
+  assign next_first = abort ? stage_first[2] : stage_first[1];
   assign next_mac = stage_mac[1] && !abort;
   assign next_metric = stage_metric[1] && !abort;
   assign next_fold = stage_fold[1] && !abort;
@@ -475,10 +480,10 @@ module cfe_lane (
       take_total <= 1'b0;
       base_fixed <= 1'b0;
     end else begin
-      row_start <= next_sample || stage_first[1];
-      take_acc <= next_mac && !(next_sample || stage_first[1]);
+      row_start <= next_sample || next_first;
+      take_acc <= next_mac && !(next_sample || next_first);
       take_total <= !next_mac && (next_metric || next_fold) && !(next_metric && stage_round_first[1]);
-      base_fixed <= next_mac ? !(next_sample || stage_first[1]) : (next_metric || next_fold);
+      base_fixed <= next_mac ? !(next_sample || next_first) : (next_metric || next_fold);
     end
   end
 
@@ -725,6 +730,8 @@ module cfe_lane (
   logic [TAPS-1:0][3:0] tap_index;
   logic [TAPS-1:0]      to_imag;
 
+  // stage_first bits held through an abort are never read here, because the tap registers
+  // load only for a sample in stage 5 or 6, and its flag moved down with it.
   assign imag_phase = stage_sample[6];
   assign restart = imag_phase ? stage_first[6] : stage_first[5];
   assign tap_index = rotate_index;
