@@ -619,7 +619,8 @@ bench (``tb/cfe_tb.sv``) was written from ``doc/interface.rst`` and the case fil
    * - ``decisions``
      - missing, extra, wrong-pass and wrong-tag decision beats; counters and status
    * - ``watchdog``
-     - an equalizer that never answers; abort, release, stale beats of the aborted burst discarded
+     - an equalizer that never answers; abort, release, stale beats of the aborted burst discarded;
+       aborts at 16 points of a search round and a BIST request in the search, then correct bursts
    * - ``pages``
      - training reload during traffic, refused write to the page in use, register reads of the training memory
    * - ``bist``
