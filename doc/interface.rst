@@ -237,9 +237,9 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` s
 ``reg_ack``. The request must stay stable from its rise until ``reg_ack`` rises. The core takes the request
 about three ``clk`` cycles after it rises on ``host_clk`` and performs it only if the request is still high four
 cycles later. It raises its acknowledge three cycles after a register access and four after a training memory
-access, and the acknowledge takes two ``host_clk`` cycles back. On every register and ``TRAIN`` access the host
-samples ``reg_ack`` high ACKFIGURE ``host_clk`` edges after the edge at which it first samples ``reg_req`` high.
-``host_clk`` may stop while no access is in progress.
+access, and the acknowledge takes two ``host_clk`` cycles back. A host that raises ``reg_req`` at a ``host_clk``
+edge samples ``reg_ack`` high six or seven edges later, on register and ``TRAIN`` accesses alike. ``host_clk``
+may stop while no access is in progress.
 
 All registers are 32 bits at word addresses. Unlisted addresses read zero and ignore writes. Reserved bits read
 zero.
