@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test function picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
+.PHONY: ci model-test function throughput picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -256,7 +256,49 @@ lane-energy-bad:
 	grep -q '^FAIL lane energy' build/lane_energy/bad_run.log
 	@echo "PASS lane-energy-bad: the planted fault is refused"
 
-ci: model-test lane-energy-test lane-energy-bad function ci-flow check-physical-bad check-gate-bad
+# THROUGHPUT
+# The workload run of the bench at every lane count, built at -O0 since the run takes seconds and the
+# build minutes. A lane count fails on its burst cycles less 300 a search round above the limit, on a
+# FIGURE line that is missing, or on a run that does not end in BENCH PASS.
+THROUGHPUT_LANES := 2 3 4 5
+THROUGHPUT_LIMIT := 3300
+THROUGHPUT_DIR := build/throughput
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACRO_MASTERS)) \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v) $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DTHROUGHPUT_LANES --top-module cfe_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+$(THROUGHPUT_DIR)/lanes_%/Vcfe_tb: $(RTL_FILES) tb/cfe_tb.sv
+	@mkdir -p $(@D)
+	verilator $(BENCH_FLAGS) -j 1 -GLANES=$* -Mdir $(@D) $(BENCH_MODELS) $(RTL_FILES) tb/cfe_tb.sv \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+.PRECIOUS: $(THROUGHPUT_DIR)/lanes_%/Vcfe_tb
+
+$(THROUGHPUT_DIR)/lanes_%/workload.log: $(THROUGHPUT_DIR)/lanes_%/Vcfe_tb
+	-$< +test=workload +period_ns=7.326 > $@ 2>&1
+
+throughput: $(foreach lanes,$(THROUGHPUT_LANES),$(THROUGHPUT_DIR)/lanes_$(lanes)/workload.log)
+	@status=0; for lanes in $(THROUGHPUT_LANES); do \
+	  log=$(THROUGHPUT_DIR)/lanes_$$lanes/workload.log; \
+	  cycles=$$(awk '$$1 == "FIGURE" && $$2 == "burst_cycles" {print $$3}' $$log); \
+	  rounds=$$(awk '$$1 == "FIGURE" && $$2 == "search_rounds" {print $$3}' $$log); \
+	  if ! grep -q '^BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+	    echo "FAIL throughput LANES=$$lanes: the workload run did not pass, see $$log"; status=1; \
+	  elif [ -z "$$cycles" ] || [ -z "$$rounds" ]; then \
+	    echo "FAIL throughput LANES=$$lanes: FIGURE burst_cycles or search_rounds missing in $$log"; status=1; \
+	  else \
+	    rest=$$((cycles - 300 * rounds)); verdict=PASS; \
+	    if [ $$rest -gt $(THROUGHPUT_LIMIT) ]; then verdict=FAIL; status=1; fi; \
+	    echo "$$verdict throughput LANES=$$lanes: $$cycles burst cycles - 300 x $$rounds search rounds = $$rest" \
+	      "(limit $(THROUGHPUT_LIMIT))"; \
+	  fi; \
+	done; exit $$status
+
+ci: model-test lane-energy-test lane-energy-bad function throughput ci-flow check-physical-bad check-gate-bad
 
 # LANES STUDY
 LANE_COUNTS := 2 3 4 5

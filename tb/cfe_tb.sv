@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module cfe_tb;
+module cfe_tb #(
+  parameter int LANES = 2
+);
 
   // CASE FILES
   localparam int WORDS = 904;
@@ -112,7 +114,15 @@ module cfe_tb;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
 
+  // Sign-off runs the design as it stands. The throughput build defines THROUGHPUT_LANES and sets
+  // LANES on the bench top to run it at the other lane counts.
+`ifdef THROUGHPUT_LANES
+  cfe #(
+      .LANES(LANES)
+  ) dut (
+`else
   cfe dut (
+`endif
       .clk(clk),
       .rst_n(rst_n),
       .host_clk(host_clk),
