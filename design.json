@@ -28,6 +28,7 @@
     "rtl/cfe_whiten.sv",
     "rtl/cfe_white_mem.sv",
     "rtl/cfe_eq_port.sv",
+    "rtl/cfe_interleave.sv",
     "rtl/cfe.sv"
   ],
   "inc": [],

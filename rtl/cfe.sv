@@ -529,11 +529,20 @@ module cfe #(
     );
   end
 
+  // SYMBOL UNITS
+  // With three lanes or more the search is short enough that the passes and sweeps must take two
+  // cycles a symbol to keep a burst within its cycle budget. A second covariance, re-estimation and
+  // whitening unit then takes the odd symbols, and cfe_interleave joins each pair.
+  localparam bit PAIRED = (LANES > 2);
+
   // COVARIANCE
   logic         cov_rd_window;
   logic [3:0]   cov_rd_pair;
   logic [31:0]  cov_rd_re;
   logic [31:0]  cov_rd_im;
+  logic         cov_idle_even;
+  logic [31:0]  cov_rd_re_even;
+  logic [31:0]  cov_rd_im_even;
   logic         sweep_valid;
   logic [7:0]   sweep_symbol;
   logic [103:0] sweep_y_flat;
@@ -564,11 +573,11 @@ module cfe #(
     .sweep_valid      (sweep_valid),
     .sweep_symbol     (sweep_symbol),
     .sweep_y_flat     (sweep_y_flat),
-    .cov_idle         (cov_idle),
+    .cov_idle         (cov_idle_even),
     .cov_rd_window    (cov_rd_window),
     .cov_rd_pair      (cov_rd_pair),
-    .cov_rd_re        (cov_rd_re),
-    .cov_rd_im        (cov_rd_im),
+    .cov_rd_re        (cov_rd_re_even),
+    .cov_rd_im        (cov_rd_im_even),
     .cov_load         (cov_load),
     .cov_multiply     (cov_multiply),
     .cov_pair_first   (cov_pair_first),
@@ -582,6 +591,63 @@ module cfe #(
     .cov_bases        (cov_bases),
     .cov_sums         (cov_sums)
   );
+
+  logic         cov_idle_odd;
+  logic [31:0]  cov_rd_re_odd;
+  logic [31:0]  cov_rd_im_odd;
+  logic         sweep_valid_odd;
+  logic [7:0]   sweep_symbol_odd;
+  logic [103:0] sweep_y_flat_odd;
+  logic         cov_load_odd;
+  logic         cov_multiply_odd;
+  logic [25:0]  cov_pair_first_odd;
+  logic [25:0]  cov_pair_second_odd;
+  logic [25:0]  cov_power_odd;
+  logic [25:0]  cov_cross_left_odd;
+  logic [25:0]  cov_cross_third_odd;
+  logic         cov_cross_negate_odd;
+  logic         cov_sum_odd;
+  logic         cov_sum_first_odd;
+  logic [127:0] cov_bases_odd;
+  logic [127:0] cov_sums_odd;
+
+  if (PAIRED) begin : gen_cov_odd
+    cfe_cov u_cov_odd (
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .test_mode        (test_mode),
+      .abort            (abort),
+      .search_start     (search_start),
+      .sweep_start      (sweep_start),
+      .rerun_y_valid    (1'b0),
+      .rerun_y_symbol   (8'd0),
+      .rerun_y_flat     (104'd0),
+      .sweep_valid      (sweep_valid_odd),
+      .sweep_symbol     (sweep_symbol_odd),
+      .sweep_y_flat     (sweep_y_flat_odd),
+      .cov_idle         (cov_idle_odd),
+      .cov_rd_window    (cov_rd_window),
+      .cov_rd_pair      (cov_rd_pair),
+      .cov_rd_re        (cov_rd_re_odd),
+      .cov_rd_im        (cov_rd_im_odd),
+      .cov_load         (cov_load_odd),
+      .cov_multiply     (cov_multiply_odd),
+      .cov_pair_first   (cov_pair_first_odd),
+      .cov_pair_second  (cov_pair_second_odd),
+      .cov_power        (cov_power_odd),
+      .cov_cross_left   (cov_cross_left_odd),
+      .cov_cross_third  (cov_cross_third_odd),
+      .cov_cross_negate (cov_cross_negate_odd),
+      .cov_sum          (cov_sum_odd),
+      .cov_sum_first    (cov_sum_first_odd),
+      .cov_bases        (cov_bases_odd),
+      .cov_sums         (cov_sums_odd)
+    );
+  end else begin : gen_cov_single
+    assign cov_idle_odd = 1'b1;
+    assign cov_rd_re_odd = '0;
+    assign cov_rd_im_odd = '0;
+  end
 
   // SOLVER
   logic         reest_rd_sel;
@@ -629,8 +695,17 @@ module cfe #(
   logic         dec_we;
   logic [5:0]   dec_beat;
   logic [15:0]  dec_data;
+  logic         sweep_done_even;
+  logic [31:0]  reest_rd_re_even;
+  logic [31:0]  reest_rd_im_even;
+  logic         sweep_done_odd;
+  logic [31:0]  reest_rd_re_odd;
+  logic [31:0]  reest_rd_im_odd;
 
-  cfe_reest u_reest (
+  cfe_reest #(
+    .STRIDE (PAIRED ? 2 : 1),
+    .PARITY (0)
+  ) u_reest (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -643,20 +718,66 @@ module cfe #(
     .sweep_valid    (sweep_valid),
     .sweep_symbol   (sweep_symbol),
     .sweep_y_flat   (sweep_y_flat),
-    .sweep_done     (sweep_done),
+    .sweep_done     (sweep_done_even),
     .reest_rd_sel   (reest_rd_sel),
     .reest_rd_index (reest_rd_index),
-    .reest_rd_re    (reest_rd_re),
-    .reest_rd_im    (reest_rd_im)
+    .reest_rd_re    (reest_rd_re_even),
+    .reest_rd_im    (reest_rd_im_even)
   );
+
+  if (PAIRED) begin : gen_reest_odd
+    cfe_reest #(
+      .STRIDE (2),
+      .PARITY (1)
+    ) u_reest_odd (
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .test_mode      (test_mode),
+      .abort          (abort),
+      .window_start   (window_start),
+      .dec_we         (dec_we),
+      .dec_beat       (dec_beat),
+      .dec_data       (dec_data),
+      .sweep_start    (sweep_start),
+      .sweep_valid    (sweep_valid_odd),
+      .sweep_symbol   (sweep_symbol_odd),
+      .sweep_y_flat   (sweep_y_flat_odd),
+      .sweep_done     (sweep_done_odd),
+      .reest_rd_sel   (reest_rd_sel),
+      .reest_rd_index (reest_rd_index),
+      .reest_rd_re    (reest_rd_re_odd),
+      .reest_rd_im    (reest_rd_im_odd)
+    );
+  end else begin : gen_reest_single
+    assign sweep_done_odd = 1'b0;
+    assign reest_rd_re_odd = '0;
+    assign reest_rd_im_odd = '0;
+  end
 
   // WHITENING
   logic [7:0]  wm_progress;
   logic        wm_we;
   logic [7:0]  wm_addr;
   logic [63:0] wm_data;
+  logic        rd_req_even;
+  logic [7:0]  rd_addr_even;
+  logic        wm_we_even;
+  logic [7:0]  wm_addr_even;
+  logic [63:0] wm_data_even;
+  logic [7:0]  wm_progress_even;
+  logic        pass_written_even;
+  logic        rd_req_odd;
+  logic [7:0]  rd_addr_odd;
+  logic        wm_we_odd;
+  logic [7:0]  wm_addr_odd;
+  logic [63:0] wm_data_odd;
+  logic        pass_start_odd;
+  logic        read_go;
 
-  cfe_whiten u_whiten (
+  cfe_whiten #(
+    .STRIDE (PAIRED ? 2 : 1),
+    .PARITY (0)
+  ) u_whiten (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
@@ -665,22 +786,23 @@ module cfe #(
     .pass_start       (pass_start),
     .pass_number      (pass_number),
     .sweep_start      (sweep_start),
+    .read_go          (1'b0),
     .white_m_flat     (white_m_flat),
     .white_shift      (white_shift),
     .chan_flat        (chan_flat),
-    .rd_req_whiten    (rd_req_whiten),
-    .rd_addr_whiten   (rd_addr_whiten),
+    .rd_req_whiten    (rd_req_even),
+    .rd_addr_whiten   (rd_addr_even),
     .rd_gnt_whiten    (rd_gnt_whiten),
     .rd_valid_whiten  (rd_valid_whiten),
     .rd_data          (rd_data),
-    .pass_written     (pass_written),
-    .wm_progress      (wm_progress),
     .sweep_valid      (sweep_valid),
     .sweep_symbol     (sweep_symbol),
     .sweep_y_flat     (sweep_y_flat),
-    .wm_we            (wm_we),
-    .wm_addr          (wm_addr),
-    .wm_data          (wm_data),
+    .wm_we            (wm_we_even),
+    .wm_addr          (wm_addr_even),
+    .wm_data          (wm_data_even),
+    .pass_written     (pass_written_even),
+    .wm_progress      (wm_progress_even),
     .cov_load         (cov_load),
     .cov_multiply     (cov_multiply),
     .cov_pair_first   (cov_pair_first),
@@ -693,6 +815,105 @@ module cfe #(
     .cov_sum_first    (cov_sum_first),
     .cov_bases        (cov_bases),
     .cov_sums         (cov_sums)
+  );
+
+  if (PAIRED) begin : gen_whiten_odd
+    cfe_whiten #(
+      .STRIDE (2),
+      .PARITY (1)
+    ) u_whiten_odd (
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .test_mode        (test_mode),
+      .abort            (abort),
+      .ctx_hyp          (ctx_hyp),
+      .pass_start       (pass_start_odd),
+      .pass_number      (pass_number),
+      .sweep_start      (sweep_start),
+      .read_go          (read_go),
+      .white_m_flat     (white_m_flat),
+      .white_shift      (white_shift),
+      .chan_flat        (chan_flat),
+      .rd_req_whiten    (rd_req_odd),
+      .rd_addr_whiten   (rd_addr_odd),
+      .rd_gnt_whiten    (rd_gnt_whiten),
+      .rd_valid_whiten  (rd_valid_whiten),
+      .rd_data          (rd_data),
+      .sweep_valid      (sweep_valid_odd),
+      .sweep_symbol     (sweep_symbol_odd),
+      .sweep_y_flat     (sweep_y_flat_odd),
+      .wm_we            (wm_we_odd),
+      .wm_addr          (wm_addr_odd),
+      .wm_data          (wm_data_odd),
+      .pass_written     (),
+      .wm_progress      (),
+      .cov_load         (cov_load_odd),
+      .cov_multiply     (cov_multiply_odd),
+      .cov_pair_first   (cov_pair_first_odd),
+      .cov_pair_second  (cov_pair_second_odd),
+      .cov_power        (cov_power_odd),
+      .cov_cross_left   (cov_cross_left_odd),
+      .cov_cross_third  (cov_cross_third_odd),
+      .cov_cross_negate (cov_cross_negate_odd),
+      .cov_sum          (cov_sum_odd),
+      .cov_sum_first    (cov_sum_first_odd),
+      .cov_bases        (cov_bases_odd),
+      .cov_sums         (cov_sums_odd)
+    );
+  end else begin : gen_whiten_single
+    assign {rd_req_odd, wm_we_odd} = '0;
+    assign {rd_addr_odd, wm_addr_odd} = '0;
+    assign wm_data_odd = '0;
+  end
+
+  cfe_interleave #(
+    .PAIRED (PAIRED)
+  ) u_interleave (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .abort            (abort),
+    .pass_start       (pass_start),
+    .sweep_start      (sweep_start),
+    .rd_req_even      (rd_req_even),
+    .rd_addr_even     (rd_addr_even),
+    .rd_req_odd       (rd_req_odd),
+    .rd_addr_odd      (rd_addr_odd),
+    .rd_req_whiten    (rd_req_whiten),
+    .rd_addr_whiten   (rd_addr_whiten),
+    .pass_start_odd   (pass_start_odd),
+    .read_go          (read_go),
+    .wm_we_even       (wm_we_even),
+    .wm_addr_even     (wm_addr_even),
+    .wm_data_even     (wm_data_even),
+    .wm_progress_even (wm_progress_even),
+    .pass_written_even (pass_written_even),
+    .wm_we_odd        (wm_we_odd),
+    .wm_addr_odd      (wm_addr_odd),
+    .wm_data_odd      (wm_data_odd),
+    .wm_we            (wm_we),
+    .wm_addr          (wm_addr),
+    .wm_data          (wm_data),
+    .wm_progress      (wm_progress),
+    .pass_written     (pass_written),
+    .sweep_done_even  (sweep_done_even),
+    .sweep_done_odd   (sweep_done_odd),
+    .cov_idle_even    (cov_idle_even),
+    .cov_idle_odd     (cov_idle_odd),
+    .sweep_done       (sweep_done),
+    .cov_idle         (cov_idle),
+    .cov_rd_window    (cov_rd_window),
+    .cov_rd_re_even   (cov_rd_re_even),
+    .cov_rd_im_even   (cov_rd_im_even),
+    .cov_rd_re_odd    (cov_rd_re_odd),
+    .cov_rd_im_odd    (cov_rd_im_odd),
+    .cov_rd_re        (cov_rd_re),
+    .cov_rd_im        (cov_rd_im),
+    .reest_rd_re_even (reest_rd_re_even),
+    .reest_rd_im_even (reest_rd_im_even),
+    .reest_rd_re_odd  (reest_rd_re_odd),
+    .reest_rd_im_odd  (reest_rd_im_odd),
+    .reest_rd_re      (reest_rd_re),
+    .reest_rd_im      (reest_rd_im)
   );
 
   // WHITENED MEMORY

@@ -1,5 +1,8 @@
 // Decision store and multiplier-free Gram and correlation sums for the re-estimate.
-module cfe_reest (
+module cfe_reest #(
+  parameter int STRIDE = 1,      // 2 for one of a pair of units, which take alternate symbols
+  parameter int PARITY = 0       // first symbol
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -23,7 +26,7 @@ module cfe_reest (
   localparam int TAPS = 5;
   localparam int BRANCHES = 4;
   localparam logic [7:0] LAST_DECISION = 8'd147;
-  localparam logic [7:0] LAST_SAMPLE = 8'd151;
+  localparam logic [7:0] LAST_SAMPLE = 8'(152 - STRIDE + PARITY);
   localparam int GRAM_BITS = 23;         // 148 unit phasors of 2^14
   localparam int CORR_BITS = 20;         // 152 rotated samples below 2^12
 
@@ -199,34 +202,43 @@ module cfe_reest (
   end
 
   // DECISION HISTORY
-  // Entry l holds the decision of symbol n - l for the symbol n in flight.
-  logic [5:0]  symbol_beat;
-  logic [15:0] symbol_beat_data;
+  // Entry l holds the decision of symbol n - l for the symbol n in flight. Symbols
+  // come STRIDE apart, and each capture looks up the STRIDE newest entries.
+  logic [7:0]  previous_symbol;
   logic [3:0]  symbol_decision;
   logic        symbol_present;
+  logic [3:0]  previous_decision;
+  logic        previous_present;
   logic [3:0]  history [TAPS];
   logic [TAPS-1:0] history_present;
 
-  assign symbol_beat = sweep_symbol[7:2];
+  assign previous_symbol = sweep_symbol - 8'd1;
 
   // Selects here are AND-OR trees on decoded indices, which map to fewer cells than
-  // indexed reads. Beats from 37 on read zero.
-  always_comb begin
-    symbol_beat_data = '0;
+  // indexed reads. Beats from 37 on read zero, and symbol 255 (before symbol 0) is absent.
+  function automatic logic [4:0] decision_of(input logic [7:0] symbol, input logic [BEATS-1:0][15:0] data,
+                                             input logic [BEATS-1:0] present);
+    logic [15:0] word;
+    word = '0;
     for (int b = 0; b < BEATS; b++)
-      symbol_beat_data |= beat_data[b] & {16{symbol_beat == 6'(b)}};
-  end
+      word |= data[b] & {16{symbol[7:2] == 6'(b)}};
+    decision_of = {(symbol <= LAST_DECISION) && present[symbol[7:2]], word[4 * symbol[1:0] +: 4]};
+  endfunction
 
-  assign symbol_decision = symbol_beat_data[4 * sweep_symbol[1:0] +: 4];
-  assign symbol_present = (sweep_symbol <= LAST_DECISION) && beat_present[symbol_beat];
+  assign {symbol_present, symbol_decision} = decision_of(sweep_symbol, beat_data, beat_present);
+  assign {previous_present, previous_decision} = decision_of(previous_symbol, beat_data, beat_present);
 
-  // The first symbol of a sweep has no predecessors
+  // The first symbol of a sweep has no predecessors but those it looks up
   always_ff @(posedge capture_clk) begin
     history[0] <= symbol_decision;
     history_present[0] <= symbol_present;
-    for (int l = 1; l < TAPS; l++) begin
-      history[l] <= history[l - 1];
-      history_present[l] <= history_present[l - 1] && !fresh;
+    if (STRIDE == 2) begin
+      history[1] <= previous_decision;
+      history_present[1] <= previous_present;
+    end
+    for (int l = STRIDE; l < TAPS; l++) begin
+      history[l] <= history[l - STRIDE];
+      history_present[l] <= history_present[l - STRIDE] && !fresh;
     end
   end
 

@@ -1,5 +1,8 @@
 // Derotation and 4x4 whitening of the burst into the whitened bank, and derotated samples for the re-estimate.
-module cfe_whiten (
+module cfe_whiten #(
+  parameter int STRIDE = 1,      // 2 for one of a pair of units, which take alternate symbols
+  parameter int PARITY = 0       // first symbol
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -7,6 +10,7 @@ module cfe_whiten (
   input  logic         pass_start,
   input  logic [1:0]   pass_number,
   input  logic         sweep_start,
+  input  logic         read_go,
   input  logic [319:0] white_m_flat,
   input  logic [6:0]   white_shift,
   input  logic [719:0] chan_flat,
@@ -39,11 +43,15 @@ module cfe_whiten (
 );
 
   localparam int ACC_BITS = 38;
-  localparam logic [7:0] PASS_LAST = 8'd155;
-  localparam logic [7:0] SWEEP_LAST = 8'd151;
-  localparam logic [7:0] TAP_ADDRESS = 8'd156;
+  localparam logic [7:0] FIRST_SYMBOL = 8'(PARITY);
+  localparam logic [7:0] PASS_LAST = 8'(156 - STRIDE + PARITY);
+  localparam logic [7:0] SWEEP_LAST = 8'(152 - STRIDE + PARITY);
+  localparam logic [7:0] TAP_ADDRESS = 8'(156 + PARITY);
   localparam logic [7:0] PASS_WORDS = 8'd161;
-  localparam logic [5:0] TAP_STEPS = 6'd43;      // 5 beats of 8 loads, then 3 cycles to drain
+  localparam logic [2:0] TAP_BEATS = 3'((5 - PARITY + STRIDE - 1) / STRIDE);   // taps PARITY, PARITY + STRIDE, ...
+  localparam logic [7:0] OWN_WORDS = 8'(156 / STRIDE + TAP_BEATS);
+  localparam logic [5:0] TAP_STEPS = 6'(8 * TAP_BEATS + 3);     // beats of 8 loads, then 3 cycles to drain
+  localparam logic       LEADS = (PARITY == 0);                  // starts its reads without read_go
 
   // Start of a sum cycle
   localparam logic [1:0] BASE_HIGH = 2'd0;       // half >> 12, first high part of a tap
@@ -108,12 +116,12 @@ module cfe_whiten (
           pass_mode <= 1'b1;
           tap_active <= 1'b1;
           tap_step <= 6'd0;
-          read_symbol <= 8'd0;
+          read_symbol <= FIRST_SYMBOL;
         end else if (sweep_start) begin
           active <= 1'b1;
           pass_mode <= 1'b0;
-          read_active <= 1'b1;
-          read_symbol <= 8'd0;
+          read_active <= LEADS;
+          read_symbol <= FIRST_SYMBOL;
         end
 
         // TAP BEATS
@@ -121,15 +129,20 @@ module cfe_whiten (
           tap_step <= tap_step + 6'd1;
           if (tap_step == TAP_STEPS - 6'd1) begin
             tap_active <= 1'b0;
-            read_active <= 1'b1;
+            read_active <= LEADS;
           end
         end
 
         // SYMBOL READS
-        // One read every four cycles, matching one derotated branch per cycle.
+        // One read every four cycles, matching one derotated branch per cycle. The
+        // second unit of a pair starts on read_go, two cycles after the first unit's
+        // first read, so that the two units' reads and writes alternate.
+        if (!LEADS && read_go)
+          read_active <= 1'b1;
+
         if (granted) begin
           since_grant <= 2'd1;
-          read_symbol <= read_symbol + 8'd1;
+          read_symbol <= read_symbol + 8'(STRIDE);
           if (read_symbol == last_symbol)
             read_active <= 1'b0;
         end else if (since_grant != 2'd0) begin
@@ -258,7 +271,9 @@ module cfe_whiten (
 
   assign phase_enable = pass_start || sweep_start || (since_grant == 2'd3);
   assign symbol_phase_next = !phase_enable ? symbol_phase
-                           : (pass_start || sweep_start) ? 13'd0 : symbol_phase + 13'(phase_step);
+                           : (pass_start || sweep_start) ? ((PARITY != 0) ? 13'(phase_step_next) : 13'd0)
+                           : (STRIDE == 2) ? symbol_phase + 13'(phase_step) + 13'(phase_step)
+                           : symbol_phase + 13'(phase_step);
   assign load_quarters = since_grant_next[0] ? {symbol_phase_next, 1'b0} + 14'(phase_step_next)
                                              : {symbol_phase_next, 1'b0};
   assign load_phase = {load_quarters, 2'b00};
@@ -590,7 +605,7 @@ module cfe_whiten (
   logic signed [12:0] low_re [4];
   logic signed [12:0] low_im [4];
 
-  assign tap_number = tap_step[5:3];
+  assign tap_number = 3'(STRIDE * tap_step[5:3] + PARITY);
   assign tap_load = tap_step[2:0];
 
   always_comb begin
@@ -668,7 +683,7 @@ module cfe_whiten (
   assign c_next_v_first = c_take_new ? new_re : c_early_v_first;
   assign c_next_v_second = c_take_new ? new_im : c_early_v_second;
 
-  assign tap_loading = tap_active && (tap_step < 6'd40);
+  assign tap_loading = tap_active && (tap_step < TAP_STEPS - 6'd3);
   assign symbol_loading = pass_mode && derot_active;
   assign load = tap_loading || symbol_loading;
 
@@ -1194,6 +1209,7 @@ module cfe_whiten (
                     saturate_shift(a_acc_re, out_shift, overflow_mask), saturate_shift(a_acc_im, out_shift, overflow_mask)};
 
   // WHITENED WRITES
+  // Words STRIDE apart: the taps from 156 + PARITY, then the symbols from PARITY.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wm_we <= 1'b0;
@@ -1202,12 +1218,12 @@ module cfe_whiten (
       pass_written <= 1'b0;
     end else begin
       wm_we <= a_round && !abort;
-      pass_written <= wm_we && (wm_progress == PASS_WORDS - 8'd1) && !abort;
+      pass_written <= wm_we && (wm_progress == OWN_WORDS - 8'd1) && !abort;
       if (pass_start) begin
         wm_addr <= TAP_ADDRESS;
         wm_progress <= 8'd0;
       end else if (wm_we) begin
-        wm_addr <= (wm_addr == PASS_WORDS - 8'd1) ? 8'd0 : wm_addr + 8'd1;
+        wm_addr <= (wm_addr >= PASS_WORDS - 8'(STRIDE)) ? FIRST_SYMBOL : wm_addr + 8'(STRIDE);
         wm_progress <= wm_progress + 8'd1;
       end
     end
@@ -1221,9 +1237,9 @@ module cfe_whiten (
     end else begin
       sweep_valid <= stage3 && !pass_mode && !abort;
       if (sweep_start)
-        sweep_symbol <= 8'd0;
+        sweep_symbol <= FIRST_SYMBOL;
       else if (sweep_valid)
-        sweep_symbol <= sweep_symbol + 8'd1;
+        sweep_symbol <= sweep_symbol + 8'(STRIDE);
     end
   end
 
@@ -1245,8 +1261,16 @@ module cfe_whiten (
   // beats, which excludes reads left over from an aborted pass.
   always_ff @(posedge clk) begin
     if (rst_n && active && pass_mode && !tap_active && !abort && $past(granted && pass_mode, 10))
-      assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10)) || (wm_progress > $past(rd_addr_whiten, 10) + 8'd5))
+      assert ((wm_we && wm_addr == $past(rd_addr_whiten, 10))
+              || (wm_progress > 8'(TAP_BEATS) + $past(rd_addr_whiten, 10) / 8'(STRIDE)))
         else $error("whitened write of symbol %0d later than 10 cycles after its read", $past(rd_addr_whiten, 10));
+  end
+
+  // The second unit of a pair starts once, after its tap beats and before its first read
+  always_ff @(posedge clk) begin
+    if (rst_n && !LEADS && read_go)
+      assert (active && !tap_active && !read_active && read_symbol == FIRST_SYMBOL && !abort)
+        else $error("read_go outside the start of a pass or sweep");
   end
 
 endmodule
