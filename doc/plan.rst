@@ -201,17 +201,21 @@ whose logic cell count lies nearest 31,000.
      - ``cfe_phasor``
      - phase to cosine and sine, one per lane and one in the whitening datapath
    * - covariance unit
-     - ``cfe_cov``
+     - ``cfe_cov`` (two from three lanes)
      - covariance of the derotated samples over the LS window and over symbols 0 to 151
    * - solver
      - ``cfe_solver``
      - R, factoring, whitening filter, 5x5 re-estimate solve
    * - re-estimation
-     - ``cfe_reest``
+     - ``cfe_reest`` (two from three lanes)
      - decision store, G and C over the burst
    * - whitening datapath
-     - ``cfe_whiten``
+     - ``cfe_whiten`` (two from three lanes)
      - tap beats, derotation and whitening of each symbol, derotated samples for re-estimation
+   * - symbol pairing
+     - ``cfe_interleave``
+     - alternates the two whitening units' reads and writes, counts the whitened words, adds the halves of
+       each sum at the solver's read ports
    * - whitened memory
      - ``cfe_white_mem``
      - four whitened banks, write priority, read port
@@ -291,6 +295,52 @@ Burst schedule
      - decisions of pass 0 arrive during the pass; sweep of symbols 0 to 151 for G, C and S; 5x5 solve, R, filter
    * - pass 1, re-estimate 2, pass 2
      - as above; pass 2 takes no decisions
+
+A whitening unit reads one burst word every four cycles and derotates one branch a cycle. Its
+multiply-accumulate units, which also form the covariance products in a sweep, and the re-estimation unit
+behind it run at the same rate. With two lanes one unit of each kind takes every symbol, since the search
+leaves enough of the budget for four cycles a symbol.
+
+With three to five lanes the search is shorter, and a second covariance, re-estimation and whitening unit
+takes the odd symbols, two cycles behind the first, so a pass or sweep takes two cycles a symbol. The two
+units' burst reads and whitened writes alternate, and the stream port reads the whitened bank in the cycles
+between the writes. The odd units' pass starts four cycles late, and they whiten taps 1 and 3 while the even
+units whiten taps 0, 2 and 4. Each unit holds the sums of its own symbols, and the two halves are added at
+the solver's read ports. The odd units add about 36,000 cells, which with two lanes would take synthesis
+past the size limit of 93,000 logic cells.
+
+The workload's bursts take these cycles from the take to the release (``make throughput`` runs it at every
+lane count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - LANES=2
+     - LANES=5
+   * - search, with the take and the release
+     - 7,077 (32 rounds)
+     - 3,109 (13 rounds)
+   * - training solve
+     - 354
+     - 354
+   * - pass, three times
+     - 682
+     - 356
+   * - sweep, twice
+     - 621
+     - 319
+   * - re-estimate solve, twice
+     - 938
+     - 938
+   * - burst
+     - 12,595
+     - 7,045
+   * - burst less 300 a search round
+     - 2,995
+     - 3,145
+
+With three and four lanes the last row reads 2,324 and 2,871.
 
 The loop from a burst-bank read address to the whitened write of the same symbol is address register, macro
 read, capture register, select, derotation, whitening multiply-accumulate, rounding and write, in at most 10

@@ -94,7 +94,7 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 | bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-23 |
 | line and branch coverage | 90% | passes | signoff `coverage`, run route-23 |
 | mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, search `solve_mac` (route-19 also solver `task_done`) | signoff `mutants`, run route-23 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32) | signoff `goals`, run route-23 |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,324, 2,871 and 3,145 at three to five lanes | signoff `goals`, run route-23; `make throughput` |
 | logic cells, synthesis | about 31,000 (at most 93,000) | 90,178 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-23 |
 | die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-23 |
 | utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-23 |
@@ -159,7 +159,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the lane energy check and its bad case, `signoff` lock, design, bench, coverage and mutants, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
+| `make ci` | the test command: model tests, the lane energy check and its bad case, `signoff` lock, design, bench, coverage and mutants, the throughput check, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
 | `make lane-energy-test`, `make lane-energy-bad` | the lane's energy step against the 24-bit square for every 13-bit input (Verilator), and the same with a planted fault, which must be refused |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `eco2`, `eco3`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
@@ -167,6 +167,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make route-probe` | global routing of the placement alone, with an overflow map |
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
+| `make throughput` | the bench's workload run (Verilator) at two to five lanes; fails if a lane count's burst cycles less 300 a search round exceed 3,300, a figure is missing or the run fails (about 2 min at `-j 4`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
 
 `make signoff` takes two and a half to six hours at 8 threads from a clean checkout (route-13, at 104,589
