@@ -214,8 +214,8 @@ whose logic cell count lies nearest 31,000.
      - tap beats, derotation and whitening of each symbol, derotated samples for re-estimation
    * - symbol pairing
      - ``cfe_interleave``
-     - alternates the two whitening units' reads and writes, counts the whitened words, adds the halves of
-       each sum at the solver's read ports
+     - alternates the two whitening units' reads and writes, counts the whitened words, merges the two
+       halves of each sum for the solver
    * - whitened memory
      - ``cfe_white_mem``
      - four whitened banks, write priority, read port
@@ -305,9 +305,10 @@ With three to five lanes the search is shorter, and a second covariance, re-esti
 takes the odd symbols, two cycles behind the first, so a pass or sweep takes two cycles a symbol. The two
 units' burst reads and whitened writes alternate, and the stream port reads the whitened bank in the cycles
 between the writes. The odd units' pass starts four cycles late, and they whiten taps 1 and 3 while the even
-units whiten taps 0, 2 and 4. Each unit holds the sums of its own symbols, and the two halves are added at
-the solver's read ports. The odd units add about 36,000 cells, which with two lanes would take synthesis
-past the size limit of 93,000 logic cells.
+units whiten taps 0, 2 and 4. Each unit holds the sums of its own symbols. Once both halves are final, they
+are added in one cycle into registers of their own, which the solver reads with no adder in its read path.
+The odd units and the merged sums add about 47,500 cells, which with two lanes would take synthesis past
+the size limit of 93,000 logic cells.
 
 The workload's bursts take these cycles from the take to the release (``make throughput`` runs it at every
 lane count):
@@ -329,18 +330,18 @@ lane count):
      - 356
    * - sweep, twice
      - 621
-     - 319
+     - 321
    * - re-estimate solve, twice
      - 938
      - 938
    * - burst
      - 12,595
-     - 7,045
+     - 7,049
    * - burst less 300 a search round
      - 2,995
-     - 3,145
+     - 3,149
 
-With three and four lanes the last row reads 2,324 and 2,871.
+With three and four lanes the last row reads 2,328 and 2,875.
 
 The loop from a burst-bank read address to the whitened write of the same symbol is address register, macro
 read, capture register, select, derotation, whitening multiply-accumulate, rounding and write, in at most 10

@@ -543,6 +543,7 @@ module cfe #(
   logic         cov_idle_even;
   logic [31:0]  cov_rd_re_even;
   logic [31:0]  cov_rd_im_even;
+  logic [639:0] cov_sums_flat_even;
   logic         sweep_valid;
   logic [7:0]   sweep_symbol;
   logic [103:0] sweep_y_flat;
@@ -578,6 +579,7 @@ module cfe #(
     .cov_rd_pair      (cov_rd_pair),
     .cov_rd_re        (cov_rd_re_even),
     .cov_rd_im        (cov_rd_im_even),
+    .sum_flat         (cov_sums_flat_even),
     .cov_load         (cov_load),
     .cov_multiply     (cov_multiply),
     .cov_pair_first   (cov_pair_first),
@@ -593,8 +595,7 @@ module cfe #(
   );
 
   logic         cov_idle_odd;
-  logic [31:0]  cov_rd_re_odd;
-  logic [31:0]  cov_rd_im_odd;
+  logic [639:0] cov_sums_flat_odd;
   logic         sweep_valid_odd;
   logic [7:0]   sweep_symbol_odd;
   logic [103:0] sweep_y_flat_odd;
@@ -628,8 +629,9 @@ module cfe #(
       .cov_idle         (cov_idle_odd),
       .cov_rd_window    (cov_rd_window),
       .cov_rd_pair      (cov_rd_pair),
-      .cov_rd_re        (cov_rd_re_odd),
-      .cov_rd_im        (cov_rd_im_odd),
+      .cov_rd_re        (),
+      .cov_rd_im        (),
+      .sum_flat         (cov_sums_flat_odd),
       .cov_load         (cov_load_odd),
       .cov_multiply     (cov_multiply_odd),
       .cov_pair_first   (cov_pair_first_odd),
@@ -645,8 +647,7 @@ module cfe #(
     );
   end else begin : gen_cov_single
     assign cov_idle_odd = 1'b1;
-    assign cov_rd_re_odd = '0;
-    assign cov_rd_im_odd = '0;
+    assign cov_sums_flat_odd = '0;
   end
 
   // SOLVER
@@ -698,9 +699,13 @@ module cfe #(
   logic         sweep_done_even;
   logic [31:0]  reest_rd_re_even;
   logic [31:0]  reest_rd_im_even;
+  logic [799:0] corr_flat_even;
+  logic [183:0] gram_flat_even;
+  logic [7:0]   decision_total_even;
   logic         sweep_done_odd;
-  logic [31:0]  reest_rd_re_odd;
-  logic [31:0]  reest_rd_im_odd;
+  logic [799:0] corr_flat_odd;
+  logic [183:0] gram_flat_odd;
+  logic [7:0]   decision_total_odd;
 
   cfe_reest #(
     .STRIDE (PAIRED ? 2 : 1),
@@ -722,7 +727,10 @@ module cfe #(
     .reest_rd_sel   (reest_rd_sel),
     .reest_rd_index (reest_rd_index),
     .reest_rd_re    (reest_rd_re_even),
-    .reest_rd_im    (reest_rd_im_even)
+    .reest_rd_im    (reest_rd_im_even),
+    .corr_flat      (corr_flat_even),
+    .gram_flat      (gram_flat_even),
+    .decision_total (decision_total_even)
   );
 
   if (PAIRED) begin : gen_reest_odd
@@ -745,13 +753,15 @@ module cfe #(
       .sweep_done     (sweep_done_odd),
       .reest_rd_sel   (reest_rd_sel),
       .reest_rd_index (reest_rd_index),
-      .reest_rd_re    (reest_rd_re_odd),
-      .reest_rd_im    (reest_rd_im_odd)
+      .reest_rd_re    (),
+      .reest_rd_im    (),
+      .corr_flat      (corr_flat_odd),
+      .gram_flat      (gram_flat_odd),
+      .decision_total (decision_total_odd)
     );
   end else begin : gen_reest_single
     assign sweep_done_odd = 1'b0;
-    assign reest_rd_re_odd = '0;
-    assign reest_rd_im_odd = '0;
+    assign {corr_flat_odd, gram_flat_odd, decision_total_odd} = '0;
   end
 
   // WHITENING
@@ -871,9 +881,12 @@ module cfe #(
   ) u_interleave (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .abort            (abort),
     .pass_start       (pass_start),
     .sweep_start      (sweep_start),
+    .solve_start      (solve_start),
+    .solve_mode       (solve_mode),
     .rd_req_even      (rd_req_even),
     .rd_addr_even     (rd_addr_even),
     .rd_req_odd       (rd_req_odd),
@@ -901,17 +914,23 @@ module cfe #(
     .cov_idle_odd     (cov_idle_odd),
     .sweep_done       (sweep_done),
     .cov_idle         (cov_idle),
-    .cov_rd_window    (cov_rd_window),
+    .cov_rd_pair      (cov_rd_pair),
     .cov_rd_re_even   (cov_rd_re_even),
     .cov_rd_im_even   (cov_rd_im_even),
-    .cov_rd_re_odd    (cov_rd_re_odd),
-    .cov_rd_im_odd    (cov_rd_im_odd),
+    .cov_sums_even    (cov_sums_flat_even),
+    .cov_sums_odd     (cov_sums_flat_odd),
     .cov_rd_re        (cov_rd_re),
     .cov_rd_im        (cov_rd_im),
+    .reest_rd_sel     (reest_rd_sel),
+    .reest_rd_index   (reest_rd_index),
     .reest_rd_re_even (reest_rd_re_even),
     .reest_rd_im_even (reest_rd_im_even),
-    .reest_rd_re_odd  (reest_rd_re_odd),
-    .reest_rd_im_odd  (reest_rd_im_odd),
+    .corr_even        (corr_flat_even),
+    .corr_odd         (corr_flat_odd),
+    .gram_even        (gram_flat_even),
+    .gram_odd         (gram_flat_odd),
+    .decisions_even   (decision_total_even),
+    .decisions_odd    (decision_total_odd),
     .reest_rd_re      (reest_rd_re),
     .reest_rd_im      (reest_rd_im)
   );

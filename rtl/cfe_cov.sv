@@ -17,6 +17,7 @@ module cfe_cov (
   input  logic [3:0]   cov_rd_pair,
   output logic [31:0]  cov_rd_re,
   output logic [31:0]  cov_rd_im,
+  output logic [639:0] sum_flat,
   output logic         cov_load,
   output logic         cov_multiply,
   output logic [25:0]  cov_pair_first,
@@ -207,5 +208,10 @@ module cfe_cov (
   assign cov_rd_im = ({SUM_BITS{pick[1]}} & p_im_sum[0]) | ({SUM_BITS{pick[2]}} & p_im_sum[1])
                    | ({SUM_BITS{pick[3]}} & p_im_sum[2]) | ({SUM_BITS{pick[5]}} & p_im_last)
                    | ({SUM_BITS{pick[6]}} & q_sum[1]) | ({SUM_BITS{pick[8]}} & q_last);
+
+  // Every pair as {re, im} in read-port order, for the merge of a pair of units
+  assign sum_flat = {d_last, 32'd0, q_sum[2], q_last, d_sum[2], 32'd0, q_sum[0], q_sum[1], p_re_last, p_im_last,
+                     d_sum[1], 32'd0, p_re_sum[2], p_im_sum[2], p_re_sum[1], p_im_sum[1], p_re_sum[0], p_im_sum[0],
+                     d_sum[0], 32'd0};
 
 endmodule

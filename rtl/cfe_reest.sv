@@ -19,7 +19,10 @@ module cfe_reest #(
   input  logic         reest_rd_sel,
   input  logic [4:0]   reest_rd_index,
   output logic [31:0]  reest_rd_re,
-  output logic [31:0]  reest_rd_im
+  output logic [31:0]  reest_rd_im,
+  output logic [799:0] corr_flat,
+  output logic [183:0] gram_flat,
+  output logic [7:0]   decision_total
 );
 
   localparam int BEATS = 37;
@@ -507,5 +510,17 @@ module cfe_reest #(
 
   assign reest_rd_re = 32'(corr_read_re) | 32'(gram_read_re);
   assign reest_rd_im = 32'(corr_read_im) | 32'(gram_read_im);
+
+  // SUMS
+  // Every sum in read-port order, for the merge of a pair of units
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++)
+      for (int l = 0; l < TAPS; l++)
+        corr_flat[2 * CORR_BITS * (TAPS * b + l) +: 2 * CORR_BITS] = {corr_re[l][b], corr_im[l][b]};
+    for (int k = 1; k < TAPS; k++)
+      gram_flat[2 * GRAM_BITS * (k - 1) +: 2 * GRAM_BITS] = {gram_re[k], gram_im[k]};
+  end
+
+  assign decision_total = decision_count;
 
 endmodule

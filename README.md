@@ -94,7 +94,7 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 | bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-23 |
 | line and branch coverage | 90% | passes | signoff `coverage`, run route-23 |
 | mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, search `solve_mac` (route-19 also solver `task_done`) | signoff `mutants`, run route-23 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,324, 2,871 and 3,145 at three to five lanes | signoff `goals`, run route-23; `make throughput` |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-23; `make throughput` |
 | logic cells, synthesis | about 31,000 (at most 93,000) | 90,178 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-23 |
 | die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-23 |
 | utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-23 |
