@@ -28,8 +28,9 @@ module cfe_reest (
   localparam int CORR_BITS = 20;         // 152 rotated samples below 2^12
 
   // PREFIX ADDER
-  // Synthesis maps every + to a Kogge-Stone adder. The sums here have time to spare, so
-  // they take this Brent-Kung adder, which has about half the prefix cells.
+  // The correlation and Gram sums close a one-cycle loop, so they take a Kogge-Stone adder with
+  // five prefix levels. Synthesis mapped their + to a carry chain of 25 cell levels. A propagate
+  // term is formed only where a later level reads it.
   function automatic logic [GRAM_BITS-1:0] prefix_sum(input logic [GRAM_BITS-1:0] a, input logic [GRAM_BITS-1:0] b,
                                                       input logic carry_in);
     logic [GRAM_BITS-1:0] half;
@@ -41,16 +42,10 @@ module cfe_reest (
     propagate_bit = half;
 
     for (int d = 1; d < GRAM_BITS; d *= 2) begin
-      for (int i = 2 * d - 1; i < GRAM_BITS; i += 2 * d) begin
+      for (int i = GRAM_BITS - 1; i >= d; i--) begin
         generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
-        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
-      end
-    end
-
-    for (int d = 16; d >= 1; d /= 2) begin
-      for (int i = 3 * d - 1; i < GRAM_BITS; i += 2 * d) begin
-        generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[i - d]);
-        propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
+        if (i >= 2 * d)
+          propagate_bit[i] = propagate_bit[i] & propagate_bit[i - d];
       end
     end
 
