@@ -32,7 +32,39 @@ CASES = {
     "decision_errors": (8, model.PSK8, 28, 20.0, {"errors": (6, 2)}),
     "coloured": (9, model.GMSK, 45, 20.0, {"noise_kind": "coloured", "loading": 0x0040051F}),
     "gram_kept": (10, model.GMSK, 27, 20.0, {"loading": 0x4000028F}),
+    "gram_carry": (11, model.PSK8, 9, 20.0, {"errors": (6, 6), "long_carry": True}),
 }
+
+
+# LONG CARRY
+# The Gram sums add each term to the partial sum on a Kogge-Stone adder, where the carry into bit 11 is
+# the level-8 merge of the group of bits 3 to 10 with the group of bits 0 to 2. Only when bits 3 to 10
+# of the two operands all differ and bits 0 to 2 give no carry does the low group decide that carry.
+# Random decisions seldom produce this, so the decisions of gram_carry are drawn until they do.
+def takes_long_carry(total, term):
+    return ((total ^ term) >> 3) & 0xFF == 0xFF and (total & 7) + (term & 7) < 8
+
+
+def long_carries(decisions, part):
+    """(lag, symbol) of every Gram partial sum, real (part 0) or imaginary (1), that takes the long carry."""
+    found = []
+    for lag in range(1, arith.TAPS):
+        total = 0
+        for symbol in range(arith.REEST_LAST_SAMPLE + 1):
+            term = 0
+            if arith.decision_valid(decisions, symbol) and arith.decision_valid(decisions, symbol - lag):
+                term = arith.unit_phasor(decisions[symbol - lag] - decisions[symbol])[part]
+            if takes_long_carry(total, term):
+                found.append((lag, symbol))
+            total += term
+    return found
+
+
+def carry_decisions(indices, modulation, rng, count, part):
+    while True:
+        decisions = model.with_errors(indices, modulation, rng, count)
+        if long_carries(decisions, part):
+            return decisions
 
 
 # CASE CONSTRUCTION
@@ -52,6 +84,10 @@ def build_case(name):
 
     if options.get("zero_decisions"):
         decisions = [[0] * model.TRANSMITTED, [0] * model.TRANSMITTED]
+    elif options.get("long_carry"):
+        # real sums after pass 0, imaginary sums after pass 1
+        decisions = [carry_decisions(burst.indices, modulation, rng, count, part)
+                     for part, count in enumerate(options["errors"])]
     else:
         errors = options.get("errors", (0, 0))
         decisions = [model.with_errors(burst.indices, modulation, rng, count) for count in errors]

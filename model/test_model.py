@@ -190,6 +190,28 @@ def test_decision_errors_case():
         assert case(name)["decisions"] == [case(name)["burst"].indices] * 2
 
 
+def test_gram_carry_case():
+    built = case("gram_carry")
+    transmitted = built["burst"].indices
+    wrong = [sum(a != b for a, b in zip(returned, transmitted)) for returned in built["decisions"]]
+    assert wrong == [6, 6]
+    assert gen_cases.long_carries(built["decisions"][0], 0)
+    assert gen_cases.long_carries(built["decisions"][1], 1)
+
+
+def test_long_carry_condition():
+    # The low group decides the carry into bit 11 exactly when forcing its carry out to 1 changes that carry.
+    rng = random.Random(11)
+    for _ in range(20000):
+        total = rng.randrange(-(1 << 22), 1 << 22)
+        term = rng.randrange(-(1 << 22), 1 << 22)
+        if rng.random() < 0.5:
+            term = (term & ~0x7F8) | (~total & 0x7F8)
+        carry = ((total & 0x7FF) + (term & 0x7FF)) >> 11
+        forced = (((total >> 3) & 0xFF) + ((term >> 3) & 0xFF) + 1) >> 8
+        assert gen_cases.takes_long_carry(total, term) == (carry != forced)
+
+
 @pytest.mark.parametrize("name", SIGNAL_CASES)
 def test_phases_have_distinct_taps(name):
     channel = np.array(case(name)["burst"].channel)

@@ -203,6 +203,7 @@ module cfe_tb #(
       8: return "coloured";
       9: return "gram_kept";
       10: return "psk8_tie";
+      11: return "gram_carry";
       default: return "";
     endcase
   endfunction
