@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test sram-reset-test function throughput picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
+.PHONY: ci model-test sram-reset-test function throughput paired-bench picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -309,6 +309,24 @@ throughput: $(foreach lanes,$(THROUGHPUT_LANES),$(THROUGHPUT_DIR)/lanes_$(lanes)
 	      "(limit $(THROUGHPUT_LIMIT))"; \
 	  fi; \
 	done; exit $$status
+
+# PAIRED UNITS
+# Every bench run at three and five lanes, where the odd symbol units exist. Sign-off runs the bench at
+# two lanes only, and each run takes about 40 s at -O0, so this stays out of ci.
+PAIRED_LANES := 3 5
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+
+$(THROUGHPUT_DIR)/lanes_%/all.log: $(THROUGHPUT_DIR)/lanes_%/Vcfe_tb
+	@rm -f $@
+	@for test in $(BENCH_RUNS); do \
+	  $< +test=$$test +period_ns=7.326 > $(@D)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(@D)/$$test.log && ! grep -q '^BENCH FAIL' $(@D)/$$test.log; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict LANES=$* test=$$test" >> $@; \
+	done
+
+paired-bench: $(foreach lanes,$(PAIRED_LANES),$(THROUGHPUT_DIR)/lanes_$(lanes)/all.log)
+	@cat $^
+	@test -n "$(BENCH_RUNS)" && ! grep -q -v '^PASS' $^
 
 ci: model-test lane-energy-test lane-energy-bad sram-reset-test function throughput ci-flow check-physical-bad check-gate-bad
 

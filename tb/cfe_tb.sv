@@ -1354,6 +1354,9 @@ module cfe_tb #(
     first = new_burst(gmsk_case, 0);
     second = new_burst(psk_case, 1);
     third = new_burst(third_case, 2);
+    // The first burst must still run when TRAIN_VALID is cleared below, at any lane count, so its
+    // pass 0 decisions come late.
+    b_hold[first][0] = 6000;
 
     load_page(0, gmsk_case, 1'b1);
     for (int w = 32; w < 64; w++) begin

@@ -86,6 +86,18 @@ empty build folder on a fresh checkout at one commit, all three ECO passes inclu
   register, -0.319 ns, with 8 more of the 26 failing endpoints behind the same flag); assertions tie each
   register to the decode of the stage-2 flags that it replaces. Route-23 is the first routed run with it.
 
+- 63ac3c8 and its parents: five mends at the ports and in the lanes, each with a test that fails before
+  it. The core half of the register handshake is reset by the host reset, not `rst_n`, so a request is
+  acknowledged once and `reg_ack` never falls while `reg_req` is high (`resets` run). The SRAM wrappers'
+  request registers have no reset, so a core reset cannot move `A_MEN` or the gate enable between edges
+  (`make sram-reset-test`). A burst that waits or is being received holds its training page only while
+  `TRAIN_VALID` is set (`bist` and `pages` runs). The lane's select registers load from the value that
+  `stage_first[2]` will hold, which an abort keeps (`watchdog` run).
+- 86c8870: from three lanes, a second whitening, covariance and re-estimation unit takes the odd symbols,
+  so every lane count from two to five meets 3,300 cycles past the search (`make throughput`); two lanes
+  build the same logic as before.
+- 6cd473b: the re-estimation sums on a Kogge-Stone adder, for route-23's worst path (route-24 ran it
+  from a branch); `gram_carry` in the `cases` run catches the mutant that survived in it.
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
 a lane 1 rounding bit, held and missing decisions for the decision window).
 
@@ -159,7 +171,7 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the lane energy check and its bad case, `signoff` lock, design, bench, coverage and mutants, the throughput check, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
+| `make ci` | the test command: model tests, the lane energy check and its bad case, the SRAM wrappers' reset test, `signoff` lock, design, bench, coverage and mutants, the throughput check, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
 | `make lane-energy-test`, `make lane-energy-bad` | the lane's energy step against the 24-bit square for every 13-bit input (Verilator), and the same with a planted fault, which must be refused |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `eco2`, `eco3`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
@@ -167,6 +179,8 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make route-probe` | global routing of the placement alone, with an overflow map |
 | `make picture`, `make picture-final` | the placement and the final layout as PNG |
 | `make lanes-study` | synthesis at two to five lanes, cells per unit |
+| `make sram-reset-test` | the three SRAM wrappers on the kit's functional macro models with the core reset falling between `clk` edges during accesses; fails if a macro input or gate enable moves between edges, `A_CLK` is cut short or a word is lost |
+| `make paired-bench` | every bench run at three and five lanes, where the odd symbol units exist (about 7 min at `-j 2`; not in `make ci`) |
 | `make throughput` | the bench's workload run (Verilator) at two to five lanes; fails if a lane count's burst cycles less 300 a search round exceed 3,300, a figure is missing or the run fails (about 2 min at `-j 4`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/*.hex` |
 
