@@ -174,14 +174,13 @@ The modulation bit of the slot (register ``MODULATION``) and the training page (
 Burst processing
 ----------------
 
-The sequencer takes the oldest complete burst when ``CONTROL.ENABLE`` and ``CONTROL.TRAIN_VALID`` are set and
-no BIST is requested. The two bits gate the take only, so a burst in process finishes when they are cleared.
-Each burst taken gets the next burst tag (0 for the first burst after ``rst_n``). It
-searches the 64 offset hypotheses, estimates the channel and covariance on the training window, and then runs
-three passes. Each pass offers five tap beats followed by the 156 whitened symbols on the vector link. After
-passes 0 and 1 it waits for that pass's 37 decision beats, re-estimates channel and covariance over the burst,
-and starts the next pass. Pass 2 takes no decisions. The slot is released when the last beat of pass 2 is
-taken.
+The sequencer takes the oldest complete burst when ``CONTROL.ENABLE`` and ``CONTROL.TRAIN_VALID`` are set and no
+BIST is requested. The two bits gate the take only, so a burst in process finishes when they are cleared. Each
+burst taken gets the next burst tag (0 for the first burst after ``rst_n``). It searches the 64 offset hypotheses,
+estimates the channel and covariance on the training window, and then runs three passes. Each pass offers five tap
+beats followed by the 156 whitened symbols on the vector link. After passes 0 and 1 it waits for that pass's 37
+decision beats, re-estimates channel and covariance over the burst, and starts the next pass. Pass 2 takes no
+decisions. The slot is released when the last beat of pass 2 is taken.
 
 The arithmetic of the search, the estimates, the whitening filter and the rounding of every output is given in
 the plan and is bit-exact with the reference model.
@@ -207,9 +206,10 @@ carries the decisions of symbols 4m to 4m+3, so a pass returns 37 beats (symbols
 high whenever the core is out of reset, so every beat is taken, and taken beats are either accepted or
 discarded.
 
-A decision window opens when pass 0 or pass 1 starts, before its first tap beat is offered, and closes after 37 accepted beats or after an accepted
-beat with ``eq_dec_last`` high. Beats are numbered in arrival order. A beat is accepted when the window is
-open, ``eq_dec_pass`` equals the current pass and ``eq_dec_tag`` equals the current burst tag.
+A decision window opens when pass 0 or pass 1 starts, before its first tap beat is offered, and closes after 37
+accepted beats or after an accepted beat with ``eq_dec_last`` high. Beats are numbered in arrival order. A beat is
+accepted when the window is open, ``eq_dec_pass`` equals the current pass and ``eq_dec_tag`` equals the current
+burst tag.
 
 .. list-table:: Decision cases
    :header-rows: 1
@@ -342,10 +342,11 @@ and changes none of ``RESULT``, ``BURST_CYCLES`` and ``BURST_COUNT``. A write of
 in process may apply to any of that burst's later solves. The ``WATCHDOG`` limit is compared every cycle, so a
 new value applies at once to the burst in process.
 
-A write to ``0x800 + 2w`` goes to a holding register, which keeps its value through ``rst_n``. A write to ``0x801 + 2w`` writes the holding register and
-the new data to word w as one 64-bit word. A read of either half reads the word from the memory. The macro
-index of ``BIST_FAIL`` and ``BIST_FIRST`` is, in order: burst banks antenna 0 and 1 of slot 0, then of slots 1, 2
-and 3 (0 to 7), whitened banks of slots 0 to 3 (8 to 11), and the training memory (12).
+A write to ``0x800 + 2w`` goes to a holding register, which keeps its value through ``rst_n``. A write to
+``0x801 + 2w`` writes the holding register and the new data to word w as one 64-bit word. A read of either half
+reads the word from the memory. The macro index of ``BIST_FAIL`` and ``BIST_FIRST`` is, in order: burst banks antenna 0 and 1
+of slot 0, then of slots 1, 2 and 3 (0 to 7), whitened banks of slots 0 to 3 (8 to 11), and the training memory
+(12).
 
 Training memory
 ---------------
@@ -428,7 +429,8 @@ Resets
    * - register port
      - the handshake is not reset, so ``reg_ack`` never falls while ``reg_req`` is high and every request is
        acknowledged once; a request that the core has not acknowledged when ``rst_n`` falls, or that is raised
-       while it is low, is performed after the core leaves reset and then acknowledged; core registers return
+       while it is low, is performed after the core leaves reset, also if it was performed just before, and then
+       acknowledged; core registers return
        to their reset values, the training memory keeps its contents and completes an access in progress, and
        ``TRAIN_VALID`` is cleared
      - ``reg_ack`` low at once; a request in progress is dropped by the core if it has not been performed, and
