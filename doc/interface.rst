@@ -344,9 +344,9 @@ new value applies at once to the burst in process.
 
 A write to ``0x800 + 2w`` goes to a holding register, which keeps its value through ``rst_n``. A write to
 ``0x801 + 2w`` writes the holding register and the new data to word w as one 64-bit word. A read of either half
-reads the word from the memory. The macro index of ``BIST_FAIL`` and ``BIST_FIRST`` is, in order: burst banks antenna 0 and 1
-of slot 0, then of slots 1, 2 and 3 (0 to 7), whitened banks of slots 0 to 3 (8 to 11), and the training memory
-(12).
+reads the word from the memory. The macro index of ``BIST_FAIL`` and ``BIST_FIRST`` is, in order: burst banks
+antenna 0 and 1 of slot 0, then of slots 1, 2 and 3 (0 to 7), whitened banks of slots 0 to 3 (8 to 11), and the
+training memory (12).
 
 Training memory
 ---------------
