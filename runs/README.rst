@@ -399,6 +399,16 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - sign-off drc: 123 TopVia1 spacing errors
      - 2,035,230 final (sign-off)
      - ``route-24.rst``
+   * - route-25
+     - 6cd473b, clean build
+     - sign-off
+     - -1.42 at global route, -1.45 routed, -0.45 final; sign-off -0.446
+     - -846.4 at global route, -7.65 final, -7.647 (sign-off)
+     - +0.05 final; sign-off +0.045, removal passes
+     - none at global route
+     - clean
+     - 2,026,940 final (sign-off)
+     - ``route-25.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

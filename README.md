@@ -7,22 +7,24 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-23](runs/route-23.png)
+![Final layout of run route-25](runs/route-25.png)
 
-The picture is the final layout of run route-23: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-25: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. On route-23, the latest run, `make signoff` ran from a clean build at commit
-2b54b02 and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.464 ns at
-28 endpoints at the slow corner in `func` and `mbist`, nearly all in the re-estimation unit's correlation
-and Gram sums and the whitening unit's operand registers; it stands under its row in `signoff/pending`.
-Every own check passes, insertion delay at 2.946 ns and supply current at 0.464 of the derated limit. The
-figures below are route-23's unless a row names another run, and `runs/signoff.csv` is its record; no
-later commit on this branch changes anything but the records, the pending list and the documentation.
-The runs of this round:
+The design is not signed off. On route-25, the latest run, `make signoff` ran from a clean build at commit
+6cd473b and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.446 ns at
+72 endpoints at the slow corner in `func` and `mbist`, nearly all in the whitening unit behind the
+derotation of the returned burst word and in the solver's multiply-accumulate; it stands under its row in
+`signoff/pending`. One own check fails: insertion delay reads 3.059 ns at one sink against 3.0 ns, also in
+`signoff/pending`. Every other own check passes, supply current at 0.537 of the derated limit. The figures
+below are route-25's unless a row names another run, and `runs/signoff.csv` is its record. The commits
+after 6cd473b change only tests, the bench, make targets, records and documentation: the `gram_carry` case, the `pages`
+run's held decisions, `make paired-bench`, and the interface note. The layout has not been run on them,
+and `make ci` passes on the last of them. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -56,15 +58,19 @@ The runs of this round:
   re-estimation sums' Brent-Kung adders and the whitening operands), everything else passes.
 - Route-24 (`runs/route-24.rst`, c59ae24 on branch `reest-ks`, clean build): the re-estimation sums on a
   Kogge-Stone adder; sign-off setup -0.094 ns (10 endpoints), but drc fails (TopVia1 spacing at the grid's
-  north row of a larger die) and insertion delay reads 3.054 ns; not taken into this branch.
+  north row of a larger die) and insertion delay reads 3.054 ns; not taken into this branch then.
+- Route-25 (`runs/route-25.rst`, 6cd473b, clean build): the mends of the register handshake, the SRAM
+  wrappers' reset, the training page rule and the lane's abort selects, the paired symbol units from three
+  lanes, the Kogge-Stone sums, and a floorplan row rule that keeps Metal5 straps off the core's top edge;
+  sign-off setup -0.446 ns (72 endpoints), drc clean, insertion delay 3.059 ns at one sink.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
 checkouts moved during the run, each time before the stages that read the changed files
 (`runs/route-18.rst`, `runs/route-19.rst`). Route-20 ran from a clean build folder and was resumed after
 the session that started it ended; routes 21 and 22 started from copies of earlier runs' build folders
-at the ECO stage, and their records say which commit made each pass. Route-23 ran `make signoff` from an
-empty build folder on a fresh checkout at one commit, all three ECO passes included.
+at the ECO stage, and their records say which commit made each pass. Routes 23 and 25 ran `make signoff`
+from an empty build folder on a fresh checkout at one commit, all three ECO passes included.
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -85,8 +91,7 @@ empty build folder on a fresh checkout at one commit, all three ECO passes inclu
   route-22's worst setup path (lane 1's `stage_sample[2]` through the select decode into its total
   register, -0.319 ns, with 8 more of the 26 failing endpoints behind the same flag); assertions tie each
   register to the decode of the stage-2 flags that it replaces. Route-23 is the first routed run with it.
-
-- 63ac3c8 and its parents: five mends at the ports and in the lanes, each with a test that fails before
+- 63ac3c8 and its parents: four mends at the ports and in the lanes, each with a test that fails before
   it. The core half of the register handshake is reset by the host reset, not `rst_n`, so a request is
   acknowledged once and `reg_ack` never falls while `reg_req` is high (`resets` run). The SRAM wrappers'
   request registers have no reset, so a core reset cannot move `A_MEN` or the gate enable between edges
@@ -97,70 +102,76 @@ empty build folder on a fresh checkout at one commit, all three ECO passes inclu
   so every lane count from two to five meets 3,300 cycles past the search (`make throughput`); two lanes
   build the same logic as before.
 - 6cd473b: the re-estimation sums on a Kogge-Stone adder, for route-23's worst path (route-24 ran it
-  from a branch); `gram_carry` in the `cases` run catches the mutant that survived in it.
+  from a branch); `gram_carry` in the `cases` run catches the mutant that survived in it. Route-25 is
+  the first routed run with these three.
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
 a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass | signoff `bench`, run route-23 |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-23 |
-| mutants caught | 85% of all, 70% of control | pass; survivors: `u_ack_sync.q` reset, search `solve_mac` (route-19 also solver `task_done`) | signoff `mutants`, run route-23 |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-23; `make throughput` |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,178 at two lanes, buffers and ties aside (route-14: 104,566) | signoff `size`, run route-23 |
-| die, core | outline 3:2 | die 2,993.76 x 1,995.84 um (5.98 mm2, 3:2), core 2,953.44 x 1,950.48 um (5.76 mm2) | signoff figures, run route-23 |
-| utilization outside the keep-out and halos | 53% planned | 48.4% | `check-utilization`, run route-23 |
-| setup slack, slow | not negative | -0.464 ns in `func` and in `mbist`, the re-estimation unit's `fine_re` to its correlation ring, 28 endpoints, -2.386 ns in all (route-22: -0.319 ns, 26, -1.563) | signoff `slack`, run route-23 |
-| hold and removal | not negative | pass, hold slack +0.049 ns (route-20: removal -0.056 ns in `shift`) | signoff `slack`, run route-23 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.92 to 1.21 ns, training memory 1.12 ns, whitened banks 1.22 to 1.37 ns (route-19: burst banks 0.31 to 0.68 ns) | `check-insertion-delay`, run route-23 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 2.946 ns (route-20: 3.145 ns, route-21: 3.015 ns) | `check-insertion-delay`, run route-23 |
-| clock-pin slew | 150 ps | passes (route-19: 215.6 ps) | signoff `clocks`, run route-23 |
-| port register clock arrival | within 0.5 ns of the mean | passes (route-20: 0.580 ns) | signoff `clocks`, run route-23 |
-| slew, capacitance, fanout | the library's limits | passes (route-21: a shared tap buffer at 9 loads) | signoff `electrical`, run route-23 |
-| netlist against RTL | every register alike | every register proved or, for the compare points in the lane accumulators, matched over the random runs; `equiv` and `gatesim` pass | signoff `rtl`, run route-23 |
-| clock domain and reset crossings | as listed | passes | signoff `crossings`, run route-23 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-23 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.464 of the derated limit (a Metal1 rail; route-22: 0.966); clock trunk 0.20 | `check-supply-em`, `check-clock-trunk-em`, run route-23 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-23 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-23 |
-| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-23 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,627 to 1,628 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-23 |
-| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-23 |
+| bench on RTL, all runs | pass | 13 of 13 pass; all nine runs also pass at three and five lanes | signoff `bench`, run route-25; `make paired-bench` |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-25 |
+| mutants caught | 85% of all, 70% of control | pass; survivors at 6cd473b: the Kogge-Stone term in `u_reest.gram_re` (caught since by `gram_carry`), `u_ack_sync.q` reset, search `solve_mac`, solver `task_done`, and burst bank a0_s3 `req_q` stuck at 1, which only adds idle reads that nothing captures | signoff `mutants`, run route-25; `make function` after it |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-25; `make throughput` |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,977 at two lanes, buffers and ties aside (route-23: 90,178); 150,251 at three lanes with the paired units (`make synth LANES=3` at 3777b41), past the limit | signoff `size`, run route-25 |
+| die, core | outline 3:2 | die 3,005.28 x 2,003.40 um (6.02 mm2, 3:2), core 2,964.96 x 1,958.04 um (5.81 mm2) | signoff figures, run route-25 |
+| utilization outside the keep-out and halos | 53% planned | 47.8% | `check-utilization`, run route-25 |
+| setup slack, slow | not negative | -0.446 ns in `func` and in `mbist`, burst read register `rd_data[79]` through the derotation into `u_whiten.b_v_im[12]`, 72 endpoints, -7.647 ns in all (route-23: -0.464 ns, 28, -2.386) | signoff `slack`, run route-25 |
+| hold and removal | not negative | pass, hold slack +0.045 ns | signoff `slack`, run route-25 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.93 to 1.56 ns, training memory 1.12 ns, whitened banks 1.23 to 1.46 ns (route-23: 0.92 to 1.37 ns) | `check-insertion-delay`, run route-25 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 3.059 ns at one sink, `u_white_mem.u_bank_s0.wdata_q[42]` (route-23: 2.946 ns) | `check-insertion-delay`, run route-25 |
+| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-25 |
+| port register clock arrival | within 0.5 ns of the mean | passes | signoff `clocks`, run route-25 |
+| slew, capacitance, fanout | the library's limits | passes | signoff `electrical`, run route-25 |
+| netlist against RTL | every register alike | `equiv`, `rtl` and `gatesim` pass | signoff `rtl`, run route-25 |
+| clock domain and reset crossings | as listed | passes, with the register handshake's reset synchronizer | signoff `crossings`, run route-25 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-25 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.537 of the derated limit (a Metal1 rail; route-23: 0.464); clock trunk 0.21 | `check-supply-em`, `check-clock-trunk-em`, run route-25 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-25 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-25 |
+| DRC | clean | clean, route-24's TV1.b markers gone; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-25 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,628 to 1,629 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-25 |
+| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-25 |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
-Open items; setup stands under `cfe:slack` in `signoff/pending`:
+Open items; setup and insertion delay stand in `signoff/pending`:
 
-- Setup. -0.464 ns, 28 endpoints, -2.386 ns in all (route-23): the re-estimation unit's correlation
-  ring (`fine_re`/`fine_im` through the tap select into the ring's sum) and Gram ring, the whitening
-  unit's operand and accumulator registers, and a few under 0.03 ns in the solver and one lane phasor
-  bit. The correlation and Gram sums take a Brent-Kung adder that came out 25 cell levels deep after
-  mapping (5.0 ns of the worst path); the ECO's useful skew there is bound by the rotation paths into
-  `fine_re` and by the ring's own outputs. A Kogge-Stone adder for those sums (c59ae24, branch
-  `reest-ks`, not on this branch) was run as route-24 from a clean build (`runs/route-24.rst`): setup
-  -0.094 ns at 10 endpoints (a burst read register and whitening operands), but SIGNOFF FAIL on drc (123
-  TopVia1 spacing errors in one row near the north edge of a die that grew by 5.76 x 3.78 um with the
-  cell area) and insertion delay at 3.054 ns. It is not taken until those two are mended. Its mutant run
-  left a new survivor in that adder's prefix term (cone of `u_reest.gram_re`), not traced, whose test is
-  open.
-  Route-22 missed by -0.319 ns in lane 1's sum stage, which route-23's select registers closed.
+- Setup. -0.446 ns, 72 endpoints, -7.647 ns in all (route-25). 60 endpoints are the whitening unit's
+  operand registers and derotated sweep outputs, each behind a burst read register, the returned-word
+  select and the derotation's Booth product, which have no pipeline register because the read-to-write
+  loop must fit 10 cycles; the read registers' clock arrives 0.41 ns after the operand registers'. 16 are
+  in the solver's multiply-accumulate. The Kogge-Stone sums closed the re-estimation rings, route-23's
+  worst paths. A derotation stage within the loop budget, or an earlier read-register clock, is the next
+  change; neither has been tried.
+- Insertion delay. 3.059 ns at one sink, the whitened bank s0's `wdata_q[42]`, against 3.0 ns
+  (route-25); route-23 met it at 2.946 ns and route-24 missed it at 3.054 ns. Not traced.
+- Lane counts. Only two lanes are laid out. From three lanes the paired symbol units meet the throughput
+  target, but synthesis then gives 150,251 logic cells at three lanes (at 3777b41), past the 93,000 limit, and the ECO
+  script names only the even whitening unit's clock gates. The paired units are checked by `make
+  throughput` (workload run, in `make ci`) and `make paired-bench` (all nine runs at three and five lanes,
+  outside `make ci`); sign-off's bench, coverage and mutants run at two lanes only.
+- Tests with narrow reach. The `watchdog` run catches the lane's abort fault at 3 of its 16 watchdog
+  limits and at a BIST request placed by trial; a change of the search schedule can move them off the
+  failing cycles without the run failing. `gram_carry` targets one carry of one Gram sum.
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
   net of 0.45 pF puts 0.48 ns on the stage to its far loads (route-22). The ECO works round both rather
   than mending them.
-- Supply current. The worst Metal1 rail segment reads 0.464 of the derated limit on route-23; route-22
-  read 0.966 on a VSS rail at (1518.02, 960.12) that the ECO passes' cells had crowded. The margin
-  depends on where those cells land.
+- Supply current. The worst Metal1 rail segment reads 0.537 of the derated limit on route-25 (route-23:
+  0.464; route-22: 0.966 on a VSS rail that the ECO passes' cells had crowded). The margin depends on
+  where those cells land.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: insertion delay, electrical, hold and removal, port skew and clock-pin slew (route-22 and
-route-23), a clean `make signoff` at one commit through all three ECO passes (route-23), crossings
-and drc (route-18), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
+Closed: drc at the grid's north row (route-25, after route-24's TV1.b markers), electrical, hold and
+removal, port skew and clock-pin slew (route-22 to route-25), a clean `make signoff` at one commit through
+all three ECO passes (routes 23 and 25), crossings (route-18, and route-25 with the handshake's reset
+synchronizer), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
 address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and
-route-11's macro pin over capacitance. The integration views have been built and checked on route-23's
-final database (`make views` and `make check-views`, as on route-22's before); they are not part of `make
-signoff`, and each timing view is written in a session with only its own corner loaded.
+route-11's macro pin over capacitance. The integration views have been built and checked on route-25's
+final database (`make views` and `make check-views`); they are not part of `make signoff`, and each timing
+view is written in a session with only its own corner loaded.
 
 ## Using it
 
