@@ -16,15 +16,15 @@ edge and the empty keep-out in the north-east corner.
 ## Status
 
 The design is not signed off. On route-25, the latest run, `make signoff` ran from a clean build at commit
-6cd473b and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.446 ns at
-72 endpoints at the slow corner in `func` and `mbist`, nearly all in the whitening unit behind the
-derotation of the returned burst word and in the solver's multiply-accumulate; it stands under its row in
-`signoff/pending`. One own check fails: insertion delay reads 3.059 ns at one sink against 3.0 ns, also in
-`signoff/pending`. Every other own check passes, supply current at 0.537 of the derated limit. The figures
-below are route-25's unless a row names another run, and `runs/signoff.csv` is its record. The commits
-after 6cd473b change only tests, the bench, make targets, records and documentation: the `gram_carry` case, the `pages`
-run's held decisions, `make paired-bench`, and the interface note. The layout has not been run on them,
-and `make ci` passes on the last of them. The runs of this round:
+6cd473b and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.446 ns at 72
+endpoints at the slow corner in `func` and `mbist`, nearly all in the whitening unit behind the derotation of
+the returned burst word and in the solver's multiply-accumulate; it stands under its row in `signoff/pending`.
+One own check fails: insertion delay reads 3.059 ns at one sink against 3.0 ns, also in `signoff/pending`.
+Every other own check passes, supply current at 0.537 of the derated limit. The figures below are route-25's
+unless a row names another run, and `runs/signoff.csv` is its record. The commits after 6cd473b change only
+tests, the bench, make targets, records and documentation: the `gram_carry` case, the `pages` run's held
+decisions, `make paired-bench`, and the interface note. The layout has not been run on them, and `.ci/run`
+(`make ci`) passed at 53b039f from a clean clone with an empty HOME, in 27 min. The runs of this round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
