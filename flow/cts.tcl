@@ -41,6 +41,104 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 600 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 
+# BUFFERS BACK TO THEIR LOADS
+# The tree builder sets each buffer at a point of its tree and legalizes it there. Where the point falls
+# on a macro the buffer lands at the macro's far edge: in route-25 the level-6 buffers over the channel
+# between whitened banks s0 and s1 stood north of bank s2, up to 480 um from their loads, and one of
+# them drove two write-data registers of bank s0 over 0.15 pF of wire across banks s1 and s2. Their
+# clock slew drew a buffer in each ECO pass, and the register came to 3.059 ns against the 3.0 ns
+# insertion limit. A buffer of the tree that stands more than tree_buffer_reach outside the box of its
+# loads moves to the box's centre, or beside the load nearest it where the centre lies on a macro, and
+# its dummy loads go with it. Its input wire grows by the same length, but that wire is driven by the
+# level above, which already reaches the loads' area, and now carries one load there where the long
+# wires carried all of them. Buffers fed by a clock gate or the port stay: a gate cannot drive the long
+# wire (route-18). Delay chains stay, since their spacing is part of their delay. Rounds repeat, since
+# a moved buffer can leave the level above outside the box of its loads.
+set tree_buffer_reach 100.0
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+set buffer_moves 0
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} continue
+    if {![string match sg13g2_buf_* [[[[$input_net getFirstOutput] getInst] getMaster] getName]]} continue
+    set loads {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {![llength $loads]} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [instance_centre $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    lassign [instance_centre $inst] driver_x driver_y
+    set outside [expr {(max(0, $x_min - $driver_x, $driver_x - $x_max) + max(0, $y_min - $driver_y, $driver_y - $y_max)) \
+      / double($dbu)}]
+    if {$outside <= $tree_buffer_reach} continue
+    set x [expr {($x_min + $x_max) / 2}]
+    set y [expr {($y_min + $y_max) / 2}]
+    if {[on_macro $x $y]} {
+      set nearest {}
+      foreach load $loads load_x $xs load_y $ys {
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $load_x $load_y]
+        }
+      }
+      lassign $nearest distance x y
+    }
+    foreach cell [concat [list $inst] $dummies] {
+      set master [$cell getMaster]
+      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "clock buffer: %s moves to its %d loads, from %.0f um outside their box" [$inst getName] \
+      [llength $loads] $outside]
+    incr moved
+  }
+  incr buffer_moves $moved
+  if {!$moved} break
+}
+puts "clock buffer: $buffer_moves tree buffers moved back to their loads"
+
 # FANOUT SPLIT
 # Where a gated net's flops lie close together, the tree builder drives all its leaf buffers from one
 # root buffer, up to 32 of them (run route-1), against the library's fanout limit of 8. Such loads are

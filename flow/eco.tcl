@@ -169,13 +169,22 @@ if {$pass < 3} {
 }
 
 # The macros' clock pins are left alone: their trunk sets their offset (DR-12).
+# A pin whose driver is already its own buffer from an earlier pass gets no second one. Its slew is its
+# own wire's: a buffer beside that driver adds its delay and leaves the wire as it was. In route-25 one
+# write-data register of whitened bank s0 had a buffer beside its driver from each of the three passes,
+# and the second and third took it from about 2.76 to 3.059 ns against the 3.0 ns insertion limit.
+set clock_pins_own_buffer 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
   if {[get_property $pin slew_max] <= $clock_pin_slew} continue
   # The moved leaves' nets still carry their old extraction here; the second pass judges them routed.
   if {[dict exists $moved_leaf_pins [get_full_name $pin]]} continue
-  incr clock_buffers
   set clock_driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+  if {$clock_driver ne "NULL" && [regexp {^eco[0-9]*_clock_} [[$clock_driver getInst] getName]]} {
+    incr clock_pins_own_buffer
+    continue
+  }
+  incr clock_buffers
   if {[get_property $pin arrival_max_rise] + $clock_buffer_delay > $clock_buffer_latency_limit
       && $clock_driver ne "NULL"} {
     incr clock_buffers_at_driver
@@ -191,6 +200,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
 }
 puts "eco: $clock_buffers register clock pins over $clock_pin_slew ns of slew, a buffer before each,\
   $clock_buffers_at_driver of them beside the net's driver"
+puts "eco: $clock_pins_own_buffer register clock pins over $clock_pin_slew ns of slew already on a buffer of their own"
 
 # SKEW CELLS NEAR THE INSERTION LIMIT
 # The first two passes move gated groups by skew cells up to 2.9 ns at the slow corner, timed before the
