@@ -103,8 +103,11 @@ that covers it.
        training memory 1.12 ns and the whitened banks 1.22 to 1.37 ns, every macro input meeting hold and
        the latest register at 2.946 ns (``runs/route-23.rst``). Run route-25, a clean build on a die two rows
        taller: burst banks 0.93 to 1.56 ns ahead, the training memory 1.12 ns and the whitened banks 1.23 to
-       1.46 ns, every macro input meeting hold and the latest register at 3.059 ns (``runs/route-25.rst``);
-       the leads stand over the planned 1.0 ns, and the row stays open for that reason.
+       1.46 ns, every macro input meeting hold and the latest register at 3.059 ns (``runs/route-25.rst``).
+       Run route-26, with the tree's buffers moved back to their loads: burst banks 1.02 to 1.34 ns ahead,
+       the training memory 1.21 ns and the whitened banks 1.41 to 1.54 ns, every macro input meeting hold
+       and the latest register at 2.964 ns (``runs/route-26.rst``); the leads stand over the planned
+       1.0 ns, and the row stays open for that reason.
    * - DR-13
      - Any input that reaches an output through logic fails, since both budgets plus uncertainty exceed the
        period.

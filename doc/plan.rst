@@ -489,6 +489,17 @@ The flow (``flow/cts.tcl``) builds it in three steps:
   route-18 a gate 288 um from its root buffer, across a burst bank pair, drove a 0.22 pF routed net and put
   its branch at 4.62 ns. On route-18's placement the move put that branch at 2.25 ns instead of 2.64 ns after
   the tree's repair, by the placement estimate, with the rest unchanged (``runs/route-18.rst``).
+  Before the split, a tree buffer that the builder left more than 100 um outside the box of its loads moves
+  to the box's centre, or beside the load nearest that centre where the centre lies on a macro, with the
+  builder's dummy loads on its net. The builder legalizes a buffer whose tree point falls on a macro at
+  the macro's edge: in route-25 the level-6 buffers over the channel between whitened banks s0 and s1
+  stood north of bank s2, up to 480 um from their loads, and one of them drove two bank s0 write-data
+  registers across banks s1 and s2. The long wire then moves to the buffer's input, on the net of the
+  level above, which already reaches the loads' area. Buffers behind a clock gate or the port stay, since
+  a gate cannot drive such a wire, and so do the builder's delay chains. The moves repeat in up to three
+  rounds, as a moved buffer can leave the one above it outside its loads' box. On route-25's placement
+  they moved 55 buffers, and the latest register sink at this stage came from 2.874 to 2.723 ns by the
+  placement estimate, and from 2.890 to 2.848 ns at global routing (the median from 2.443 to 2.456 ns).
 - A hand-placed trunk then runs, for each SRAM group, from an ``sg13g2_buf_16`` of its own at the ``clk`` pin
   to one ``sg13g2_buf_16`` on the group's logic side, and from there to an ``sg13g2_buf_4`` beside each macro
   gate. Up to route-7 one root buffer drove all three trunks: 0.71 pF, and 0.71 ns to the burst group's
@@ -542,7 +553,9 @@ with 63 buffers there, route-17 read -0.63 ns after the tree.
   0.363 ns at the slow one and the next 0.235 ns, and up to route-20 the bound was 0.15 ns: there the buffers took burst bank
   a1_s0's write-data registers from 2.63 to 3.14 ns, each buffer at the far end of its leaf's wire. A pin
   that such a buffer would take past 2.9 ns gets an ``sg13g2_buf_8`` beside the net's driver instead, which
-  drives that register's branch alone. The whitening pipeline then takes useful skew. The derotation has no register of its own, since
+  drives that register's branch alone. A pin whose driver is already its own buffer from an earlier pass
+  gets none: a buffer beside that driver adds its delay and leaves the wire as it was. In route-25 a
+  register of whitened bank s0 took such a buffer in each of the three passes, to 3.059 ns. The whitening pipeline then takes useful skew. The derotation has no register of its own, since
   the read-to-write loop holds 10 cycles, and misses setup, while the product and sum stages behind it have
   slack at their outputs. Each of the pipeline's clock gates (accumulator, product, operand, then the four
   held-sample gates) gets ``sg13g2_dlygate4sd1_1`` cells between the gate and its first tree buffer. They

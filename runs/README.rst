@@ -409,6 +409,26 @@ from the flow's own timing at the stage reached. Overflow and DRC are counted on
      - clean
      - 2,026,940 final (sign-off)
      - ``route-25.rst``
+   * - route-26
+     - c6a630c, from route-25's placement
+     - sign-off
+     - -1.46 at global route, -1.67 routed, -0.33 final (``func`` constraints); sign-off -0.331
+     - -886.7 at global route, -3.62 final (``func``), -3.517 (sign-off)
+     - +0.04 final; sign-off +0.046, removal passes
+     - none at global route
+     - clean
+     - 2,025,264 final (sign-off)
+     - ``route-26.rst``
+   * - route-26 ECO trial
+     - 0baba93 (branch ``insertion-eco``), ECO passes on route-25's routing
+     - sign-off
+     - -0.45 final; sign-off -0.446
+     - -7.55 final, -7.545 (sign-off)
+     - +0.05 final; sign-off +0.045; clocks fail (clock-pin slew)
+     - not run (routing reused)
+     - clean
+     - 2,026,910 final (sign-off)
+     - ``route-26.rst``
    * - route-4 trial, register tree root buffer
      - 093f240 with a buffer beside the pin for the register tree and repeaters 600 um apart
      - ECO edits, routed; stopped before its final views

@@ -7,24 +7,26 @@ interference covariance into four whitened SRAMs and streams it to the equalizer
 decisions back and re-estimates channel and covariance twice. It is one flat block, `cfe`, in IHP SG13G2 with
 13 SRAM macros, clocked at 136.5 MHz.
 
-![Final layout of run route-25](runs/route-25.png)
+![Final layout of run route-26](runs/route-26.png)
 
-The picture is the final layout of run route-25: burst banks in four face-to-face pairs with 120 um channels
+The picture is the final layout of run route-26: burst banks in four face-to-face pairs with 120 um channels
 in the west column, whitened banks in two pairs 50 um from the east edge, the training memory at the north
 edge and the empty keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. On route-25, the latest run, `make signoff` ran from a clean build at commit
-6cd473b and `signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.446 ns at 72
-endpoints at the slow corner in `func` and `mbist`, nearly all in the whitening unit behind the derotation of
-the returned burst word and in the solver's multiply-accumulate; it stands under its row in `signoff/pending`.
-One own check fails: insertion delay reads 3.059 ns at one sink against 3.0 ns, also in `signoff/pending`.
-Every other own check passes, supply current at 0.537 of the derated limit. The figures below are route-25's
-unless a row names another run, and `runs/signoff.csv` is its record. The commits after 6cd473b change only
-tests, the bench, make targets, records and documentation: the `gram_carry` case, the `pages` run's held
-decisions, `make paired-bench`, and the interface note. The layout has not been run on them, and `.ci/run`
-(`make ci`) passed at 53b039f from a clean clone with an empty HOME, in 27 min. The runs of this round:
+The design is not signed off. On route-26, the latest run, `make signoff` ran at commit c6a630c from
+route-25's placement (no RTL, synthesis, floorplan or placement input has changed since 6cd473b), and
+`signoff` read SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by 0.331 ns at 39 endpoints at
+the slow corner in `func` and `mbist`, in the solver's multiply-accumulate and in the whitening unit behind
+the derotation of the returned burst word; it stands under its row in `signoff/pending`. Every own check
+passes: insertion delay 2.964 ns against 3.0 ns, supply current at 0.504 of the derated limit. The figures
+below are route-26's unless a row names another run, and `runs/signoff.csv` is its record. Route-26's
+change is in the clock tree step: tree buffers that the builder left more than 100 um outside their loads
+(behind macros) move back to them, which removed the wire across whitened banks s1 and s2 that put
+route-25's latest register at 3.059 ns. The commits after c6a630c change only records and documentation;
+`.ci/run` (`make ci`) passed at c6a630c from a clean clone with an empty HOME, in 32 min beside the layout run. The runs of this
+round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
   pass at -2.53 ns. Lane 1's multiplier sat on both sides of a burst bank pair, and the removal of rebuffer
@@ -63,6 +65,10 @@ decisions, `make paired-bench`, and the interface note. The layout has not been 
   wrappers' reset, the training page rule and the lane's abort selects, the paired symbol units from three
   lanes, the Kogge-Stone sums, and a floorplan row rule that keeps Metal5 straps off the core's top edge;
   sign-off setup -0.446 ns (72 endpoints), drc clean, insertion delay 3.059 ns at one sink.
+- Route-26 (`runs/route-26.rst`, c6a630c, from route-25's placement): tree buffers moved back to their
+  loads, and no second ECO clock buffer on a pin already on its own; sign-off setup -0.331 ns
+  (39 endpoints), every other check passes, insertion delay 2.964 ns. The ECO rule alone on route-25's
+  routing (0baba93) met insertion at 2.951 ns but failed sign-off's clock-pin slew at one register.
 
 Routes 16 and 17 took route-15's stages up to the tree from a build of their own with the same inputs, and
 each ran `make signoff` from there. Routes 18 and 19 ran `make signoff` from a clean build folder; their
@@ -70,7 +76,8 @@ checkouts moved during the run, each time before the stages that read the change
 (`runs/route-18.rst`, `runs/route-19.rst`). Route-20 ran from a clean build folder and was resumed after
 the session that started it ended; routes 21 and 22 started from copies of earlier runs' build folders
 at the ECO stage, and their records say which commit made each pass. Routes 23 and 25 ran `make signoff`
-from an empty build folder on a fresh checkout at one commit, all three ECO passes included.
+from an empty build folder on a fresh checkout at one commit, all three ECO passes included. Route-26
+ran from a copy of route-25's build folder at the tree step, the first stage whose inputs had changed.
 
 **RTL freeze** is declared at commit d9482fd. Every RTL change since has a report as its reason:
 
@@ -109,43 +116,41 @@ a lane 1 rounding bit, held and missing decisions for the decision window).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass; all nine runs also pass at three and five lanes | signoff `bench`, run route-25; `make paired-bench` |
-| line and branch coverage | 90% | passes | signoff `coverage`, run route-25 |
-| mutants caught | 85% of all, 70% of control | pass; survivors at 6cd473b: the Kogge-Stone term in `u_reest.gram_re` (caught since by `gram_carry`), `u_ack_sync.q` reset, search `solve_mac`, solver `task_done`, and burst bank a0_s3 `req_q` stuck at 1, which only adds idle reads that nothing captures | signoff `mutants`, run route-25; `make function` after it |
-| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-25; `make throughput` |
-| logic cells, synthesis | about 31,000 (at most 93,000) | 90,977 at two lanes, buffers and ties aside (route-23: 90,178); 150,251 at three lanes with the paired units (`make synth LANES=3` at 3777b41), past the limit | signoff `size`, run route-25 |
-| die, core | outline 3:2 | die 3,005.28 x 2,003.40 um (6.02 mm2, 3:2), core 2,964.96 x 1,958.04 um (5.81 mm2) | signoff figures, run route-25 |
-| utilization outside the keep-out and halos | 53% planned | 47.8% | `check-utilization`, run route-25 |
-| setup slack, slow | not negative | -0.446 ns in `func` and in `mbist`, burst read register `rd_data[79]` through the derotation into `u_whiten.b_v_im[12]`, 72 endpoints, -7.647 ns in all (route-23: -0.464 ns, 28, -2.386) | signoff `slack`, run route-25 |
-| hold and removal | not negative | pass, hold slack +0.045 ns | signoff `slack`, run route-25 |
-| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 0.93 to 1.56 ns, training memory 1.12 ns, whitened banks 1.23 to 1.46 ns (route-23: 0.92 to 1.37 ns) | `check-insertion-delay`, run route-25 |
-| clock insertion delay | at most 3.0 ns at the slow corner | 3.059 ns at one sink, `u_white_mem.u_bank_s0.wdata_q[42]` (route-23: 2.946 ns) | `check-insertion-delay`, run route-25 |
-| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-25 |
-| port register clock arrival | within 0.5 ns of the mean | passes | signoff `clocks`, run route-25 |
-| slew, capacitance, fanout | the library's limits | passes | signoff `electrical`, run route-25 |
-| netlist against RTL | every register alike | `equiv`, `rtl` and `gatesim` pass | signoff `rtl`, run route-25 |
-| clock domain and reset crossings | as listed | passes, with the register handshake's reset synchronizer | signoff `crossings`, run route-25 |
-| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-25 |
-| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.537 of the derated limit (a Metal1 rail; route-23: 0.464); clock trunk 0.21 | `check-supply-em`, `check-clock-trunk-em`, run route-25 |
-| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-25 |
-| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-25 |
-| DRC | clean | clean, route-24's TV1.b markers gone; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-25 |
-| scan chains | 8, balanced within one flop | 8 chains of 1,628 to 1,629 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-25 |
-| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-25 |
+| bench on RTL, all runs | pass | 13 of 13 pass; all nine runs also pass at three and five lanes | signoff `bench`, run route-26; `make paired-bench` at 5dd16aa |
+| line and branch coverage | 90% | passes | signoff `coverage`, run route-26 |
+| mutants caught | 85% of all, 70% of control | pass; survivors at c6a630c: `u_ack_sync.q` reset, search `solve_mac`, solver `task_done`, and burst bank a0_s3 `req_q` stuck at 1, which only adds idle reads that nothing captures (the Kogge-Stone term that survived at 6cd473b is caught by `gram_carry`) | signoff `mutants`, run route-26 |
+| burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-26; `make throughput` |
+| logic cells, synthesis | about 31,000 (at most 93,000) | 90,977 at two lanes, buffers and ties aside (route-23: 90,178); 150,251 at three lanes with the paired units (`make synth LANES=3` at 3777b41), past the limit | signoff `size`, runs route-25 and route-26 (one netlist) |
+| die, core | outline 3:2 | die 3,005.28 x 2,003.40 um (6.02 mm2, 3:2), core 2,964.96 x 1,958.04 um (5.81 mm2) | signoff figures, run route-26 |
+| utilization outside the keep-out and halos | 53% planned | 47.7% | `check-utilization`, run route-26 |
+| setup slack, slow | not negative | -0.331 ns in `func` and in `mbist`, solver multiply-accumulate `u_mac.a_q[0]` into `product_carry[44]`, 39 endpoints, -3.517 ns in all (route-25: -0.446 ns, 72, -7.647) | signoff `slack`, run route-26 |
+| hold and removal | not negative | pass, hold slack +0.046 ns | signoff `slack`, run route-26 |
+| macro clock offset (DR-12) | about 1.0 ns ahead of the channel registers | burst banks 1.02 to 1.34 ns, training memory 1.21 ns, whitened banks 1.41 to 1.54 ns (route-25: 0.93 to 1.56 ns) | `check-insertion-delay`, run route-26 |
+| clock insertion delay | at most 3.0 ns at the slow corner | 2.964 ns, whitened bank s1's `wdata_q[16]`; median 2.491 ns (route-25: 3.059 ns) | `check-insertion-delay`, run route-26 |
+| clock-pin slew | 150 ps | passes | signoff `clocks`, run route-26 |
+| port register clock arrival | within 0.5 ns of the mean | passes | signoff `clocks`, run route-26 |
+| slew, capacitance, fanout | the library's limits | passes | signoff `electrical`, run route-26 |
+| netlist against RTL | every register alike | `equiv`, `rtl` and `gatesim` pass | signoff `rtl`, run route-26 |
+| clock domain and reset crossings | as listed | passes, with the register handshake's reset synchronizer | signoff `crossings`, run route-26 |
+| static IR drop | 1.6% a rail at 1.25 times the workload power | passes | signoff `ir`, run route-26 |
+| supply and clock-trunk current | 60% of the LEF limit | supply: worst 0.504 of the derated limit (a Metal1 rail; route-25: 0.537); clock trunk 0.20 | `check-supply-em`, `check-clock-trunk-em`, run route-26 |
+| routing, antenna | clean | clean | signoff `routing`, `antenna`, run route-26 |
+| LVS | clean | clean (the kit's macros as black boxes) | signoff `lvs`, run route-26 |
+| DRC | clean | clean; the kit's extra decks are not run, as the release bar leaves them out above 10,000 cells | signoff `drc`, run route-26 |
+| scan chains | 8, balanced within one flop | 8 chains of 1,628 to 1,629 flops; shift, four-state reset and memory BIST pass on the final netlist | own checks, run route-26 |
+| integration views | readable, consistent with the layout | `make check-views` passes: 249 ports alike in netlist, LEF and both Liberty views, clocked arcs to every output, outline and SPEF units as the layout | `make views check-views`, run route-26 |
 
 Each figure names the run it comes from. `runs/` has the run table and the records.
 
-Open items; setup and insertion delay stand in `signoff/pending`:
+Open items; setup stands in `signoff/pending`:
 
-- Setup. -0.446 ns, 72 endpoints, -7.647 ns in all (route-25). 60 endpoints are the whitening unit's
+- Setup. -0.331 ns, 39 endpoints, -3.517 ns in all (route-26). 24 endpoints are the whitening unit's
   operand registers and derotated sweep outputs, each behind a burst read register, the returned-word
   select and the derotation's Booth product, which have no pipeline register because the read-to-write
-  loop must fit 10 cycles; the read registers' clock arrives 0.41 ns after the operand registers'. 16 are
-  in the solver's multiply-accumulate. The Kogge-Stone sums closed the re-estimation rings, route-23's
-  worst paths. A derotation stage within the loop budget, or an earlier read-register clock, is the next
-  change; neither has been tried.
-- Insertion delay. 3.059 ns at one sink, the whitened bank s0's `wdata_q[42]`, against 3.0 ns
-  (route-25); route-23 met it at 2.946 ns and route-24 missed it at 3.054 ns. Not traced.
+  loop must fit 10 cycles; 13 are in the solver (its multiply-accumulate product, the worst at -0.331 ns,
+  and `trace`), 2 in lane 1 under 0.02 ns. A derotation stage within the loop budget, or an earlier
+  read-register clock, and a shorter product path in the solver's multiply-accumulate are the next
+  changes; none has been tried.
 - Lane counts. Only two lanes are laid out. From three lanes the paired symbol units meet the throughput
   target, but synthesis then gives 150,251 logic cells at three lanes (at 3777b41), past the 93,000 limit, and the ECO
   script names only the even whitening unit's clock gates. The paired units are checked by `make
@@ -157,21 +162,27 @@ Open items; setup and insertion delay stand in `signoff/pending`:
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
   net of 0.45 pF puts 0.48 ns on the stage to its far loads (route-22). The ECO works round both rather
-  than mending them.
-- Supply current. The worst Metal1 rail segment reads 0.537 of the derated limit on route-25 (route-23:
-  0.464; route-22: 0.966 on a VSS rail that the ECO passes' cells had crowded). The margin depends on
+  than mending them. The tree builder sets buffers on the macros, and the tree step moves them back to
+  their loads; a buffer whose loads lie on both sides of a macro goes beside one of them, and in route-26
+  one such buffer over whitened bank s1's write-data registers left them the latest sinks, 36 ps inside
+  the 3.0 ns insertion limit. The ECO passes give no second clock buffer to a pin already on its own; on
+  route-25's routing, without the tree step, that left one register's clock-pin slew over sign-off's
+  limit (`runs/route-26.rst`).
+- Supply current. The worst Metal1 rail segment reads 0.504 of the derated limit on route-26 (route-25:
+  0.537; route-22: 0.966 on a VSS rail that the ECO passes' cells had crowded). The margin depends on
   where those cells land.
 - DRC extra rules. The kit's extra decks are not run (`decks.extra_rules = false`); in route-5 two of them
   had not ended after three hours.
 
-Closed: drc at the grid's north row (route-25, after route-24's TV1.b markers), electrical, hold and
-removal, port skew and clock-pin slew (route-22 to route-25), a clean `make signoff` at one commit through
-all three ECO passes (routes 23 and 25), crossings (route-18, and route-25 with the handshake's reset
-synchronizer), size (route-17), the netlist-to-RTL proof, the power grid's TV1.a and antenna, the BIST
-address path in `mbist`, the drivers over slew and capacitance behind split nets, the lane energy sum and
-route-11's macro pin over capacitance. The integration views have been built and checked on route-25's
-final database (`make views` and `make check-views`); they are not part of `make signoff`, and each timing
-view is written in a session with only its own corner loaded.
+Closed: clock insertion delay (route-26, after route-25's 3.059 ns), drc at the grid's north row (route-25,
+after route-24's TV1.b markers), electrical, hold and removal, port skew and clock-pin slew (route-22 to
+route-26), a clean `make signoff` at one commit through all three ECO passes (routes 23 and 25), crossings
+(route-18, and route-25 with the handshake's reset synchronizer), size (route-17), the netlist-to-RTL
+proof, the power grid's TV1.a and antenna, the BIST address path in `mbist`, the drivers over slew and
+capacitance behind split nets, the lane energy sum and route-11's macro pin over capacitance. The
+integration views have been built and checked on route-26's final database (`make views` and `make
+check-views`); they are not part of `make signoff`, and each timing view is written in a session with only
+its own corner loaded.
 
 ## Using it
 
