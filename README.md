@@ -25,7 +25,7 @@ below are route-26's unless a row names another run, and `runs/signoff.csv` is i
 change is in the clock tree step: tree buffers that the builder left more than 100 um outside their loads
 (behind macros) move back to them, which removed the wire across whitened banks s1 and s2 that put
 route-25's latest register at 3.059 ns. The commits after c6a630c change only records and documentation;
-`.ci/run` (`make ci`) passed at c6a630c from a clean clone with an empty HOME, in 32 min beside the layout run. The runs of this
+`.ci/run` (`make ci`) passed at b5cf193 from a clean clone with an empty HOME, in 33 min. The runs of this
 round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
