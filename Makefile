@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/cfe_flow.sdc constraints/cfe_mission.sdc
 MODES := func shift mbist
 
-.PHONY: ci model-test sram-reset-test function throughput paired-bench picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
+.PHONY: ci model-test sram-reset-test order-bad function throughput paired-bench picture picture-final route-probe synth floorplan place cts global-route detail-route eco eco2 eco3 finish gds signoff \
   check-floorplan-final \
   ci-flow check-timing check-floorplan check-floorplan-bad early lanes-study clean-flow FORCE
 FORCE:
@@ -328,7 +328,22 @@ paired-bench: $(foreach lanes,$(PAIRED_LANES),$(THROUGHPUT_DIR)/lanes_$(lanes)/a
 	@cat $^
 	@test -n "$(BENCH_RUNS)" && ! grep -q -v '^PASS' $^
 
-ci: model-test lane-energy-test lane-energy-bad sram-reset-test function throughput ci-flow check-physical-bad check-gate-bad
+# TAKE ORDER FAULT
+# The order run against a sample writer that weighs slot 0 against slot 3 where it should weigh slot 1
+# against slot 2 in choosing slot 2 as the oldest complete burst. The run must end in BENCH FAIL.
+ORDER_BAD_DIR := build/order_bad
+order-bad:
+	@mkdir -p $(ORDER_BAD_DIR)
+	sed 's/^\(    first\[2\] = .* & (~waiting\[1\] | ~older\)\[3\]/\1[2]/' rtl/cfe_rx_write.sv > $(ORDER_BAD_DIR)/cfe_rx_write.sv
+	test "$$(diff rtl/cfe_rx_write.sv $(ORDER_BAD_DIR)/cfe_rx_write.sv | grep -c '^>')" = 1
+	verilator $(subst -DTHROUGHPUT_LANES,,$(BENCH_FLAGS)) -j $(THREADS) -Mdir $(ORDER_BAD_DIR)/obj $(BENCH_MODELS) \
+	  $(filter-out rtl/cfe_rx_write.sv,$(RTL_FILES)) $(ORDER_BAD_DIR)/cfe_rx_write.sv tb/cfe_tb.sv \
+	  > $(ORDER_BAD_DIR)/build.log 2>&1 || (tail -20 $(ORDER_BAD_DIR)/build.log; exit 1)
+	$(ORDER_BAD_DIR)/obj/Vcfe_tb +test=order +period_ns=7.326 > $(ORDER_BAD_DIR)/run.log 2>&1
+	grep -q '^BENCH FAIL' $(ORDER_BAD_DIR)/run.log && ! grep -q '^BENCH PASS' $(ORDER_BAD_DIR)/run.log
+	@echo "PASS order-bad: the order run refuses the fault: $$(grep -m1 '^BENCH FAIL' $(ORDER_BAD_DIR)/run.log)"
+
+ci: model-test lane-energy-test lane-energy-bad sram-reset-test order-bad function throughput ci-flow check-physical-bad check-gate-bad
 
 # LANES STUDY
 LANE_COUNTS := 2 3 4 5

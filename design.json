@@ -48,7 +48,8 @@
     "timescale": "1ns/1ps",
     "seconds": 8,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=decisions", "+test=watchdog", "+test=pages",
-                 "+test=bist", "+test=resets", "+test=overrun", "+test=cases"]
+                 "+test=bist", "+test=resets", "+test=overrun", "+test=order",
+                 "+test=cases"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cfe_model.py",

@@ -693,6 +693,11 @@ bench (``tb/cfe_tb.sv``) was written from ``doc/interface.rst`` and the case fil
      - each reset alone in mid-traffic, an access in the first cycle after, a host reset inside a write
    * - ``overrun``
      - burst on an owned slot, ``rx_start`` in mid-burst
+   * - ``order``
+     - 25 bursts completing while another is processed, taken oldest first: every two slots wait together
+       in both orders, three slots at four takes, after differing completion histories; ``make order-bad``
+       runs it against a sample writer that weighs slots 0 and 3 in place of slots 1 and 2 when it picks
+       slot 2, which must fail
    * - ``cases``
      - the remaining model cases, one burst each
 

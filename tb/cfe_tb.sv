@@ -1791,6 +1791,57 @@ module cfe_tb #(
     expect_reg(ADDR_STATE, '1, 32'h0, "STATE after overruns");
   endtask
 
+  // TAKE ORDER
+  // Bursts that complete while another is processed are taken oldest first, whatever their slots. In the
+  // schedule a digit sends a burst to that slot and waits until it is complete, and a dot waits until the
+  // burst in process has finished, when the block takes the oldest of those waiting; the rest are finished
+  // at the end. Every two slots wait together in both orders, three slots wait together at four takes, and
+  // the order in which the other slots last completed differs from take to take. The equalizer model
+  // expects the bursts in completion order, so a burst taken out of order fails on its beats, and
+  // check_result reads its slot in RESULT. At each dot STATE must show the block busy and the slots of every
+  // unfinished burst complete, so no burst finished before those sent after it had completed.
+  task automatic test_order();
+    string schedule = "021.30..1.2.30..2.31..0.3.2..13...023..20..132.";
+    int pending[$];
+    int id;
+    int c = 0;
+    int total = 0;
+    logic [31:0] value;
+    logic [31:0] want;
+    for (int k = 0; k < schedule.len(); k++) if (schedule[k] != ".") total++;
+    limit_cycles = cycle + longint'(total) * 16000;
+    start_config(0);
+    for (int k = 0; k <= schedule.len(); k++) begin
+      if (k < schedule.len() && schedule[k] != ".") begin
+        if (!page_serves(0, c % WORKLOAD_CASES))
+          fail($sformatf("order: page 0 does not serve %s", case_name(c % WORKLOAD_CASES)));
+        id = new_burst(c % WORKLOAD_CASES, int'(schedule[k]) - int'("0"));
+        c++;
+        send_and_wait(id);
+        pending.push_back(id);
+        continue;
+      end
+      if (pending.size() == 0) begin
+        fail($sformatf("order step %0d: no burst in process", k));
+        continue;
+      end
+      want = BUSY;
+      foreach (pending[i]) want |= 32'h1 << (2 + b_slot[pending[i]]);
+      read_reg(ADDR_STATE, value);
+      if ((value & 32'h3D) != want)
+        fail($sformatf("order step %0d: STATE %08h, expected %08h", k, value, want));
+      // at the end every burst left is finished
+      do begin
+        id = pending.pop_front();
+        wait_finished(id);
+        check_result(id, 1'b1);
+      end while (k == schedule.len() && pending.size() > 0);
+    end
+    expect_reg(ADDR_BURST_COUNT, '1, 32'(c), "BURST_COUNT after the order schedule");
+    expect_reg(ADDR_OVERRUN_COUNT, '1, 32'h0, "order");
+    expect_reg(ADDR_STATE, '1, 32'h0, "STATE after the order schedule");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1805,6 +1856,7 @@ module cfe_tb #(
       "bist": test_bist();
       "resets": test_resets();
       "overrun": test_overrun();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(50);
