@@ -24,7 +24,8 @@ passes: insertion delay 2.964 ns against 3.0 ns, supply current at 0.504 of the 
 below are route-26's unless a row names another run, and `runs/signoff.csv` is its record. Route-26's
 change is in the clock tree step: tree buffers that the builder left more than 100 um outside their loads
 (behind macros) move back to them, which removed the wire across whitened banks s1 and s2 that put
-route-25's latest register at 3.059 ns. The commits after c6a630c change only records and documentation;
+route-25's latest register at 3.059 ns. The commits after c6a630c change no RTL, constraint or flow file:
+records and documentation, and at 612305d the bench's `order` run and `make order-bad`, its fault case.
 `.ci/run` (`make ci`) passed at b5cf193 from a clean clone with an empty HOME, in 33 min. The runs of this
 round:
 
@@ -112,13 +113,14 @@ ran from a copy of route-25's build folder at the tree step, the first stage who
   from a branch); `gram_carry` in the `cases` run catches the mutant that survived in it. Route-25 is
   the first routed run with these three.
 The bench, coverage and mutants pass on each, with the tests added for surviving mutants (`psk8_tie` for
-a lane 1 rounding bit, held and missing decisions for the decision window).
+a lane 1 rounding bit, held and missing decisions for the decision window), and the `order` run for a
+fault in the sample writer's choice of the oldest complete burst (612305d).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| bench on RTL, all runs | pass | 13 of 13 pass; all nine runs also pass at three and five lanes | signoff `bench`, run route-26; `make paired-bench` at 5dd16aa |
+| bench on RTL, all runs | pass | 14 of 14 pass with the ten runs at 612305d (route-26: 13 of 13, before the `order` run); the nine earlier runs also pass at three and five lanes, and so does `order` | signoff `bench` in `make function` at 612305d and in run route-26; `make paired-bench` at 5dd16aa; the `order` run of the throughput builds at 612305d |
 | line and branch coverage | 90% | passes | signoff `coverage`, run route-26 |
-| mutants caught | 85% of all, 70% of control | pass; survivors at c6a630c: `u_ack_sync.q` reset, search `solve_mac`, solver `task_done`, and burst bank a0_s3 `req_q` stuck at 1, which only adds idle reads that nothing captures (the Kogge-Stone term that survived at 6cd473b is caught by `gram_carry`) | signoff `mutants`, run route-26 |
+| mutants caught | 85% of all, 70% of control | pass; survivors at c6a630c and at 612305d (the same draw): `u_ack_sync.q` reset, search `solve_mac`, solver `task_done`, and burst bank a0_s3 `req_q` stuck at 1, which only adds idle reads that nothing captures (the Kogge-Stone term that survived at 6cd473b is caught by `gram_carry`) | signoff `mutants`, run route-26 and `make function` at 612305d |
 | burst cycles minus 300 per search round | at most 3,300 | 2,995 (12,595 - 300 x 32); 2,328, 2,875 and 3,149 at three to five lanes | signoff `goals`, run route-26; `make throughput` |
 | logic cells, synthesis | about 31,000 (at most 93,000) | 90,977 at two lanes, buffers and ties aside (route-23: 90,178); 150,251 at three lanes with the paired units (`make synth LANES=3` at 3777b41), past the limit | signoff `size`, runs route-25 and route-26 (one netlist) |
 | die, core | outline 3:2 | die 3,005.28 x 2,003.40 um (6.02 mm2, 3:2), core 2,964.96 x 1,958.04 um (5.81 mm2) | signoff figures, run route-26 |
@@ -154,11 +156,14 @@ Open items; setup stands in `signoff/pending`:
 - Lane counts. Only two lanes are laid out. From three lanes the paired symbol units meet the throughput
   target, but synthesis then gives 150,251 logic cells at three lanes (at 3777b41), past the 93,000 limit, and the ECO
   script names only the even whitening unit's clock gates. The paired units are checked by `make
-  throughput` (workload run, in `make ci`) and `make paired-bench` (all nine runs at three and five lanes,
-  outside `make ci`); sign-off's bench, coverage and mutants run at two lanes only.
+  throughput` (workload run, in `make ci`) and `make paired-bench` (every run at three and five lanes,
+  outside `make ci`; the nine earlier runs at 5dd16aa, the `order` run alone at 612305d); sign-off's bench,
+  coverage and mutants run at two lanes only.
 - Tests with narrow reach. The `watchdog` run catches the lane's abort fault at 3 of its 16 watchdog
   limits and at a BIST request placed by trial; a change of the search schedule can move them off the
-  failing cycles without the run failing. `gram_carry` targets one carry of one Gram sum.
+  failing cycles without the run failing. `gram_carry` targets one carry of one Gram sum. The `order` run
+  takes bursts from at most three waiting slots, since one is always in process; four complete slots
+  held back by a clear `CONTROL.ENABLE` and then taken are not run.
 - The clock tree's shape. The register tree and the clock gates' tree meet only at the clk pin, so a path
   from one to the other has no common clock path to credit against the 5% derates, and a register-tree
   net of 0.45 pF puts 0.48 ns on the stage to its far loads (route-22). The ECO works round both rather
@@ -193,8 +198,9 @@ files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the lane energy check and its bad case, the SRAM wrappers' reset test, `signoff` lock, design, bench, coverage and mutants, the throughput check, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
+| `make ci` | the test command: model tests, the lane energy check and its bad case, the SRAM wrappers' reset test, the `order` run's fault case, `signoff` lock, design, bench, coverage and mutants, the throughput check, the flow through placement, the floorplan and scan check, the early sign-off run, and the bad cases of the own checks |
 | `make lane-energy-test`, `make lane-energy-bad` | the lane's energy step against the 24-bit square for every 13-bit input (Verilator), and the same with a planted fault, which must be refused |
+| `make order-bad` | the bench's `order` run on a copy of the sample writer that weighs slots 0 and 3 in place of slots 1 and 2 when it picks slot 2 as the oldest complete burst; the run must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `eco2`, `eco3`, `finish`, `gds` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cfe.toml` in every mode at both corners and the own checks; `RECORD=1` writes `runs/signoff.csv` |
 | `make views`, `make check-views` | the views for chip integration in `build/flow/views/` (GDS, abstract LEF, netlist, Liberty and SPEF per corner, SDC per mode) from the final database, and their check; `doc/integration.rst` describes them |
