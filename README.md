@@ -26,7 +26,7 @@ change is in the clock tree step: tree buffers that the builder left more than 1
 (behind macros) move back to them, which removed the wire across whitened banks s1 and s2 that put
 route-25's latest register at 3.059 ns. The commits after c6a630c change no RTL, constraint or flow file:
 records and documentation, and at 612305d the bench's `order` run and `make order-bad`, its fault case.
-`.ci/run` (`make ci`) passed at b5cf193 from a clean clone with an empty HOME, in 33 min. The runs of this
+`.ci/run` (`make ci`) passed at 57b418a from a clean clone with an empty HOME, in 30 min. The runs of this
 round:
 
 - Route-15 (`runs/route-15.rst`): the first layout of the area work (c55d6fa), stopped in its first ECO
